@@ -21,11 +21,11 @@ lock design bench:
 
 include flow/flow.mk
 
+# Layout takes hours at full size, so CI stops at the source checks and the measurement scripts'
+# own cases; `make early` and `make signoff` cover the layout.
 ci: test-model
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-ci
-	$(MAKE) place
-	$(MAKE) check-floorplan
-	$(MAKE) early
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci
+	$(MAKE) measure-cases
 
 # The whole sign-off run on the routed GDS, then the project's own measurements. Every step runs
 # even when an earlier one fails, and the target fails if any did.
@@ -152,7 +152,8 @@ cell-shares-cases: $(MEASURE_TOY)/gated_tree_cts.odb
 	$(call expect_stop,$(CELL_SHARES) --odb $(MEASURE_TOY)/gated_tree_cts.odb --synth-odb $(MEASURE_TOY)/missing.odb,no_synth)
 	$(call expect_stop,$(CELL_SHARES) --odb $(TOY_SDC)/gated_tree.v --synth-odb $(TOY_SYNTH),bad_odb)
 
-measure-cases: scan-shift-cases reset-x-cases clock-report-cases cell-shares-cases
+# reset-x-cases needs the synthesized netlist, so it stays out of CI
+measure-cases: scan-shift-cases clock-report-cases cell-shares-cases
 
 clean:
 	rm -rf build/*

@@ -95,7 +95,7 @@ $(FLOW_OUT)/final.stamp: $(FLOW_OUT)/route.odb $(FLOW_FINAL_SCRIPTS) flow-force
 	@$(call flow_stamp,$(FLOW_OUT)/route.odb $(FLOW_FINAL_SCRIPTS) $(FLOW_SETTINGS))
 
 $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.stamp
-	$(ORFS) do-finish
+	$(ORFS) do-finish do-gds
 	cp $(FLOW_RESULTS)/6_final.gds $@
 
 check-floorplan: $(FLOW_OUT)/place.odb

@@ -54,14 +54,13 @@ picture, the KLayout Python module.
     make ci
 
 This runs the model's self-test, `signoff run --only
-lock,design,bench,mutants`, the flow through detailed placement, the
-floorplan and scan check (`scripts/check_floorplan.py`) and `signoff run
---early` on the placed database. `.ci/run` calls it from a clean checkout;
-it took 90 minutes on this 15-core machine (a clean-checkout run of commit
-84852c1), most of it synthesis and placement of the full netlist. Since
-then the mutant runs have grown to 12 minutes and legalisation has dropped
-from tens of minutes to about one (run r05); the whole has not been timed
-again.
+lock,design,bench,mutants,coverage` and `make measure-cases`, which feeds
+the trunk report, the share script and the scan shift simulation their
+bad inputs (each must fail). `.ci/run` calls it from a clean checkout. The
+layout is left out of CI because synthesis and placement of the full
+netlist alone take about an hour; `make early` and `make signoff` cover
+it. The four-state reset's bad case (`make reset-x-cases`) needs the
+synthesized netlist, so it runs outside CI too.
 
 `make signoff` builds the GDS, runs the whole `signoff run` and then the
 project's own measurements (`make measure`: scan shift through all 16
