@@ -10,8 +10,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# pdngen builds no M6 to M8 stack without M7 shapes, so sparse M7 straps carry it
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.4 -pitch 21.6 -offset 4.0
+# pdngen builds no M6 to M8 stack without M7 shapes, so sparse M7 straps carry it. At a pitch of
+# 21.6 um, u_cub/u_ram[3] (16.72 um wide) fell between two pairs and its macro grid stayed
+# unconnected, so the pitch is below the CU macro width.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.4 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
