@@ -67,10 +67,11 @@ export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/argentite_txr_shift.sdc
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_setup.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Run r05's global route fell from 8,366 overflow to 92 by the 20th congestion iteration and held
-# there (93 at the 25th, hot spots over the outer CU macro pairs, where M2 and M4 are blocked), at
-# 1 to 5 minutes an iteration. The router stops after 20 and hands the rest to the detailed router.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Global routing of r05 and r06 fell from 8,366 overflow at the 10th congestion iteration to about
+# 300 at the 15th and 100 to 320 at the 20th (hot spots over the outer CU macro pairs, where M2 and
+# M4 are blocked), at 2 to 5 minutes an iteration. The router stops after 15 and hands the rest
+# to the detailed router.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # detailed routing: bound the tail of iterations and antenna rounds at this size
 export DETAILED_ROUTE_END_ITERATION = 24

@@ -27,7 +27,7 @@ FLOW_FLOORPLAN_SCRIPTS := flow/query.tcl flow/scan_swap.tcl flow/macros.tcl flow
 	flow/pdn.tcl flow/regions.tcl
 FLOW_PLACE_SCRIPTS := flow/query.tcl flow/scan_stitch.tcl flow/region_members.tcl
 FLOW_CTS_SCRIPTS := flow/query.tcl flow/clock_query.tcl flow/clock_tree.tcl
-FLOW_ROUTE_SCRIPTS := flow/route_setup.tcl
+FLOW_ROUTE_SCRIPTS := flow/route_setup.tcl flow/global_route.tcl
 FLOW_FINAL_SCRIPTS := flow/layer_rc.tcl
 
 .PHONY: synth floorplan place cts grt route final check-floorplan early flow-force
@@ -81,7 +81,8 @@ $(FLOW_OUT)/grt.stamp: $(FLOW_OUT)/cts.odb $(FLOW_ROUTE_SCRIPTS) flow-force
 	@$(call flow_stamp,$(FLOW_OUT)/cts.odb $(FLOW_ROUTE_SCRIPTS) $(FLOW_SETTINGS))
 
 $(FLOW_OUT)/grt.odb: $(FLOW_OUT)/grt.stamp
-	$(ORFS) do-5_1_grt
+	rm -f $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	cp $(FLOW_RESULTS)/5_1_grt.odb $@
 
 $(FLOW_OUT)/route.stamp: $(FLOW_OUT)/grt.odb flow-force
