@@ -21,11 +21,12 @@ lock design bench:
 
 include flow/flow.mk
 
-# Layout takes hours at full size, so CI stops at the source checks and the measurement scripts'
-# own cases; `make early` and `make signoff` cover the layout.
 ci: test-model
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci
 	$(MAKE) measure-cases
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) early
 
 # The whole sign-off run on the routed GDS, then the project's own measurements. Every step runs
 # even when an earlier one fails, and the target fails if any did.

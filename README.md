@@ -54,13 +54,17 @@ picture, the KLayout Python module.
     make ci
 
 This runs the model's self-test, `signoff run --only
-lock,design,bench,mutants,coverage` and `make measure-cases`, which feeds
-the trunk report, the share script and the scan shift simulation their
-bad inputs (each must fail). `.ci/run` calls it from a clean checkout. The
-layout is left out of CI because synthesis and placement of the full
-netlist alone take about an hour; `make early` and `make signoff` cover
-it. The four-state reset's bad case (`make reset-x-cases`) needs the
-synthesized netlist, so it runs outside CI too.
+lock,design,bench,mutants,coverage`, `make measure-cases` (the trunk
+report, the share script and the scan shift simulation fed their bad
+inputs, each of which must fail), the flow through detailed placement, the
+floorplan and scan check (`scripts/check_floorplan.py`) and `signoff run
+--early` on the placed database, which fails on an unconstrained endpoint,
+a constraint that matches nothing, an illegal macro or an unconnected
+supply. `.ci/run` calls it from a clean checkout. A clean-checkout run of
+the same steps without coverage and the measurement cases took 84 minutes
+on this 15-core machine (5,029 s), most of it synthesis and placement of
+the full netlist. The four-state reset's bad case (`make reset-x-cases`)
+needs the synthesized netlist and runs outside CI.
 
 `make signoff` builds the GDS, runs the whole `signoff run` and then the
 project's own measurements (`make measure`: scan shift through all 16
