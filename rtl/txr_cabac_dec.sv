@@ -3988,6 +3988,7 @@ module txr_cabac_dec
 
   txr_dec_contexts u_contexts (
     .clk           (clk),
+    .rst           (rst),
     .read_index    (context_index),
     .read_state    (read_state),
     .other_index   (read_index[1]),

@@ -2,6 +2,7 @@ module txr_dec_contexts
   import txr_pkg::*;
 (
   input  logic         clk,
+  input  logic         rst,
 
   input  logic [7:0]   read_index,
   output logic [6:0]   read_state,
@@ -25,17 +26,31 @@ module txr_dec_contexts
 );
 
   logic [6:0] states [CTX_COUNT];
-  logic [CTX_COUNT-1:0] update_hit;
+  logic [6:0] current [CTX_COUNT];
   logic [9:0] group_hit;
   logic [4:0] word_hit;
+  logic       update_cleared;
 
-  assign read_state = states[read_index];
-  assign other_state = states[other_index];
+  logic       write_valid;
+  logic [7:0] write_index;
+  logic [6:0] write_state;
+  logic [CTX_COUNT-1:0] write_hit;
+
+  // An update is written into the array a cycle after the decode, so that the engine's result
+  // reaches one register and not every state. Reads take the pending update ahead of the array.
+  always_comb begin
+    write_hit = '0;
+    write_hit[write_index] = write_valid;
+    for (int i = 0; i < CTX_COUNT; i++) begin
+      current[i] = write_hit[i] ? write_state : states[i];
+    end
+  end
+
+  assign read_state = current[read_index];
+  assign other_state = current[other_index];
 
   // decoded write selects
   always_comb begin
-    update_hit = '0;
-    update_hit[update_index] = update_valid;
     group_hit = '0;
     group_hit[init_group] = init_valid;
     word_hit = '0;
@@ -46,9 +61,23 @@ module txr_dec_contexts
     save_data = 256'd0;
     for (int k = 0; k < 36; k++) begin
       if (save_word * 36 + k < CTX_COUNT) begin
-        save_data[7 * k +: 7] = states[save_word * 36 + k];
+        save_data[7 * k +: 7] = current[save_word * 36 + k];
       end
     end
+  end
+
+  // an initialisation or restore in the cycle of an update overrides it
+  assign update_cleared = (init_valid && (init_group == update_index[7:4])) ||
+                          (restore_valid && ({5'd0, restore_word} == 8'(update_index / 8'd36)));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= update_valid && !update_cleared;
+    end
+    write_index <= update_index;
+    write_state <= update_state;
   end
 
   always_ff @(posedge clk) begin
@@ -57,8 +86,8 @@ module txr_dec_contexts
         states[i] <= init_states[7 * (i % 16) +: 7];
       end else if (word_hit[i / 36]) begin
         states[i] <= restore_data[7 * (i % 36) +: 7];
-      end else if (update_hit[i]) begin
-        states[i] <= update_state;
+      end else begin
+        states[i] <= current[i];
       end
     end
   end
