@@ -87,6 +87,7 @@ module txr_dec_engine (
   logic        last_seen;
   logic [8:0]  range_q;
   logic [8:0]  offset_q;
+  logic [3:0]  quarter_q;
 
   logic        bits_ok;
   logic [3:0]  consumed;
@@ -115,14 +116,10 @@ module txr_dec_engine (
 
   assign state_index = op_state[6:1];
 
-  always_comb begin
-    case (range_q[7:6])
-      2'd0: range_lps = op_row[7:0];
-      2'd1: range_lps = op_row[15:8];
-      2'd2: range_lps = op_row[23:16];
-      default: range_lps = op_row[31:24];
-    endcase
-  end
+  // the quarter of the range is held one-hot beside the range, so that the rLPS pick
+  // is one and-or level behind a register of its own
+  assign range_lps = ({8{quarter_q[0]}} & op_row[7:0]) | ({8{quarter_q[1]}} & op_row[15:8]) |
+                     ({8{quarter_q[2]}} & op_row[23:16]) | ({8{quarter_q[3]}} & op_row[31:24]);
 
   // offset >= range - rLPS is tested as range - offset - 1 < rLPS, so that the subtraction
   // needs only registers (the offset is always below the range)
@@ -323,9 +320,11 @@ module txr_dec_engine (
     if (rst) begin
       range_q <= 9'd510;
       offset_q <= 9'd0;
+      quarter_q <= 4'b1000;
     end else begin
       range_q <= range_next;
       offset_q <= offset_next;
+      quarter_q <= 4'd1 << range_next[7:6];
     end
   end
 
