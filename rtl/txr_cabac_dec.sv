@@ -941,6 +941,7 @@ module txr_cabac_dec
 
   // decode stage
   logic        op_pending;
+  logic        op_waiting;
   op_t         op_q;
   logic [6:0]  op_state;
   logic [31:0] op_row;
@@ -3840,7 +3841,7 @@ module txr_cabac_dec
   assign read_select = engine_fire && engine_bin;
   assign forward = engine_fire && (op_q.kind == OP_REGULAR) &&
                    (engine_bin ? (read_index[1] == op_q.index) : (read_index[0] == op_q.index));
-  assign context_index = (op_pending && !op_ready) ? op_q.index : read_index[0];
+  assign context_index = op_waiting ? op_q.index : read_index[0];
   assign read_hit = read_select ? read_ready[1] && (read_index[1] == issue_op.index) :
                                   read_ready[0] && (read_index[0] == issue_op.index);
 
@@ -3869,6 +3870,7 @@ module txr_cabac_dec
     if (rst) begin
       op_pending <= 1'b0;
       op_ready <= 1'b0;
+      op_waiting <= 1'b0;
       op_q <= '0;
       op_state <= 7'd0;
       op_row <= 32'd0;
@@ -3880,7 +3882,9 @@ module txr_cabac_dec
       accumulated_count <= 3'd0;
       accumulated_bins <= 4'd0;
     end else begin
-      // a regular bin whose context was not read ahead waits a cycle for the read
+      // A regular bin whose context was not read ahead waits a cycle for the read. The wait
+      // has a register of its own, which selects the read index without the op_pending load.
+      op_waiting <= issue && (issue_op.kind == OP_REGULAR) && !read_hit;
       if (issue) begin
         op_pending <= 1'b1;
         op_ready <= (issue_op.kind != OP_REGULAR) || read_hit;
