@@ -1064,6 +1064,15 @@ module txr_cabac_dec
   logic        right_previous;
   logic        below_previous;
   logic [15:0] raster_mask;
+  logic [3:0]  last_significant;
+  logic        chroma_any;
+  logic [1:0]  pb_index;
+  logic        right;
+  logic        below;
+  parse_t      settled;
+  parse_t      fire_next [2];
+  logic [1:0]  fire_issue;
+  op_t         fire_op [2];
 
   assign x8 = {cur.z[4], cur.z[2], cur.z[0]};
   assign y8 = {cur.z[5], cur.z[3], cur.z[1]};
@@ -1132,19 +1141,58 @@ module txr_cabac_dec
     end
   end
 
+  // group and tree node values
+  always_comb begin
+    logic [2:0] cbf_depth;
+    logic [2:0] grid_max;
+
+    last_significant = 4'(highest_below(cur.sig, 5'd16));
+    cbf_depth = (t_log2 == 3'd2) ? t_depth - 3'd1 : t_depth;
+    chroma_any = cur.cbf_cb[cbf_depth] || cur.cbf_cr[cbf_depth];
+    grid_max = 3'((4'd1 << grid_log2) - 4'd1);
+    right = (xs < grid_max) && cur.csbf[{ys, 3'(xs + 3'd1)}];
+    right_previous = (xs_previous < grid_max) && cur.csbf[{ys_previous, 3'(xs_previous + 3'd1)}];
+    below_previous = (ys_previous < grid_max) && cur.csbf[{3'(ys_previous + 3'd1), xs_previous}];
+    below = (ys < grid_max) && cur.csbf[{3'(ys + 3'd1), xs}];
+    position_current = group_position(cur.rscan, cur.n);
+    position_next = group_position(cur.rscan, cur.n - 4'd1);
+    sig_op_current = regular_op(8'(CTX_SIG) + {2'd0, sig_increment(cur.rlog2, cur.rcidx, cur.rscan,
+                                {xs, position_current[1:0]}, {ys, position_current[3:2]}, {below, right})}, 1'b0);
+    sig_op_next = regular_op(8'(CTX_SIG) + {2'd0, sig_increment(cur.rlog2, cur.rcidx, cur.rscan,
+                             {xs, position_next[1:0]}, {ys, position_next[3:2]}, {below, right})}, 1'b0);
+    ctx_set_start = (((cur.sb == 6'd0) || (cur.rcidx != 2'd0)) ? 2'd0 : 2'd2) +
+                    {1'b0, !cur.first_sb && cur.previous_c1_zero};
+    c1_after_zero = ((cur.c1 == 2'd0) || (cur.c1 == 2'd3)) ? cur.c1 : cur.c1 + 2'd1;
+    next_g1 = highest_below(cur.sig, {1'b0, cur.n});
+    sign_hidden_now = sign_hiding && !cur.cu_bypass && ((last_significant - cur.first_sig) > 4'd3);
+    sign_total = count_ones(cur.sig) - {4'd0, sign_hidden_now};
+    cb_coded = (t_log2 > 3'd2) && ((t_depth == 3'd0) || cur.cbf_cb[t_depth - 3'd1]);
+    skip_increment = {1'b0, avail_left && cur.left_skip[y8]} + {1'b0, avail_above && cur.above_skip[x8]};
+    cr_coded = (t_log2 > 3'd2) && ((t_depth == 3'd0) || cur.cbf_cr[t_depth - 3'd1]);
+    pb_index = intra_split ? {(ty4 - {cu_y8, 1'b0}) >= pb_span[3:0], (tx4 - {cu_x8, 1'b0}) >= pb_span[3:0]} : 2'd0;
+  end
+
+  // parser state after the output handshakes
+  always_comb begin
+    settled = cur;
+    if (ds_ready) begin
+      settled.ds_valid = 1'b0;
+    end
+    if (dw_ready) begin
+      settled.dw_valid = 1'b0;
+    end
+  end
+
   always_comb begin
     logic [4:0]  highest;
     logic [4:0]  second;
     logic        third_valid;
     logic [3:0]  second_base;
     logic [3:0]  second_threshold;
-    logic [3:0]  last_significant;
     logic [2:0]  room;
     logic [6:0]  z_next;
     logic [8:0]  tz_next;
     logic [8:0]  cu_end4;
-    logic [2:0]  cbf_depth;
-    logic        chroma_any;
     logic        coded;
     logic [1:0]  increment;
     logic [4:0]  ones;
@@ -1158,15 +1206,11 @@ module txr_cabac_dec
     logic [4:0]  last_x;
     logic [4:0]  last_y;
     logic [4:0]  swap;
-    logic        right;
-    logic        below;
-    logic [2:0]  grid_max;
     logic [3:0]  chroma_x4;
     logic [3:0]  chroma_y4;
     logic        flag_cb;
     logic        flag_cr;
     logic [2:0]  log2_chroma;
-    logic [1:0]  pb_index;
     logic        do_tu_luma;
     logic        do_group_end;
     logic [2:0]  cu_log2_now;
@@ -1220,7 +1264,7 @@ module txr_cabac_dec
     logic        lists_used;
     logic [3:0]  num_ref;
 
-    nxt = cur;
+    nxt = settled;
     do_tu_luma = 1'b0;
     do_group_end = 1'b0;
     cu_log2_now = cu_log2;
@@ -1285,44 +1329,12 @@ module txr_cabac_dec
     highest = highest_below(cur.sig, cur.cursor);
     second = highest_below(cur.sig, {1'b0, highest[3:0]});
     third_valid = highest_below(cur.sig, {1'b0, second[3:0]}) >= 5'd16;
-    last_significant = 4'(highest_below(cur.sig, 5'd16));
     z_next = {1'b0, cur.z} + (7'd1 << (2 * (2'd3 - cur.level)));
     tz_next = {1'b0, cur.tz} + (9'd1 << (2 * (3'd4 - cur.tl)));
     cu_end4 = {1'b0, cur.cu_z, 2'b00} + (9'd256 >> (2 * cur.cu_level));
-    cbf_depth = (t_log2 == 3'd2) ? t_depth - 3'd1 : t_depth;
-    chroma_any = cur.cbf_cb[cbf_depth] || cur.cbf_cr[cbf_depth];
     num_pu = (cur.cu_part == PART_2NX2N) ? 2'd0 : ((cur.cu_part == PART_NXN) ? 2'd3 : 2'd1);
     num_ref = cur.list ? num_ref_l1 : num_ref_l0;
     lists_used = cur.list ? (cur.inter_dir != PRED_L0) : (cur.inter_dir != PRED_L1);
-    grid_max = 3'((4'd1 << grid_log2) - 4'd1);
-    right = (xs < grid_max) && cur.csbf[{ys, 3'(xs + 3'd1)}];
-    right_previous = (xs_previous < grid_max) && cur.csbf[{ys_previous, 3'(xs_previous + 3'd1)}];
-    below_previous = (ys_previous < grid_max) && cur.csbf[{3'(ys_previous + 3'd1), xs_previous}];
-    below = (ys < grid_max) && cur.csbf[{3'(ys + 3'd1), xs}];
-    position_current = group_position(cur.rscan, cur.n);
-    position_next = group_position(cur.rscan, cur.n - 4'd1);
-    sig_op_current = regular_op(8'(CTX_SIG) + {2'd0, sig_increment(cur.rlog2, cur.rcidx, cur.rscan,
-                                {xs, position_current[1:0]}, {ys, position_current[3:2]}, {below, right})}, 1'b0);
-    sig_op_next = regular_op(8'(CTX_SIG) + {2'd0, sig_increment(cur.rlog2, cur.rcidx, cur.rscan,
-                             {xs, position_next[1:0]}, {ys, position_next[3:2]}, {below, right})}, 1'b0);
-    ctx_set_start = (((cur.sb == 6'd0) || (cur.rcidx != 2'd0)) ? 2'd0 : 2'd2) +
-                    {1'b0, !cur.first_sb && cur.previous_c1_zero};
-    c1_after_zero = ((cur.c1 == 2'd0) || (cur.c1 == 2'd3)) ? cur.c1 : cur.c1 + 2'd1;
-    next_g1 = highest_below(cur.sig, {1'b0, cur.n});
-    sign_hidden_now = sign_hiding && !cur.cu_bypass && ((last_significant - cur.first_sig) > 4'd3);
-    sign_total = count_ones(cur.sig) - {4'd0, sign_hidden_now};
-    cb_coded = (t_log2 > 3'd2) && ((t_depth == 3'd0) || cur.cbf_cb[t_depth - 3'd1]);
-    skip_increment = {1'b0, avail_left && cur.left_skip[y8]} + {1'b0, avail_above && cur.above_skip[x8]};
-    cr_coded = (t_log2 > 3'd2) && ((t_depth == 3'd0) || cur.cbf_cr[t_depth - 3'd1]);
-    pb_index = intra_split ? {(ty4 - {cu_y8, 1'b0}) >= pb_span[3:0], (tx4 - {cu_x8, 1'b0}) >= pb_span[3:0]} : 2'd0;
-
-    // output handshakes
-    if (ds_ready) begin
-      nxt.ds_valid = 1'b0;
-    end
-    if (dw_ready) begin
-      nxt.dw_valid = 1'b0;
-    end
 
     if (!op_pending) begin
       case (cur.state)
@@ -3117,298 +3129,313 @@ module txr_cabac_dec
         end
       end
 
-    // Issue the next bin while this one decodes when its context does not depend on this
-    // bin. A failed guess falls back to the states above.
-
     end else if (engine_fire) begin
+      nxt = fire_next[engine_bin];
+      issue = fire_issue[engine_bin];
+      issue_op = fire_op[engine_bin];
+    end
+  end
+
+  // The next bin is issued while this one decodes when its context does not depend on this
+  // bin, and a failed guess falls back to the states above. The step is formed for both
+  // values of the bin, so that the decoded bin only selects between them.
+  always_comb begin
+    logic fire_bin;
+
+    for (int b = 0; b < 2; b++) begin
+      fire_bin = 1'(b);
+      fire_next[b] = settled;
+      fire_issue[b] = 1'b0;
+      fire_op[b] = regular_op(8'd0, 1'b0);
+
       case (cur.state)
         S_RES_CSBF_DONE: begin
-          nxt.csbf[{ys, xs}] = engine_bin;
-          nxt.infer_dc = engine_bin;
-          nxt.n = 4'd15;
-          issue_op = sig_op_next;
-          if (engine_bin) begin
-            issue = 1'b1;
-            nxt.state = S_RES_SIG_DONE;
+          fire_next[b].csbf[{ys, xs}] = fire_bin;
+          fire_next[b].infer_dc = fire_bin;
+          fire_next[b].n = 4'd15;
+          fire_op[b] = sig_op_next;
+          if (fire_bin) begin
+            fire_issue[b] = 1'b1;
+            fire_next[b].state = S_RES_SIG_DONE;
           end else begin
-            nxt.sb = cur.sb - 6'd1;
-            nxt.sig = 16'd0;
-            nxt.g1 = 16'd0;
-            nxt.g2 = 1'b0;
-            nxt.infer_dc = 1'b0;
+            fire_next[b].sb = cur.sb - 6'd1;
+            fire_next[b].sig = 16'd0;
+            fire_next[b].g1 = 16'd0;
+            fire_next[b].g2 = 1'b0;
+            fire_next[b].infer_dc = 1'b0;
             if (cur.sb != 6'd1) begin
-              issue = 1'b1;
-              issue_op = regular_op(8'(CTX_CSBF) + {6'd0, cur.rcidx != 2'd0, right_previous || below_previous}, 1'b0);
-              nxt.n = 4'd0;
-              nxt.state = S_RES_CSBF_DONE;
+              fire_issue[b] = 1'b1;
+              fire_op[b] = regular_op(8'(CTX_CSBF) + {6'd0, cur.rcidx != 2'd0, right_previous || below_previous}, 1'b0);
+              fire_next[b].n = 4'd0;
+              fire_next[b].state = S_RES_CSBF_DONE;
             end else begin
-              nxt.csbf[{ys_previous, xs_previous}] = 1'b1;
-              nxt.state = S_RES_SIG;
+              fire_next[b].csbf[{ys_previous, xs_previous}] = 1'b1;
+              fire_next[b].state = S_RES_SIG;
             end
           end
         end
 
         S_RES_TS_DONE: begin
-          nxt.rts = engine_bin;
-          issue = 1'b1;
-          issue_op = regular_op(8'(CTX_LAST_X) + last_increment(cur.rlog2, cur.rcidx, 5'd0), 1'b0);
-          nxt.state = S_RES_LAST_X_DONE;
+          fire_next[b].rts = fire_bin;
+          fire_issue[b] = 1'b1;
+          fire_op[b] = regular_op(8'(CTX_LAST_X) + last_increment(cur.rlog2, cur.rcidx, 5'd0), 1'b0);
+          fire_next[b].state = S_RES_LAST_X_DONE;
         end
 
         S_RES_G2_DONE: begin
-          nxt.g2 = engine_bin;
-          nxt.sign_hidden = sign_hidden_now;
-          nxt.sign_index = sign_total;
-          nxt.sign_stream = 16'd0;
-          nxt.cursor = 5'd16;
-          nxt.num_sig = 5'd0;
-          nxt.rice = 3'd0;
-          nxt.parity = 1'b0;
+          fire_next[b].g2 = fire_bin;
+          fire_next[b].sign_hidden = sign_hidden_now;
+          fire_next[b].sign_index = sign_total;
+          fire_next[b].sign_stream = 16'd0;
+          fire_next[b].cursor = 5'd16;
+          fire_next[b].num_sig = 5'd0;
+          fire_next[b].rice = 3'd0;
+          fire_next[b].parity = 1'b0;
           if (sign_total == 5'd0) begin
-            nxt.state = S_RES_REMAINING;
+            fire_next[b].state = S_RES_REMAINING;
           end else begin
-            issue = 1'b1;
-            issue_op = bypass_op(chunk(3'd4, sign_total), 1'b0, 1'b0, 1'b0, 1'b0);
-            nxt.remaining = sign_total - {2'd0, chunk(3'd4, sign_total)};
-            nxt.state = S_RES_SIGNS_DONE;
+            fire_issue[b] = 1'b1;
+            fire_op[b] = bypass_op(chunk(3'd4, sign_total), 1'b0, 1'b0, 1'b0, 1'b0);
+            fire_next[b].remaining = sign_total - {2'd0, chunk(3'd4, sign_total)};
+            fire_next[b].state = S_RES_SIGNS_DONE;
           end
         end
 
         S_TT_SPLIT_DONE: begin
-          nxt.tsplit = engine_bin;
-          nxt.state = S_TT_CBF_CB;
+          fire_next[b].tsplit = fire_bin;
+          fire_next[b].state = S_TT_CBF_CB;
           if (cb_coded) begin
-            issue = 1'b1;
-            issue_op = regular_op(8'(CTX_CBF_CHROMA) + {5'd0, t_depth}, 1'b0);
-            nxt.state = S_TT_CBF_CB_DONE;
+            fire_issue[b] = 1'b1;
+            fire_op[b] = regular_op(8'(CTX_CBF_CHROMA) + {5'd0, t_depth}, 1'b0);
+            fire_next[b].state = S_TT_CBF_CB_DONE;
           end
         end
 
         S_TT_CBF_CB_DONE: begin
-          nxt.cbf_cb[t_depth] = engine_bin;
-          nxt.state = S_TT_CBF_CR;
+          fire_next[b].cbf_cb[t_depth] = fire_bin;
+          fire_next[b].state = S_TT_CBF_CR;
           if (cr_coded) begin
-            issue = 1'b1;
-            issue_op = regular_op(8'(CTX_CBF_CHROMA) + {5'd0, t_depth}, 1'b0);
-            nxt.state = S_TT_CBF_CR_DONE;
+            fire_issue[b] = 1'b1;
+            fire_op[b] = regular_op(8'(CTX_CBF_CHROMA) + {5'd0, t_depth}, 1'b0);
+            fire_next[b].state = S_TT_CBF_CR_DONE;
           end
         end
 
         S_TT_CBF_CR_DONE: begin
-          nxt.cbf_cr[t_depth] = engine_bin;
-          nxt.state = S_TT_NODE;
-          issue_op = regular_op(8'(CTX_CBF_LUMA) + {7'd0, t_depth == 3'd0}, 1'b0);
+          fire_next[b].cbf_cr[t_depth] = fire_bin;
+          fire_next[b].state = S_TT_NODE;
+          fire_op[b] = regular_op(8'(CTX_CBF_LUMA) + {7'd0, t_depth == 3'd0}, 1'b0);
           if (!cur.tsplit && (cur.cu_intra || (t_depth != 3'd0) || cur.cbf_cb[t_depth]) &&
               ((cur.tl == 3'd4) || !cur.ds_valid || ds_ready)) begin
             if (cur.tl != 3'd4) begin
-              nxt.ds_valid = 1'b1;
-              nxt.ds_kind = DS_NODE;
-              nxt.ds_index = {1'b0, node_index(cur.tl[1:0], tx4[3:1], ty4[3:1])};
-              nxt.ds_data = {30'd0, t_depth == 3'd0, 1'b0};
+              fire_next[b].ds_valid = 1'b1;
+              fire_next[b].ds_kind = DS_NODE;
+              fire_next[b].ds_index = {1'b0, node_index(cur.tl[1:0], tx4[3:1], ty4[3:1])};
+              fire_next[b].ds_data = {30'd0, t_depth == 3'd0, 1'b0};
             end
             if (t_depth == 3'd0) begin
-              nxt.tt_split0 = 1'b0;
+              fire_next[b].tt_split0 = 1'b0;
             end
-            issue = 1'b1;
-            nxt.state = S_TT_CBF_LUMA_DONE;
+            fire_issue[b] = 1'b1;
+            fire_next[b].state = S_TT_CBF_LUMA_DONE;
           end
         end
 
         // the luma flag is guessed set, so its residual or the QP delta starts at once
         S_TT_CBF_LUMA_DONE: begin
-          nxt.cbf_luma = engine_bin;
+          fire_next[b].cbf_luma = fire_bin;
           if (qp_delta_enabled && !cur.qp_delta_coded) begin
-            issue_op = regular_op(8'(CTX_QP_DELTA), 1'b0);
-            if (engine_bin || chroma_any) begin
-              issue = 1'b1;
-              nxt.count = 5'd0;
-              nxt.state = S_QP_PREFIX_DONE;
+            fire_op[b] = regular_op(8'(CTX_QP_DELTA), 1'b0);
+            if (fire_bin || chroma_any) begin
+              fire_issue[b] = 1'b1;
+              fire_next[b].count = 5'd0;
+              fire_next[b].state = S_QP_PREFIX_DONE;
             end
           end else begin
             if (ts_enabled && !cur.cu_bypass && (t_log2 == 3'd2)) begin
-              issue_op = regular_op(8'(CTX_TS_FLAG), 1'b0);
+              fire_op[b] = regular_op(8'(CTX_TS_FLAG), 1'b0);
             end else begin
-              issue_op = regular_op(8'(CTX_LAST_X) + last_increment(t_log2, 2'd0, 5'd0), 1'b0);
+              fire_op[b] = regular_op(8'(CTX_LAST_X) + last_increment(t_log2, 2'd0, 5'd0), 1'b0);
             end
-            if (engine_bin) begin
-              issue = 1'b1;
-              nxt.step = 4'd0;
-              nxt.ts_cb = 1'b0;
-              nxt.ts_cr = 1'b0;
-              nxt.rx4 = tx4;
-              nxt.ry4 = ty4;
-              nxt.rlog2 = t_log2;
-              nxt.rcidx = 2'd0;
-              nxt.rscan = (cur.cu_intra && (t_log2 <= 3'd3)) ? mode_scan(cur.pb_mode[pb_index]) : 2'd0;
-              nxt.res_return = 2'd0;
-              nxt.rts = 1'b0;
-              nxt.csbf = 64'd0;
-              nxt.first_sb = 1'b1;
-              nxt.previous_c1_zero = 1'b0;
-              nxt.count = 5'd0;
-              nxt.state = (ts_enabled && !cur.cu_bypass && (t_log2 == 3'd2)) ? S_RES_TS_DONE : S_RES_LAST_X_DONE;
+            if (fire_bin) begin
+              fire_issue[b] = 1'b1;
+              fire_next[b].step = 4'd0;
+              fire_next[b].ts_cb = 1'b0;
+              fire_next[b].ts_cr = 1'b0;
+              fire_next[b].rx4 = tx4;
+              fire_next[b].ry4 = ty4;
+              fire_next[b].rlog2 = t_log2;
+              fire_next[b].rcidx = 2'd0;
+              fire_next[b].rscan = (cur.cu_intra && (t_log2 <= 3'd3)) ? mode_scan(cur.pb_mode[pb_index]) : 2'd0;
+              fire_next[b].res_return = 2'd0;
+              fire_next[b].rts = 1'b0;
+              fire_next[b].csbf = 64'd0;
+              fire_next[b].first_sb = 1'b1;
+              fire_next[b].previous_c1_zero = 1'b0;
+              fire_next[b].count = 5'd0;
+              fire_next[b].state = (ts_enabled && !cur.cu_bypass && (t_log2 == 3'd2)) ? S_RES_TS_DONE : S_RES_LAST_X_DONE;
             end
           end
         end
 
         S_RES_SIG_DONE: begin
-          nxt.sig[cur.n] = engine_bin;
-          nxt.infer_dc = cur.infer_dc && !engine_bin;
-          nxt.n = cur.n - 4'd1;
-          issue_op = sig_op_next;
+          fire_next[b].sig[cur.n] = fire_bin;
+          fire_next[b].infer_dc = cur.infer_dc && !fire_bin;
+          fire_next[b].n = cur.n - 4'd1;
+          fire_op[b] = sig_op_next;
           if (cur.n == 4'd0) begin
-            nxt.ctx_set = ctx_set_start;
-            nxt.c1 = 2'd1;
-            nxt.g1_count = 4'd0;
-            nxt.g1_any = 1'b0;
-            nxt.last_g1 = 4'd0;
-            nxt.cursor = 5'd16;
-            nxt.first_sig = engine_bin ? 4'd0 : lowest_set(cur.sig);
-            nxt.n = (cur.sig != 16'd0) ? last_significant : 4'd0;
-            issue_op = regular_op(8'(CTX_GT1) + {3'd0, cur.rcidx != 2'd0, ctx_set_start, 2'd1}, 1'b0);
-            if ((cur.sig != 16'd0) || engine_bin) begin
-              issue = 1'b1;
-              nxt.state = S_RES_G1_DONE;
+            fire_next[b].ctx_set = ctx_set_start;
+            fire_next[b].c1 = 2'd1;
+            fire_next[b].g1_count = 4'd0;
+            fire_next[b].g1_any = 1'b0;
+            fire_next[b].last_g1 = 4'd0;
+            fire_next[b].cursor = 5'd16;
+            fire_next[b].first_sig = fire_bin ? 4'd0 : lowest_set(cur.sig);
+            fire_next[b].n = (cur.sig != 16'd0) ? last_significant : 4'd0;
+            fire_op[b] = regular_op(8'(CTX_GT1) + {3'd0, cur.rcidx != 2'd0, ctx_set_start, 2'd1}, 1'b0);
+            if ((cur.sig != 16'd0) || fire_bin) begin
+              fire_issue[b] = 1'b1;
+              fire_next[b].state = S_RES_G1_DONE;
             end else begin
-              nxt.state = S_RES_G1_BEGIN;
+              fire_next[b].state = S_RES_G1_BEGIN;
             end
-          end else if ((cur.n != 4'd1) || !cur.infer_dc || engine_bin) begin
-            issue = 1'b1;
+          end else if ((cur.n != 4'd1) || !cur.infer_dc || fire_bin) begin
+            fire_issue[b] = 1'b1;
           end else begin
-            nxt.sig[0] = 1'b1;
-            nxt.state = S_RES_G1_BEGIN;
+            fire_next[b].sig[0] = 1'b1;
+            fire_next[b].state = S_RES_G1_BEGIN;
           end
         end
 
         S_RES_G1_DONE: begin
-          nxt.g1[cur.n] = engine_bin;
-          if (engine_bin && !cur.g1_any) begin
-            nxt.g1_any = 1'b1;
-            nxt.last_g1 = cur.n;
+          fire_next[b].g1[cur.n] = fire_bin;
+          if (fire_bin && !cur.g1_any) begin
+            fire_next[b].g1_any = 1'b1;
+            fire_next[b].last_g1 = cur.n;
           end
-          if (engine_bin) begin
-            nxt.c1 = 2'd0;
+          if (fire_bin) begin
+            fire_next[b].c1 = 2'd0;
           end else begin
-            nxt.c1 = c1_after_zero;
+            fire_next[b].c1 = c1_after_zero;
           end
-          nxt.g1_count = cur.g1_count + 4'd1;
-          nxt.cursor = {1'b0, cur.n};
-          nxt.state = S_RES_G1;
+          fire_next[b].g1_count = cur.g1_count + 4'd1;
+          fire_next[b].cursor = {1'b0, cur.n};
+          fire_next[b].state = S_RES_G1;
           if (!next_g1[4] || (cur.g1_count == 4'd7)) begin
-            nxt.previous_c1_zero = engine_bin || (c1_after_zero == 2'd0);
-            nxt.first_sb = 1'b0;
-            issue_op = regular_op(8'(CTX_GT2) + {5'd0, cur.rcidx != 2'd0, cur.ctx_set}, 1'b0);
-            if (cur.g1_any || engine_bin) begin
-              issue = 1'b1;
-              nxt.state = S_RES_G2_DONE;
+            fire_next[b].previous_c1_zero = fire_bin || (c1_after_zero == 2'd0);
+            fire_next[b].first_sb = 1'b0;
+            fire_op[b] = regular_op(8'(CTX_GT2) + {5'd0, cur.rcidx != 2'd0, cur.ctx_set}, 1'b0);
+            if (cur.g1_any || fire_bin) begin
+              fire_issue[b] = 1'b1;
+              fire_next[b].state = S_RES_G2_DONE;
             end else begin
-              nxt.state = S_RES_SIGNS;
+              fire_next[b].state = S_RES_SIGNS;
             end
           end else begin
-            issue_op = regular_op(8'(CTX_GT1) + {3'd0, cur.rcidx != 2'd0, cur.ctx_set, c1_after_zero}, 1'b0);
-            if (!engine_bin || (cur.c1 == 2'd0)) begin
-              nxt.n = next_g1[3:0];
-              issue = 1'b1;
-              nxt.state = S_RES_G1_DONE;
+            fire_op[b] = regular_op(8'(CTX_GT1) + {3'd0, cur.rcidx != 2'd0, cur.ctx_set, c1_after_zero}, 1'b0);
+            if (!fire_bin || (cur.c1 == 2'd0)) begin
+              fire_next[b].n = next_g1[3:0];
+              fire_issue[b] = 1'b1;
+              fire_next[b].state = S_RES_G1_DONE;
             end
           end
         end
 
         S_CU_BYPASS_DONE: begin
-          nxt.cu_bypass = engine_bin;
+          fire_next[b].cu_bypass = fire_bin;
           if (slice_type != 2'd2) begin
-            issue = 1'b1;
-            issue_op = regular_op(8'(CTX_CU_SKIP) + {6'd0, skip_increment}, 1'b1);
-            nxt.state = S_CU_SKIP_DONE;
+            fire_issue[b] = 1'b1;
+            fire_op[b] = regular_op(8'(CTX_CU_SKIP) + {6'd0, skip_increment}, 1'b1);
+            fire_next[b].state = S_CU_SKIP_DONE;
           end else if (cu_log2 == log2_min_cb) begin
-            nxt.cu_intra = 1'b1;
-            issue = 1'b1;
-            issue_op = regular_op(8'(CTX_PART_MODE), 1'b1);
-            nxt.state = S_CU_PART0_DONE;
+            fire_next[b].cu_intra = 1'b1;
+            fire_issue[b] = 1'b1;
+            fire_op[b] = regular_op(8'(CTX_PART_MODE), 1'b1);
+            fire_next[b].state = S_CU_PART0_DONE;
           end else begin
-            nxt.cu_intra = 1'b1;
-            issue = 1'b1;
-            issue_op = regular_op(8'(CTX_PREV_INTRA), 1'b1);
-            nxt.state = S_INTRA_FLAG_DONE;
+            fire_next[b].cu_intra = 1'b1;
+            fire_issue[b] = 1'b1;
+            fire_op[b] = regular_op(8'(CTX_PREV_INTRA), 1'b1);
+            fire_next[b].state = S_INTRA_FLAG_DONE;
           end
         end
 
         S_QP_PREFIX_DONE: begin
           if (cur.count == 5'd4) begin
-            issue_op = bypass_op(3'd4, 1'b1, 1'b0, 1'b0, 1'b0);
+            fire_op[b] = bypass_op(3'd4, 1'b1, 1'b0, 1'b0, 1'b0);
           end else begin
-            issue_op = regular_op(8'(CTX_QP_DELTA + 1), 1'b0);
+            fire_op[b] = regular_op(8'(CTX_QP_DELTA + 1), 1'b0);
           end
-          if (engine_bin) begin
-            nxt.count = cur.count + 5'd1;
-            issue = 1'b1;
+          if (fire_bin) begin
+            fire_next[b].count = cur.count + 5'd1;
+            fire_issue[b] = 1'b1;
             if (cur.count == 5'd4) begin
-              nxt.remaining = 5'd0;
-              nxt.state = S_QP_SUFFIX_PREFIX_DONE;
+              fire_next[b].remaining = 5'd0;
+              fire_next[b].state = S_QP_SUFFIX_PREFIX_DONE;
             end
           end
         end
 
         S_INTRA_FLAG_DONE: begin
-          nxt.pb_flags[cur.pb] = engine_bin;
-          issue_op = regular_op(8'(CTX_PREV_INTRA), 1'b1);
+          fire_next[b].pb_flags[cur.pb] = fire_bin;
+          fire_op[b] = regular_op(8'(CTX_PREV_INTRA), 1'b1);
           if (cur.pb == (intra_split ? 2'd3 : 2'd0)) begin
-            nxt.pb = 2'd0;
-            nxt.state = S_INTRA_MODE;
+            fire_next[b].pb = 2'd0;
+            fire_next[b].state = S_INTRA_MODE;
           end else begin
-            nxt.pb = cur.pb + 2'd1;
-            issue = 1'b1;
+            fire_next[b].pb = cur.pb + 2'd1;
+            fire_issue[b] = 1'b1;
           end
         end
 
         S_RES_SIGNS_DONE: begin
-          nxt.sign_stream = 16'((cur.sign_stream << op_q.count) | {12'd0, engine_value});
+          fire_next[b].sign_stream = 16'((cur.sign_stream << op_q.count) | {12'd0, engine_value});
           if (cur.remaining == 5'd0) begin
-            nxt.state = S_RES_REMAINING;
+            fire_next[b].state = S_RES_REMAINING;
           end else begin
-            issue = 1'b1;
-            issue_op = bypass_op(chunk(3'd4, cur.remaining), 1'b0, 1'b0, 1'b0, 1'b0);
-            nxt.remaining = cur.remaining - {2'd0, chunk(3'd4, cur.remaining)};
+            fire_issue[b] = 1'b1;
+            fire_op[b] = bypass_op(chunk(3'd4, cur.remaining), 1'b0, 1'b0, 1'b0, 1'b0);
+            fire_next[b].remaining = cur.remaining - {2'd0, chunk(3'd4, cur.remaining)};
           end
         end
 
         S_RES_LAST_X_DONE: begin
-          issue = 1'b1;
-          if (engine_bin && (cur.count + 5'd1 != {1'b0, cur.rlog2, 1'b0} - 5'd1)) begin
-            nxt.count = cur.count + 5'd1;
-            issue_op = regular_op(8'(CTX_LAST_X) + last_increment(cur.rlog2, cur.rcidx, cur.count + 5'd1), 1'b0);
+          fire_issue[b] = 1'b1;
+          if (fire_bin && (cur.count + 5'd1 != {1'b0, cur.rlog2, 1'b0} - 5'd1)) begin
+            fire_next[b].count = cur.count + 5'd1;
+            fire_op[b] = regular_op(8'(CTX_LAST_X) + last_increment(cur.rlog2, cur.rcidx, cur.count + 5'd1), 1'b0);
           end else begin
-            nxt.prefix_x = 4'(cur.count + {4'd0, engine_bin});
-            nxt.count = 5'd0;
-            issue_op = regular_op(8'(CTX_LAST_Y) + last_increment(cur.rlog2, cur.rcidx, 5'd0), 1'b0);
-            nxt.state = S_RES_LAST_Y_DONE;
+            fire_next[b].prefix_x = 4'(cur.count + {4'd0, fire_bin});
+            fire_next[b].count = 5'd0;
+            fire_op[b] = regular_op(8'(CTX_LAST_Y) + last_increment(cur.rlog2, cur.rcidx, 5'd0), 1'b0);
+            fire_next[b].state = S_RES_LAST_Y_DONE;
           end
         end
 
         S_RES_LAST_Y_DONE: begin
-          issue_op = regular_op(8'(CTX_LAST_Y) + last_increment(cur.rlog2, cur.rcidx, cur.count + 5'd1), 1'b0);
-          if (engine_bin && (cur.count + 5'd1 != {1'b0, cur.rlog2, 1'b0} - 5'd1)) begin
-            nxt.count = cur.count + 5'd1;
-            issue = 1'b1;
+          fire_op[b] = regular_op(8'(CTX_LAST_Y) + last_increment(cur.rlog2, cur.rcidx, cur.count + 5'd1), 1'b0);
+          if (fire_bin && (cur.count + 5'd1 != {1'b0, cur.rlog2, 1'b0} - 5'd1)) begin
+            fire_next[b].count = cur.count + 5'd1;
+            fire_issue[b] = 1'b1;
           end
         end
 
         S_RES_PREFIX_DONE: begin
-          issue_op = bypass_op(3'd4, 1'b1, 1'b0, 1'b0, 1'b0);
+          fire_op[b] = bypass_op(3'd4, 1'b1, 1'b0, 1'b0, 1'b0);
           if (engine_value[0] && (cur.prefix_u + 5'd4 < 5'd28)) begin
-            nxt.prefix_u = cur.prefix_u + 5'd4;
-            issue = 1'b1;
+            fire_next[b].prefix_u = cur.prefix_u + 5'd4;
+            fire_issue[b] = 1'b1;
           end
         end
 
         S_RES_SUFFIX_DONE: begin
-          nxt.suffix_value = 20'((cur.suffix_value << op_q.count) | {16'd0, engine_value});
-          nxt.suffix_bits = cur.suffix_bits - {2'd0, op_q.count};
-          nxt.state = S_RES_SUFFIX;
+          fire_next[b].suffix_value = 20'((cur.suffix_value << op_q.count) | {16'd0, engine_value});
+          fire_next[b].suffix_bits = cur.suffix_bits - {2'd0, op_q.count};
+          fire_next[b].state = S_RES_SUFFIX;
           if (cur.suffix_bits != {2'd0, op_q.count}) begin
-            issue = 1'b1;
-            issue_op = bypass_op(chunk(3'd4, cur.suffix_bits - {2'd0, op_q.count}), 1'b0, 1'b0, 1'b0, 1'b0);
-            nxt.state = S_RES_SUFFIX_DONE;
+            fire_issue[b] = 1'b1;
+            fire_op[b] = bypass_op(chunk(3'd4, cur.suffix_bits - {2'd0, op_q.count}), 1'b0, 1'b0, 1'b0, 1'b0);
+            fire_next[b].state = S_RES_SUFFIX_DONE;
           end
         end
 
