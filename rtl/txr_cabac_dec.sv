@@ -957,7 +957,8 @@ module txr_cabac_dec
   logic [3:0]  engine_value;
   logic [2:0]  engine_taken;
   logic [6:0]  engine_state;
-  logic [31:0] engine_row;
+  logic [1:0][6:0]  engine_bin_state;
+  logic [1:0][31:0] engine_bin_row;
   logic [31:0] read_row;
   logic [31:0] read_row_other;
   logic        engine_start;
@@ -3853,7 +3854,8 @@ module txr_cabac_dec
   logic        bypass_ended;
   logic [2:0]  bypass_total;
   logic [3:0]  bypass_bits;
-  logic        forward;
+  logic [1:0][6:0]  load_state;
+  logic [1:0][31:0] load_row;
 
   assign bypass_stopped = op_q.unary && (engine_taken != 3'd0) && !engine_value[0];
   assign bypass_ended = (op_q.end_stop && bypass_stopped) || (op_q.end_full && (engine_taken == op_q.count));
@@ -3864,13 +3866,27 @@ module txr_cabac_dec
   assign engine_flush = (cur.state == S_SWITCH) && !cur.flushed;
   assign engine_rearm = engine_flush && engine_flush_done;
 
-  // the bin issued in the decode cycle of the same context takes its updated state
   assign read_select = engine_fire && engine_bin;
-  assign forward = engine_fire && (op_q.kind == OP_REGULAR) &&
-                   (engine_bin ? (read_index[1] == op_q.index) : (read_index[0] == op_q.index));
   assign context_index = op_waiting ? op_q.index : read_index[0];
   assign read_hit = read_select ? read_ready[1] && (read_index[1] == issue_op.index) :
                                   read_ready[0] && (read_index[0] == issue_op.index);
+
+  // The next bin's state and row are formed for either value of the bin in decode, which then
+  // only selects. A next bin of the same context takes the updated state.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      if (engine_fire && (op_q.kind == OP_REGULAR) && (read_index[b] == op_q.index)) begin
+        load_state[b] = engine_bin_state[b];
+        load_row[b] = engine_bin_row[b];
+      end else if (engine_fire && (b == 1)) begin
+        load_state[b] = read_state_other;
+        load_row[b] = read_row_other;
+      end else begin
+        load_state[b] = read_state;
+        load_row[b] = read_row;
+      end
+    end
+  end
 
   always_comb begin
     push_d = 1'b0;
@@ -3924,16 +3940,8 @@ module txr_cabac_dec
 
       // the rLPS row is looked up with the read, so that the decode cycle only picks a quarter
       if (!op_pending || !op_ready || engine_fire) begin
-        if (forward) begin
-          op_state <= engine_state;
-          op_row <= engine_row;
-        end else if (read_select) begin
-          op_state <= read_state_other;
-          op_row <= read_row_other;
-        end else begin
-          op_state <= read_state;
-          op_row <= read_row;
-        end
+        op_state <= load_state[engine_bin];
+        op_row <= load_row[engine_bin];
       end
 
       if (engine_fire) begin
@@ -3990,7 +3998,8 @@ module txr_cabac_dec
     .bypass_value  (engine_value),
     .taken         (engine_taken),
     .next_state    (engine_state),
-    .next_row      (engine_row),
+    .bin_state     (engine_bin_state),
+    .bin_row       (engine_bin_row),
     .table_index_0 (read_state[6:1]),
     .table_index_1 (read_state_other[6:1]),
     .table_row_0   (read_row),

@@ -27,7 +27,8 @@ module txr_dec_engine (
   output logic [3:0]  bypass_value,
   output logic [2:0]  taken,
   output logic [6:0]  next_state,
-  output logic [31:0] next_row,
+  output logic [1:0][6:0]  bin_state,
+  output logic [1:0][31:0] bin_row,
 
   input  logic [5:0]  table_index_0,
   input  logic [5:0]  table_index_1,
@@ -163,13 +164,21 @@ module txr_dec_engine (
   assign lps_index = NEXT_STATE_LPS[state_index];
   assign mps_index = (state_index == 6'd62) ? 6'd62 : state_index + 6'd1;
 
+  logic [6:0] lps_state;
+  logic [6:0] mps_state;
+
+  assign lps_state = {lps_index, (state_index == 6'd0) ? !op_state[0] : op_state[0]};
+  assign mps_state = {mps_index, op_state[0]};
+  assign next_state = is_lps ? lps_state : mps_state;
+
+  // successors by the value of the bin, which is the LPS where it differs from the MPS
   always_comb begin
-    if (is_lps) begin
-      next_state = {lps_index, (state_index == 6'd0) ? !op_state[0] : op_state[0]};
-      next_row = lps_row(lps_index);
+    if (op_state[0]) begin
+      bin_state = {mps_state, lps_state};
+      bin_row = {lps_row(mps_index), lps_row(lps_index)};
     end else begin
-      next_state = {mps_index, op_state[0]};
-      next_row = lps_row(mps_index);
+      bin_state = {lps_state, mps_state};
+      bin_row = {lps_row(lps_index), lps_row(mps_index)};
     end
   end
 
