@@ -941,6 +941,7 @@ module txr_cabac_dec
 
   // decode stage
   logic        op_pending;
+  logic        op_idle;
   logic        op_waiting;
   op_t         op_q;
   logic [6:0]  op_state;
@@ -3862,7 +3863,7 @@ module txr_cabac_dec
   assign bypass_total = accumulated_count + engine_taken;
   assign bypass_bits = 4'(accumulated_bins << engine_taken) | engine_value;
 
-  assign engine_start = (cur.state == S_CTU_TAKE) && !cur.engine_ready && !op_pending;
+  assign engine_start = (cur.state == S_CTU_TAKE) && !cur.engine_ready && op_idle;
   assign engine_flush = (cur.state == S_SWITCH) && !cur.flushed;
   assign engine_rearm = engine_flush && engine_flush_done;
 
@@ -3912,6 +3913,7 @@ module txr_cabac_dec
   always_ff @(posedge clk) begin
     if (rst) begin
       op_pending <= 1'b0;
+      op_idle <= 1'b1;
       op_ready <= 1'b0;
       op_waiting <= 1'b0;
       op_q <= '0;
@@ -3926,8 +3928,10 @@ module txr_cabac_dec
       accumulated_bins <= 4'd0;
     end else begin
       // A regular bin whose context was not read ahead waits a cycle for the read. The wait
-      // has a register of its own, which selects the read index without the op_pending load.
+      // and the inverse of op_pending have registers of their own, so that the read index
+      // and the engine do not carry the parser's load on op_pending.
       op_waiting <= issue && (issue_op.kind == OP_REGULAR) && !read_hit;
+      op_idle <= !issue && (engine_fire || op_idle);
       if (issue) begin
         op_pending <= 1'b1;
         op_ready <= (issue_op.kind != OP_REGULAR) || read_hit;
@@ -3939,7 +3943,7 @@ module txr_cabac_dec
       end
 
       // the rLPS row is looked up with the read, so that the decode cycle only picks a quarter
-      if (!op_pending || !op_ready || engine_fire) begin
+      if (op_idle || !op_ready || engine_fire) begin
         op_state <= load_state[engine_bin];
         op_row <= load_row[engine_bin];
       end
@@ -3985,7 +3989,7 @@ module txr_cabac_dec
     .flush         (engine_flush),
     .rearm         (engine_rearm),
     .flush_done    (engine_flush_done),
-    .op_valid      (op_pending && op_ready),
+    .op_valid      (!op_idle && op_ready),
     .op_kind       (op_q.kind),
     .op_state      (op_state),
     .op_row        (op_row),
