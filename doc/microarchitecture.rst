@@ -156,7 +156,10 @@ Context numbering
 The decoder reads its working set through two ports. In each cycle it
 prepares two registered context indices, one for each value of the bin being
 decoded, reads both, and the decoded bin selects one. A missed prediction
-costs one cycle. The context written in the cycle before is bypassed.
+costs one cycle. A context updated by the bin in decode is forwarded to the
+next bin. The update is written into the set one cycle after the decode, and
+until then both ports and the save path take it from the pending write, so
+the engine's result drives one register and not all 154 states.
 
 The working set has 154 contexts, numbered in this order (offset, count):
 sao_merge_flag 0 (1), sao_type_idx 1 (1), split_cu_flag 2 (3),
