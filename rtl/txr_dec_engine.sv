@@ -27,7 +27,8 @@ module txr_dec_engine (
   output logic [3:0]  bypass_value,
   output logic [2:0]  taken,
   output logic [6:0]  next_state,
-  output logic [31:0] next_row,
+  output logic [1:0][6:0]  bin_state,
+  output logic [1:0][31:0] bin_row,
 
   input  logic [5:0]  table_index_0,
   input  logic [5:0]  table_index_1,
@@ -87,6 +88,7 @@ module txr_dec_engine (
   logic        last_seen;
   logic [8:0]  range_q;
   logic [8:0]  offset_q;
+  logic [3:0]  quarter_q;
 
   logic        bits_ok;
   logic [3:0]  consumed;
@@ -115,14 +117,10 @@ module txr_dec_engine (
 
   assign state_index = op_state[6:1];
 
-  always_comb begin
-    case (range_q[7:6])
-      2'd0: range_lps = op_row[7:0];
-      2'd1: range_lps = op_row[15:8];
-      2'd2: range_lps = op_row[23:16];
-      default: range_lps = op_row[31:24];
-    endcase
-  end
+  // the quarter of the range is held one-hot beside the range, so that the rLPS pick
+  // is one and-or level behind a register of its own
+  assign range_lps = ({8{quarter_q[0]}} & op_row[7:0]) | ({8{quarter_q[1]}} & op_row[15:8]) |
+                     ({8{quarter_q[2]}} & op_row[23:16]) | ({8{quarter_q[3]}} & op_row[31:24]);
 
   // offset >= range - rLPS is tested as range - offset - 1 < rLPS, so that the subtraction
   // needs only registers (the offset is always below the range)
@@ -166,13 +164,21 @@ module txr_dec_engine (
   assign lps_index = NEXT_STATE_LPS[state_index];
   assign mps_index = (state_index == 6'd62) ? 6'd62 : state_index + 6'd1;
 
+  logic [6:0] lps_state;
+  logic [6:0] mps_state;
+
+  assign lps_state = {lps_index, (state_index == 6'd0) ? !op_state[0] : op_state[0]};
+  assign mps_state = {mps_index, op_state[0]};
+  assign next_state = is_lps ? lps_state : mps_state;
+
+  // successors by the value of the bin, which is the LPS where it differs from the MPS
   always_comb begin
-    if (is_lps) begin
-      next_state = {lps_index, (state_index == 6'd0) ? !op_state[0] : op_state[0]};
-      next_row = lps_row(lps_index);
+    if (op_state[0]) begin
+      bin_state = {mps_state, lps_state};
+      bin_row = {lps_row(mps_index), lps_row(lps_index)};
     end else begin
-      next_state = {mps_index, op_state[0]};
-      next_row = lps_row(mps_index);
+      bin_state = {lps_state, mps_state};
+      bin_row = {lps_row(lps_index), lps_row(mps_index)};
     end
   end
 
@@ -323,9 +329,11 @@ module txr_dec_engine (
     if (rst) begin
       range_q <= 9'd510;
       offset_q <= 9'd0;
+      quarter_q <= 4'b1000;
     end else begin
       range_q <= range_next;
       offset_q <= offset_next;
+      quarter_q <= 4'd1 << range_next[7:6];
     end
   end
 
