@@ -152,7 +152,6 @@ module txr_enc_tree
   logic       chroma_tu;
   logic       luma_flag_coded;
   logic       qp_needed;
-  logic [6:0] node_index;
   logic [5:0] q8;
   logic [7:0] p4;
 
@@ -162,22 +161,37 @@ module txr_enc_tree
   assign q8 = {y4_q[3:1], x4_q[3:1]};
   assign p4 = {y4_q, x4_q};
 
-  always_comb begin
-    case (level_q)
-      3'd0: node_index = 7'd0;
-      3'd1: node_index = 7'd1 + 7'({y4_q[3], x4_q[3]});
-      3'd2: node_index = 7'd5 + 7'({y4_q[3:2], x4_q[3:2]});
-      default: node_index = 7'd21 + 7'({y4_q[3:1], x4_q[3:1]});
+  // Node flags are read from the side buses a cycle ahead, for the start node, the first child
+  // and the next node in z-order, so that the step logic sees only registered flags.
+  function automatic logic [5:0] node_flags(input logic [2:0] level, input logic [3:0] x4, input logic [3:0] y4);
+    logic [6:0] index;
+    logic [2:0] up;
+    case (level)
+      3'd0: index = 7'd0;
+      3'd1: index = 7'd1 + 7'({y4[3], x4[3]});
+      3'd2: index = 7'd5 + 7'({y4[3:2], x4[3:2]});
+      default: index = 7'd21 + 7'({y4[3:1], x4[3:1]});
     endcase
-    node_split = level_q <= 3'd3 && split[node_index];
+    up = level - 3'd1;
+    return {level <= 3'd3 && split[index],
+            luma_coded(level, x4, y4),
+            chroma_coded(level, x4[3:1], y4[3:1], cb_l1, cb_l2, nz[319:256]),
+            chroma_coded(level, x4[3:1], y4[3:1], cr_l1, cr_l2, nz[383:320]),
+            chroma_coded(up, x4[3:1], y4[3:1], cb_l1, cb_l2, nz[319:256]),
+            chroma_coded(up, x4[3:1], y4[3:1], cr_l1, cr_l2, nz[383:320])};
+  endfunction
+
+  logic [5:0] flags_q;
+
+  always_comb begin
+    node_split = flags_q[5];
+    luma_node = flags_q[4];
+    cb_node = flags_q[3];
+    cr_node = flags_q[2];
+    cb_parent = flags_q[1];
+    cr_parent = flags_q[0];
     split_coded = level_q <= 3'd3 && log2_size <= max_tb_log2 && log2_size > min_tb_log2
                && depth < max_depth_q && !(intra_split_q && depth == '0);
-
-    luma_node = luma_coded(level_q, x4_q, y4_q);
-    cb_node = chroma_coded(level_q, x4_q[3:1], y4_q[3:1], cb_l1, cb_l2, nz[319:256]);
-    cr_node = chroma_coded(level_q, x4_q[3:1], y4_q[3:1], cr_l1, cr_l2, nz[383:320]);
-    cb_parent = chroma_coded(level_q - 3'd1, x4_q[3:1], y4_q[3:1], cb_l1, cb_l2, nz[319:256]);
-    cr_parent = chroma_coded(level_q - 3'd1, x4_q[3:1], y4_q[3:1], cr_l1, cr_l2, nz[383:320]);
     cu_any = luma_node | cb_node | cr_node;
     chroma_tu = cb_node | cr_node;
     luma_flag_coded = intra_q || depth != '0 || cb_node || cr_node;
@@ -188,8 +202,10 @@ module txr_enc_tree
   logic [4:0]  qp_abs;
   logic [4:0]  qp_suffix_value;
   logic [2:0]  qp_suffix_msb;
-  logic [3:0]  qp_suffix_length;
-  logic [8:0]  qp_suffix_bins;
+  logic [4:0]  qp_abs_q;
+  logic        qp_negative_q;
+  logic [3:0]  qp_suffix_length_q;
+  logic [8:0]  qp_suffix_bins_q;
   logic [3:0]  qp_chunk;
   logic [2:0]  qp_chunk_count;
 
@@ -202,15 +218,25 @@ module txr_enc_tree
         qp_suffix_msb = 3'(b);
       end
     end
-    qp_suffix_length = {qp_suffix_msb, 1'b1};
-    qp_suffix_bins = 9'(((10'd1 << qp_suffix_msb) - 10'd1) << (qp_suffix_msb + 3'd1))
-                   | {4'd0, qp_suffix_value & ~(5'h1f << qp_suffix_msb)};
-    qp_chunk = 4'(qp_suffix_bins >> (qp_suffix_length - qp_pos_q - 4'd4));
-    if (qp_suffix_length - qp_pos_q >= 4'd4) begin
+  end
+
+  // The delta settles at the CU token, at least two cycles before the first cu_qp_delta bin, so
+  // its binarization is registered here.
+  always_ff @(posedge clk) begin
+    qp_abs_q <= qp_abs;
+    qp_negative_q <= qp_delta[6];
+    qp_suffix_length_q <= {qp_suffix_msb, 1'b1};
+    qp_suffix_bins_q <= 9'(((10'd1 << qp_suffix_msb) - 10'd1) << (qp_suffix_msb + 3'd1))
+                      | {4'd0, qp_suffix_value & ~(5'h1f << qp_suffix_msb)};
+  end
+
+  always_comb begin
+    qp_chunk = 4'(qp_suffix_bins_q >> (qp_suffix_length_q - qp_pos_q - 4'd4));
+    if (qp_suffix_length_q - qp_pos_q >= 4'd4) begin
       qp_chunk_count = 3'd4;
     end else begin
-      qp_chunk_count = 3'(qp_suffix_length - qp_pos_q);
-      qp_chunk = 4'(qp_suffix_bins & ~(9'h1ff << qp_chunk_count));
+      qp_chunk_count = 3'(qp_suffix_length_q - qp_pos_q);
+      qp_chunk = 4'(qp_suffix_bins_q & ~(9'h1ff << qp_chunk_count));
     end
   end
 
@@ -293,7 +319,7 @@ module txr_enc_tree
         case (qp_phase_q)
           2'd0: begin
             w_op_ctx = 8'(CTX_QP_DELTA) + 8'(qp_count_q != '0);
-            w_op_bin = 5'(qp_count_q) < qp_abs;
+            w_op_bin = 5'(qp_count_q) < qp_abs_q;
           end
           2'd1: begin
             w_op_bypass = 1'b1;
@@ -303,7 +329,7 @@ module txr_enc_tree
           default: begin
             w_op_bypass = 1'b1;
             w_op_count = 3'd1;
-            w_op_bins = {3'b000, qp_delta[6]};
+            w_op_bins = {3'b000, qp_negative_q};
           end
         endcase
       end
@@ -333,7 +359,7 @@ module txr_enc_tree
   end
 
   // end of a step
-  assign qp_last_op = qp_phase_q == 2'd2 || (qp_phase_q == 2'd0 && qp_abs == '0);
+  assign qp_last_op = qp_phase_q == 2'd2 || (qp_phase_q == 2'd0 && qp_abs_q == '0);
   assign take = w_op_valid && queue_room;
 
   always_comb begin
@@ -361,6 +387,34 @@ module txr_enc_tree
       end
     end
     leave = trailing >= 3'd4 - cu_level_q;
+  end
+
+  logic [2:0] next_level;
+  logic [3:0] next_x4;
+  logic [3:0] next_y4;
+  logic [5:0] next_flags;
+  logic [5:0] child_flags;
+
+  always_comb begin
+    if (!active_q) begin
+      next_level = 3'd3 - 3'(cu_size);
+      next_x4 = {cu_x8, 1'b0};
+      next_y4 = {cu_y8, 1'b0};
+    end else begin
+      next_level = 3'd4 - trailing;
+      next_x4 = {z_next[6], z_next[4], z_next[2], z_next[0]};
+      next_y4 = {z_next[7], z_next[5], z_next[3], z_next[1]};
+    end
+    next_flags = node_flags(next_level, next_x4, next_y4);
+    child_flags = node_flags(level_q + 3'd1, x4_q, y4_q);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!active_q) begin
+      flags_q <= next_flags;
+    end else if (node_end) begin
+      flags_q <= node_split ? child_flags : next_flags;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -472,15 +526,15 @@ module txr_enc_tree
       case (qp_phase_q)
         2'd0: begin
           qp_count_q <= qp_count_q + 3'd1;
-          if (qp_abs == '0) begin
+          if (qp_abs_q == '0) begin
             qp_count_q <= '0;
-          end else if (5'(qp_count_q) >= qp_abs || qp_count_q == 3'd4) begin
-            qp_phase_q <= qp_abs >= 5'd5 ? 2'd1 : 2'd2;
+          end else if (5'(qp_count_q) >= qp_abs_q || qp_count_q == 3'd4) begin
+            qp_phase_q <= qp_abs_q >= 5'd5 ? 2'd1 : 2'd2;
           end
         end
         2'd1: begin
           qp_pos_q <= qp_pos_q + 4'd4;
-          if (qp_pos_q + 4'd4 >= qp_suffix_length) begin
+          if (qp_pos_q + 4'd4 >= qp_suffix_length_q) begin
             qp_phase_q <= 2'd2;
           end
         end
