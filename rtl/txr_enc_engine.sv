@@ -77,6 +77,9 @@ module txr_enc_engine (
   logic        out_valid_q;
   logic [7:0]  out_byte_q;
   logic        out_last_q;
+  logic        skid_valid_q;
+  logic [7:0]  skid_byte_q;
+  logic        skid_last_q;
 
   // regular bin
   logic [1:0]  quarter;
@@ -336,20 +339,40 @@ module txr_enc_engine (
   end
 
   // carry resolution and release
-  logic        out_go;
+  logic        release_go;
   logic        release_empty;
   logic        release_single;
   logic        resolve_go;
   logic        new_ff;
+  logic        emit;
+  logic [7:0]  emit_byte;
+  logic        emit_last;
+  logic        out_free;
 
-  assign out_go = !out_valid_q || byte_ready;
+  // The release runs while the skid register is empty, so the packer's ready reaches only the
+  // two output registers.
+  assign release_go = !skid_valid_q;
   assign release_empty = !head_valid_q && rel_run_q == '0 && !tail_valid_q;
   assign release_single = (head_valid_q && rel_run_q == '0 && !tail_valid_q)
                        || (!head_valid_q && rel_run_q == 16'd1 && !tail_valid_q)
                        || (!head_valid_q && rel_run_q == '0 && tail_valid_q);
-  assign resolve_go = release_empty || (out_go && release_single);
+  assign resolve_go = release_empty || (release_go && release_single);
   assign event_take = event_valid && resolve_go;
   assign new_ff = event_has_byte && event_byte == 8'hff && !event_last;
+  assign emit = release_go && !release_empty;
+
+  always_comb begin
+    if (head_valid_q) begin
+      emit_byte = head_byte_q;
+      emit_last = 1'b0;
+    end else if (rel_run_q != '0) begin
+      emit_byte = rel_run_byte_q;
+      emit_last = 1'b0;
+    end else begin
+      emit_byte = tail_byte_q;
+      emit_last = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -358,18 +381,13 @@ module txr_enc_engine (
       head_valid_q <= 1'b0;
       rel_run_q <= '0;
       tail_valid_q <= 1'b0;
-      out_valid_q <= 1'b0;
     end else begin
-      if (out_go) begin
-        out_valid_q <= 1'b0;
+      if (release_go) begin
         if (head_valid_q) begin
-          out_valid_q <= 1'b1;
           head_valid_q <= 1'b0;
         end else if (rel_run_q != '0) begin
-          out_valid_q <= 1'b1;
           rel_run_q <= rel_run_q - 16'd1;
         end else if (tail_valid_q) begin
-          out_valid_q <= 1'b1;
           tail_valid_q <= 1'b0;
         end
       end
@@ -406,18 +424,6 @@ module txr_enc_engine (
   end
 
   always_ff @(posedge clk) begin
-    if (out_go) begin
-      if (head_valid_q) begin
-        out_byte_q <= head_byte_q;
-        out_last_q <= 1'b0;
-      end else if (rel_run_q != '0) begin
-        out_byte_q <= rel_run_byte_q;
-        out_last_q <= 1'b0;
-      end else begin
-        out_byte_q <= tail_byte_q;
-        out_last_q <= 1'b1;
-      end
-    end
     if (event_take) begin
       if (event_carry) begin
         head_byte_q <= held_byte_q + 8'd1;
@@ -435,10 +441,37 @@ module txr_enc_engine (
     end
   end
 
+  // output and skid registers
+  assign out_free = !out_valid_q || byte_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+    end else if (out_free) begin
+      out_valid_q <= skid_valid_q || emit;
+      skid_valid_q <= 1'b0;
+    end else if (emit) begin
+      skid_valid_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_free) begin
+      out_byte_q <= skid_valid_q ? skid_byte_q : emit_byte;
+      out_last_q <= skid_valid_q ? skid_last_q : emit_last;
+    end
+    if (emit) begin
+      skid_byte_q <= emit_byte;
+      skid_last_q <= emit_last;
+    end
+  end
+
   assign byte_valid = out_valid_q;
   assign byte_data = out_byte_q;
   assign byte_last = out_last_q;
 
-  assign busy = flush_q || chunk_valid_q || pad_q || event_valid || !release_empty || out_valid_q;
+  assign busy = flush_q || chunk_valid_q || pad_q || event_valid || !release_empty || out_valid_q
+              || skid_valid_q;
 
 endmodule
