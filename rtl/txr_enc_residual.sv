@@ -123,7 +123,7 @@ module txr_enc_residual
   logic [2:0]  sub_y_q;
   logic [8:0]  group_q;
   logic [8:0]  next_group;
-  logic        group_nz;
+  logic        group_nz_q;
   logic [2:0]  sub_limit;
   logic        right_coded;
   logic        below_coded;
@@ -133,7 +133,7 @@ module txr_enc_residual
   assign block_ready = dispatch_q == D_IDLE;
   assign sub_limit = 3'((4'd1 << (log2_q - 3'd2)) - 4'd1);
 
-  // the group of the next index is registered ahead of its nz lookup
+  // the group of the next index and its coded flag are registered ahead of the fetch
   always_comb begin
     next_index = dispatch_q == D_PREPARE ? index_q : index_q - 6'd1;
     next_pos = position_of_group(log2_q, scan_q, next_index);
@@ -145,10 +145,9 @@ module txr_enc_residual
   end
 
   always_comb begin
-    group_nz = nz[group_q];
     right_coded = sub_x_q != sub_limit && coded_map_q[{sub_y_q, 3'(sub_x_q + 3'd1)}];
     below_coded = sub_y_q != sub_limit && coded_map_q[{3'(sub_y_q + 3'd1), sub_x_q}];
-    found = group_nz || index_q == '0;
+    found = group_nz_q || index_q == '0;
     group_last = dispatch_q == D_SEARCH || index_q == last_index_q;
   end
 
@@ -179,8 +178,8 @@ module txr_enc_residual
 
   assign slot_free = slot_q == SLOT_EMPTY || (slot_q == SLOT_FULL && slot_take);
   assign fetch_ready = (dispatch_q == D_SEARCH && found) || dispatch_q == D_FETCH;
-  assign fetch = fetch_ready && slot_free && (!group_nz || er_ready);
-  assign er_valid = fetch_ready && slot_free && group_nz;
+  assign fetch = fetch_ready && slot_free && (!group_nz_q || er_ready);
+  assign er_valid = fetch_ready && slot_free && group_nz_q;
   assign er_buf = buf_q;
   assign er_group = group_q;
 
@@ -201,7 +200,7 @@ module txr_enc_residual
         slot_q <= SLOT_EMPTY;
       end
       if (fetch) begin
-        slot_q <= group_nz ? SLOT_READ : SLOT_FULL;
+        slot_q <= group_nz_q ? SLOT_READ : SLOT_FULL;
       end
       if (er_rdata_valid && slot_q == SLOT_READ) begin
         slot_q <= SLOT_FULL;
@@ -226,20 +225,22 @@ module txr_enc_residual
       sub_x_q <= next_pos[2:0];
       sub_y_q <= next_pos[5:3];
       group_q <= next_group;
+      group_nz_q <= nz[next_group];
     end else if (fetch) begin
       index_q <= index_q - 6'd1;
       sub_x_q <= next_pos[2:0];
       sub_y_q <= next_pos[5:3];
       group_q <= next_group;
+      group_nz_q <= nz[next_group];
       if (dispatch_q == D_SEARCH) begin
         last_index_q <= index_q;
       end
-      coded_map_q[{sub_y_q, sub_x_q}] <= group_nz;
+      coded_map_q[{sub_y_q, sub_x_q}] <= group_nz_q;
       slot_index_q <= index_q;
       slot_last_q <= group_last;
       slot_x_q <= sub_x_q;
       slot_y_q <= sub_y_q;
-      slot_nz_q <= group_nz;
+      slot_nz_q <= group_nz_q;
       slot_prev_q <= {below_coded, right_coded};
       slot_cidx_q <= cidx_q;
       slot_log2_q <= log2_q;
@@ -247,7 +248,7 @@ module txr_enc_residual
       slot_ts_coded_q <= ts_coded_q;
       slot_ts_q <= ts_q;
       slot_hiding_q <= hiding_q;
-      if (!group_nz) begin
+      if (!group_nz_q) begin
         slot_data_q <= '0;
       end
     end else if (dispatch_q == D_SEARCH && !found) begin
@@ -255,6 +256,7 @@ module txr_enc_residual
       sub_x_q <= next_pos[2:0];
       sub_y_q <= next_pos[5:3];
       group_q <= next_group;
+      group_nz_q <= nz[next_group];
     end
     if (er_rdata_valid && slot_q == SLOT_READ) begin
       slot_data_q <= in_scan_order;
