@@ -57,24 +57,26 @@ module txr_rq_lane (
   end
 
   // round, and keep the remainder for sign hiding
+  // the offset is below 2^qbits, so the rounding carries out of the low bits exactly when they
+  // reach 2^qbits - offset, and a compare with that limit stands in for the offset add
   logic        sign;
-  logic [30:0] total;
+  logic [30:0] size;
   logic [26:0] mask;
-  logic [26:0] remainder;
-  logic [27:0] above;
-  logic [26:0] below;
+  logic [26:0] low;
+  logic [26:0] limit;
+  logic        wrap;
 
   assign sign = stage_product[31];
-  assign total = 31'((stage_product[30:0] ^ {31{sign}}) + 31'(sign) + 31'(offset));
+  assign size = sign ? 31'(-stage_product[30:0]) : stage_product[30:0];
   assign mask = 27'((28'd1 << qbits) - 28'd1);
-  assign remainder = total[26:0] & mask;
-  assign above = {1'b0, remainder} - {2'b0, offset};
-  assign below = 27'(offset) - remainder;
+  assign low = size[26:0] & mask;
+  assign limit = 27'((28'd1 << qbits) - 28'(offset));
+  assign wrap = low >= limit;
 
   // the magnitude stays below 13108 for every QP and size, so no clip to 32767 is needed
-  assign magnitude = 14'(total >> qbits);
+  assign magnitude = 14'(size >> qbits) + 14'(wrap);
   assign negative = sign;
-  assign up = !above[27] && above != 28'd0;
-  assign gain = above[27] ? below : above[26:0];
+  assign up = !wrap && low != '0;
+  assign gain = wrap ? 27'(-low) & mask : low;
 
 endmodule
