@@ -327,7 +327,9 @@ module txr_requant #(
   logic [6:0] next_end;
   logic [SLICE_BITS-1:0] slot_wait;
 
-  assign pick_take = pick_valid && (!next_valid || next_take);
+  // the pick moves only into an empty next stage, so the read grant stays off the group search
+  // and reads still leave every SLICES cycles
+  assign pick_take = pick_valid && !next_valid;
   assign rr_valid = next_valid && slot_wait == '0;
   assign rr_buf = current;
   assign rr_group = next_group;
