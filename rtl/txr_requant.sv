@@ -121,6 +121,7 @@ module txr_requant #(
   state_t state_next;
 
   logic             current;
+  logic             port_buf;
   logic [2:0][5:0]  qp_out;
   logic [6:0]       cursor;
   logic [2:0]       cu_x8;
@@ -331,7 +332,7 @@ module txr_requant #(
   // and reads still leave every SLICES cycles
   assign pick_take = pick_valid && !next_valid;
   assign rr_valid = next_valid && slot_wait == '0;
-  assign rr_buf = current;
+  assign rr_buf = port_buf;
   assign rr_group = next_group;
   assign next_take = rr_valid && rr_ready;
 
@@ -689,12 +690,12 @@ module txr_requant #(
   end
 
   assign rw_valid = write_valid;
-  assign rw_buf = current;
+  assign rw_buf = port_buf;
   assign rw_group = write_group;
   assign rw_data = write_data;
 
   assign rq_nz_valid = write_done;
-  assign rq_nz_buf = current;
+  assign rq_nz_buf = port_buf;
   assign rq_nz_group = write_group;
   assign rq_nz_value = write_coded;
 
@@ -712,11 +713,11 @@ module txr_requant #(
   // progress
   assign walker_done = (state == DRAIN_CU && pipe_empty && !keep_load) || (state == END_CTB && pipe_empty);
   assign rq_done_valid = walker_done || (write_done && write_last);
-  assign rq_done_buf = current;
+  assign rq_done_buf = port_buf;
   assign rq_done_cells = walker_done ? (state == END_CTB ? 7'd64 : cu_end) : write_end;
 
   assign rq_qp_valid = state == WAIT_QP && qp_valid;
-  assign rq_qp_buf = current;
+  assign rq_qp_buf = port_buf;
   assign rq_qp_value = qp_value;
 
   assign qp_req_valid = state == ASK_QP && clk_en;
@@ -806,6 +807,16 @@ module txr_requant #(
       if (state == END_CTB && pipe_empty) begin
         current <= !current;
       end
+    end
+  end
+
+  // the CU buffer ports take their own copy of the buffer select, because current also drives
+  // every side-bus mux and its fan-out delay would reach the buffer's grants
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_buf <= 1'b0;
+    end else if (state == END_CTB && pipe_empty) begin
+      port_buf <= !port_buf;
     end
   end
 
