@@ -550,6 +550,7 @@ module txr_requant #(
   tag_t                  stage2_tag;
   logic [4:0]            stage2_qbits;
   logic [25:0]           stage2_offset;
+  logic [26:0]           stage2_limit;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -571,6 +572,7 @@ module txr_requant #(
     stage2_tag <= stage1_tag;
     stage2_qbits <= stage1_qbits;
     stage2_offset <= stage1_offset;
+    stage2_limit <= 27'((28'd1 << stage1_qbits) - 28'(stage1_offset));
   end
 
   logic [REQ_LANES-1:0][13:0] lane_magnitude;
@@ -588,6 +590,7 @@ module txr_requant #(
       .quant_scale (stage1_quant_scale),
       .qbits       (stage2_qbits),
       .offset      (stage2_offset),
+      .limit       (stage2_limit),
       .magnitude   (lane_magnitude[i]),
       .negative    (lane_negative[i]),
       .gain        (lane_gain[i]),

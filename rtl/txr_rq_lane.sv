@@ -7,6 +7,7 @@ module txr_rq_lane (
   input  logic [14:0] quant_scale,
   input  logic [4:0]  qbits,
   input  logic [25:0] offset,
+  input  logic [26:0] limit,
   output logic [13:0] magnitude,
   output logic        negative,
   output logic [26:0] gain,
@@ -58,25 +59,26 @@ module txr_rq_lane (
 
   // round, and keep the remainder for sign hiding
   // the offset is below 2^qbits, so the rounding carries out of the low bits exactly when they
-  // reach 2^qbits - offset, and a compare with that limit stands in for the offset add
+  // reach limit (2^qbits - offset), and for a negative product, whose low bits are taken before
+  // the negation, exactly when they are nonzero and at most the offset
   logic        sign;
-  logic [30:0] size;
   logic [26:0] mask;
   logic [26:0] low;
-  logic [26:0] limit;
+  logic [13:0] high;
   logic        wrap;
+  logic        carry;
 
   assign sign = stage_product[31];
-  assign size = sign ? 31'(-stage_product[30:0]) : stage_product[30:0];
   assign mask = 27'((28'd1 << qbits) - 28'd1);
-  assign low = size[26:0] & mask;
-  assign limit = 27'((28'd1 << qbits) - 28'(offset));
-  assign wrap = low >= limit;
+  assign low = stage_product[26:0] & mask;
+  assign high = 14'((stage_product[30:0] ^ {31{sign}}) >> qbits);
+  assign wrap = sign ? low != '0 && 27'(offset) >= low : low >= limit;
+  assign carry = sign ? low == '0 || wrap : wrap;
 
   // the magnitude stays below 13108 for every QP and size, so no clip to 32767 is needed
-  assign magnitude = 14'(size >> qbits) + 14'(wrap);
+  assign magnitude = high + 14'(carry);
   assign negative = sign;
   assign up = !wrap && low != '0;
-  assign gain = wrap ? 27'(-low) & mask : low;
+  assign gain = wrap != sign ? 27'(-low) & mask : low;
 
 endmodule
