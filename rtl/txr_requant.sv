@@ -121,6 +121,7 @@ module txr_requant #(
   state_t state_next;
 
   logic             current;
+  logic             port_buf;
   logic [2:0][5:0]  qp_out;
   logic [6:0]       cursor;
   logic [2:0]       cu_x8;
@@ -327,9 +328,11 @@ module txr_requant #(
   logic [6:0] next_end;
   logic [SLICE_BITS-1:0] slot_wait;
 
-  assign pick_take = pick_valid && (!next_valid || next_take);
+  // the pick moves only into an empty next stage, so the read grant stays off the group search
+  // and reads still leave every SLICES cycles
+  assign pick_take = pick_valid && !next_valid;
   assign rr_valid = next_valid && slot_wait == '0;
-  assign rr_buf = current;
+  assign rr_buf = port_buf;
   assign rr_group = next_group;
   assign next_take = rr_valid && rr_ready;
 
@@ -547,6 +550,7 @@ module txr_requant #(
   tag_t                  stage2_tag;
   logic [4:0]            stage2_qbits;
   logic [25:0]           stage2_offset;
+  logic [26:0]           stage2_limit;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -568,6 +572,7 @@ module txr_requant #(
     stage2_tag <= stage1_tag;
     stage2_qbits <= stage1_qbits;
     stage2_offset <= stage1_offset;
+    stage2_limit <= 27'((28'd1 << stage1_qbits) - 28'(stage1_offset));
   end
 
   logic [REQ_LANES-1:0][13:0] lane_magnitude;
@@ -585,6 +590,7 @@ module txr_requant #(
       .quant_scale (stage1_quant_scale),
       .qbits       (stage2_qbits),
       .offset      (stage2_offset),
+      .limit       (stage2_limit),
       .magnitude   (lane_magnitude[i]),
       .negative    (lane_negative[i]),
       .gain        (lane_gain[i]),
@@ -687,12 +693,12 @@ module txr_requant #(
   end
 
   assign rw_valid = write_valid;
-  assign rw_buf = current;
+  assign rw_buf = port_buf;
   assign rw_group = write_group;
   assign rw_data = write_data;
 
   assign rq_nz_valid = write_done;
-  assign rq_nz_buf = current;
+  assign rq_nz_buf = port_buf;
   assign rq_nz_group = write_group;
   assign rq_nz_value = write_coded;
 
@@ -710,11 +716,11 @@ module txr_requant #(
   // progress
   assign walker_done = (state == DRAIN_CU && pipe_empty && !keep_load) || (state == END_CTB && pipe_empty);
   assign rq_done_valid = walker_done || (write_done && write_last);
-  assign rq_done_buf = current;
+  assign rq_done_buf = port_buf;
   assign rq_done_cells = walker_done ? (state == END_CTB ? 7'd64 : cu_end) : write_end;
 
   assign rq_qp_valid = state == WAIT_QP && qp_valid;
-  assign rq_qp_buf = current;
+  assign rq_qp_buf = port_buf;
   assign rq_qp_value = qp_value;
 
   assign qp_req_valid = state == ASK_QP && clk_en;
@@ -804,6 +810,16 @@ module txr_requant #(
       if (state == END_CTB && pipe_empty) begin
         current <= !current;
       end
+    end
+  end
+
+  // the CU buffer ports take their own copy of the buffer select, because current also drives
+  // every side-bus mux and its fan-out delay would reach the buffer's grants
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_buf <= 1'b0;
+    end else if (state == END_CTB && pipe_empty) begin
+      port_buf <= !port_buf;
     end
   end
 

@@ -7,6 +7,7 @@ module txr_rq_lane (
   input  logic [14:0] quant_scale,
   input  logic [4:0]  qbits,
   input  logic [25:0] offset,
+  input  logic [26:0] limit,
   output logic [13:0] magnitude,
   output logic        negative,
   output logic [26:0] gain,
@@ -57,24 +58,27 @@ module txr_rq_lane (
   end
 
   // round, and keep the remainder for sign hiding
+  // the offset is below 2^qbits, so the rounding carries out of the low bits exactly when they
+  // reach limit (2^qbits - offset), and for a negative product, whose low bits are taken before
+  // the negation, exactly when they are nonzero and at most the offset
   logic        sign;
-  logic [30:0] total;
   logic [26:0] mask;
-  logic [26:0] remainder;
-  logic [27:0] above;
-  logic [26:0] below;
+  logic [26:0] low;
+  logic [13:0] high;
+  logic        wrap;
+  logic        carry;
 
   assign sign = stage_product[31];
-  assign total = 31'((stage_product[30:0] ^ {31{sign}}) + 31'(sign) + 31'(offset));
   assign mask = 27'((28'd1 << qbits) - 28'd1);
-  assign remainder = total[26:0] & mask;
-  assign above = {1'b0, remainder} - {2'b0, offset};
-  assign below = 27'(offset) - remainder;
+  assign low = stage_product[26:0] & mask;
+  assign high = 14'((stage_product[30:0] ^ {31{sign}}) >> qbits);
+  assign wrap = sign ? low != '0 && 27'(offset) >= low : low >= limit;
+  assign carry = sign ? low == '0 || wrap : wrap;
 
   // the magnitude stays below 13108 for every QP and size, so no clip to 32767 is needed
-  assign magnitude = 14'(total >> qbits);
+  assign magnitude = high + 14'(carry);
   assign negative = sign;
-  assign up = !above[27] && above != 28'd0;
-  assign gain = above[27] ? below : above[26:0];
+  assign up = !wrap && low != '0;
+  assign gain = wrap != sign ? 27'(-low) & mask : low;
 
 endmodule
