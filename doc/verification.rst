@@ -177,3 +177,15 @@ take to decode; at a quarter of the dense CTB density, one of them escapes.
 The bench prints the workload's step rate (0.571) without failing on the
 specification's 0.8, which stands open in the pending list.
 
+
+Known misses
+------------
+
+The CU buffer and requantizer unit bench (``tb/unit/txr_rqb_tb.sv``, fed
+the top bench's cases by ``tb/unit/txr_rqb_cases.py``) reports one data
+error in the ``small_cu`` case, at CTB 4 group 269, with and without
+interleaved encoder reads. It fails the same way on the RTL of run r05 and
+after the requantizer changes that followed it, while the top bench passes
+the same case. Its cause has not been found, so it stands as a miss of the
+RTL or of the unit bench's conversion of the case. The unit benches have no
+make target and are not run in CI.
