@@ -9,19 +9,23 @@ r02 probe  before 3104aff  global place, repair  -1852   -1703   n/a      n/a   
 r03        88bb9ed         bench and mutants     n/a     n/a     n/a      n/a       n/a  n/a
 r04        d3892c6         detailed placement    -2040   -5781   -10.3    0.193     n/a  32,973 (185,911 cells)
 r05        6c0745e         global route [2]_     -992    -1630   -64.3    92 [2]_   n/a  33,609 (191,873 cells)
+r06        e71677b         detailed route [3]_   -3111   n/a     -243.4   451       [3]_ as r05
 =========  ==============  ====================  ======  ======  =======  ========  ===  ======================
 
 Timing is at SS in func mode with 5% derates and the clock uncertainty,
 before any clock tree (ideal clocks) up to r04 and with the built tree
 from r05; hold is at FF. The r05 row is the clock stage's own report, with
-parasitics estimated from placement. Area is the
+parasitics estimated from placement, and the r06 row the global route
+stage's, with parasitics estimated from the global routes. Area is the
 synthesized area of cells and macros by Liberty. No run has reached
-detailed routing, so no DRC count exists.
+the end of detailed routing, so no DRC count exists.
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_bench_and_mutants.rst``, ``r04_placement.rst``,
-``r05_place_and_clock_tree.rst``.
+``r05_place_and_clock_tree.rst``, ``r06_routing.rst``.
 
 .. [2] Global routing of r05 was still running, with an overflow of 92
    after 30 iterations; timing is the clock stage's.
 
+.. [3] Detailed routing of r06 was stopped in its second iteration, with
+   139,412 violations after the first; no routed database was written.
