@@ -371,10 +371,11 @@ height. The planning estimate of 6,000 um2 of cells (about 0.12 um2 for each
 of 50,000 cells) gives 32,480 um2, which is 228.0 um by 142.5 um. The
 margins below are worked from that estimate.
 
-Run r04 synthesized 32,973 um2 of cells and macros by Liberty. The
-floorplan sized from it has a core of 313.1 um by 195.5 um (61,214 um2,
-aspect 1.602) inside a die of 317.2 um by 199.8 um, filled to 54.27%. The
-outline is fixed at RTL freeze, which has not been declared.
+Run r07 synthesized 33,726 um2 of cells and macros by Liberty. The
+floorplan sized from it has a core of 316.71 um by 197.64 um (62,594.6
+um2, aspect 1.602) inside a die of 320.777 um by 201.986 um, filled to
+54.28%. The outline is fixed at RTL freeze, which waits until placed
+timing at SS is better than -62 ps (r07 reads -1321 ps).
 
 ==========================  ================================================
 object                      place

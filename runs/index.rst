@@ -10,6 +10,7 @@ r03        88bb9ed         bench and mutants     n/a     n/a     n/a      n/a   
 r04        d3892c6         detailed placement    -2040   -5781   -10.3    0.193     n/a  32,973 (185,911 cells)
 r05        6c0745e         global route [2]_     -992    -1630   -64.3    92 [2]_   n/a  33,609 (191,873 cells)
 r06        e71677b         detailed route [3]_   -3111   n/a     -243.4   451       [3]_ as r05
+r07        dae7c2a         detailed placement    -1321   -1291   -6.9     n/a       n/a  33,726 (192,330 cells)
 =========  ==============  ====================  ======  ======  =======  ========  ===  ======================
 
 Timing is at SS in func mode with 5% derates and the clock uncertainty,
@@ -22,7 +23,8 @@ the end of detailed routing, so no DRC count exists.
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_bench_and_mutants.rst``, ``r04_placement.rst``,
-``r05_place_and_clock_tree.rst``, ``r06_routing.rst``.
+``r05_place_and_clock_tree.rst``, ``r06_routing.rst``,
+``r07_rtl_paths_placement.rst``.
 
 .. [2] Global routing of r05 was still running, with an overflow of 92
    after 30 iterations; timing is the clock stage's.

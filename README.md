@@ -9,26 +9,30 @@ All other syntax passes through bit for bit. The block is one flat level on
 ASAP7 with core_clk at 800 MHz and eight SRAM macros (six fakeram_256x128
 for the two CU buffers, two fakeram7_64x256 for the context sets).
 
-![layout after the clock tree, run r05](runs/r05_clock_tree.png)
+![layout after placement, run r07](runs/r07_place.png)
 
 The block is **not signed off**. The RTL, reference model, bench,
 constraints and the flow through the clock tree and its repair are in
-place at full size (run r05), and its global routing still overflowed (92)
-after 30 iterations. Timing, the clock tree's insertion delay and skew, the
-coder rate and the cell count miss their targets. Detailed routing, GDS and
-a whole sign-off run have not been made yet.
+place at full size. Run r06 routed the r05 clock tree globally (overflow
+451) and was stopped in detailed routing with 139,412 violations after the
+first iteration, so no GDS and no whole sign-off run exist yet. Run r07
+placed the RTL with the shortened decoder, encoder and requantizer paths:
+placed WNS improved from -1438 to -1321 ps, which still misses the
+RTL-freeze gate of -62 ps, so the RTL is not frozen and the outline is not
+yet fixed. Timing, the clock tree's insertion delay and skew, the coder
+rate and the cell count miss their targets.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| bench, all runs on RTL | pass | 10 of 10 pass | `signoff --only bench`, 05c0fd8 |
-| mutants | 26 of 30 and 14 of 20 | pass (27 of 30, 20 of 20), 3 survivors | `signoff --only mutants`, 05c0fd8 |
-| coder steps per cycle (workload) | at least 0.8 | 0.571 (16,384 / 28,704) | bench workload, 05c0fd8 |
-| cells at synthesis | about 50,000 (estimate), sign-off at most 150,000 | 191,873 at REQ_LANES 2 | r05, 3e121ce RTL |
+| bench, all runs on RTL | pass | 15 of 15 pass | `signoff --only bench`, dae7c2a |
+| mutants | 26 of 30 and 14 of 20 | pass (27 of 30, 20 of 20), 3 survivors | `signoff --only mutants`, dae7c2a |
+| coder steps per cycle (workload) | at least 0.8 | 0.571 (16,384 / 28,704) | bench workload, dae7c2a |
+| cells at synthesis | about 50,000 (estimate), sign-off at most 150,000 without buffers and ties | 192,330 (173,040 without buffers and ties) | r07, dae7c2a |
 | macro area | at least 11,539 um2 | 11,539 um2 (LEF outlines) | r05 |
-| outline | 54% at synthesis, aspect 1.6 | 54.26%, core 316.2 x 197.4 um, aspect 1.602 | r05 |
-| placed WNS, SS, func, 5% derates | -62 ps or better (RTL freeze gate) | -1438 ps (TNS -1951 ns) | r05, 6c0745e |
+| outline | 54% at synthesis, aspect 1.6 | 54.28%, core 316.71 x 197.64 um, aspect 1.602 | r07 |
+| placed WNS, SS, func, 5% derates | -62 ps or better (RTL freeze gate) | -1321 ps (TNS -1291 ns) | r07, dae7c2a |
 | WNS after the clock tree and repair, SS, func | 0 | -992 ps (TNS -1630 ns), hold -64.3 ps | r05, 6c0745e |
 | insertion delay, skew (SS, estimated parasitics) | 350 ps, 80 ps | 446.3 ps, 172.7 ps (rqb 140.1 ps) | r05 trunk report |
 | trunk arrival at the gate outputs (SS) | 130 to 180 ps | 106.1 to 150.7 ps | r05 trunk report |
@@ -36,6 +40,7 @@ a whole sign-off run have not been made yet.
 | gated core_clk flops | at least 80% | 98.1% (21,335 of 21,738) | floorplan database, r05 |
 | SLVT share | at most 32% | 23.8% (floorplan), 18.1% (placed, before legalisation) | r05 |
 | scan shift through 16 chains, four-state reset | pass | both pass (scan shift on the clock stage database, reset on the synthesized netlist) | r05, `scripts/scan_shift.py`, `scripts/reset_x.py` |
+| coverage | 90% of lines and branches | 95.6% lines, 94.8% branches | `signoff --only coverage`, dae7c2a |
 | static IR drop | at most 3% per rail | not measured: no routed design | none |
 
 Each run has a record in [runs/](runs/index.rst). Open items stand in
