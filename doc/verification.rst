@@ -132,14 +132,20 @@ Status
 ================================  ==========================================
 run or check                      status
 ================================  ==========================================
-bench runs on RTL                 all ten pass (commit 88bb9ed onwards)
+bench runs on RTL                 all pass (15 items, commit dae7c2a)
 bench on the Yosys reading        workload, findings and budget pass (run
                                   r03)
 mutants                           all 27 of 30, control 20 of 20, three
-                                  survivors (seed 0, signoff 1.6d)
-bench runs on netlists            not run
+                                  survivors (seed 0, signoff 1.6d, commit
+                                  dae7c2a)
+coverage                          95.6% of lines, 94.8% of branches (commit
+                                  dae7c2a)
+bench runs on netlists            ``signoff --only gatesim`` passes 20 of 20
+                                  on the synthesized and clock stage
+                                  netlists of r05; not run on a routed
+                                  netlist
 floorplan check and placement     floorplan check passes on the placements
-                                  of r04 and r05
+                                  of r04, r05 and r07
 trunk report                      run on the clock stage of r05 with
                                   estimated parasitics; insertion, skew and
                                   gate output arrival miss
