@@ -68,7 +68,11 @@ a constraint that matches nothing, an illegal macro or an unconnected
 supply. `.ci/run` calls it from a clean checkout. A clean-checkout run of
 the same steps without coverage and the measurement cases took 84 minutes
 on this 15-core machine (5,029 s), most of it synthesis and placement of
-the full netlist. The four-state reset's bad case (`make reset-x-cases`)
+the full netlist. The source checks with coverage and the measurement
+cases took 15 minutes from a clean checkout of commit e71677b, and
+synthesis through detailed placement took 41 minutes in run r07, so a
+whole CI run should take a little over an hour; it has not been timed
+whole since. The four-state reset's bad case (`make reset-x-cases`)
 needs the synthesized netlist and runs outside CI.
 
 `make signoff` builds the GDS, runs the whole `signoff run` and then the
