@@ -10,13 +10,13 @@ r03        88bb9ed         bench and mutants     n/a     n/a     n/a      n/a   
 r04        d3892c6         detailed placement    -2040   -5781   -10.3    0.193     n/a  32,973 (185,911 cells)
 r05        6c0745e         global route [2]_     -992    -1630   -64.3    92 [2]_   n/a  33,609 (191,873 cells)
 r06        e71677b         detailed route [3]_   -3111   n/a     -243.4   451       [3]_ as r05
-r07        dae7c2a         detailed placement    -1321   -1291   -6.9     n/a       n/a  33,726 (192,330 cells)
+r07        dae7c2a         clock tree            -972    -1077   -67.4    n/a       n/a  33,726 (192,330 cells)
 =========  ==============  ====================  ======  ======  =======  ========  ===  ======================
 
 Timing is at SS in func mode with 5% derates and the clock uncertainty,
 before any clock tree (ideal clocks) up to r04 and with the built tree
 from r05; hold is at FF. The r05 row is the clock stage's own report, with
-parasitics estimated from placement, and the r06 row the global route
+parasitics estimated from placement, as is the r07 row, and the r06 row the global route
 stage's, with parasitics estimated from the global routes. Area is the
 synthesized area of cells and macros by Liberty. No run has reached
 the end of detailed routing, so no DRC count exists.

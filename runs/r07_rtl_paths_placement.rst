@@ -1,5 +1,5 @@
-Run r07: placement of the shortened decoder, encoder and requantizer paths
-=========================================================================
+Run r07: placement and clock tree of the shortened decoder, encoder and requantizer paths
+========================================================================================
 
 Variant ``base`` in a fresh build folder, twelve threads on cores 0 to 11,
 from commit dae7c2a, which merges the RTL changes below with the power grid
@@ -69,4 +69,48 @@ gains carried over only in part.
 The placed WNS misses the RTL-freeze gate of -62 ps by 1.26 ns, so the RTL
 is not frozen and the outline stays at the 54% that synthesis gives.
 
-Layout picture after placement: ``r07_place.png``.
+Clock stage
+-----------
+
+``flow/clock_tree.tcl`` as in r05, then repair in both modes::
+
+   [INFO FLW-0945] scan_en drives 7 pins after repair
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0032] Inserted 4897 hold buffers.
+   worst slack max -971.85
+   worst slack min -67.36
+   tns max -1076766.88
+
+=========================  ===========  ===========
+after tree and repair      r05          r07
+=========================  ===========  ===========
+WNS, SS func (ps)          -992         -972
+TNS, SS func (ns)          -1630        -1077
+worst hold (ps)            -64.3        -67.4
+=========================  ===========  ===========
+
+Trunk report (``scripts/clock_report.tcl`` on the clock stage database,
+parasitics estimated from placement, func mode):
+
+=========  ======  =============  ============
+region     sinks   SS insertion   SS skew (ps)
+=========  ======  =============  ============
+io          3,854          394.7          78.8
+dec         6,601          353.0          44.2
+rqb         8,124          438.4         136.7
+enc         2,841          342.3          53.0
+ungated       403          337.1          82.9
+all        21,823          438.4         184.2
+=========  ======  =============  ============
+
+Gate outputs arrive at 106.2 to 151.3 ps at SS against the planned 130 to
+180 ps. Enable setup slack is 708.9 to 797.8 ps at SS and 927.6 to 975.0 ps
+at FF, enable hold slack at least 174.3 ps. As in r05, u_cub/u_ram[0] and
+u_ram[5] hang on leaf nets about 41 um from their drivers, which spreads the
+rqb region. Clock path slew reaches 249.1 ps, listed but not judged because
+the constraints set no clock path transition. The share script finds 98.2%
+of core_clk flops behind a regional gate (21,412 of 21,815) and 18.2% SLVT
+cells by count.
+
+Layout picture after placement: ``r07_place.png``. The run stopped after
+the clock stage; it was not routed.

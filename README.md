@@ -17,8 +17,9 @@ place at full size. Run r06 routed the r05 clock tree globally (overflow
 451) and was stopped in detailed routing with 139,412 violations after the
 first iteration, so no GDS and no whole sign-off run exist yet. Run r07
 placed the RTL with the shortened decoder, encoder and requantizer paths:
-placed WNS improved from -1438 to -1321 ps, which still misses the
-RTL-freeze gate of -62 ps, so the RTL is not frozen and the outline is not
+placed WNS improved from -1438 to -1321 ps (-972 ps after the clock tree
+and repair, against -992 in r05), which still misses the RTL-freeze gate
+of -62 ps, so the RTL is not frozen and the outline is not
 yet fixed. Timing, the clock tree's insertion delay and skew, the coder
 rate and the cell count miss their targets.
 
@@ -33,12 +34,12 @@ rate and the cell count miss their targets.
 | macro area | at least 11,539 um2 | 11,539 um2 (LEF outlines) | r05 |
 | outline | 54% at synthesis, aspect 1.6 | 54.28%, core 316.71 x 197.64 um, aspect 1.602 | r07 |
 | placed WNS, SS, func, 5% derates | -62 ps or better (RTL freeze gate) | -1321 ps (TNS -1291 ns) | r07, dae7c2a |
-| WNS after the clock tree and repair, SS, func | 0 | -992 ps (TNS -1630 ns), hold -64.3 ps | r05, 6c0745e |
-| insertion delay, skew (SS, estimated parasitics) | 350 ps, 80 ps | 446.3 ps, 172.7 ps (rqb 140.1 ps) | r05 trunk report |
-| trunk arrival at the gate outputs (SS) | 130 to 180 ps | 106.1 to 150.7 ps | r05 trunk report |
-| gate enable setup slack | positive at SS and FF | 555 to 779 ps (SS), 851 to 966 ps (FF) | r05 trunk report |
-| gated core_clk flops | at least 80% | 98.1% (21,335 of 21,738) | floorplan database, r05 |
-| SLVT share | at most 32% | 23.8% (floorplan), 18.1% (placed, before legalisation) | r05 |
+| WNS after the clock tree and repair, SS, func | 0 | -972 ps (TNS -1077 ns), hold -67.4 ps | r07, dae7c2a |
+| insertion delay, skew (SS, estimated parasitics) | 350 ps, 80 ps | 438.4 ps, 184.2 ps (rqb 136.7 ps) | r07 trunk report |
+| trunk arrival at the gate outputs (SS) | 130 to 180 ps | 106.2 to 151.3 ps | r07 trunk report |
+| gate enable setup slack | positive at SS and FF | 708.9 to 797.8 ps (SS), 927.6 to 975.0 ps (FF) | r07 trunk report |
+| gated core_clk flops | at least 80% | 98.2% (21,412 of 21,815) | clock stage database, r07 |
+| SLVT share | at most 32% | 18.2% by count, 16.1% by area | clock stage database, r07 |
 | scan shift through 16 chains, four-state reset | pass | both pass (scan shift on the clock stage database, reset on the synthesized netlist) | r05, `scripts/scan_shift.py`, `scripts/reset_x.py` |
 | coverage | 90% of lines and branches | 95.6% lines, 94.8% branches | `signoff --only coverage`, dae7c2a |
 | static IR drop | at most 3% per rail | not measured: no routed design | none |
