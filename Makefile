@@ -32,7 +32,7 @@ ci: test-model
 # even when an earlier one fails, and the target fails if any did.
 signoff: $(FLOW_OUT)/final.gds
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) --out build/signoff || status=1; \
+	taskset -c $(FLOW_CPUS) $(SIGNOFF) run $(CONFIG) -j $(FLOW_THREADS) --record --out build/signoff || status=1; \
 	$(MAKE) measure || status=1; \
 	exit $$status
 

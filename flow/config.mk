@@ -73,9 +73,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # to the detailed router.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 
-# detailed routing: bound the tail of iterations and antenna rounds at this size
-export DETAILED_ROUTE_END_ITERATION = 24
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+# detailed routing: at 190,000 cells each early iteration takes 45 to 55 minutes. The first whole
+# pass stops after iteration 2 (the router counts from 0) with no antenna round, so that the layout
+# and a whole sign-off run fit in one working day; the violations left are listed (run r08).
+export DETAILED_ROUTE_END_ITERATION = 2
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # metrics reports at every stage cost minutes at 190,000 cells; sign-off reports the timing
 export SKIP_REPORT_METRICS = 1
