@@ -963,6 +963,7 @@ module txr_cabac_dec
   logic [31:0] read_row;
   logic [31:0] read_row_other;
   logic        engine_start;
+  logic        start_due;
   logic        engine_flush;
   logic        engine_rearm;
   logic        engine_flush_done;
@@ -3863,8 +3864,7 @@ module txr_cabac_dec
   assign bypass_total = accumulated_count + engine_taken;
   assign bypass_bits = 4'(accumulated_bins << engine_taken) | engine_value;
 
-  assign engine_start = (cur.state == S_CTU_TAKE) && !cur.engine_ready && op_idle;
-  assign engine_flush = (cur.state == S_SWITCH) && !cur.flushed;
+  assign engine_start = start_due && op_idle;
   assign engine_rearm = engine_flush && engine_flush_done;
 
   assign read_select = engine_fire && engine_bin;
@@ -4145,6 +4145,18 @@ module txr_cabac_dec
       cur.flushed <= 1'b1;
     end else begin
       cur <= nxt;
+    end
+  end
+
+  // The engine's flush and start requests are decoded from the next parser state into
+  // registers of their own, so that the state decode stays out of the bin decision.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      engine_flush <= 1'b0;
+      start_due <= 1'b0;
+    end else begin
+      engine_flush <= (nxt.state == S_SWITCH) && !nxt.flushed;
+      start_due <= (nxt.state == S_CTU_TAKE) && !nxt.engine_ready;
     end
   end
 
