@@ -35,19 +35,22 @@ module txr_dec_contexts
   logic [7:0] write_index;
   logic [6:0] write_state;
   logic [CTX_COUNT-1:0] write_hit;
+  logic       read_hit;
+  logic       other_hit;
 
   // An update is written into the array a cycle after the decode, so that the engine's result
-  // reaches one register and not every state. Reads take the pending update ahead of the array.
+  // reaches one register and not every state. The write select is decoded into a register per
+  // state, and each read compares its index with the pending one beside the array mux.
   always_comb begin
-    write_hit = '0;
-    write_hit[write_index] = write_valid;
     for (int i = 0; i < CTX_COUNT; i++) begin
       current[i] = write_hit[i] ? write_state : states[i];
     end
   end
 
-  assign read_state = current[read_index];
-  assign other_state = current[other_index];
+  assign read_hit = write_valid && (write_index == read_index);
+  assign other_hit = write_valid && (write_index == other_index);
+  assign read_state = read_hit ? write_state : states[read_index];
+  assign other_state = other_hit ? write_state : states[other_index];
 
   // decoded write selects
   always_comb begin
@@ -73,8 +76,12 @@ module txr_dec_contexts
   always_ff @(posedge clk) begin
     if (rst) begin
       write_valid <= 1'b0;
+      write_hit <= '0;
     end else begin
       write_valid <= update_valid && !update_cleared;
+      for (int i = 0; i < CTX_COUNT; i++) begin
+        write_hit[i] <= update_valid && !update_cleared && (update_index == 8'(i));
+      end
     end
     write_index <= update_index;
     write_state <= update_state;
