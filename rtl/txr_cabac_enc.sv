@@ -381,8 +381,18 @@ module txr_cabac_enc
   logic [31:0] p0_rlps;
   logic       p0_mps;
 
+  // An update is written into the working set a cycle after its bin, from a pending register
+  // with its write select decoded per context, so that the next-state logic reaches a few flops
+  // and not every context. A read of the pending context takes its new state.
+  logic                 update_valid_q;
+  logic [7:0]           update_ctx_q;
+  logic [6:0]           update_state_q;
+  logic [CTX_COUNT-1:0] update_hit_q;
+  logic                 update_read;
+
   assign p0_go = src_valid_q && ctx_idle && (!eng_valid_q || eng_ready);
-  assign ctx_state = ctx_q[src_ctx_q];
+  assign update_read = update_valid_q && (update_ctx_q == src_ctx_q);
+  assign ctx_state = update_read ? update_state_q : ctx_q[src_ctx_q];
   assign ctx_p = ctx_state[6:1];
   assign p0_mps = src_bin_q == ctx_state[0];
   assign p0_rlps = range_lps(ctx_p);
@@ -420,13 +430,27 @@ module txr_cabac_enc
 
   // working set writes
   always_ff @(posedge clk) begin
+    if (rst) begin
+      update_valid_q <= 1'b0;
+      update_hit_q <= '0;
+    end else begin
+      update_valid_q <= p0_go && src_kind_q == OP_REGULAR;
+      for (int i = 0; i < CTX_COUNT; i++) begin
+        update_hit_q[i] <= p0_go && src_kind_q == OP_REGULAR && src_ctx_q == 8'(i);
+      end
+    end
+    update_ctx_q <= src_ctx_q;
+    update_state_q <= ctx_next;
+  end
+
+  always_ff @(posedge clk) begin
     for (int i = 0; i < CTX_COUNT; i++) begin
-      if (p0_go && src_kind_q == OP_REGULAR && src_ctx_q == 8'(i)) begin
-        ctx_q[i] <= ctx_next;
-      end else if (fill_word_q[i/36]) begin
+      if (fill_word_q[i/36]) begin
         ctx_q[i] <= ram_rdata[7*(i % 36) +: 7];
       end else if (fill_group_q[i/16]) begin
         ctx_q[i] <= init_states_q[7*(i % 16) +: 7];
+      end else if (update_hit_q[i]) begin
+        ctx_q[i] <= update_state_q;
       end
     end
   end
