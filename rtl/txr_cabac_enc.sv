@@ -571,6 +571,7 @@ module txr_cabac_enc
   logic [5:0]  qp_b;
   logic [5:0]  qp_pred;
   logic [5:0]  qp_out;
+  logic [5:0]  qp_delta_out_q;
   logic [6:0]  qp_diff;
   logic [6:0]  qp_delta;
   logic [5:0]  cu_qp;
@@ -586,8 +587,14 @@ module txr_cabac_enc
   assign qp_b = tok_cu_y8 != '0 ? qp_above_q[tok_cu_x8] : qp_last_q;
   assign qp_pred = 6'((7'(qp_a) + 7'(qp_b) + 7'd1) >> 1);
   assign qp_out = side_qp_out[buf_q];
-  assign qp_diff = 7'(qp_out) - 7'(qg_pred_q);
+  assign qp_diff = 7'(qp_delta_out_q) - 7'(qg_pred_q);
   assign cu_qp = qg_coded_q ? qp_out : qg_pred_q;
+
+  // The delta takes the output QP from a register near the tree, away from the buffer select's
+  // fan-out. It lags a buffer switch by a cycle, as the CU token that sets the predictor does.
+  always_ff @(posedge clk) begin
+    qp_delta_out_q <= qp_out;
+  end
 
   // wrap the difference into -26 to 25
   always_comb begin
