@@ -1005,7 +1005,7 @@ module txr_cabac_dec
   logic        init_request;
   logic        restore_valid;
   logic [2:0]  restore_word;
-  logic [2:0]  save_ahead;
+  logic [4:0]  save_ahead;
   logic [255:0] save_q;
   logic [255:0] save_data;
 
@@ -4046,20 +4046,28 @@ module txr_cabac_dec
     .restore_valid (restore_valid),
     .restore_word  (restore_word),
     .restore_data  (ram_rdata),
-    .save_word     (save_ahead),
+    .save_select   (save_ahead),
     .save_data     (save_data)
   );
 
   // a saved word is read a cycle ahead of its write, so that the memory port is fed from a
   // register; no group of the word is initialised before the word is saved
+  // The word is selected one-hot, and the step to the next word only shifts the select, so
+  // that no adder or decoder sits between the parser state and the 256 select loads.
   always_comb begin
+    logic [7:0] base;
+    logic       advance;
+
+    base = 8'd1;
+    advance = 1'b0;
     if (cur.state == S_WPP_STORE) begin
-      save_ahead = cur.step[2:0] + {2'd0, queue_space || (cur.step != 4'd0)};
+      base = 8'd1 << cur.step[2:0];
+      advance = queue_space || (cur.step != 4'd0);
     end else if (cur.state == S_SWITCH) begin
-      save_ahead = cur.save_step + {2'd0, cur.save_needed && (cur.save_step != 3'd5) && !op_pending};
-    end else begin
-      save_ahead = 3'd0;
+      base = 8'd1 << cur.save_step;
+      advance = cur.save_needed && (cur.save_step != 3'd5) && !op_pending;
     end
+    save_ahead = advance ? ((base[4:0] << 1) | {4'd0, base[7]}) : base[4:0];
   end
 
   always_ff @(posedge clk) begin

@@ -21,7 +21,7 @@ module txr_dec_contexts
   input  logic [2:0]   restore_word,
   input  logic [255:0] restore_data,
 
-  input  logic [2:0]   save_word,
+  input  logic [4:0]   save_select,
   output logic [255:0] save_data
 );
 
@@ -62,9 +62,11 @@ module txr_dec_contexts
 
   always_comb begin
     save_data = 256'd0;
-    for (int k = 0; k < 36; k++) begin
-      if (save_word * 36 + k < CTX_COUNT) begin
-        save_data[7 * k +: 7] = current[save_word * 36 + k];
+    for (int w = 0; w < 5; w++) begin
+      for (int k = 0; k < 36; k++) begin
+        if (36 * w + k < CTX_COUNT) begin
+          save_data[7 * k +: 7] = save_data[7 * k +: 7] | ({7{save_select[w]}} & current[36 * w + k]);
+        end
       end
     end
   end
