@@ -105,7 +105,7 @@ module txr_dec_engine (
 
   // regular bin
   logic [5:0] state_index;
-  logic [8:0] excess;
+  logic [9:0] lps_margin;
   logic [7:0] range_lps;
   logic [8:0] range_mps;
   logic       is_lps;
@@ -122,11 +122,11 @@ module txr_dec_engine (
   assign range_lps = ({8{quarter_q[0]}} & op_row[7:0]) | ({8{quarter_q[1]}} & op_row[15:8]) |
                      ({8{quarter_q[2]}} & op_row[23:16]) | ({8{quarter_q[3]}} & op_row[31:24]);
 
-  // offset >= range - rLPS is tested as range - offset - 1 < rLPS, so that the subtraction
-  // needs only registers (the offset is always below the range)
-  assign excess = range_q - offset_q - 9'd1;
+  // offset >= range - rLPS is tested as the sign of range - offset - rLPS - 1, one sum of three
+  // operands with the inverted offset and rLPS, so that no subtraction precedes a compare
+  assign lps_margin = {1'b0, range_q} + {1'b1, ~offset_q} + {2'b11, ~range_lps} + 10'd1;
   assign range_mps = range_q - {1'b0, range_lps};
-  assign is_lps = excess < {1'b0, range_lps};
+  assign is_lps = lps_margin[9];
   assign lps_offset = offset_q - range_mps;
 
   always_comb begin
