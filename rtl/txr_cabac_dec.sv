@@ -997,7 +997,12 @@ module txr_cabac_dec
   logic [1:0]  predict_known [2];
   logic [1:0][7:0] idle_pair;
   logic [1:0]  idle_known;
+  // The first read port takes the waiting bin's index or the first read-ahead index from a
+  // register of its own, so that the array select starts at a flop.
   logic [7:0]  context_index;
+  logic        waiting_next;
+  logic [1:0][7:0] read_index_next;
+  logic [1:0]  read_ready_next;
   logic        init_valid;
   logic [3:0]  init_group;
   logic [111:0] init_states;
@@ -3868,9 +3873,22 @@ module txr_cabac_dec
   assign engine_rearm = engine_flush && engine_flush_done;
 
   assign read_select = engine_fire && engine_bin;
-  assign context_index = op_waiting ? op_q.index : read_index[0];
   assign read_hit = read_select ? read_ready[1] && (read_index[1] == issue_op.index) :
                                   read_ready[0] && (read_index[0] == issue_op.index);
+  assign waiting_next = issue && (issue_op.kind == OP_REGULAR) && !read_hit;
+
+  always_comb begin
+    if (engine_fire) begin
+      read_index_next = predict_pair[engine_bin];
+      read_ready_next = predict_known[engine_bin];
+    end else if (op_pending) begin
+      read_index_next = fire_pair;
+      read_ready_next = fire_pair_known;
+    end else begin
+      read_index_next = idle_pair;
+      read_ready_next = idle_known;
+    end
+  end
 
   // The next bin's state and row are formed for either value of the bin in decode, which then
   // only selects. A next bin of the same context takes the updated state.
@@ -3921,6 +3939,7 @@ module txr_cabac_dec
       op_row <= 32'd0;
       read_index <= '0;
       read_ready <= 2'b00;
+      context_index <= 8'd0;
       result_bin <= 1'b0;
       result_value <= 4'd0;
       result_taken <= 3'd0;
@@ -3930,7 +3949,7 @@ module txr_cabac_dec
       // A regular bin whose context was not read ahead waits a cycle for the read. The wait
       // and the inverse of op_pending have registers of their own, so that the read index
       // and the engine do not carry the parser's load on op_pending.
-      op_waiting <= issue && (issue_op.kind == OP_REGULAR) && !read_hit;
+      op_waiting <= waiting_next;
       op_idle <= !issue && (engine_fire || op_idle);
       if (issue) begin
         op_pending <= 1'b1;
@@ -3948,16 +3967,9 @@ module txr_cabac_dec
         op_row <= load_row[engine_bin];
       end
 
-      if (engine_fire) begin
-        read_index <= predict_pair[engine_bin];
-        read_ready <= predict_known[engine_bin];
-      end else if (op_pending) begin
-        read_index <= fire_pair;
-        read_ready <= fire_pair_known;
-      end else begin
-        read_index <= idle_pair;
-        read_ready <= idle_known;
-      end
+      read_index <= read_index_next;
+      read_ready <= read_ready_next;
+      context_index <= waiting_next ? issue_op.index : read_index_next[0];
 
       if (engine_fire) begin
         result_bin <= engine_bin;
