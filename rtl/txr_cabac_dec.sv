@@ -955,6 +955,10 @@ module txr_cabac_dec
   logic        engine_fire;
   logic        engine_start_fire;
   logic        engine_bin;
+  logic        engine_bits_ok;
+  logic [8:0]  engine_range;
+  logic [8:0]  engine_offset;
+  logic [3:0]  engine_quarter;
   logic [3:0]  engine_value;
   logic [2:0]  engine_taken;
   logic [6:0]  engine_state;
@@ -3870,6 +3874,25 @@ module txr_cabac_dec
   assign bypass_bits = 4'(accumulated_bins << engine_taken) | engine_value;
 
   assign engine_start = start_due && op_idle;
+
+  // The bin decision is repeated here from the engine's registers, so that synthesis sees its
+  // depth in the parser and keeps it near the parser's registers. Every use is qualified by the
+  // fire, which the engine's own copy also takes.
+  logic [7:0] decide_lps;
+  logic [9:0] decide_margin;
+
+  assign engine_fire = !op_idle && op_ready && engine_bits_ok && !(op_q.token && !queue_space) && !engine_flush;
+  assign decide_lps = ({8{engine_quarter[0]}} & op_row[7:0]) | ({8{engine_quarter[1]}} & op_row[15:8]) |
+                      ({8{engine_quarter[2]}} & op_row[23:16]) | ({8{engine_quarter[3]}} & op_row[31:24]);
+  assign decide_margin = {1'b0, engine_range} + {1'b1, ~engine_offset} + {2'b11, ~decide_lps} + 10'd1;
+
+  always_comb begin
+    case (op_q.kind)
+      OP_REGULAR: engine_bin = decide_margin[9] ^ op_state[0];
+      OP_TERMINATE: engine_bin = engine_offset >= engine_range - 9'd2;
+      default: engine_bin = 1'b0;
+    endcase
+  end
   assign engine_rearm = engine_flush && engine_flush_done;
 
   assign read_select = engine_fire && engine_bin;
@@ -4008,9 +4031,11 @@ module txr_cabac_dec
     .op_count      (op_q.count),
     .op_unary      (op_q.unary),
     .hold          (op_q.token && !queue_space),
-    .op_fire       (engine_fire),
     .start_fire    (engine_start_fire),
-    .bin           (engine_bin),
+    .bits_ok       (engine_bits_ok),
+    .range         (engine_range),
+    .offset        (engine_offset),
+    .quarter       (engine_quarter),
     .bypass_value  (engine_value),
     .taken         (engine_taken),
     .next_state    (engine_state),

@@ -21,9 +21,11 @@ module txr_dec_engine (
   input  logic [2:0]  op_count,
   input  logic        op_unary,
   input  logic        hold,
-  output logic        op_fire,
   output logic        start_fire,
-  output logic        bin,
+  output logic        bits_ok,
+  output logic [8:0]  range,
+  output logic [8:0]  offset,
+  output logic [3:0]  quarter,
   output logic [3:0]  bypass_value,
   output logic [2:0]  taken,
   output logic [6:0]  next_state,
@@ -90,7 +92,7 @@ module txr_dec_engine (
   logic [8:0]  offset_q;
   logic [3:0]  quarter_q;
 
-  logic        bits_ok;
+  logic        op_fire;
   logic [3:0]  consumed;
   logic [8:0]  range_next;
   logic [8:0]  offset_next;
@@ -99,6 +101,9 @@ module txr_dec_engine (
   logic [63:0] merged;
 
   assign bits_ok = (bit_count >= 7'd9) || last_seen;
+  assign range = range_q;
+  assign offset = offset_q;
+  assign quarter = quarter_q;
   assign op_fire = op_valid && bits_ok && !hold && !flush;
   assign start_fire = start && bits_ok && !hold && !flush;
   assign flush_done = last_seen;
@@ -248,7 +253,6 @@ module txr_dec_engine (
     range_next = range_q;
     offset_next = offset_q;
     consumed = 4'd0;
-    bin = 1'b0;
     bypass_value = bypass_bins;
     taken = bypass_taken;
     if (start_fire) begin
@@ -258,7 +262,6 @@ module txr_dec_engine (
     end else if (op_fire) begin
       case (op_kind)
         OP_REGULAR: begin
-          bin = is_lps ? !op_state[0] : op_state[0];
           range_next = regular_range;
           offset_next = regular_offset;
           consumed = {1'b0, regular_shift};
@@ -268,7 +271,6 @@ module txr_dec_engine (
           consumed = {1'b0, bypass_taken};
         end
         OP_TERMINATE: begin
-          bin = term_bin;
           if (!term_bin) begin
             if (term_range[8]) begin
               range_next = term_range;
