@@ -151,28 +151,29 @@ module txr_cu_buffer (
   logic [1:0][1:0]   access_phase;
   logic [1:0][255:0] access_data;
 
+  // Each request's row and phase are formed before arbitration, so that the grants only
+  // select them and the division by three stays off the path from the remote requesters.
+  logic [3:0][7:0] request_row;
+  logic [3:0][1:0] request_phase;
+
+  assign request_row = {group_row(er_group), group_row(dw_group), group_row(rw_group), group_row(rr_group)};
+  assign request_phase = {group_phase(er_group), group_phase(dw_group), group_phase(rw_group), group_phase(rr_group)};
+
   for (genvar b = 0; b < 2; b++) begin : g_port
     logic       pick_rw;
     logic       pick_dw;
     logic       pick_er;
     logic       pick_rr;
-    logic [8:0] group;
+    logic [3:0] source;
 
     assign pick_rw = rw_grant && rw_buf == b[0];
     assign pick_dw = dw_grant && dw_buf == b[0];
     assign pick_er = er_grant && er_buf == b[0];
     assign pick_rr = rr_grant && rr_buf == b[0];
 
-    always_comb begin
-      group = rr_group;
-      if (pick_rw) begin
-        group = rw_group;
-      end else if (pick_dw) begin
-        group = dw_group;
-      end else if (pick_er) begin
-        group = er_group;
-      end
-    end
+    // one-hot request select, requantizer reads by default
+    assign source = {!pick_rw && !pick_dw && pick_er, !pick_rw && pick_dw, pick_rw,
+                     !pick_rw && !pick_dw && !pick_er};
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -184,8 +185,10 @@ module txr_cu_buffer (
 
     always_ff @(posedge clk) begin
       access_write[b] <= pick_rw || pick_dw;
-      access_row[b] <= group_row(group);
-      access_phase[b] <= group_phase(group);
+      access_row[b] <= ({8{source[0]}} & request_row[0]) | ({8{source[1]}} & request_row[1]) |
+                       ({8{source[2]}} & request_row[2]) | ({8{source[3]}} & request_row[3]);
+      access_phase[b] <= ({2{source[0]}} & request_phase[0]) | ({2{source[1]}} & request_phase[1]) |
+                         ({2{source[2]}} & request_phase[2]) | ({2{source[3]}} & request_phase[3]);
       if (pick_rw) begin
         access_data[b] <= rw_data;
       end else if (pick_dw) begin
