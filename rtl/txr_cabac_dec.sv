@@ -956,8 +956,7 @@ module txr_cabac_dec
   logic        engine_start_fire;
   logic        engine_bin;
   logic        engine_bits_ok;
-  logic [8:0]  engine_range;
-  logic [8:0]  engine_offset;
+  logic [8:0]  engine_excess;
   logic [3:0]  engine_quarter;
   logic [3:0]  engine_value;
   logic [2:0]  engine_taken;
@@ -3884,12 +3883,12 @@ module txr_cabac_dec
   assign engine_fire = !op_idle && op_ready && engine_bits_ok && !(op_q.token && !queue_space) && !engine_flush;
   assign decide_lps = ({8{engine_quarter[0]}} & op_row[7:0]) | ({8{engine_quarter[1]}} & op_row[15:8]) |
                       ({8{engine_quarter[2]}} & op_row[23:16]) | ({8{engine_quarter[3]}} & op_row[31:24]);
-  assign decide_margin = {1'b0, engine_range} + {1'b1, ~engine_offset} + {2'b11, ~decide_lps} + 10'd1;
+  assign decide_margin = {1'b0, engine_excess} - {2'd0, decide_lps};
 
   always_comb begin
     case (op_q.kind)
       OP_REGULAR: engine_bin = decide_margin[9] ^ op_state[0];
-      OP_TERMINATE: engine_bin = engine_offset >= engine_range - 9'd2;
+      OP_TERMINATE: engine_bin = engine_excess <= 9'd1;
       default: engine_bin = 1'b0;
     endcase
   end
@@ -4033,8 +4032,7 @@ module txr_cabac_dec
     .hold          (op_q.token && !queue_space),
     .start_fire    (engine_start_fire),
     .bits_ok       (engine_bits_ok),
-    .range         (engine_range),
-    .offset        (engine_offset),
+    .excess        (engine_excess),
     .quarter       (engine_quarter),
     .bypass_value  (engine_value),
     .taken         (engine_taken),

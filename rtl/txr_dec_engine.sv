@@ -23,8 +23,7 @@ module txr_dec_engine (
   input  logic        hold,
   output logic        start_fire,
   output logic        bits_ok,
-  output logic [8:0]  range,
-  output logic [8:0]  offset,
+  output logic [8:0]  excess,
   output logic [3:0]  quarter,
   output logic [3:0]  bypass_value,
   output logic [2:0]  taken,
@@ -90,19 +89,20 @@ module txr_dec_engine (
   logic        last_seen;
   logic [8:0]  range_q;
   logic [8:0]  offset_q;
+  logic [8:0]  excess_q;
   logic [3:0]  quarter_q;
 
   logic        op_fire;
   logic [3:0]  consumed;
   logic [8:0]  range_next;
   logic [8:0]  offset_next;
+  logic [8:0]  excess_next;
   logic        accept;
   logic [63:0] incoming;
   logic [63:0] merged;
 
   assign bits_ok = (bit_count >= 7'd9) || last_seen;
-  assign range = range_q;
-  assign offset = offset_q;
+  assign excess = excess_q;
   assign quarter = quarter_q;
   assign op_fire = op_valid && bits_ok && !hold && !flush;
   assign start_fire = start && bits_ok && !hold && !flush;
@@ -118,6 +118,7 @@ module txr_dec_engine (
   logic [2:0] lps_shift;
   logic [8:0] regular_range;
   logic [8:0] regular_offset;
+  logic [8:0] regular_excess;
   logic [2:0] regular_shift;
 
   assign state_index = op_state[6:1];
@@ -127,9 +128,10 @@ module txr_dec_engine (
   assign range_lps = ({8{quarter_q[0]}} & op_row[7:0]) | ({8{quarter_q[1]}} & op_row[15:8]) |
                      ({8{quarter_q[2]}} & op_row[23:16]) | ({8{quarter_q[3]}} & op_row[31:24]);
 
-  // offset >= range - rLPS is tested as the sign of range - offset - rLPS - 1, one sum of three
-  // operands with the inverted offset and rLPS, so that no subtraction precedes a compare
-  assign lps_margin = {1'b0, range_q} + {1'b1, ~offset_q} + {2'b11, ~range_lps} + 10'd1;
+  // The engine keeps range - offset - 1 in a register of its own, formed with each update, so
+  // that offset >= range - rLPS is one subtraction of two registers (the offset is always below
+  // the range).
+  assign lps_margin = {1'b0, excess_q} - {2'd0, range_lps};
   assign range_mps = range_q - {1'b0, range_lps};
   assign is_lps = lps_margin[9];
   assign lps_offset = offset_q - range_mps;
@@ -154,10 +156,12 @@ module txr_dec_engine (
     if (is_lps) begin
       regular_shift = lps_shift;
       regular_offset = 9'(({lps_offset, bit_buffer[63:58]} << lps_shift) >> 6);
+      regular_excess = 9'(({excess_q, ~bit_buffer[63:58]} << lps_shift) >> 6);
       regular_range = 9'({range_lps, 1'b0} << (lps_shift - 3'd1));
     end else begin
       regular_shift = {2'd0, !range_mps[8]};
       regular_offset = 9'(({offset_q, bit_buffer[63:58]} << !range_mps[8]) >> 6);
+      regular_excess = range_mps[8] ? lps_margin[8:0] : {lps_margin[7:0], !bit_buffer[63]};
       regular_range = range_mps << !range_mps[8];
     end
   end
@@ -252,31 +256,37 @@ module txr_dec_engine (
   always_comb begin
     range_next = range_q;
     offset_next = offset_q;
+    excess_next = excess_q;
     consumed = 4'd0;
     bypass_value = bypass_bins;
     taken = bypass_taken;
     if (start_fire) begin
       range_next = 9'd510;
       offset_next = bit_buffer[63:55];
+      excess_next = 9'd509 - bit_buffer[63:55];
       consumed = 4'd9;
     end else if (op_fire) begin
       case (op_kind)
         OP_REGULAR: begin
           range_next = regular_range;
           offset_next = regular_offset;
+          excess_next = regular_excess;
           consumed = {1'b0, regular_shift};
         end
         OP_BYPASS: begin
           offset_next = bypass_offset;
+          excess_next = range_q - bypass_offset - 9'd1;
           consumed = {1'b0, bypass_taken};
         end
         OP_TERMINATE: begin
           if (!term_bin) begin
             if (term_range[8]) begin
               range_next = term_range;
+              excess_next = excess_q - 9'd2;
             end else begin
               range_next = {term_range[7:0], 1'b0};
               offset_next = {offset_q[7:0], bit_buffer[63]};
+              excess_next = {8'(excess_q - 9'd2), !bit_buffer[63]};
               consumed = 4'd1;
             end
           end
@@ -331,10 +341,12 @@ module txr_dec_engine (
     if (rst) begin
       range_q <= 9'd510;
       offset_q <= 9'd0;
+      excess_q <= 9'd509;
       quarter_q <= 4'b1000;
     end else begin
       range_q <= range_next;
       offset_q <= offset_next;
+      excess_q <= excess_next;
       quarter_q <= 4'd1 << range_next[7:6];
     end
   end
