@@ -961,10 +961,6 @@ module txr_cabac_dec
   logic [3:0]  engine_value;
   logic [2:0]  engine_taken;
   logic [6:0]  engine_state;
-  logic [1:0][6:0]  engine_bin_state;
-  logic [1:0][31:0] engine_bin_row;
-  logic [31:0] read_row;
-  logic [31:0] read_row_other;
   logic        engine_start;
   logic        start_due;
   logic        engine_flush;
@@ -3864,8 +3860,6 @@ module txr_cabac_dec
   logic        bypass_ended;
   logic [2:0]  bypass_total;
   logic [3:0]  bypass_bits;
-  logic [1:0][6:0]  load_state;
-  logic [1:0][31:0] load_row;
 
   assign bypass_stopped = op_q.unary && (engine_taken != 3'd0) && !engine_value[0];
   assign bypass_ended = (op_q.end_stop && bypass_stopped) || (op_q.end_full && (engine_taken == op_q.count));
@@ -3878,16 +3872,14 @@ module txr_cabac_dec
   // depth in the parser and keeps it near the parser's registers. Every use is qualified by the
   // fire, which the engine's own copy also takes.
   logic [7:0] decide_lps;
-  logic [9:0] decide_margin;
 
   assign engine_fire = !op_idle && op_ready && engine_bits_ok && !(op_q.token && !queue_space) && !engine_flush;
   assign decide_lps = ({8{engine_quarter[0]}} & op_row[7:0]) | ({8{engine_quarter[1]}} & op_row[15:8]) |
                       ({8{engine_quarter[2]}} & op_row[23:16]) | ({8{engine_quarter[3]}} & op_row[31:24]);
-  assign decide_margin = {1'b0, engine_excess} - {2'd0, decide_lps};
 
   always_comb begin
     case (op_q.kind)
-      OP_REGULAR: engine_bin = decide_margin[9] ^ op_state[0];
+      OP_REGULAR: engine_bin = (engine_excess < {1'b0, decide_lps}) ^ op_state[0];
       OP_TERMINATE: engine_bin = engine_excess <= 9'd1;
       default: engine_bin = 1'b0;
     endcase
@@ -3909,23 +3901,6 @@ module txr_cabac_dec
     end else begin
       read_index_next = idle_pair;
       read_ready_next = idle_known;
-    end
-  end
-
-  // The next bin's state and row are formed for either value of the bin in decode, which then
-  // only selects. A next bin of the same context takes the updated state.
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      if (engine_fire && (op_q.kind == OP_REGULAR) && (read_index[b] == op_q.index)) begin
-        load_state[b] = engine_bin_state[b];
-        load_row[b] = engine_bin_row[b];
-      end else if (engine_fire && (b == 1)) begin
-        load_state[b] = read_state_other;
-        load_row[b] = read_row_other;
-      end else begin
-        load_state[b] = read_state;
-        load_row[b] = read_row;
-      end
     end
   end
 
@@ -3957,8 +3932,6 @@ module txr_cabac_dec
       op_ready <= 1'b0;
       op_waiting <= 1'b0;
       op_q <= '0;
-      op_state <= 7'd0;
-      op_row <= 32'd0;
       read_index <= '0;
       read_ready <= 2'b00;
       context_index <= 8'd0;
@@ -3981,12 +3954,6 @@ module txr_cabac_dec
         op_pending <= 1'b0;
       end else if (op_pending) begin
         op_ready <= 1'b1;
-      end
-
-      // the rLPS row is looked up with the read, so that the decode cycle only picks a quarter
-      if (op_idle || !op_ready || engine_fire) begin
-        op_state <= load_state[engine_bin];
-        op_row <= load_row[engine_bin];
       end
 
       read_index <= read_index_next;
@@ -4025,7 +3992,6 @@ module txr_cabac_dec
     .flush_done    (engine_flush_done),
     .op_valid      (!op_idle && op_ready),
     .op_kind       (op_q.kind),
-    .op_state      (op_state),
     .op_row        (op_row),
     .op_count      (op_q.count),
     .op_unary      (op_q.unary),
@@ -4035,14 +4001,27 @@ module txr_cabac_dec
     .excess        (engine_excess),
     .quarter       (engine_quarter),
     .bypass_value  (engine_value),
-    .taken         (engine_taken),
-    .next_state    (engine_state),
-    .bin_state     (engine_bin_state),
-    .bin_row       (engine_bin_row),
-    .table_index_0 (read_state[6:1]),
-    .table_index_1 (read_state_other[6:1]),
-    .table_row_0   (read_row),
-    .table_row_1   (read_row_other)
+    .taken         (engine_taken)
+  );
+
+  // The state and rLPS row of the next bin are loaded in a unit of their own, with the table
+  // lookups and a copy of the bin decision, so that synthesis maps the path from the context
+  // read to these registers as one.
+  txr_dec_load u_load (
+    .clk              (clk),
+    .rst              (rst),
+    .fire             (engine_fire),
+    .idle             (op_idle),
+    .ready            (op_ready),
+    .kind             (op_q.kind),
+    .excess           (engine_excess),
+    .quarter          (engine_quarter),
+    .same_context     ({read_index[1] == op_q.index, read_index[0] == op_q.index}),
+    .read_state       (read_state),
+    .read_state_other (read_state_other),
+    .op_state         (op_state),
+    .op_row           (op_row),
+    .next_state       (engine_state)
   );
 
   // working context set

@@ -16,7 +16,6 @@ module txr_dec_engine (
 
   input  logic        op_valid,
   input  logic [1:0]  op_kind,
-  input  logic [6:0]  op_state,
   input  logic [31:0] op_row,
   input  logic [2:0]  op_count,
   input  logic        op_unary,
@@ -26,59 +25,8 @@ module txr_dec_engine (
   output logic [8:0]  excess,
   output logic [3:0]  quarter,
   output logic [3:0]  bypass_value,
-  output logic [2:0]  taken,
-  output logic [6:0]  next_state,
-  output logic [1:0][6:0]  bin_state,
-  output logic [1:0][31:0] bin_row,
-
-  input  logic [5:0]  table_index_0,
-  input  logic [5:0]  table_index_1,
-  output logic [31:0] table_row_0,
-  output logic [31:0] table_row_1
+  output logic [2:0]  taken
 );
-
-  localparam logic [7:0] RANGE_LPS_0 [64] = '{
-    8'd128, 8'd128, 8'd128, 8'd123, 8'd116, 8'd111, 8'd105, 8'd100, 8'd95, 8'd90, 8'd85, 8'd81, 8'd77, 8'd73, 8'd69, 8'd66,
-    8'd62, 8'd59, 8'd56, 8'd53, 8'd51, 8'd48, 8'd46, 8'd43, 8'd41, 8'd39, 8'd37, 8'd35, 8'd33, 8'd32, 8'd30, 8'd29,
-    8'd27, 8'd26, 8'd24, 8'd23, 8'd22, 8'd21, 8'd20, 8'd19, 8'd18, 8'd17, 8'd16, 8'd15, 8'd14, 8'd14, 8'd13, 8'd12,
-    8'd12, 8'd11, 8'd11, 8'd10, 8'd10, 8'd9, 8'd9, 8'd8, 8'd8, 8'd7, 8'd7, 8'd7, 8'd6, 8'd6, 8'd6, 8'd2
-  };
-
-  localparam logic [7:0] RANGE_LPS_1 [64] = '{
-    8'd176, 8'd167, 8'd158, 8'd150, 8'd142, 8'd135, 8'd128, 8'd122, 8'd116, 8'd110, 8'd104, 8'd99, 8'd94, 8'd89, 8'd85, 8'd80,
-    8'd76, 8'd72, 8'd69, 8'd65, 8'd62, 8'd59, 8'd56, 8'd53, 8'd50, 8'd48, 8'd45, 8'd43, 8'd41, 8'd39, 8'd37, 8'd35,
-    8'd33, 8'd31, 8'd30, 8'd28, 8'd27, 8'd26, 8'd24, 8'd23, 8'd22, 8'd21, 8'd20, 8'd19, 8'd18, 8'd17, 8'd16, 8'd15,
-    8'd14, 8'd14, 8'd13, 8'd12, 8'd12, 8'd11, 8'd11, 8'd10, 8'd9, 8'd9, 8'd9, 8'd8, 8'd8, 8'd7, 8'd7, 8'd2
-  };
-
-  localparam logic [7:0] RANGE_LPS_2 [64] = '{
-    8'd208, 8'd197, 8'd187, 8'd178, 8'd169, 8'd160, 8'd152, 8'd144, 8'd137, 8'd130, 8'd123, 8'd117, 8'd111, 8'd105, 8'd100, 8'd95,
-    8'd90, 8'd86, 8'd81, 8'd77, 8'd73, 8'd69, 8'd66, 8'd63, 8'd59, 8'd56, 8'd54, 8'd51, 8'd48, 8'd46, 8'd43, 8'd41,
-    8'd39, 8'd37, 8'd35, 8'd33, 8'd32, 8'd30, 8'd29, 8'd27, 8'd26, 8'd25, 8'd23, 8'd22, 8'd21, 8'd20, 8'd19, 8'd18,
-    8'd17, 8'd16, 8'd15, 8'd15, 8'd14, 8'd13, 8'd12, 8'd12, 8'd11, 8'd11, 8'd10, 8'd10, 8'd9, 8'd9, 8'd8, 8'd2
-  };
-
-  localparam logic [7:0] RANGE_LPS_3 [64] = '{
-    8'd240, 8'd227, 8'd216, 8'd205, 8'd195, 8'd185, 8'd175, 8'd166, 8'd158, 8'd150, 8'd142, 8'd135, 8'd128, 8'd122, 8'd116, 8'd110,
-    8'd104, 8'd99, 8'd94, 8'd89, 8'd85, 8'd80, 8'd76, 8'd72, 8'd69, 8'd65, 8'd62, 8'd59, 8'd56, 8'd53, 8'd50, 8'd48,
-    8'd45, 8'd43, 8'd41, 8'd39, 8'd37, 8'd35, 8'd33, 8'd31, 8'd30, 8'd28, 8'd27, 8'd25, 8'd24, 8'd23, 8'd22, 8'd21,
-    8'd20, 8'd19, 8'd18, 8'd17, 8'd16, 8'd15, 8'd14, 8'd14, 8'd13, 8'd12, 8'd12, 8'd11, 8'd11, 8'd10, 8'd9, 8'd2
-  };
-
-  localparam logic [5:0] NEXT_STATE_LPS [64] = '{
-    6'd0, 6'd0, 6'd1, 6'd2, 6'd2, 6'd4, 6'd4, 6'd5, 6'd6, 6'd7, 6'd8, 6'd9, 6'd9, 6'd11, 6'd11, 6'd12,
-    6'd13, 6'd13, 6'd15, 6'd15, 6'd16, 6'd16, 6'd18, 6'd18, 6'd19, 6'd19, 6'd21, 6'd21, 6'd22, 6'd22, 6'd23, 6'd24,
-    6'd24, 6'd25, 6'd26, 6'd26, 6'd27, 6'd27, 6'd28, 6'd29, 6'd29, 6'd30, 6'd30, 6'd30, 6'd31, 6'd32, 6'd32, 6'd33,
-    6'd33, 6'd33, 6'd34, 6'd34, 6'd35, 6'd35, 6'd35, 6'd36, 6'd36, 6'd36, 6'd37, 6'd37, 6'd37, 6'd38, 6'd38, 6'd63
-  };
-
-  // rLPS of a state for the four range quarters, quarter 0 in the low byte
-  function automatic logic [31:0] lps_row(input logic [5:0] index);
-    return {RANGE_LPS_3[index], RANGE_LPS_2[index], RANGE_LPS_1[index], RANGE_LPS_0[index]};
-  endfunction
-
-  assign table_row_0 = lps_row(table_index_0);
-  assign table_row_1 = lps_row(table_index_1);
 
   localparam logic [1:0] OP_REGULAR = 2'd0;
   localparam logic [1:0] OP_BYPASS = 2'd1;
@@ -109,7 +57,6 @@ module txr_dec_engine (
   assign flush_done = last_seen;
 
   // regular bin
-  logic [5:0] state_index;
   logic [9:0] lps_margin;
   logic [7:0] range_lps;
   logic [8:0] range_mps;
@@ -120,8 +67,6 @@ module txr_dec_engine (
   logic [8:0] regular_offset;
   logic [8:0] regular_excess;
   logic [2:0] regular_shift;
-
-  assign state_index = op_state[6:1];
 
   // the quarter of the range is held one-hot beside the range, so that the rLPS pick
   // is one and-or level behind a register of its own
@@ -163,31 +108,6 @@ module txr_dec_engine (
       regular_offset = 9'(({offset_q, bit_buffer[63:58]} << !range_mps[8]) >> 6);
       regular_excess = range_mps[8] ? lps_margin[8:0] : {lps_margin[7:0], !bit_buffer[63]};
       regular_range = range_mps << !range_mps[8];
-    end
-  end
-
-  // both successors and their rows are formed from the register, so the LPS test only selects
-  logic [5:0] lps_index;
-  logic [5:0] mps_index;
-
-  assign lps_index = NEXT_STATE_LPS[state_index];
-  assign mps_index = (state_index == 6'd62) ? 6'd62 : state_index + 6'd1;
-
-  logic [6:0] lps_state;
-  logic [6:0] mps_state;
-
-  assign lps_state = {lps_index, (state_index == 6'd0) ? !op_state[0] : op_state[0]};
-  assign mps_state = {mps_index, op_state[0]};
-  assign next_state = is_lps ? lps_state : mps_state;
-
-  // successors by the value of the bin, which is the LPS where it differs from the MPS
-  always_comb begin
-    if (op_state[0]) begin
-      bin_state = {mps_state, lps_state};
-      bin_row = {lps_row(mps_index), lps_row(lps_index)};
-    end else begin
-      bin_state = {lps_state, mps_state};
-      bin_row = {lps_row(lps_index), lps_row(mps_index)};
     end
   end
 
