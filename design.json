@@ -12,6 +12,7 @@
     "rtl/txr_dec_contexts.sv",
     "rtl/txr_dec_engine.sv",
     "rtl/txr_dec_load.sv",
+    "rtl/txr_dec_tokens.sv",
     "rtl/txr_enc_engine.sv",
     "rtl/txr_enc_residual.sv",
     "rtl/txr_enc_tree.sv",

@@ -942,7 +942,6 @@ module txr_cabac_dec
   // decode stage
   logic        op_pending;
   logic        op_idle;
-  logic        op_waiting;
   op_t         op_q;
   logic [6:0]  op_state;
   logic [31:0] op_row;
@@ -950,7 +949,6 @@ module txr_cabac_dec
   logic [3:0]  result_value;
   logic [2:0]  result_taken;
   logic [2:0]  accumulated_count;
-  logic [3:0]  accumulated_bins;
 
   logic        engine_fire;
   logic        engine_start_fire;
@@ -968,17 +966,13 @@ module txr_cabac_dec
   logic        engine_flush_done;
 
   // token queue
-  logic [3:0][23:0] queue;
   logic [2:0]  queue_count;
   logic        queue_space;
   logic        push_s;
   logic [23:0] push_s_word;
   logic        push_s_second;
   logic [23:0] push_s_second_word;
-  logic        push_d;
-  logic [23:0] push_d_word;
 
-  assign queue_space = queue_count <= 3'd2;
 
   // context set ports
   logic        issue;
@@ -3855,17 +3849,6 @@ module txr_cabac_dec
     endcase
   end
 
-  // bypass token accumulator
-  logic        bypass_stopped;
-  logic        bypass_ended;
-  logic [2:0]  bypass_total;
-  logic [3:0]  bypass_bits;
-
-  assign bypass_stopped = op_q.unary && (engine_taken != 3'd0) && !engine_value[0];
-  assign bypass_ended = (op_q.end_stop && bypass_stopped) || (op_q.end_full && (engine_taken == op_q.count));
-  assign bypass_total = accumulated_count + engine_taken;
-  assign bypass_bits = 4'(accumulated_bins << engine_taken) | engine_value;
-
   assign engine_start = start_due && op_idle;
 
   // The bin decision is repeated here from the engine's registers, so that synthesis sees its
@@ -3884,6 +3867,7 @@ module txr_cabac_dec
       default: engine_bin = 1'b0;
     endcase
   end
+
   assign engine_rearm = engine_flush && engine_flush_done;
 
   assign read_select = engine_fire && engine_bin;
@@ -3904,33 +3888,11 @@ module txr_cabac_dec
     end
   end
 
-  always_comb begin
-    push_d = 1'b0;
-    push_d_word = 24'd0;
-    if (engine_fire && op_q.token) begin
-      case (op_q.kind)
-        OP_REGULAR: begin
-          push_d = 1'b1;
-          push_d_word = {TOK_REG, 11'd0, engine_bin, op_q.index};
-        end
-        OP_BYPASS: begin
-          push_d = (bypass_total == 3'd4) || bypass_ended;
-          push_d_word = {TOK_BYP, 13'd0, bypass_bits, bypass_total};
-        end
-        default: begin
-          push_d = 1'b1;
-          push_d_word = {TOK_TERM, 19'd0, engine_bin};
-        end
-      endcase
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
       op_pending <= 1'b0;
       op_idle <= 1'b1;
       op_ready <= 1'b0;
-      op_waiting <= 1'b0;
       op_q <= '0;
       read_index <= '0;
       read_ready <= 2'b00;
@@ -3938,13 +3900,10 @@ module txr_cabac_dec
       result_bin <= 1'b0;
       result_value <= 4'd0;
       result_taken <= 3'd0;
-      accumulated_count <= 3'd0;
-      accumulated_bins <= 4'd0;
     end else begin
-      // A regular bin whose context was not read ahead waits a cycle for the read. The wait
-      // and the inverse of op_pending have registers of their own, so that the read index
-      // and the engine do not carry the parser's load on op_pending.
-      op_waiting <= waiting_next;
+      // A regular bin whose context was not read ahead waits a cycle for the read, with the
+      // first read port on its index. The inverse of op_pending has a register of its own, so
+      // that the read index and the engine do not carry the parser's load on op_pending.
       op_idle <= !issue && (engine_fire || op_idle);
       if (issue) begin
         op_pending <= 1'b1;
@@ -3964,15 +3923,6 @@ module txr_cabac_dec
         result_bin <= engine_bin;
         result_value <= engine_value;
         result_taken <= engine_taken;
-        if ((op_q.kind == OP_BYPASS) && op_q.token) begin
-          if (push_d) begin
-            accumulated_count <= 3'd0;
-            accumulated_bins <= 4'd0;
-          end else begin
-            accumulated_count <= bypass_total;
-            accumulated_bins <= bypass_bits;
-          end
-        end
       end
     end
   end
@@ -4122,34 +4072,31 @@ module txr_cabac_dec
     .rdata (ram_rdata)
   );
 
-  // token queue
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      queue_count <= 3'd0;
-      queue <= '0;
-    end else begin
-      logic [2:0] count;
-      count = queue_count;
-      if (tok_ready && (queue_count != 3'd0)) begin
-        queue[0] <= queue[1];
-        queue[1] <= queue[2];
-        queue[2] <= queue[3];
-        count = count - 3'd1;
-      end
-      if (push_s || push_d) begin
-        queue[count[1:0]] <= push_s ? push_s_word : push_d_word;
-        count = count + 3'd1;
-      end
-      if (push_s_second) begin
-        queue[count[1:0]] <= push_s_second_word;
-        count = count + 3'd1;
-      end
-      queue_count <= count;
-    end
-  end
-
-  assign tok_valid = queue_count != 3'd0;
-  assign tok_data = queue[0];
+  txr_dec_tokens u_tokens (
+    .clk               (clk),
+    .rst               (rst),
+    .fire              (engine_fire),
+    .bin               (engine_bin),
+    .kind              (op_q.kind),
+    .token             (op_q.token),
+    .index             (op_q.index),
+    .count             (op_q.count),
+    .unary             (op_q.unary),
+    .end_full          (op_q.end_full),
+    .end_stop          (op_q.end_stop),
+    .taken             (engine_taken),
+    .value             (engine_value),
+    .push              (push_s),
+    .push_word         (push_s_word),
+    .push_second       (push_s_second),
+    .push_second_word  (push_s_second_word),
+    .tok_valid         (tok_valid),
+    .tok_ready         (tok_ready),
+    .tok_data          (tok_data),
+    .queue_count       (queue_count),
+    .queue_space       (queue_space),
+    .accumulated_count (accumulated_count)
+  );
 
   // most probable modes, sorted while the mode bins decode
   always_ff @(posedge clk) begin
