@@ -49,7 +49,6 @@ module txr_dec_engine (
   logic [63:0] incoming;
   logic [63:0] merged;
 
-  assign bits_ok = (bit_count >= 7'd9) || last_seen;
   assign excess = excess_q;
   assign quarter = quarter_q;
   assign op_fire = op_valid && bits_ok && !hold && !flush;
@@ -233,28 +232,34 @@ module txr_dec_engine (
     merged = accept ? (bit_buffer | incoming) : bit_buffer;
   end
 
-  always_ff @(posedge clk) begin
+  logic [6:0] count_next;
+  logic       last_next;
+
+  always_comb begin
     if (rst || rearm) begin
-      bit_buffer <= 64'd0;
-      bit_count <= 7'd0;
-      last_seen <= 1'b0;
-    end else if (flush) begin
-      bit_buffer <= 64'd0;
-      bit_count <= 7'd0;
-      if (accept && rbsp_last) begin
-        last_seen <= 1'b1;
+      count_next = 7'd0;
+      last_next = 1'b0;
+    end else begin
+      if (flush || (bit_count + (accept ? {1'b0, rbsp_count, 3'd0} : 7'd0) < {3'd0, consumed})) begin
+        count_next = 7'd0;
+      end else begin
+        count_next = bit_count + (accept ? {1'b0, rbsp_count, 3'd0} : 7'd0) - {3'd0, consumed};
       end
+      last_next = last_seen || (accept && rbsp_last);
+    end
+  end
+
+  // Enough bits for an operation is decided from the next count into a register of its own,
+  // so that the fire of an operation starts at a flop.
+  always_ff @(posedge clk) begin
+    if (rst || rearm || flush) begin
+      bit_buffer <= 64'd0;
     end else begin
       bit_buffer <= merged << consumed;
-      if (bit_count + (accept ? {1'b0, rbsp_count, 3'd0} : 7'd0) < {3'd0, consumed}) begin
-        bit_count <= 7'd0;
-      end else begin
-        bit_count <= bit_count + (accept ? {1'b0, rbsp_count, 3'd0} : 7'd0) - {3'd0, consumed};
-      end
-      if (accept && rbsp_last) begin
-        last_seen <= 1'b1;
-      end
     end
+    bit_count <= count_next;
+    last_seen <= last_next;
+    bits_ok <= (count_next >= 7'd9) || last_next;
   end
 
   always_ff @(posedge clk) begin
