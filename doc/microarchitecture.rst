@@ -159,7 +159,10 @@ decoded, reads both, and the decoded bin selects one. A missed prediction
 costs one cycle. A context updated by the bin in decode is forwarded to the
 next bin. The update is written into the set one cycle after the decode, and
 until then both ports and the save path take it from the pending write, so
-the engine's result drives one register and not all 154 states.
+the engine's result drives one register and not all 154 states. The encoder
+keeps its working set the same way: its update is written a cycle after the
+bin from a pending register, and a read of the pending context takes the
+new state.
 
 The working set has 154 contexts, numbered in this order (offset, count):
 sao_merge_flag 0 (1), sao_type_idx 1 (1), split_cu_flag 2 (3),
