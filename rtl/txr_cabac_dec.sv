@@ -3851,12 +3851,14 @@ module txr_cabac_dec
 
   assign engine_start = start_due && op_idle;
 
-  // The bin decision is repeated here from the engine's registers, so that synthesis sees its
-  // depth in the parser and keeps it near the parser's registers. Every use is qualified by the
-  // fire, which the engine's own copy also takes.
+  // The fire of an operation or start and the bin decision are repeated here from the engine's
+  // registers, so that synthesis sees their depth in the parser and keeps them near the parser's
+  // registers. Every use of the bin is qualified by the fire, which the engine's own copy also
+  // takes.
   logic [7:0] decide_lps;
 
   assign engine_fire = !op_idle && op_ready && engine_bits_ok && !(op_q.token && !queue_space) && !engine_flush;
+  assign engine_start_fire = engine_start && engine_bits_ok && !(op_q.token && !queue_space) && !engine_flush;
   assign decide_lps = ({8{engine_quarter[0]}} & op_row[7:0]) | ({8{engine_quarter[1]}} & op_row[15:8]) |
                       ({8{engine_quarter[2]}} & op_row[23:16]) | ({8{engine_quarter[3]}} & op_row[31:24]);
 
@@ -3946,7 +3948,6 @@ module txr_cabac_dec
     .op_count      (op_q.count),
     .op_unary      (op_q.unary),
     .hold          (op_q.token && !queue_space),
-    .start_fire    (engine_start_fire),
     .bits_ok       (engine_bits_ok),
     .excess        (engine_excess),
     .quarter       (engine_quarter),

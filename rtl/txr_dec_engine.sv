@@ -20,7 +20,6 @@ module txr_dec_engine (
   input  logic [2:0]  op_count,
   input  logic        op_unary,
   input  logic        hold,
-  output logic        start_fire,
   output logic        bits_ok,
   output logic [8:0]  excess,
   output logic [3:0]  quarter,
@@ -41,6 +40,7 @@ module txr_dec_engine (
   logic [3:0]  quarter_q;
 
   logic        op_fire;
+  logic        start_fire;
   logic [3:0]  consumed;
   logic [8:0]  range_next;
   logic [8:0]  offset_next;
