@@ -445,12 +445,12 @@ module txr_cabac_enc
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < CTX_COUNT; i++) begin
-      if (fill_word_q[i/36]) begin
+      if (update_hit_q[i]) begin
+        ctx_q[i] <= update_state_q;
+      end else if (fill_word_q[i/36]) begin
         ctx_q[i] <= ram_rdata[7*(i % 36) +: 7];
       end else if (fill_group_q[i/16]) begin
         ctx_q[i] <= init_states_q[7*(i % 16) +: 7];
-      end else if (update_hit_q[i]) begin
-        ctx_q[i] <= update_state_q;
       end
     end
   end
