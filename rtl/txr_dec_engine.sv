@@ -117,20 +117,22 @@ module txr_dec_engine (
   assign term_range = range_q - 9'd2;
   assign term_bin = offset_q >= term_range;
 
-  // bypass bins, all four against the multiples of the range at once, so that the
-  // remainder after the first t bins is the difference at the quotient's top t bits
+  // Bypass bins, all four against the multiples of the range at once, so that the remainder
+  // after the first t bins is the difference at the quotient's top t bits. The multiples are
+  // registers formed with the range, so that the compares start at flops.
   logic [3:0]  bypass_bins;
   logic [2:0]  bypass_taken;
   logic [8:0]  bypass_offset;
   logic [12:0] shifted;
   logic [13:0] difference [16];
+  logic [12:0] multiple_q [16];
   logic [3:0]  quotient;
 
   assign shifted = {offset_q, bit_buffer[63:60]};
 
   always_comb begin
     for (int k = 0; k < 16; k++) begin
-      difference[k] = {1'b0, shifted} - 14'(13'(k) * {4'd0, range_q});
+      difference[k] = {1'b0, shifted} - {1'b0, multiple_q[k]};
     end
     quotient = 4'd0;
     for (int k = 1; k < 16; k++) begin
@@ -268,10 +270,16 @@ module txr_dec_engine (
       offset_q <= 9'd0;
       excess_q <= 9'd509;
       quarter_q <= 4'b1000;
+      for (int k = 0; k < 16; k++) begin
+        multiple_q[k] <= 13'(k * 510);
+      end
     end else begin
       range_q <= range_next;
       offset_q <= offset_next;
       excess_q <= excess_next;
+      for (int k = 0; k < 16; k++) begin
+        multiple_q[k] <= 13'(k) * {4'd0, range_next};
+      end
       quarter_q <= 4'd1 << range_next[7:6];
     end
   end
