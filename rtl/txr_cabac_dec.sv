@@ -958,6 +958,7 @@ module txr_cabac_dec
   logic [3:0]  engine_quarter;
   logic [3:0]  engine_value;
   logic [2:0]  engine_taken;
+  logic        engine_run_ones;
   logic [6:0]  engine_state;
   logic        engine_start;
   logic        start_due;
@@ -3423,7 +3424,7 @@ module txr_cabac_dec
 
         S_RES_PREFIX_DONE: begin
           fire_op[b] = bypass_op(3'd4, 1'b1, 1'b0, 1'b0, 1'b0);
-          if (engine_value[0] && (cur.prefix_u + 5'd4 < 5'd28)) begin
+          if (engine_run_ones && (cur.prefix_u + 5'd4 < 5'd28)) begin
             fire_next[b].prefix_u = cur.prefix_u + 5'd4;
             fire_issue[b] = 1'b1;
           end
@@ -3952,7 +3953,8 @@ module txr_cabac_dec
     .excess        (engine_excess),
     .quarter       (engine_quarter),
     .bypass_value  (engine_value),
-    .taken         (engine_taken)
+    .taken         (engine_taken),
+    .run_ones      (engine_run_ones)
   );
 
   // The state and rLPS row of the next bin are loaded in a unit of their own, with the table

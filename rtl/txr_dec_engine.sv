@@ -24,7 +24,8 @@ module txr_dec_engine (
   output logic [8:0]  excess,
   output logic [3:0]  quarter,
   output logic [3:0]  bypass_value,
-  output logic [2:0]  taken
+  output logic [2:0]  taken,
+  output logic        run_ones
 );
 
   localparam logic [1:0] OP_REGULAR = 2'd0;
@@ -129,6 +130,9 @@ module txr_dec_engine (
   logic [3:0]  quotient;
 
   assign shifted = {offset_q, bit_buffer[63:60]};
+
+  // a unary run of four bins is all ones exactly when the quotient is 15
+  assign run_ones = !difference[15][13];
 
   always_comb begin
     for (int k = 0; k < 16; k++) begin
