@@ -942,7 +942,6 @@ module txr_cabac_dec
   // decode stage
   logic        op_pending;
   logic        op_idle;
-  logic        op_waiting;
   op_t         op_q;
   logic [6:0]  op_state;
   logic [31:0] op_row;
@@ -950,35 +949,31 @@ module txr_cabac_dec
   logic [3:0]  result_value;
   logic [2:0]  result_taken;
   logic [2:0]  accumulated_count;
-  logic [3:0]  accumulated_bins;
 
   logic        engine_fire;
   logic        engine_start_fire;
   logic        engine_bin;
+  logic        engine_bits_ok;
+  logic [8:0]  engine_excess;
+  logic [3:0]  engine_quarter;
   logic [3:0]  engine_value;
   logic [2:0]  engine_taken;
+  logic        engine_run_ones;
   logic [6:0]  engine_state;
-  logic [1:0][6:0]  engine_bin_state;
-  logic [1:0][31:0] engine_bin_row;
-  logic [31:0] read_row;
-  logic [31:0] read_row_other;
   logic        engine_start;
+  logic        start_due;
   logic        engine_flush;
   logic        engine_rearm;
   logic        engine_flush_done;
 
   // token queue
-  logic [3:0][23:0] queue;
   logic [2:0]  queue_count;
   logic        queue_space;
   logic        push_s;
   logic [23:0] push_s_word;
   logic        push_s_second;
   logic [23:0] push_s_second_word;
-  logic        push_d;
-  logic [23:0] push_d_word;
 
-  assign queue_space = queue_count <= 3'd2;
 
   // context set ports
   logic        issue;
@@ -996,7 +991,12 @@ module txr_cabac_dec
   logic [1:0]  predict_known [2];
   logic [1:0][7:0] idle_pair;
   logic [1:0]  idle_known;
+  // The first read port takes the waiting bin's index or the first read-ahead index from a
+  // register of its own, so that the array select starts at a flop.
   logic [7:0]  context_index;
+  logic        waiting_next;
+  logic [1:0][7:0] read_index_next;
+  logic [1:0]  read_ready_next;
   logic        init_valid;
   logic [3:0]  init_group;
   logic [111:0] init_states;
@@ -1004,7 +1004,7 @@ module txr_cabac_dec
   logic        init_request;
   logic        restore_valid;
   logic [2:0]  restore_word;
-  logic [2:0]  save_ahead;
+  logic [4:0]  save_ahead;
   logic [255:0] save_q;
   logic [255:0] save_data;
 
@@ -3424,7 +3424,7 @@ module txr_cabac_dec
 
         S_RES_PREFIX_DONE: begin
           fire_op[b] = bypass_op(3'd4, 1'b1, 1'b0, 1'b0, 1'b0);
-          if (engine_value[0] && (cur.prefix_u + 5'd4 < 5'd28)) begin
+          if (engine_run_ones && (cur.prefix_u + 5'd4 < 5'd28)) begin
             fire_next[b].prefix_u = cur.prefix_u + 5'd4;
             fire_issue[b] = 1'b1;
           end
@@ -3850,63 +3850,44 @@ module txr_cabac_dec
     endcase
   end
 
-  // bypass token accumulator
-  logic        bypass_stopped;
-  logic        bypass_ended;
-  logic [2:0]  bypass_total;
-  logic [3:0]  bypass_bits;
-  logic [1:0][6:0]  load_state;
-  logic [1:0][31:0] load_row;
+  assign engine_start = start_due && op_idle;
 
-  assign bypass_stopped = op_q.unary && (engine_taken != 3'd0) && !engine_value[0];
-  assign bypass_ended = (op_q.end_stop && bypass_stopped) || (op_q.end_full && (engine_taken == op_q.count));
-  assign bypass_total = accumulated_count + engine_taken;
-  assign bypass_bits = 4'(accumulated_bins << engine_taken) | engine_value;
+  // The fire of an operation or start and the bin decision are repeated here from the engine's
+  // registers, so that synthesis sees their depth in the parser and keeps them near the parser's
+  // registers. Every use of the bin is qualified by the fire, which the engine's own copy also
+  // takes.
+  logic [7:0] decide_lps;
 
-  assign engine_start = (cur.state == S_CTU_TAKE) && !cur.engine_ready && op_idle;
-  assign engine_flush = (cur.state == S_SWITCH) && !cur.flushed;
+  assign engine_fire = !op_idle && op_ready && engine_bits_ok && !(op_q.token && !queue_space) && !engine_flush;
+  assign engine_start_fire = engine_start && engine_bits_ok && !(op_q.token && !queue_space) && !engine_flush;
+  assign decide_lps = ({8{engine_quarter[0]}} & op_row[7:0]) | ({8{engine_quarter[1]}} & op_row[15:8]) |
+                      ({8{engine_quarter[2]}} & op_row[23:16]) | ({8{engine_quarter[3]}} & op_row[31:24]);
+
+  always_comb begin
+    case (op_q.kind)
+      OP_REGULAR: engine_bin = (engine_excess < {1'b0, decide_lps}) ^ op_state[0];
+      OP_TERMINATE: engine_bin = engine_excess <= 9'd1;
+      default: engine_bin = 1'b0;
+    endcase
+  end
+
   assign engine_rearm = engine_flush && engine_flush_done;
 
   assign read_select = engine_fire && engine_bin;
-  assign context_index = op_waiting ? op_q.index : read_index[0];
   assign read_hit = read_select ? read_ready[1] && (read_index[1] == issue_op.index) :
                                   read_ready[0] && (read_index[0] == issue_op.index);
-
-  // The next bin's state and row are formed for either value of the bin in decode, which then
-  // only selects. A next bin of the same context takes the updated state.
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      if (engine_fire && (op_q.kind == OP_REGULAR) && (read_index[b] == op_q.index)) begin
-        load_state[b] = engine_bin_state[b];
-        load_row[b] = engine_bin_row[b];
-      end else if (engine_fire && (b == 1)) begin
-        load_state[b] = read_state_other;
-        load_row[b] = read_row_other;
-      end else begin
-        load_state[b] = read_state;
-        load_row[b] = read_row;
-      end
-    end
-  end
+  assign waiting_next = issue && (issue_op.kind == OP_REGULAR) && !read_hit;
 
   always_comb begin
-    push_d = 1'b0;
-    push_d_word = 24'd0;
-    if (engine_fire && op_q.token) begin
-      case (op_q.kind)
-        OP_REGULAR: begin
-          push_d = 1'b1;
-          push_d_word = {TOK_REG, 11'd0, engine_bin, op_q.index};
-        end
-        OP_BYPASS: begin
-          push_d = (bypass_total == 3'd4) || bypass_ended;
-          push_d_word = {TOK_BYP, 13'd0, bypass_bits, bypass_total};
-        end
-        default: begin
-          push_d = 1'b1;
-          push_d_word = {TOK_TERM, 19'd0, engine_bin};
-        end
-      endcase
+    if (engine_fire) begin
+      read_index_next = predict_pair[engine_bin];
+      read_ready_next = predict_known[engine_bin];
+    end else if (op_pending) begin
+      read_index_next = fire_pair;
+      read_ready_next = fire_pair_known;
+    end else begin
+      read_index_next = idle_pair;
+      read_ready_next = idle_known;
     end
   end
 
@@ -3915,22 +3896,17 @@ module txr_cabac_dec
       op_pending <= 1'b0;
       op_idle <= 1'b1;
       op_ready <= 1'b0;
-      op_waiting <= 1'b0;
       op_q <= '0;
-      op_state <= 7'd0;
-      op_row <= 32'd0;
       read_index <= '0;
       read_ready <= 2'b00;
+      context_index <= 8'd0;
       result_bin <= 1'b0;
       result_value <= 4'd0;
       result_taken <= 3'd0;
-      accumulated_count <= 3'd0;
-      accumulated_bins <= 4'd0;
     end else begin
-      // A regular bin whose context was not read ahead waits a cycle for the read. The wait
-      // and the inverse of op_pending have registers of their own, so that the read index
-      // and the engine do not carry the parser's load on op_pending.
-      op_waiting <= issue && (issue_op.kind == OP_REGULAR) && !read_hit;
+      // A regular bin whose context was not read ahead waits a cycle for the read, with the
+      // first read port on its index. The inverse of op_pending has a register of its own, so
+      // that the read index and the engine do not carry the parser's load on op_pending.
       op_idle <= !issue && (engine_fire || op_idle);
       if (issue) begin
         op_pending <= 1'b1;
@@ -3942,36 +3918,14 @@ module txr_cabac_dec
         op_ready <= 1'b1;
       end
 
-      // the rLPS row is looked up with the read, so that the decode cycle only picks a quarter
-      if (op_idle || !op_ready || engine_fire) begin
-        op_state <= load_state[engine_bin];
-        op_row <= load_row[engine_bin];
-      end
-
-      if (engine_fire) begin
-        read_index <= predict_pair[engine_bin];
-        read_ready <= predict_known[engine_bin];
-      end else if (op_pending) begin
-        read_index <= fire_pair;
-        read_ready <= fire_pair_known;
-      end else begin
-        read_index <= idle_pair;
-        read_ready <= idle_known;
-      end
+      read_index <= read_index_next;
+      read_ready <= read_ready_next;
+      context_index <= waiting_next ? issue_op.index : read_index_next[0];
 
       if (engine_fire) begin
         result_bin <= engine_bin;
         result_value <= engine_value;
         result_taken <= engine_taken;
-        if ((op_q.kind == OP_BYPASS) && op_q.token) begin
-          if (push_d) begin
-            accumulated_count <= 3'd0;
-            accumulated_bins <= 4'd0;
-          end else begin
-            accumulated_count <= bypass_total;
-            accumulated_bins <= bypass_bits;
-          end
-        end
       end
     end
   end
@@ -3991,23 +3945,36 @@ module txr_cabac_dec
     .flush_done    (engine_flush_done),
     .op_valid      (!op_idle && op_ready),
     .op_kind       (op_q.kind),
-    .op_state      (op_state),
     .op_row        (op_row),
     .op_count      (op_q.count),
     .op_unary      (op_q.unary),
     .hold          (op_q.token && !queue_space),
-    .op_fire       (engine_fire),
-    .start_fire    (engine_start_fire),
-    .bin           (engine_bin),
+    .bits_ok       (engine_bits_ok),
+    .excess        (engine_excess),
+    .quarter       (engine_quarter),
     .bypass_value  (engine_value),
     .taken         (engine_taken),
-    .next_state    (engine_state),
-    .bin_state     (engine_bin_state),
-    .bin_row       (engine_bin_row),
-    .table_index_0 (read_state[6:1]),
-    .table_index_1 (read_state_other[6:1]),
-    .table_row_0   (read_row),
-    .table_row_1   (read_row_other)
+    .run_ones      (engine_run_ones)
+  );
+
+  // The state and rLPS row of the next bin are loaded in a unit of their own, with the table
+  // lookups and a copy of the bin decision, so that synthesis maps the path from the context
+  // read to these registers as one.
+  txr_dec_load u_load (
+    .clk              (clk),
+    .rst              (rst),
+    .fire             (engine_fire),
+    .idle             (op_idle),
+    .ready            (op_ready),
+    .kind             (op_q.kind),
+    .excess           (engine_excess),
+    .quarter          (engine_quarter),
+    .same_context     ({read_index[1] == op_q.index, read_index[0] == op_q.index}),
+    .read_state       (read_state),
+    .read_state_other (read_state_other),
+    .op_state         (op_state),
+    .op_row           (op_row),
+    .next_state       (engine_state)
   );
 
   // working context set
@@ -4046,20 +4013,28 @@ module txr_cabac_dec
     .restore_valid (restore_valid),
     .restore_word  (restore_word),
     .restore_data  (ram_rdata),
-    .save_word     (save_ahead),
+    .save_select   (save_ahead),
     .save_data     (save_data)
   );
 
   // a saved word is read a cycle ahead of its write, so that the memory port is fed from a
   // register; no group of the word is initialised before the word is saved
+  // The word is selected one-hot, and the step to the next word only shifts the select, so
+  // that no adder or decoder sits between the parser state and the 256 select loads.
   always_comb begin
+    logic [7:0] base;
+    logic       advance;
+
+    base = 8'd1;
+    advance = 1'b0;
     if (cur.state == S_WPP_STORE) begin
-      save_ahead = cur.step[2:0] + {2'd0, queue_space || (cur.step != 4'd0)};
+      base = 8'd1 << cur.step[2:0];
+      advance = queue_space || (cur.step != 4'd0);
     end else if (cur.state == S_SWITCH) begin
-      save_ahead = cur.save_step + {2'd0, cur.save_needed && (cur.save_step != 3'd5) && !op_pending};
-    end else begin
-      save_ahead = 3'd0;
+      base = 8'd1 << cur.save_step;
+      advance = cur.save_needed && (cur.save_step != 3'd5) && !op_pending;
     end
+    save_ahead = advance ? ((base[4:0] << 1) | {4'd0, base[7]}) : base[4:0];
   end
 
   always_ff @(posedge clk) begin
@@ -4100,34 +4075,31 @@ module txr_cabac_dec
     .rdata (ram_rdata)
   );
 
-  // token queue
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      queue_count <= 3'd0;
-      queue <= '0;
-    end else begin
-      logic [2:0] count;
-      count = queue_count;
-      if (tok_ready && (queue_count != 3'd0)) begin
-        queue[0] <= queue[1];
-        queue[1] <= queue[2];
-        queue[2] <= queue[3];
-        count = count - 3'd1;
-      end
-      if (push_s || push_d) begin
-        queue[count[1:0]] <= push_s ? push_s_word : push_d_word;
-        count = count + 3'd1;
-      end
-      if (push_s_second) begin
-        queue[count[1:0]] <= push_s_second_word;
-        count = count + 3'd1;
-      end
-      queue_count <= count;
-    end
-  end
-
-  assign tok_valid = queue_count != 3'd0;
-  assign tok_data = queue[0];
+  txr_dec_tokens u_tokens (
+    .clk               (clk),
+    .rst               (rst),
+    .fire              (engine_fire),
+    .bin               (engine_bin),
+    .kind              (op_q.kind),
+    .token             (op_q.token),
+    .index             (op_q.index),
+    .count             (op_q.count),
+    .unary             (op_q.unary),
+    .end_full          (op_q.end_full),
+    .end_stop          (op_q.end_stop),
+    .taken             (engine_taken),
+    .value             (engine_value),
+    .push              (push_s),
+    .push_word         (push_s_word),
+    .push_second       (push_s_second),
+    .push_second_word  (push_s_second_word),
+    .tok_valid         (tok_valid),
+    .tok_ready         (tok_ready),
+    .tok_data          (tok_data),
+    .queue_count       (queue_count),
+    .queue_space       (queue_space),
+    .accumulated_count (accumulated_count)
+  );
 
   // most probable modes, sorted while the mode bins decode
   always_ff @(posedge clk) begin
@@ -4145,6 +4117,18 @@ module txr_cabac_dec
       cur.flushed <= 1'b1;
     end else begin
       cur <= nxt;
+    end
+  end
+
+  // The engine's flush and start requests are decoded from the next parser state into
+  // registers of their own, so that the state decode stays out of the bin decision.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      engine_flush <= 1'b0;
+      start_due <= 1'b0;
+    end else begin
+      engine_flush <= (nxt.state == S_SWITCH) && !nxt.flushed;
+      start_due <= (nxt.state == S_CTU_TAKE) && !nxt.engine_ready;
     end
   end
 
