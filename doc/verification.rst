@@ -132,33 +132,35 @@ Status
 ================================  ==========================================
 run or check                      status
 ================================  ==========================================
-bench runs on RTL                 all pass (15 items, commit dae7c2a)
+bench runs on RTL                 all pass (15 items, commit 633c64a, and in
+                                  the whole sign-off run r08 on dae7c2a)
 bench on the Yosys reading        workload, findings and budget pass (run
                                   r03)
-mutants                           all 27 of 30, control 20 of 20, three
-                                  survivors (seed 0, signoff 1.6d, commit
-                                  dae7c2a)
-coverage                          95.6% of lines, 94.8% of branches (commit
-                                  dae7c2a)
-bench runs on netlists            ``signoff --only gatesim`` passes 20 of 20
-                                  on the synthesized and clock stage
-                                  netlists of r05; not run on a routed
-                                  netlist
+mutants                           27 of 30, control 20 of 20, three
+                                  survivors (seed 0, signoff 1.6d, commits
+                                  dae7c2a and 633c64a)
+coverage                          95.8% of lines, 95.0% of branches (commit
+                                  633c64a); 95.6% and 94.8% on dae7c2a
+bench runs on netlists            ``gatesim`` passes 20 of 20 on the
+                                  synthesized and final netlists of r08
+netlist against RTL               ``rtl`` fails in r08: 2,025 registers'
+                                  next states differ, next to registers
+                                  that synthesis re-encoded or merged
 floorplan check and placement     floorplan check passes on the placements
                                   of r04, r05 and r07
-trunk report                      run on the clock stage of r05 with
-                                  estimated parasitics; insertion, skew and
-                                  gate output arrival miss
-scan shift and four-state runs    pass (r05 clock stage database and
-                                  synthesized netlist)
+trunk report                      run on the routed database of r08 with
+                                  extracted parasitics; insertion, skew and
+                                  gate output arrival miss at SS
+scan shift and four-state runs    pass (r08 final database and synthesized
+                                  netlist)
 ================================  ==========================================
 
 Mutant survivors
 ----------------
 
-Three mutants of the default draw survive. Each was run by hand against all
-ten bench runs, and none is reachable by a check that the specification
-supports.
+Three mutants of the default draw survive on commit 633c64a. The first two
+also survived on dae7c2a and were run by hand against all ten bench runs;
+neither is reachable by a check that the specification supports.
 
 * ``txr_reg_port``, the RETRY branch of ``reset_seen_q`` held on. A core
   reset of at least 30 ns keeps the synchronized reset state high for three
@@ -169,10 +171,17 @@ supports.
   traces of all runs match except that some beats move by a cycle (the
   workload takes 28,700 cycles instead of 28,704), and STATUS reads the
   registered enables, which the mutant leaves alone.
-* ``num_units`` of a 2Nx2N CU bit 0 held at 1 in the decoder's
-  ``unit_next``. It feeds only the context prefetch prediction, whose miss
-  costs a cycle. The workload takes 28,714 cycles and its output is equal.
-  The specification gives no per-CU cycle bound that would catch it.
+* ``txr_dec_tokens``, line 62: the push condition of the bypass accumulator
+  held at 1, so that a bypass token is pushed at every fire instead of once
+  four bins have gathered. It is new with the decoder's token unit and has
+  not been run by hand. No test yet tells it apart, so it stands open for a
+  better test.
+
+On dae7c2a the third survivor was ``num_units`` of a 2Nx2N CU, bit 0 held
+at 1 in the decoder's ``unit_next``. It feeds only the context prefetch
+prediction, whose miss costs a cycle; the workload took 28,714 cycles with
+equal output, and the specification gives no per-CU cycle bound that would
+catch it. The draw on 633c64a no longer picks it.
 
 Two kills rest on narrow margins. The encoder busy mutant is caught only
 because the last slice of ``wpp_switch`` ends with bytes that do not fit the
