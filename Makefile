@@ -68,7 +68,8 @@ reset-x-cases: $(FLOW_OUT)/synth.v
 	$(PYTHON) scripts/reset_x.py --netlist $(FLOW_OUT)/synth.v --work build/reset_x_cases/short \
 		--core-reset-ns 20; test $$? -eq 1
 
-# trunk report and clock path slew at both corners in both modes, on the sign-off parasitics
+# trunk report and clock path slew at both corners in both modes, on the sign-off parasitics (SS.spef
+# and FF.spef)
 MEASURE_ODB ?= $(FLOW_RESULTS)/6_final.odb
 MEASURE_PARASITICS ?= build/signoff/parasitics
 MEASURE_OUT ?= build/measure
@@ -81,7 +82,7 @@ clock-report: $(CLOCK_REPORTS)
 
 $(CLOCK_REPORTS): clock-report-%:
 	@mkdir -p $(MEASURE_OUT) && rm -f $(MEASURE_OUT)/clock_report_$*.txt
-	@spef=$(MEASURE_PARASITICS)/$(word 1,$(subst -, ,$*)).spef; \
+	@spef=$(MEASURE_PARASITICS)/$(if $(filter slow,$(word 1,$(subst -, ,$*))),SS,FF).spef; \
 	if [ ! -f $$spef ]; then echo "FAIL  no sign-off parasitics $$spef: run signoff first"; exit 1; fi; \
 	MEASURE_ODB=$(MEASURE_ODB) MEASURE_SPEF=$$spef MEASURE_CORNER=$(word 1,$(subst -, ,$*)) \
 		MEASURE_MODE=$(word 2,$(subst -, ,$*)) MEASURE_REPORT=$(MEASURE_OUT)/clock_report_$*.txt \
@@ -98,6 +99,19 @@ cell-shares:
 # Every measurement runs even when an earlier one fails.
 measure:
 	$(MAKE) --no-print-directory -k scan-shift reset-x clock-report cell-shares
+
+# pictures for a run record: the final stage's routing and congestion images at 800 pixels
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/argentite_txr/$(FLOW_VARIANT)
+PICTURE_OUT ?= build/pictures
+
+.PHONY: pictures
+
+pictures:
+	@mkdir -p $(PICTURE_OUT)
+	for image in routing congestion; do \
+		test -s $(FLOW_REPORTS)/final_$$image.webp.png || { echo "FAIL  no final_$$image image"; exit 1; }; \
+		convert $(FLOW_REPORTS)/final_$$image.webp.png -resize 800x -colors 64 PNG8:$(PICTURE_OUT)/$$image.png || exit 1; \
+	done
 
 # toy gated tree and its bad inputs
 MEASURE_TOY := build/measure_cases
