@@ -11,23 +11,36 @@ r04        d3892c6         detailed placement    -2040   -5781   -10.3    0.193 
 r05        6c0745e         global route [2]_     -992    -1630   -64.3    92 [2]_   n/a  33,609 (191,873 cells)
 r06        e71677b         detailed route [3]_   -3111   n/a     -243.4   451       [3]_ as r05
 r07        dae7c2a         clock tree            -972    -1077   -67.4    n/a       n/a  33,726 (192,330 cells)
+r08        fa03df8 [4]_    GDS, whole sign-off   -3105   -4875   -281.3   3,947     [5]_ as r07
+r09        633c64a         detailed place [6]_   -1705   -946    n/a      n/a       n/a  33,857 (194,085 cells)
 =========  ==============  ====================  ======  ======  =======  ========  ===  ======================
 
 Timing is at SS in func mode with 5% derates and the clock uncertainty,
 before any clock tree (ideal clocks) up to r04 and with the built tree
 from r05; hold is at FF. The r05 row is the clock stage's own report, with
 parasitics estimated from placement, as is the r07 row, and the r06 row the global route
-stage's, with parasitics estimated from the global routes. Area is the
-synthesized area of cells and macros by Liberty. No run has reached
-the end of detailed routing, so no DRC count exists.
+stage's, with parasitics estimated from the global routes. The r08 row
+is the whole sign-off run's, with extracted parasitics. Area is the
+synthesized area of cells and macros by Liberty.
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_bench_and_mutants.rst``, ``r04_placement.rst``,
 ``r05_place_and_clock_tree.rst``, ``r06_routing.rst``,
-``r07_rtl_paths_placement.rst``.
+``r07_rtl_paths_placement.rst``, ``r08_route_signoff.rst``,
+``r09_rtl_paths_placement.rst``. The whole sign-off run's main figures
+are in ``signoff.csv``, which ``signoff run --record`` writes.
 
 .. [2] Global routing of r05 was still running, with an overflow of 92
    after 30 iterations; timing is the clock stage's.
 
 .. [3] Detailed routing of r06 was stopped in its second iteration, with
    139,412 violations after the first; no routed database was written.
+
+.. [4] Flow of commit fa03df8 on the r07 clock stage database (RTL of
+   dae7c2a).
+
+.. [5] 88,618 router violations after iteration 2; sign-off's drc fails
+   17 of 20 rules on the windows it drew, and lvs finds 2,094 shorts.
+
+.. [6] Three threads on cores 12 to 14; placement estimate before the
+   clock stage.
