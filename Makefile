@@ -23,10 +23,31 @@ include flow/flow.mk
 
 ci: test-model
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci
+	$(MAKE) unit-tokens unit-tokens-cases
 	$(MAKE) measure-cases
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) early
+
+# decoder token bench on every case (tb/unit/txr_dec_token_tb.sv)
+UNIT_TOKENS := build/unit_tokens
+UNIT_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+.PHONY: unit-tokens unit-tokens-cases
+
+unit-tokens:
+	scripts/token_bench.sh $(UNIT_TOKENS) $(UNIT_RTL)
+
+# the bypass accumulator pushing at every fire must fail the bench
+UNIT_TOKENS_BAD := build/unit_tokens_bad
+
+unit-tokens-cases:
+	@mkdir -p $(UNIT_TOKENS_BAD)
+	sed 's/push_d = (bypass_total == 3.d4) || bypass_ended;/push_d = 1'"'"'b1;/' rtl/txr_dec_tokens.sv \
+		> $(UNIT_TOKENS_BAD)/txr_dec_tokens.sv
+	! cmp -s rtl/txr_dec_tokens.sv $(UNIT_TOKENS_BAD)/txr_dec_tokens.sv
+	scripts/token_bench.sh $(UNIT_TOKENS_BAD)/run \
+		$(subst rtl/txr_dec_tokens.sv,$(UNIT_TOKENS_BAD)/txr_dec_tokens.sv,$(UNIT_RTL)); test $$? -eq 1
 
 # The whole sign-off run on the routed GDS, then the project's own measurements. Every step runs
 # even when an earlier one fails, and the target fails if any did.

@@ -6,8 +6,8 @@ written from this specification independently of the RTL. It drives the
 input bus, the register port and the three clocks and resets, and compares every
 output beat with the output of the reference model in ``model/``. Test
 inputs are written by the project and kept in ``tests/cases/``, one folder
-per case with its input beats, expected output beats, register writes and
-figures.
+per case with its input beats, expected output beats, register writes,
+figures and the reference model's decoder tokens.
 
 The datapath is checked bit-exactly with rate control in fixed-QP mode,
 because the decisions of budget mode depend on where the STC ticks fall,
@@ -107,6 +107,31 @@ The finding numbers are those of the Design review. The bench also runs on
 the synthesized and routed netlists through the sign-off command, which
 covers the netlist runs named there.
 
+Decoder token bench
+-------------------
+
+``txr_dec_token_tb`` (``tb/unit/txr_dec_token_tb.sv``) drives
+``txr_cabac_dec`` alone through every case in turn, with a reset before
+each. It makes the descriptor and RBSP transfers from the case's input
+beats as the unpacker does, without emulation prevention bytes, NAL and
+slice segment headers or passed-through segments, and stalls the token,
+group write and side information ready inputs at random. Every token is
+compared in order with the reference model's (``tokens.hex`` of the case).
+The run fails on the first token that differs, on a token beyond the
+model's, when no token arrives for 20,000 cycles, and when the decoder is
+still busy 200 cycles after its last token.
+
+The top-level bench sees the token stream only through the re-encoded
+output, and this bench holds the decoder to the stream itself. In
+particular the bypass bins of one syntax element fill their tokens four at
+a time, and only the element's last token can hold fewer, as the coder step
+count assumes (Microarchitecture, Decoder to encoder). ``make
+unit-tokens`` builds it with Verilator and runs it (``+seed=1``), and
+``make unit-tokens-cases`` runs it on a copy of the token unit with that
+push condition held at 1, which must fail. CI runs both. It is not a
+sign-off bench, because the sign-off mutant draw mutates the flattened top,
+whose bench cannot see the tokens.
+
 Checks outside the bench
 ------------------------
 
@@ -139,6 +164,9 @@ bench on the Yosys reading        workload, findings and budget pass (run
 mutants                           27 of 30, control 20 of 20, three
                                   survivors (seed 0, signoff 1.6d, commits
                                   dae7c2a and 633c64a)
+decoder token bench               passes all 12 cases on the RTL of
+                                  633c64a, fails on the survivor of
+                                  ``txr_dec_tokens`` line 62 applied by hand
 coverage                          95.8% of lines, 95.0% of branches (commit
                                   633c64a); 95.6% and 94.8% on dae7c2a
 bench runs on netlists            ``gatesim`` passes 20 of 20 on the
@@ -158,9 +186,9 @@ scan shift and four-state runs    pass (r08 final database and synthesized
 Mutant survivors
 ----------------
 
-Three mutants of the default draw survive on commit 633c64a. The first two
-also survived on dae7c2a and were run by hand against all ten bench runs;
-neither is reachable by a check that the specification supports.
+Three mutants of the default draw survive on commit 633c64a. Each was run by hand against all ten bench
+runs, and none is reachable at the ports by a check that the specification
+supports. The first two also survived on dae7c2a.
 
 * ``txr_reg_port``, the RETRY branch of ``reset_seen_q`` held on. A core
   reset of at least 30 ns keeps the synchronized reset state high for three
@@ -173,9 +201,14 @@ neither is reachable by a check that the specification supports.
   registered enables, which the mutant leaves alone.
 * ``txr_dec_tokens``, line 62: the push condition of the bypass accumulator
   held at 1, so that a bypass token is pushed at every fire instead of once
-  four bins have gathered. It is new with the decoder's token unit and has
-  not been run by hand. No test yet tells it apart, so it stands open for a
-  better test.
+  four bins have gathered or the element has ended. Bypass bins code to the
+  same bits however they are grouped, so every output beat matches, and the
+  workload ends sooner (28,658 cycles instead of 28,704). The mutant shows
+  only in the token stream, where an element's bypass bins arrive in more
+  tokens than the coder step count allows. The decoder token bench fails on
+  it at token 1,760 of ``workload``, a BYP token of two bins where the model
+  has one of four. It still survives the draw, because the draw mutates
+  only the flattened top, in which no bench can see the tokens.
 
 On dae7c2a the third survivor was ``num_units`` of a 2Nx2N CU, bit 0 held
 at 1 in the decoder's ``unit_next``. It feeds only the context prefetch

@@ -90,6 +90,7 @@ class Case:
             'out.hex': [beat_line(side, data) for side, data in self.out_beats],
             'regs.hex': ['%02x%08x' % (address, value) for address, value in self.registers],
             'meta.hex': ['%08x' % value for value in meta],
+            'tokens.hex': ['%06x' % token for segment in transrater.segments for token in segment.tokens],
         }
         for name, lines in files.items():
             with open(os.path.join(folder, name), 'w') as handle:

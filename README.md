@@ -70,7 +70,8 @@ picture, the KLayout Python module.
     make ci
 
 This runs the model's self-test, `signoff run --only
-lock,design,bench,mutants,coverage`, `make measure-cases` (the trunk
+lock,design,bench,mutants,coverage`, the decoder token bench and its bad
+case (`make unit-tokens unit-tokens-cases`), `make measure-cases` (the trunk
 report, the share script and the scan shift simulation fed their bad
 inputs, each of which must fail), the flow through detailed placement, the
 floorplan and scan check (`scripts/check_floorplan.py`) and `signoff run
