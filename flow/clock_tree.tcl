@@ -126,26 +126,44 @@ utl::info FLW 942 "leaf trees on [join $tree_names {, }]"
 clock_tree_synthesis -clk_nets $tree_names -buf_list $trunk_cell -root_buf $trunk_cell \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none {*}$::env(FLOW_CTS_ARGS)
 
-# SRAM clock pins onto the nearest leaf net of their gate
+# SRAM clock pins onto the nearest leaf net of their gate, each through a buffer beside its pin
+# The leaf drivers nearest the outer CU macros stood 42 to 44 um from the pins, with 255 ps of
+# slew at the pin (run r05), so the last stretch is driven by a buffer placed in the pin channel.
+set sram_buffer_master [$db findMaster BUFx4f_ASAP7_75t_SL]
 foreach {name gated_name} $sram_gates {
   set inst [$block findInst $name]
   set gated_net [$block findNet $gated_name]
-  set box [$inst getBBox]
-  set pin_x [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set pin [$inst findITerm clk]
+  set pin_box [$pin getBBox]
+  set width [$sram_buffer_master getWidth]
+  if {[$inst getOrient] eq "MY"} {
+    set buffer_x [expr {[[$inst getBBox] xMax] + [dbu 3.0]}]
+  } else {
+    set buffer_x [expr {[[$inst getBBox] xMin] - [dbu 3.0] - $width}]
+  }
+  set buffer_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set best {}
   set best_distance 1e18
   foreach leaf [leaf_nets $gated_net] {
     lassign [[[$leaf getFirstOutput] getInst] getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
     if {$distance < $best_distance} {
       set best $leaf
       set best_distance $distance
     }
   }
-  [$inst findITerm clk] connect $best
-  utl::info FLW 943 "$name clocked from [$best getName], [microns $best_distance] um from its driver"
+  set buffer_name clkbuf_sram_[regsub -all {[^A-Za-z0-9]+} [string map {/u_macro {}} $name] _]
+  set buffer [odb::dbInst_create $block $sram_buffer_master $buffer_name]
+  $buffer setLocation $buffer_x $buffer_y
+  $buffer setPlacementStatus PLACED
+  set pin_net [odb::dbNet_create $block ${buffer_name}_net]
+  $pin_net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $pin_net
+  $pin connect $pin_net
+  utl::info FLW 943 "$name clocked through $buffer_name from [$best getName], [microns $best_distance] um from its driver"
 }
+global_connect
 
 join_regions_by_location
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

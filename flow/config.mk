@@ -14,6 +14,7 @@ export ADDITIONAL_LIBS = $(FAKERAM_LIBS)
 # synthesis
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth.tcl
 export SDC_FILE = $(PROJECT_DIR)/constraints/argentite_txr_func.sdc
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -30,9 +31,10 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 20
 
 # floorplan
-export CORE_UTILIZATION = 54
-export CORE_ASPECT_RATIO = 0.625
-export CORE_MARGIN = 2
+# The outline is fixed at RTL freeze: 54% utilization of 34,105.6 um2 of cells and macros at
+# synthesis of commit 633c64a, aspect 0.625 and a 2 um margin, as initialize_floorplan sized it.
+export DIE_AREA = 0 0 321.889 202.681
+export CORE_AREA = 2.052 2.160 319.842 200.610
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl

@@ -2,9 +2,10 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_VARIANT ?= base
 FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
 
-# Results depend on the thread count, so every stage runs twelve threads on twelve pinned cores.
-FLOW_CPUS ?= 0-11
-FLOW_THREADS ?= 12
+# Results depend on the thread count, so every stage runs eight threads on eight pinned cores. The
+# other seven cores take sign-off and simulation runs beside it.
+FLOW_CPUS ?= 0-7
+FLOW_THREADS ?= 8
 FLOW_WORK := $(CURDIR)/build/flow
 FLOW_OUT := build/flow/$(FLOW_VARIANT)
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/argentite_txr/$(FLOW_VARIANT)
@@ -25,7 +26,8 @@ FLOW_SETTINGS := flow/config.mk flow/flow.mk
 FLOW_SDC := constraints/argentite_txr_func.sdc constraints/argentite_txr_shift.sdc
 FLOW_FLOORPLAN_SCRIPTS := flow/query.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl \
 	flow/pdn.tcl flow/regions.tcl
-FLOW_PLACE_SCRIPTS := flow/query.tcl flow/scan_stitch.tcl flow/region_members.tcl
+FLOW_PLACE_SCRIPTS := flow/query.tcl flow/scan_stitch.tcl flow/region_members.tcl flow/region_fit.tcl \
+	flow/region_settle.tcl
 FLOW_CTS_SCRIPTS := flow/query.tcl flow/clock_query.tcl flow/clock_tree.tcl
 FLOW_ROUTE_SCRIPTS := flow/route_setup.tcl flow/global_route.tcl
 FLOW_FINAL_SCRIPTS := flow/layer_rc.tcl
@@ -41,9 +43,9 @@ route: $(FLOW_OUT)/route.odb
 final: $(FLOW_OUT)/final.gds
 
 # Synthesis takes only the clock periods from the constraints, which the later stages read afresh.
-$(FLOW_OUT)/synth.stamp: $(FLOW_RTL) $(FLOW_SETTINGS) flow-force
+$(FLOW_OUT)/synth.stamp: $(FLOW_RTL) flow/synth.tcl $(FLOW_SETTINGS) flow-force
 	@mkdir -p $(@D) && grep -h create_clock $(FLOW_SDC) > $(FLOW_OUT)/synth.clocks
-	@$(call flow_stamp,$(FLOW_RTL) $(FLOW_SETTINGS) $(FLOW_OUT)/synth.clocks)
+	@$(call flow_stamp,$(FLOW_RTL) flow/synth.tcl $(FLOW_SETTINGS) $(FLOW_OUT)/synth.clocks)
 
 $(FLOW_OUT)/synth.v: $(FLOW_OUT)/synth.stamp
 	$(ORFS) clean_synth

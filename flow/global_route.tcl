@@ -5,14 +5,47 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 pin_access
 
 # The stock stage routes again incrementally after power recovery, without -allow_congestion, and
-# stopped run r06 after an hour on the overflow that the first pass had accepted. This stage is
-# the first pass alone: no repair and no power recovery follow it.
+# stopped run r06 after an hour on the overflow that the first pass had accepted. Here every
+# incremental pass accepts the overflow, and no power recovery follows.
 global_route -congestion_report_file $::global_route_congestion_report {*}$::env(GLOBAL_ROUTE_ARGS)
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_first.odb
+
+# repair against the routes
+# The routes read about 1.9 ns worse than the placement estimate that the clock stage repairs
+# against, and 18,401 pins broke the slew limit after routing (run r08), so drivers are sized and
+# buffered again on global-route parasitics before detailed routing.
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+repair_design -verbose
+global_route -start_incremental
+detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -hold -setup_margin 0 -hold_margin 0.020 -repair_tns 0 -max_passes 20 -verbose
+read_sdc $::env(SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 0.020 -allow_setup_violations -verbose
+read_sdc $::env(FUNC_SDC_FILE)
+set_propagated_clock [all_clocks]
+global_route -start_incremental
+detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+check_placement
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

@@ -1,13 +1,18 @@
 # Moves each unit cell whose centre stands outside its region to the nearest point the given
 # depth inside, and returns how many moved. Cells outside a group more than 10 um out are
-# repair buffers that serve loads outside the region, and they stay where they are.
+# repair buffers that serve loads outside the region, and they stay where they are. A cell goes to
+# the first region whose patterns match it.
 proc fit_units_in_regions {depth} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set margin [expr {round($depth * $dbu)}]
   set reach [expr {10 * $dbu}]
   set total 0
-  foreach {name unit_patterns} {dec {u_dec/*} enc {u_enc/*} regs {u_regs/* u_reg_port/*}} {
+  set taken {}
+  foreach {name unit_patterns} {
+    dec_core {u_dec/u_contexts/* u_dec/u_load/* u_dec/u_engine/* u_dec/u_tokens/*}
+    dec {u_dec/*} enc {u_enc/*} regs {u_regs/* u_reg_port/*}
+  } {
     set region [$block findRegion $name]
     if {$region == "NULL"} {
       utl::error FLW 932 "region $name is missing"
@@ -25,9 +30,10 @@ proc fit_units_in_regions {depth} {
           break
         }
       }
-      if {!$matched} {
+      if {!$matched || [dict exists $taken $inst]} {
         continue
       }
+      dict set taken $inst 1
       lassign [$inst getLocation] x y
       set width [[$inst getMaster] getWidth]
       set height [[$inst getMaster] getHeight]

@@ -25,7 +25,7 @@ proc region {name boxes patterns} {
   set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {
-    if {[$inst isFixed]} {
+    if {[$inst isFixed] || [$inst getGroup] ne "NULL"} {
       continue
     }
     foreach pattern $patterns {
@@ -41,23 +41,37 @@ proc region {name boxes patterns} {
 
 set band_top [expr {$core_bottom + 0.45 * ($dec_top - $core_bottom)}]
 set upper_bottom [expr {$band_top + 2 * $gutter}]
-set west_third [expr {$core_left + ($core_right - $core_left) / 3}]
-set east_third [expr {$core_right - ($core_right - $core_left) / 3}]
 set under_row [expr {$row_bottom - $keepout}]
 set pocket_bottom [expr {$core_top - 20.0}]
 
-# decoder west of the macro row and east of its context macro
-region dec [list \
-  [list [expr {$core_left + $edge}] [expr {$dec_top + $keepout}] [expr {$row_left - $keepout}] [expr {$pocket_bottom - 2 * $gutter}]] \
-  [list [expr {$dec_right + $keepout}] $upper_bottom [expr {$west_third - $gutter}] $under_row]] \
-  {u_dec/*}
+# The outer CU macros face west and east with about 270 pins each. With the decoder and encoder
+# fenced up to their keep-outs, the interface registers of those pins were placed under the row
+# and the pin wires overflowed in the 2 um strip beside each macro (run r08), so each outer pin
+# edge gets an open channel as wide as the inner ones.
+set channel 20.0
+set dec_east [expr {$row_left - $channel}]
+set enc_west [expr {$row_right + $channel}]
 
-# encoder mirrored on the east side
-region enc [list \
-  [list [expr {$row_right + $keepout}] [expr {$enc_top + $keepout}] [expr {$core_right - $edge}] $core_top] \
-  [list [expr {$east_third + $gutter}] $upper_bottom [expr {$enc_left - $keepout}] $under_row]] \
+# Each region is one rectangle, because global placement spreads a group over the bounding box of
+# its region: with an L-shaped decoder region its cells were placed over the decoder core and
+# then piled along the edges of their own (run r10).
+#
+# The decoder's context states, bin loader, engine and token unit sit together below the west
+# end of the macro row, beside the stream input, because their worst paths crossed the whole
+# decoder region (run r09). The rest of the decoder stands west of them.
+set core_east [expr {$row_left + 42.0}]
+set core_top_edge [expr {$under_row - 6.0}]
+region dec_core [list [list [expr {$dec_east + $gutter}] $upper_bottom $core_east $core_top_edge]] \
+  {u_dec/u_contexts/* u_dec/u_load/* u_dec/u_engine/* u_dec/u_tokens/*}
+
+region dec [list [list [expr {$core_left + $edge}] [expr {$dec_top + $keepout}] $dec_east \
+  [expr {$pocket_bottom - 2 * $gutter}]]] {u_dec/*}
+
+# The encoder filled 28% of its region while the open centre was placed at 67 to 74% (runs r08
+# and r10), so the encoder keeps only the east strip above its context macro.
+region enc [list [list $enc_west [expr {$enc_top + $keepout}] [expr {$core_right - $edge}] $core_top]] \
   {u_enc/*}
 
 # register block in the north-west pocket under its pins
-region regs [list [list $core_left $pocket_bottom [expr {$row_left - $keepout}] [expr {$core_top - $edge}]]] \
+region regs [list [list $core_left $pocket_bottom $dec_east [expr {$core_top - $edge}]]] \
   {u_regs/* u_reg_port/*}

@@ -22,16 +22,18 @@ SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 CU_MACRO = "fakeram_256x128"
 CONTEXT_MACRO = "fakeram7_64x256"
 SETTINGS = {
-    "CORE_UTILIZATION": "54",
-    "CORE_ASPECT_RATIO": "0.625",
+    "DIE_AREA": "0 0 321.889 202.681",
+    "CORE_AREA": "2.052 2.160 319.842 200.610",
     "MAX_ROUTING_LAYER": "M7",
     "MACRO_ROWS_HALO_X": "2",
     "MACRO_ROWS_HALO_Y": "2",
 }
+# unit, the regions that may hold its cells, and its cell paths
 REGIONS = {
-    "dec": ["u_dec/"],
-    "enc": ["u_enc/"],
-    "regs": ["u_regs/", "u_reg_port/"],
+    "dec_core": (["dec_core"], ["u_dec/u_contexts/", "u_dec/u_load/", "u_dec/u_engine/", "u_dec/u_tokens/"]),
+    "dec": (["dec", "dec_core"], ["u_dec/"]),
+    "enc": (["enc"], ["u_enc/"]),
+    "regs": (["regs"], ["u_regs/", "u_reg_port/"]),
 }
 CHAIN_CLOCKS = ["core_clk"] * 14 + ["reg_clk", "stc_clk"]
 
@@ -388,12 +390,15 @@ def check_regions(report, block, synth_block):
     # the groups are dissolved before legalisation, so a unit's synthesized cells are found by name
     regions = {region.getName(): region for region in block.getRegions()}
     source = synth_block if synth_block is not None else block
-    for name, paths in REGIONS.items():
-        region = regions.get(name)
-        report.check(region is not None, f"region {name} exists")
-        if region is None:
+    for name, (region_names, paths) in REGIONS.items():
+        boxes = []
+        for region_name in region_names:
+            region = regions.get(region_name)
+            report.check(region is not None, f"region {region_name} exists")
+            if region is not None:
+                boxes += [box(block, item) for item in region.getBoundaries()]
+        if not boxes:
             continue
-        boxes = [box(block, item) for item in region.getBoundaries()]
         expected = [inst.getName() for inst in source.getInsts() if inst.getMaster().getType() != "BLOCK"
                     and any(inst.getName().startswith(path) for path in paths)]
         # repair may remove a synthesized buffer, so only cells still present are judged
