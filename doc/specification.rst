@@ -371,11 +371,11 @@ height. The planning estimate of 6,000 um2 of cells (about 0.12 um2 for each
 of 50,000 cells) gives 32,480 um2, which is 228.0 um by 142.5 um. The
 margins below are worked from that estimate.
 
-Run r07 synthesized 33,726 um2 of cells and macros by Liberty. The
-floorplan sized from it has a core of 316.71 um by 197.64 um (62,594.6
-um2, aspect 1.602) inside a die of 320.777 um by 201.986 um, filled to
-54.28%. The outline is fixed at RTL freeze, which waits until placed
-timing at SS is better than -62 ps (r07 reads -1321 ps).
+The outline was fixed at RTL freeze, from the synthesis of commit 633c64a:
+34,105.6 um2 of cells and macros as placed instances, filled to 54%, give a
+core of 317.790 um by 198.450 um (63,065.4 um2, aspect 1.601) inside a die
+of 321.889 um by 202.681 um (65,240.8 um2). ``flow/config.mk`` sets both
+boxes (``DIE_AREA``, ``CORE_AREA``).
 
 ==========================  ================================================
 object                      place
@@ -392,10 +392,18 @@ io region                   South band between the context macros. The
                             unpacker is on the input side, the packer on the
                             output side and rate control at the centre
                             beside the clock entry.
-dec region                  West third, above and east of its context macro
-                            and west of the macro row.
-rqb region                  Centre, under the macro row and in its channels.
-enc region                  East third.
+dec region                  West of the macro row and north of its context
+                            macro, with a 20 um channel left open beside
+                            the west pin edge of the row. It meets the
+                            centre below the row.
+decoder core                Context states, bin loader, engine and token
+                            unit, in a region of their own below the macro
+                            row, east of the decoder context macro.
+rqb region                  Centre, under the macro row, in its channels and
+                            in the open channels at both ends of the row.
+enc region                  East strip above its context macro, with a 20 um
+                            channel left open beside the east pin edge of
+                            the row.
 register block              North-west pocket, under the register port pins.
 ==========================  ================================================
 
@@ -552,8 +560,14 @@ register port          The reg_clk side of the handshake is placed in the
                        north-west pocket under its pins.
 =====================  =====================================================
 
-The RTL is frozen once placed timing at SS, with scan flops, clock gates,
-derates and uncertainty, is no worse than -62 ps. Setup and hold are signed
+The RTL was to be frozen once placed timing at SS, with scan flops, clock
+gates, derates and uncertainty, was no worse than -62 ps. Three RTL
+revisions missed that gate (placed WNS -1438 ps in run r05, -1321 ps in
+r07, -1705 ps in r09), so the RTL was frozen at commit 633c64a with the
+miss listed. The floorplan of run r10 brought the frozen RTL to -93.4 ps,
+with the encoder tree and the requantizer lanes worst, and the remaining
+setup work is physical. A later RTL change
+needs a reason from a report, a review or a failing test. Setup and hold are signed
 off in both modes at the slow and fast corners with extracted parasitics.
 
 **Open.** Worst setup and hold slack per clock and mode at SS and FF are

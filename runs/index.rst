@@ -13,6 +13,7 @@ r06        e71677b         detailed route [3]_   -3111   n/a     -243.4   451   
 r07        dae7c2a         clock tree            -972    -1077   -67.4    n/a       n/a  33,726 (192,330 cells)
 r08        fa03df8 [4]_    GDS, whole sign-off   -3105   -4875   -281.3   3,947     [5]_ as r07
 r09        633c64a         detailed place [6]_   -1705   -946    n/a      n/a       n/a  33,857 (194,085 cells)
+r10        ec08a68         global route [7]_     -88     -9      -73.4    0         n/a  33,793 (193,405 cells)
 =========  ==============  ====================  ======  ======  =======  ========  ===  ======================
 
 Timing is at SS in func mode with 5% derates and the clock uncertainty,
@@ -27,8 +28,9 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_bench_and_mutants.rst``, ``r04_placement.rst``,
 ``r05_place_and_clock_tree.rst``, ``r06_routing.rst``,
 ``r07_rtl_paths_placement.rst``, ``r08_route_signoff.rst``,
-``r09_rtl_paths_placement.rst``. The whole sign-off run's main figures
-are in ``signoff.csv``, which ``signoff run --record`` writes.
+``r09_rtl_paths_placement.rst``, ``r10_floorplan_regions.rst``.
+``signoff.csv`` holds the 16 figures that ``signoff run --record`` wrote
+in the whole sign-off run of r08 (commit fa03df8).
 
 .. [2] Global routing of r05 was still running, with an overflow of 92
    after 30 iterations; timing is the clock stage's.
@@ -44,3 +46,7 @@ are in ``signoff.csv``, which ``signoff run --record`` writes.
 
 .. [6] Three threads on cores 12 to 14; placement estimate before the
    clock stage.
+
+.. [7] RTL of 633c64a, frozen. Global-route estimate after the repairs of
+   that stage; before them -332.1 ps setup and -94.8 ps hold, and placed
+   WNS -93.4 ps.

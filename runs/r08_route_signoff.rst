@@ -182,6 +182,39 @@ and the drc markers are the router's violations left after iteration 2.
 
 Worst paths per mode and corner are in ``r08_paths.txt``.
 
+Second whole sign-off run and verdict
+-------------------------------------
+
+The run was repeated on the same GDS and database from a checkout of
+commit fa03df8, so that the RTL is the layout's own (dae7c2a), with
+``signoff run signoff/argentite_txr.toml -j 7 --record`` on cores 8 to 14.
+It took 3 h 28 min, of which the routing check alone took 3 h 21 min, and
+gave the verdict::
+
+   SIGNOFF FAIL argentite_txr (not signed off): 19 passed; failed: rtl,
+   routing, drc, lvs, clocks, electrical; open: size, slack, goals; not
+   applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every check that the first run reached gave the same result and figures.
+The three that it had not reached:
+
+=======  ======  ===================================================
+check    result  figure or cause
+=======  ======  ===================================================
+routing  fail    3 of 43 items; the router's checker finds 81,204
+                 markers in 40 rules, for example 2,761 cut spacing
+                 (V3) and 117 cut shorts (V4), beside the decoder
+                 region and the west CU macro pair
+goals    open    decode_step_rate 0.571 against 0.8
+faults   n/a     no fault list
+=======  ======  ===================================================
+
+The rtl check fails here too, with the RTL of the layout itself: 2,025
+registers' next states differ, 87 RTL registers and 75 netlist registers
+have no partner. So the failure of the first run was not caused by the
+newer RTL in that checkout. Run r10 takes this up. The 16 figures of
+``--record`` are in ``signoff.csv``.
+
 Measurements
 ------------
 

@@ -11,43 +11,48 @@ for the two CU buffers, two fakeram7_64x256 for the context sets).
 
 ![routed layout with the router's violation markers, run r08](runs/r08_routing.png)
 
-The block is **not signed off**. The RTL, reference model, bench,
-constraints and the whole flow to GDS run at full size. Run r08 routed the
-r07 clock tree and wrote the first GDS: global routing left an overflow of
-3,947, mostly where the decoder's traffic crosses the west CU macro pair,
-and detailed routing, stopped after its third iteration, left 88,618
-violations. The first whole `signoff run` on that GDS (run r08, commit fa03df8 with
-the RTL of dae7c2a) was stopped after 2 h 33 min in its routing check, so
-it gave no verdict; rtl, electrical, clocks, drc and lvs fail in it. Setup misses by 3.1 ns
-at SS, mostly because the repairs see placement parasitics about 2 ns more
-optimistic than the routed ones, and hold misses by 0.28 ns between leaf
-trees whose arrivals spread by 381 ps after routing. Run r09 changed
-the decoder and encoder paths: placed TNS improved from -1291 to -946 ns,
-but placed WNS worsened from -1321 to -1705 ps. The placed WNS misses the
-RTL-freeze gate of -62 ps, so the RTL is not frozen and the outline is not
-yet fixed. Timing, routing, the clock tree's insertion delay and skew, the
-coder rate and the cell count miss their targets.
+![placement of run r10, one colour for each unit](runs/r10_place.png)
+
+The block is **not signed off**. The RTL is frozen at commit 633c64a and
+the outline is fixed (die 321.889 um by 202.681 um, core 317.790 um by
+198.450 um). Three RTL revisions missed the freeze gate of -62 ps placed
+WNS, and the floorplan of run r10 brought the frozen RTL to -93.4 ps, so
+the gate stays listed and the remaining setup work is physical.
+
+Run r10 rebuilt the floorplan with rectangular regions, a region of its
+own for the decoder's core, open channels at the outer CU macro pins and
+a smaller encoder region. It reached global routing with no overflow
+(3,947 in r08) and 1.95 m of wire (2.97 m), and setup after the clock
+stage met at SS on the placement estimate. After repair on the global routes setup reads -87.8 ps and hold -73.4 ps at SS. Detailed routing of
+r10 has not been run.
+
+The only routed GDS is still that of run r08 (RTL of dae7c2a), whose
+layout the floorplan of r10 replaces. The whole `signoff run` on it, in
+both modes at every corner, gave SIGNOFF FAIL: 19 checks pass, and rtl,
+routing, drc, lvs, clocks and electrical fail, with size, slack and goals
+open. Its detailed routing had been stopped after three iterations with
+81,204 markers left, setup misses by 3.1 ns at SS and hold by 0.28 ns.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| whole sign-off run | SIGNOFF PASS | no verdict: stopped in the routing check after 2 h 33 min; rtl, electrical, clocks, drc and lvs fail | r08, fa03df8 |
+| whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 19 passed; failed rtl, routing, drc, lvs, clocks, electrical; open size, slack, goals (3 h 28 min) | r08 GDS, fa03df8 |
 | bench, all runs on RTL | pass | 15 of 15 pass | r08 sign-off run; 15 of 15 on 633c64a |
 | mutants | 26 of 30 and 14 of 20 | pass (27 of 30, 20 of 20), 3 survivors | r08 sign-off run; same counts on 633c64a |
 | coverage | 90% of lines and branches | 95.6% lines, 94.8% branches | r08 sign-off run; 95.8% and 95.0% on 633c64a |
-| netlist against RTL (`rtl`) | pass | fails: 2,025 registers' next states differ, on registers that synthesis re-encoded or merged | r08 |
+| netlist against RTL (`rtl`) | pass | fails: 2,025 registers' next states differ, 87 RTL registers unpaired (merged, constant or re-encoded bits); 229 unpaired on the r10 netlist in a trial | r08 sign-off run; r10 |
 | coder steps per cycle (workload) | at least 0.8 | 0.571 (16,384 / 28,704) | bench workload, dae7c2a and 633c64a |
-| cells at synthesis | about 50,000 (estimate), sign-off at most 150,000 without buffers and ties | 192,330 (173,040 without buffers and ties); 194,085 (174,881) on 633c64a | r07, r09 |
+| cells at synthesis | about 50,000 (estimate), sign-off at most 150,000 without buffers and ties | 192,330 (173,040 without buffers and ties) on dae7c2a; 193,405 (174,233) on 633c64a | r08 sign-off run; r10 |
 | macro area | at least 11,539 um2 | 11,539 um2 (LEF outlines) | r05 |
-| outline | 54% at synthesis, aspect 1.6 | 54.28%, core 316.71 x 197.64 um, aspect 1.602 | r08 share script |
-| placed WNS, SS, func, 5% derates | -62 ps or better (RTL freeze gate) | -1321 ps (TNS -1291 ns) on dae7c2a, -1705 ps (TNS -946 ns) on 633c64a | r07, r09 |
-| setup, extracted, SS / TT / FF | 0 | -3.105 / -2.374 / -1.970 ns (func); shift meets setup | r08 sign-off run |
-| hold, extracted, SS / TT / FF | 0 | -0.265 / -0.271 / -0.281 ns in both modes | r08 sign-off run |
+| outline | 54% at synthesis, aspect 1.6, fixed at RTL freeze | fixed: die 321.889 x 202.681 um, core 317.790 x 198.450 um (63,065.4 um2), 53.98% by the share script, aspect 1.601 | r10 |
+| placed WNS, SS, func, 5% derates | -62 ps or better (RTL freeze gate) | -1438, -1321 and -1705 ps on three RTL revisions; -93.4 ps (TNS -1.08 ns) on the frozen RTL with the r10 floorplan | r05, r07, r09, r10 |
+| setup, extracted, SS / TT / FF | 0 | -3.105 / -2.374 / -1.970 ns (func); shift meets setup. r10 (not routed): +0.4 ps after the clock stage, -87.8 ps on the global routes after their repair | r08 sign-off run; r10 |
+| hold, extracted, SS / TT / FF | 0 | -0.265 / -0.271 / -0.281 ns in both modes. r10 (not routed): -50.5 ps after the clock stage, -73.4 ps on the global routes after their repair | r08 sign-off run; r10 |
 | slew and capacitance | Liberty limits | 18,401 pins over the slew limit at SS, 130 over the capacitance limit | r08 sign-off run |
-| routing, DRC, LVS | clean | 88,618 router violations, 17 of 20 DRC rules fail, 2,094 shorts | r08 |
-| insertion delay, skew (SS, extracted) | 350 ps, 80 ps | 633.9 ps, 381.4 ps (io 313.2 ps, rqb 209.9 ps) | r08 trunk report |
-| trunk arrival at the gate outputs (SS) | 130 to 180 ps | 98.3 to 157.1 ps (only dec within) | r08 trunk report |
+| routing, DRC, LVS | clean | 81,204 router markers (40 of 43 items), 5,028 DRC markers in 17 of 20 rules, 2,094 shorts; r10 global route without overflow, not detailed-routed | r08 sign-off run; r10 |
+| insertion delay, skew (SS, extracted) | 350 ps, 80 ps | 633.9 ps, 381.4 ps (io 313.2 ps, rqb 209.9 ps); r10 on the placement estimate: 427.5 ps, 152.8 ps (rqb 126.3 ps) | r08 trunk report; r10 |
+| trunk arrival at the gate outputs (SS) | 130 to 180 ps | 98.3 to 157.1 ps (only dec within); r10: 108.5 to 145.7 ps | r08 trunk report; r10 |
 | gate enable slack | positive at SS and FF | setup 532.8 to 695.8 ps (SS), 795.0 to 911.8 ps (FF), hold at least 229.0 ps | r08 trunk report |
 | gated core_clk flops | at least 80% | 98.2% (21,412 of 21,815) | r08 share script |
 | SLVT share | at most 32% | 18.2% by count, 16.1% by area | r08 share script |
@@ -87,9 +92,11 @@ project's own measurements (`make measure`: scan shift through all 16
 chains, the four-state reset simulation, the trunk report at both corners
 in both modes, and the gated-flop, SLVT and outline shares). `make
 measure-cases` feeds each of those scripts its bad inputs, which must fail.
-In run r08 the route took 2 h 47 min, the final stage 14 minutes and the
-whole sign-off run 2 h 33 min on twelve cores up to its routing check,
-where it was stopped. `make pictures` reduces the
+In run r08 the route took 2 h 47 min and the final stage 14 minutes on
+twelve cores, and the whole sign-off run 3 h 28 min on seven, 3 h 21 min
+of it in the routing check. The flow now runs eight threads on cores 0 to
+7 (`FLOW_CPUS`, `FLOW_THREADS`), which leaves the other seven for a
+sign-off run beside it. `make pictures` reduces the
 final stage's routing and congestion images for a run record (ImageMagick),
 and `scripts/worst_paths.py` lists the worst setup and hold path of each
 mode and corner from the sign-off reports.
