@@ -28,6 +28,10 @@ moved (``[[retimed]]``) left 366 registers whose next states differ and 18
 private netlist flip-flops unpaired, so it was not adopted. FSM extraction
 was therefore not the cause, and the check stays open.
 
+A second synthesis from the committed flow, at eight threads instead of
+the one of the first, wrote a netlist identical byte for byte to the one
+that this run placed.
+
 Outline
 -------
 
