@@ -4,8 +4,9 @@ Run r10: fixed outline, rectangular regions, repair after global routing
 Variant ``base``, eight threads on cores 0 to 7, flow of commit ec08a68 on
 the RTL of 633c64a, which is frozen with this run. The whole sign-off run
 of r08 occupied cores 8 to 14 meanwhile. The run was judged at placement,
-after the clock stage and at global routing. Detailed routing was not
-started, because it would not have ended within the working day.
+after the clock stage and at global routing. Detailed routing was started
+once global routing had no overflow, and it was stopped unfinished at the
+end of the working day.
 
 Synthesis
 ---------
@@ -174,10 +175,37 @@ After incremental routing of the repaired nets the stage reports::
    worst slack min -73.4
    tns max -9108.75
 
+Detailed routing
+----------------
+
+Loading and pin access took 17 minutes. Iteration 0 took 44 min 40 s at a
+peak of 29 GB and left 73,050 violations (r08: 196,748), most of them on
+M2:
+
+=============  ======  ======  =====  =====  =====
+type           M2      M3      M4     M5     M6-M7
+=============  ======  ======  =====  =====  =====
+eolKeepOut     27,352  2,706   1,148  90     31
+recheck        10,687  6,649   1,683  517    178
+short          6,472   1,432   385    122    303
+EOL            5,041   824     272    18     13
+metal spacing  1,770   3,675   268    25     54
+=============  ======  ======  =====  =====  =====
+
+The rest are 746 cut spacing markers on V3 to V6, 301 shorts on vias,
+267 markers on M1 and 21 rectangle-only markers. Routed wire length after
+iteration 0 is 1,586,051 um with 2.34 million vias.
+
+Iteration 1 took 39 min 12 s and left 12,145 violations (r08: 92,009 after
+the same iteration). The run was stopped early in iteration 2, so no
+routed database was written. Because the violations fell sixfold in one
+iteration, the router's bound of three iterations, which was set for the
+congested r08, should be raised for this layout.
+
 Not done
 --------
 
-Detailed routing, the final stage and a sign-off run of r10 were not
-finished in this run. The rtl check's pairing is still open (229 RTL
+Detailed routing was stopped before its end, and the final stage and a
+sign-off run of r10 were not run. The rtl check's pairing is still open (229 RTL
 registers unpaired on the synthesized netlist, 366 differing registers in
 a trial that listed them as moved, which was not adopted).

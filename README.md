@@ -24,7 +24,8 @@ own for the decoder's core, open channels at the outer CU macro pins and
 a smaller encoder region. It reached global routing with no overflow
 (3,947 in r08) and 1.95 m of wire (2.97 m), and setup after the clock
 stage met at SS on the placement estimate. After repair on the global routes setup reads -87.8 ps and hold -73.4 ps at SS. Detailed routing of
-r10 has not been run.
+r10 was started and stopped unfinished at the end of the working day,
+after its second iteration left 12,145 violations (92,009 in r08).
 
 The only routed GDS is still that of run r08 (RTL of dae7c2a), whose
 layout the floorplan of r10 replaces. The whole `signoff run` on it, in
