@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 350000
 
 [limits]
 ir_drop_pct = 3
@@ -68,3 +68,14 @@ min = 11539.0
 figure = "decode_step_rate"
 value = "bench_steps / bench_cycles"
 min = 0.8
+
+[[goal]]
+figure = "die_area_um2"
+min = 65000.0
+max = 65250.0
+
+[[goal]]
+figure = "outline_aspect"
+value = "die_width_um / die_height_um"
+min = 1.597
+max = 1.603
