@@ -32,9 +32,11 @@ export HOLD_SLACK_MARGIN = 20
 
 # floorplan
 # The outline is fixed at RTL freeze: 54% utilization of 34,105.6 um2 of cells and macros at
-# synthesis of commit 633c64a, aspect 0.625 and a 2 um margin, as initialize_floorplan sized it.
-export DIE_AREA = 0 0 321.889 202.681
-export CORE_AREA = 2.052 2.160 319.842 200.610
+# synthesis of commit 633c64a, with the die 1.6 times as wide as it is high (65,233.9 um2) and the
+# 2 um core margin of the first outline. The r10 die (321.889 x 202.681 um) had the 1.6 on the
+# core and came out at 1.588.
+export DIE_AREA = 0 0 323.1 201.9
+export CORE_AREA = 2.052 2.160 321.030 199.800
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
@@ -69,17 +71,9 @@ export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/argentite_txr_shift.sdc
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_setup.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Global routing of r05 and r06 fell from 8,366 overflow at the 10th congestion iteration to about
-# 300 at the 15th and 100 to 320 at the 20th (hot spots over the outer CU macro pairs, where M2 and
-# M4 are blocked), at 2 to 5 minutes an iteration. The router stops after 15 and hands the rest
-# to the detailed router.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
-
-# detailed routing: at 190,000 cells each early iteration takes 45 to 55 minutes. The first whole
-# pass stops after iteration 2 (the router counts from 0) with no antenna round, so that the layout
-# and a whole sign-off run fit in one working day; the violations left are listed (run r08).
-export DETAILED_ROUTE_END_ITERATION = 2
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Global routing of r10 converged with no overflow after 15 congestion iterations, so congestion
+# is no longer accepted: an overflow left after 30 iterations stops the stage.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
 # metrics reports at every stage cost minutes at 190,000 cells; sign-off reports the timing
 export SKIP_REPORT_METRICS = 1

@@ -4,9 +4,7 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 pin_access
 
-# The stock stage routes again incrementally after power recovery, without -allow_congestion, and
-# stopped run r06 after an hour on the overflow that the first pass had accepted. Here every
-# incremental pass accepts the overflow, and no power recovery follows.
+# no power recovery, unlike the stock stage
 global_route -congestion_report_file $::global_route_congestion_report {*}$::env(GLOBAL_ROUTE_ARGS)
 
 set_propagated_clock [all_clocks]
@@ -25,11 +23,14 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
 repair_design -verbose
 global_route -start_incremental
 detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
-global_route -end_incremental -allow_congestion \
+global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -hold -setup_margin 0 -hold_margin 0.020 -repair_tns 0 -max_passes 20 -verbose
+# With -repair_tns 0 only the worst endpoint was repaired, and 243 of 581 failing endpoints were
+# left (run r10), so every failing endpoint is worked on, setup ahead of hold.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 20 -verbose
+repair_timing -hold -hold_margin 0.020 -allow_setup_violations -verbose
 read_sdc $::env(SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
@@ -38,7 +39,7 @@ read_sdc $::env(FUNC_SDC_FILE)
 set_propagated_clock [all_clocks]
 global_route -start_incremental
 detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
-global_route -end_incremental -allow_congestion \
+global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 check_placement
 

@@ -1,7 +1,8 @@
 # Moves each unit cell whose centre stands outside its region to the nearest point the given
 # depth inside, and returns how many moved. Cells outside a group more than 10 um out are
 # repair buffers that serve loads outside the region, and they stay where they are. A cell goes to
-# the first region whose patterns match it.
+# the first region whose patterns match it, and a channel cell to the region that its property
+# names.
 proc fit_units_in_regions {depth} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -10,8 +11,10 @@ proc fit_units_in_regions {depth} {
   set total 0
   set taken {}
   foreach {name unit_patterns} {
+    cub_west {} cub_east {}
     dec_core {u_dec/u_contexts/* u_dec/u_load/* u_dec/u_engine/* u_dec/u_tokens/*}
     dec {u_dec/*} enc {u_enc/*} regs {u_regs/* u_reg_port/*}
+    unpack {u_unpack/*} pack {u_pack/*} rate {u_rc/*}
   } {
     set region [$block findRegion $name]
     if {$region == "NULL"} {
@@ -24,6 +27,10 @@ proc fit_units_in_regions {depth} {
         continue
       }
       set matched 0
+      set property [odb::dbStringProperty_find $inst txr_region]
+      if {$property ne "NULL" && [$property getValue] eq $name} {
+        set matched 1
+      }
       foreach pattern $unit_patterns {
         if {[string match $pattern [$inst getName]]} {
           set matched 1

@@ -8,9 +8,9 @@ lassign [macro_box fakeram7_64x256 u_enc/*] enc_left enc_bottom enc_right enc_to
 lassign [macro_box fakeram_256x128] row_left row_bottom row_right row_top
 
 # The global placer treats every region as a fence and keeps all other cells out of it. With the
-# stream band and the centre fenced as well, the ungrouped cells (port buffers, clock control,
-# synchronizers) found no room and placement diverged (GPL-0305), so those two units are placed
-# by connectivity in the open centre, between the fenced decoder, encoder and register block.
+# whole stream band and the centre fenced, the ungrouped cells (port buffers, clock control,
+# synchronizers) found no room and placement diverged (GPL-0305), so the stream units get regions
+# sized from their cell area, and the centre stays open.
 set gutter 2.0
 set edge 3.0
 
@@ -37,6 +37,74 @@ proc region {name boxes patterns} {
     }
   }
   utl::info FLW 930 "region $name holds $members instances"
+}
+
+# A channel region holds the cells wired to one macro's signal pins and to no other macro, which
+# are marked by a property because the groups are dissolved before legalisation.
+proc channel_region {name box macro} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  lassign $box left bottom right top
+  odb::dbBox_create $region [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach macro_pin [$macro getITerms] {
+    set net [$macro_pin getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$macro_pin isClocked]} {
+      continue
+    }
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      if {$inst eq $macro || [$inst isFixed] || [$inst getGroup] ne "NULL"
+          || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      if {[macros_wired $inst] == 1} {
+        $group addInst $inst
+        odb::dbStringProperty_create $inst txr_region $name
+        incr members
+      }
+    }
+  }
+  utl::info FLW 931 "region $name holds $members instances wired to [$macro getName]"
+}
+
+proc macros_wired {inst} {
+  set macros {}
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[[[$other getInst] getMaster] getType] eq "BLOCK"} {
+        dict set macros [$other getInst] 1
+      }
+    }
+  }
+  return [dict size $macros]
+}
+
+proc port_x {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 935 "no port $name"
+  }
+  lassign [box_microns [[lindex [$bterm getBPins] 0] getBBox]] left bottom right top
+  return [expr {($left + $right) / 2}]
+}
+
+proc unit_area {pattern} {
+  set block [ord::get_db_block]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      set master [$inst getMaster]
+      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  return $area
 }
 
 set band_top [expr {$core_bottom + 0.45 * ($dec_top - $core_bottom)}]
@@ -75,3 +143,31 @@ region enc [list [list $enc_west [expr {$enc_top + $keepout}] [expr {$core_right
 # register block in the north-west pocket under its pins
 region regs [list [list $core_left $pocket_bottom $dec_east [expr {$core_top - $edge}]]] \
   {u_regs/* u_reg_port/*}
+
+# The channels beside the outer CU macros keep those macros' own interface cells: left open, the
+# west channel filled with rate control and the u_ram[0] clock buffer hung on a leaf 45 um away
+# (run r10).
+channel_region cub_west [list [expr {$dec_east + $gutter}] $row_bottom [expr {$row_left - $keepout}] \
+  [expr {$core_top - $edge}]] [lindex [find_macros_by fakeram_256x128] 0]
+channel_region cub_east [list [expr {$row_right + $keepout}] $row_bottom [expr {$enc_west - $gutter}] \
+  [expr {$core_top - $edge}]] [lindex [find_macros_by fakeram_256x128] end]
+
+# Along the south band the stream flows west to east: the unpacker over the input pins, the packer
+# over the output pins, and rate control between them, east of a gap that the clock trunk takes
+# north from core_clk. Run r10 placed the unpacker at the east end of the band.
+set stream_density 0.55
+set band_height [expr {$band_top - $core_bottom}]
+set trunk_gap 3.0
+set clock_x [port_x core_clk]
+region unpack [list [list [expr {$dec_right + $keepout + $gutter}] $core_bottom \
+  [expr {$clock_x - $trunk_gap}] $band_top]] {u_unpack/*}
+
+set pack_right [expr {$enc_left - $keepout - $gutter}]
+set pack_left [expr {$pack_right - [unit_area u_pack/*] / ($stream_density * $band_height)}]
+region pack [list [list $pack_left $core_bottom $pack_right $band_top]] {u_pack/*}
+
+set control_left [expr {$clock_x + $trunk_gap}]
+set control_right [expr {$pack_left - 2 * $gutter}]
+set control_height [expr {max($band_height, [unit_area u_rc/*] / ($stream_density * ($control_right - $control_left)))}]
+region rate [list [list $control_left $core_bottom $control_right [expr {$core_bottom + $control_height}]]] \
+  {u_rc/*}

@@ -10,7 +10,7 @@ import sys
 UTILIZATION = 54.0
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 1.6
-ASPECT_TOLERANCE = 0.02
+ASPECT_TOLERANCE = 0.0018
 KEEPOUT = 2.0
 SHORT_ROW = 14.0
 CHANNEL = 20.0
@@ -22,8 +22,8 @@ SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 CU_MACRO = "fakeram_256x128"
 CONTEXT_MACRO = "fakeram7_64x256"
 SETTINGS = {
-    "DIE_AREA": "0 0 321.889 202.681",
-    "CORE_AREA": "2.052 2.160 319.842 200.610",
+    "DIE_AREA": "0 0 323.1 201.9",
+    "CORE_AREA": "2.052 2.160 321.030 199.800",
     "MAX_ROUTING_LAYER": "M7",
     "MACRO_ROWS_HALO_X": "2",
     "MACRO_ROWS_HALO_Y": "2",
@@ -34,7 +34,12 @@ REGIONS = {
     "dec": (["dec", "dec_core"], ["u_dec/"]),
     "enc": (["enc"], ["u_enc/"]),
     "regs": (["regs"], ["u_regs/", "u_reg_port/"]),
+    "unpack": (["unpack"], ["u_unpack/"]),
+    "pack": (["pack"], ["u_pack/"]),
+    "rate": (["rate"], ["u_rc/"]),
 }
+# channel regions hold the cells marked with their name when the regions were made
+CHANNELS = ["cub_west", "cub_east"]
 CHAIN_CLOCKS = ["core_clk"] * 14 + ["reg_clk", "stc_clk"]
 
 
@@ -166,10 +171,12 @@ def check_outline(report, block, synth_block):
     die = box(block, block.getDieArea())
     width = core[2] - core[0]
     height = core[3] - core[1]
-    report.note(f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, "
+    die_width = die[2] - die[0]
+    die_height = die[3] - die[1]
+    report.note(f"die {die_width:.3f} x {die_height:.3f} um = {die_width * die_height:.1f} um2, "
                 f"core {width:.3f} x {height:.3f} um = {width * height:.1f} um2")
-    report.check(abs(width / height - ASPECT) <= ASPECT_TOLERANCE * ASPECT,
-                 f"core aspect {width / height:.3f} (plan {ASPECT}, long edge south)")
+    report.check(abs(die_width / die_height - ASPECT) <= ASPECT_TOLERANCE * ASPECT,
+                 f"die aspect {die_width / die_height:.3f} (plan {ASPECT}, long edge south)")
     if synth_block is not None:
         area = sum(master_area(inst.getMaster(), synth_block) for inst in synth_block.getInsts())
         utilization = 100.0 * area / (width * height)
@@ -415,6 +422,25 @@ def check_regions(report, block, synth_block):
                 outside.append(item)
         report.check(present > 0, f"region {name}: {present} synthesized cells under {' '.join(paths)}")
         report.check(not outside, f"region {name}: {len(outside)} of its cells outside {outside[:3]}")
+    for name in CHANNELS:
+        region = regions.get(name)
+        report.check(region is not None, f"channel region {name} exists")
+        if region is None:
+            continue
+        boxes = [box(block, item) for item in region.getBoundaries()]
+        members = []
+        for inst in block.getInsts():
+            marked = __import__("odb").dbStringProperty_find(inst, "txr_region")
+            if marked is not None and marked.getValue() == name:
+                members.append(inst)
+        outside = []
+        for inst in members:
+            outline = box(block, inst.getBBox())
+            centre = ((outline[0] + outline[2]) / 2, (outline[1] + outline[3]) / 2)
+            if not any(area[0] <= centre[0] <= area[2] and area[1] <= centre[1] <= area[3] for area in boxes):
+                outside.append(inst.getName())
+        report.check(len(members) > 0, f"channel region {name}: {len(members)} marked cells")
+        report.check(not outside, f"channel region {name}: {len(outside)} of its cells outside {outside[:3]}")
 
 
 def check_scan(report, block):
