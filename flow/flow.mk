@@ -30,9 +30,10 @@ FLOW_PLACE_SCRIPTS := flow/query.tcl flow/scan_stitch.tcl flow/region_members.tc
 	flow/region_settle.tcl
 FLOW_CTS_SCRIPTS := flow/query.tcl flow/clock_query.tcl flow/clock_tree.tcl
 FLOW_ROUTE_SCRIPTS := flow/route_setup.tcl flow/global_route.tcl
+FLOW_ECO_SCRIPTS := flow/eco.tcl flow/layer_rc.tcl
 FLOW_FINAL_SCRIPTS := flow/layer_rc.tcl
 
-.PHONY: synth floorplan place cts grt route final check-floorplan early flow-force
+.PHONY: synth floorplan place cts grt route eco final check-floorplan early flow-force
 
 synth: $(FLOW_OUT)/synth.v
 floorplan: $(FLOW_OUT)/floorplan.odb
@@ -40,6 +41,7 @@ place: $(FLOW_OUT)/place.odb
 cts: $(FLOW_OUT)/cts.odb
 grt: $(FLOW_OUT)/grt.odb
 route: $(FLOW_OUT)/route.odb
+eco: $(FLOW_OUT)/eco.odb
 final: $(FLOW_OUT)/final.gds
 
 # Synthesis takes only the clock periods from the constraints, which the later stages read afresh.
@@ -94,10 +96,23 @@ $(FLOW_OUT)/route.odb: $(FLOW_OUT)/route.stamp
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
-$(FLOW_OUT)/final.stamp: $(FLOW_OUT)/route.odb $(FLOW_FINAL_SCRIPTS) flow-force
-	@$(call flow_stamp,$(FLOW_OUT)/route.odb $(FLOW_FINAL_SCRIPTS) $(FLOW_SETTINGS))
+# The ECO stage repairs on extracted parasitics of both corners and both modes, reroutes what
+# it changed, and hands its database to the final stage in place of the route's.
+$(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/route.odb $(FLOW_ECO_SCRIPTS) flow-force
+	@$(call flow_stamp,$(FLOW_OUT)/route.odb $(FLOW_ECO_SCRIPTS) $(FLOW_SDC) $(FLOW_SETTINGS))
+
+$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.stamp
+	cp $(FLOW_OUT)/route.odb $(FLOW_RESULTS)/5_route.odb
+	rm -f $(FLOW_RESULTS)/5_4_eco.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(FLOW_RESULTS)/5_4_eco.odb $@
+
+$(FLOW_OUT)/final.stamp: $(FLOW_OUT)/eco.odb $(FLOW_FINAL_SCRIPTS) flow-force
+	@$(call flow_stamp,$(FLOW_OUT)/eco.odb $(FLOW_FINAL_SCRIPTS) $(FLOW_SETTINGS))
 
 $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.stamp
+	cp $(FLOW_OUT)/eco.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
 	$(ORFS) do-finish do-gds
 	cp $(FLOW_RESULTS)/6_final.gds $@
 

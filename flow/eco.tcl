@@ -1,0 +1,117 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+source $::env(PROJECT_DIR)/flow/layer_rc.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# extracted parasitics, read for each corner on its own
+define_process_corner -ext_model_index 0 X
+proc extract_corners {name} {
+  set spef $::env(RESULTS_DIR)/$name.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc report_mode {mode sdc} {
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  foreach corner {slow fast} {
+    utl::info FLW 960 "$mode $corner setup [format %.1f [sta::worst_slack -max -corner $corner]] ps,\
+      hold [format %.1f [sta::worst_slack -min -corner $corner]] ps"
+  }
+  report_tns -digits 1
+}
+
+proc report_figures {stage} {
+  utl::info FLW 961 "figures $stage"
+  report_mode func $::env(FUNC_SDC_FILE)
+  report_mode shift $::env(SHIFT_SDC_FILE)
+  read_sdc $::env(FUNC_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+extract_corners 5_4_eco_before
+report_figures before
+
+# record what stands, so that only new and resized cells move
+set block [ord::get_db_block]
+set standing [dict create]
+foreach inst [$block getInsts] {
+  dict set standing [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# slew and capacitance, then setup, then hold in both modes
+repair_design -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 20 -verbose
+repair_timing -hold -hold_margin 0.010 -allow_setup_violations -verbose
+read_sdc $::env(SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin 0.010 -allow_setup_violations -verbose
+read_sdc $::env(FUNC_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# new and resized cells are legalised around the locked rest
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $standing $name] && [dict get $standing $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+utl::info FLW 962 "[llength $changed] new or resized cells"
+detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement
+
+# The detailed router keeps existing wires, so every net on a new or resized cell is rerouted.
+set dirty [dict create]
+foreach inst $changed {
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set dirty $net 1
+    }
+  }
+}
+foreach net [dict keys $dirty] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 963 "[dict size $dirty] nets rerouted"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  incr rounds
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+extract_corners 5_4_eco_after
+report_figures after
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
