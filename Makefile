@@ -21,13 +21,24 @@ lock design bench:
 
 include flow/flow.mk
 
-ci: test-model
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci
-	$(MAKE) unit-tokens unit-tokens-cases
-	$(MAKE) measure-cases
-	$(MAKE) place
-	$(MAKE) check-floorplan
-	$(MAKE) early
+# CI runs the sign-off groups and the short benches on cores 8 to 14 beside the flow on cores 0 to
+# 7. The flow's CI variant places without the timing- and routability-driven passes of global
+# placement, which took 20 of its 21 minutes in run r10 and change no check that CI makes.
+CI_CPUS ?= 8-14
+
+.PHONY: ci-checks ci-flow
+
+ci:
+	$(MAKE) -j2 ci-checks ci-flow
+
+ci-checks: test-model
+	taskset -c $(CI_CPUS) $(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j 7 \
+		--out build/signoff-ci
+	taskset -c $(CI_CPUS) $(MAKE) unit-tokens unit-tokens-cases
+	taskset -c $(CI_CPUS) $(MAKE) measure-cases
+
+ci-flow:
+	$(MAKE) place check-floorplan early FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 
 # decoder token bench on every case (tb/unit/txr_dec_token_tb.sv)
 UNIT_TOKENS := build/unit_tokens
