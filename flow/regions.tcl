@@ -70,11 +70,12 @@ proc channel_region {name box macro} {
   utl::info FLW 931 "region $name holds $members instances wired to [$macro getName]"
 }
 
+# clock, reset and scan enable nets reach every macro's neighbours, so only small nets count
 proc macros_wired {inst} {
   set macros {}
   foreach pin [$inst getITerms] {
     set net [$pin getNet]
-    if {$net eq "NULL"} {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 64} {
       continue
     }
     foreach other [$net getITerms] {
