@@ -16,6 +16,8 @@ def convert(path):
     lines = open(path).read().splitlines()
     fields = {}
     groups = {}
+    luma_units = {}
+    chroma_units = {}
     pending = None
     for line in lines:
         words = line.split()
@@ -28,6 +30,15 @@ def convert(path):
         elif words[0] in ('split', 'cu_node', 'ts_luma', 'scan_luma', 'ts_cb', 'ts_cr', 'scan_chroma',
                           'intra', 'bypass', 'keep'):
             fields[words[0]] = [int(c) for c in words[1]]
+        elif words[0] == 'tu':
+            block = dict(zip(words[1::2], words[2::2]))
+            cidx, x, y = int(block['c']), int(block['x']), int(block['y'])
+            ts, scan = int(block['ts']), int(block['scan'])
+            if cidx == 0:
+                luma_units[(y // 4) * 16 + x // 4] = (ts, scan)
+            else:
+                unit = chroma_units.setdefault((y // 4) * 8 + x // 4, [0, 0, scan])
+                unit[cidx - 1] = ts
         elif words[0] == 'qp_in':
             fields['qp_in'] = [int(v) for v in words[1:]]
         elif words[0] == 'group':
@@ -51,13 +62,24 @@ def convert(path):
     for q in range(64):
         out.append('cu %x %x 3 %x %d %d %d' % (q % 8, q // 8, fields['qp_in'][q], fields['intra'][q],
                                                fields['bypass'][q], fields['keep'][q]))
+    # The decoder writes the side information of every coded TU, zeros included, and the CU buffer
+    # keeps the values of the buffer's previous CTB elsewhere, so a write is made for each coded TU.
     for p in range(256):
-        if fields['ts_luma'][p] or fields['scan_luma'][p]:
-            out.append('tu %x %x %d %d' % (p % 16, p // 16, fields['ts_luma'][p], fields['scan_luma'][p]))
+        if (fields['ts_luma'][p] or fields['scan_luma'][p]) and p not in luma_units:
+            raise SystemExit('%s: luma side information at %d without a TU' % (path, p))
     for q in range(64):
-        if fields['ts_cb'][q] or fields['ts_cr'][q] or fields['scan_chroma'][q]:
-            out.append('tuc %x %x %d %d %d' % (q % 8, q // 8, fields['ts_cb'][q], fields['ts_cr'][q],
-                                               fields['scan_chroma'][q]))
+        if (fields['ts_cb'][q] or fields['ts_cr'][q] or fields['scan_chroma'][q]) and q not in chroma_units:
+            raise SystemExit('%s: chroma side information at %d without a TU' % (path, q))
+    for p, unit in luma_units.items():
+        if unit != (fields['ts_luma'][p], fields['scan_luma'][p]):
+            raise SystemExit('%s: luma TU at %d does not match its side information' % (path, p))
+    for q, unit in chroma_units.items():
+        if unit != [fields['ts_cb'][q], fields['ts_cr'][q], fields['scan_chroma'][q]]:
+            raise SystemExit('%s: chroma TU at %d does not match its side information' % (path, q))
+    for p, (ts, scan) in luma_units.items():
+        out.append('tu %x %x %d %d' % (p % 16, p // 16, ts, scan))
+    for q, (ts_cb, ts_cr, scan) in chroma_units.items():
+        out.append('tuc %x %x %d %d %d' % (q % 8, q // 8, ts_cb, ts_cr, scan))
     for group in sorted(groups):
         if groups[group]['nz_in']:
             out.append('group %x %s' % (group, pack(groups[group]['before'])))
