@@ -49,6 +49,8 @@ unit-tokens-cases:
 	scripts/token_bench.sh $(UNIT_TOKENS_BAD)/run \
 		$(subst rtl/txr_dec_tokens.sv,$(UNIT_TOKENS_BAD)/txr_dec_tokens.sv,$(UNIT_RTL)); test $$? -eq 1
 
+include tb/unit/unit.mk
+
 # The whole sign-off run on the routed GDS, then the project's own measurements. Every step runs
 # even when an earlier one fails, and the target fails if any did.
 signoff: $(FLOW_OUT)/final.gds
