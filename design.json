@@ -84,6 +84,7 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_stc",
+      "+test=reset_stc_log",
       "+test=reset_all +seed=1",
       "+test=reset_all +seed=2",
       "+test=regs",

@@ -930,6 +930,14 @@ module argentite_txr_tb;
   realtime stc_stop_start = -1.0;
   realtime stc_stop_end = -1.0;
   longint worst_margin = -1;
+  bit check_floor = 1'b0;
+  int floor_checks = 0;
+  int floor_checks_stc_reset = 0;
+  int stc_resets = 0;
+  int previous_resets [4];
+  longint previous_read_ticks [4];
+  bit poll_pause = 1'b0;
+  bit poll_busy = 1'b0;
 
   function automatic void check_log_entry(logic [31:0] log_a, logic [31:0] log_b, longint floor_ticks,
                                           realtime floor_time, longint read_ticks);
@@ -992,6 +1000,30 @@ module argentite_txr_tb;
         worst_margin = 256 * (full + 1) - lowest;
       end
 
+      // Ticks between the read of the previous entry and the last empty read before this one must
+      // have drained, less four for the synchronizer and the pending count and six for each STC
+      // reset, whose release edges the count does not see. This holds only where the fullness could
+      // not have reached zero in between.
+      if (check_floor && 256 * previous_full[program_number]
+          > drain * (read_ticks - previous_floor_ticks[program_number] + 4)) begin
+        longint credited;
+        longint highest;
+        credited = floor_ticks - previous_read_ticks[program_number] - 4
+                 - 6 * longint'(stc_resets - previous_resets[program_number]);
+        if (credited > 0) begin
+          floor_checks++;
+          if (stc_resets != previous_resets[program_number]) begin
+            floor_checks_stc_reset++;
+          end
+          highest = 256 * (previous_full[program_number] + 1 + bits) - drain * credited;
+          if (256 * full > highest) begin
+            fail($sformatf("log entry %0d: program %0d fullness %0d bits from %0d with %0d bits logged, so fewer than %0d ticks of drain %0d were credited (%0d STC resets between)",
+                           log_entries, program_number, full, previous_full[program_number], bits, credited, drain,
+                           stc_resets - previous_resets[program_number]));
+          end
+        end
+      end
+
       // a pair spans an event when the first entry was read before it and the second made after it
       if (stc_reset_start >= 0 && previous_read_time[program_number] < stc_reset_start
           && floor_time > stc_reset_end + 4 * STC_PERIOD_NS * 1ns) begin
@@ -1006,6 +1038,8 @@ module argentite_txr_tb;
     previous_full[program_number] = full;
     previous_floor_ticks[program_number] = floor_ticks;
     previous_read_time[program_number] = $realtime;
+    previous_read_ticks[program_number] = read_ticks;
+    previous_resets[program_number] = stc_resets;
   endfunction
 
   task automatic poll_log();
@@ -1021,6 +1055,11 @@ module argentite_txr_tb;
     floor_time = $realtime;
     empty_after_stop = 0;
     while (empty_after_stop < 2) begin
+      poll_busy = 1'b0;
+      while (poll_pause) begin
+        @(posedge reg_clk);
+      end
+      poll_busy = 1'b1;
       start_ticks = stc_ticks;
       start_time = $realtime;
       reg_read_value(ADDR_LOG_A, log_a);
@@ -1039,6 +1078,7 @@ module argentite_txr_tb;
         check_log_entry(log_a, log_b, floor_ticks, floor_time, read_ticks);
       end
     end
+    poll_busy = 1'b0;
   endtask
 
   task automatic test_budget();
@@ -1123,6 +1163,175 @@ module argentite_txr_tb;
         fail($sformatf("RC_FULL of program %0d does not drain", p));
       end
     end
+  endtask
+
+  // STC resets at the minimum length against the rate log
+  function automatic void restart_log_checks();
+    for (int p = 0; p < 4; p++) begin
+      previous_known[p] = 1'b1;
+      previous_full[p] = 0;
+      previous_floor_ticks[p] = stc_ticks;
+      previous_read_ticks[p] = stc_ticks;
+      previous_read_time[p] = $realtime;
+      previous_resets[p] = stc_resets;
+    end
+  endfunction
+
+  // the pulse falls offset_ns after a rising edge of stc_clk
+  task automatic stc_pulse(real offset_ns);
+    @(posedge stc_clk);
+    #(offset_ns * 1ns);
+    stc_reset_start = $realtime;
+    stc_rst_n = 1'b0;
+    #(STC_RESET_NS * 1ns);
+    stc_rst_n = 1'b1;
+    stc_reset_end = $realtime;
+    stc_resets++;
+  endtask
+
+  task automatic pause_poll();
+    poll_pause = 1'b1;
+    while (poll_busy) begin
+      @(posedge reg_clk);
+    end
+  endtask
+
+  task automatic expect_fullness(int program_number, longint low, longint high, string what);
+    logic [31:0] value;
+    reg_read_value(ADDR_RC_FULL + 8'(program_number), value);
+    if (longint'(value) < low || longint'(value) > high) begin
+      fail($sformatf("%s: RC_FULL of program %0d is %0d, expected %0d to %0d", what, program_number, value, low, high));
+    end
+  endtask
+
+  task automatic test_reset_stc_log();
+    int program_number;
+    longint drain;
+    longint ticks;
+    logic [31:0] full_before;
+    logic [31:0] full_after;
+    longint start_ticks;
+    int entries_before_core;
+    power_on_reset();
+    load_case("budget");
+    if (!budget_case) fatal("budget case is not flagged for budget mode");
+    apply_writes();
+
+    // the budget program with the most fullness left at the end of the case drains in the idle checks
+    program_number = -1;
+    for (int p = 0; p < 4; p++) begin
+      if (shadow[rc_address(ADDR_RC_MODE, p)][0]
+          && (program_number < 0 || shadow[rc_address(ADDR_RC_DRAIN, p)][23:0]
+                                    < shadow[rc_address(ADDR_RC_DRAIN, program_number)][23:0])) begin
+        program_number = p;
+      end
+    end
+    if (program_number < 0) fatal("budget case puts no program in budget mode");
+    drain = longint'(shadow[rc_address(ADDR_RC_DRAIN, program_number)][23:0]);
+
+    // STC reset alone, asserted just before, just after and between stc_clk edges, then together
+    // with a register port reset
+    check_floor = 1'b1;
+    restart_log_checks();
+    poll_stop = 1'b0;
+    start_stream();
+    fork
+      poll_log();
+      begin
+        wait_output_fraction(15);
+        stc_pulse(STC_PERIOD_NS - 0.05);
+        wait_output_fraction(35);
+        stc_pulse(0.05);
+        wait_output_fraction(50);
+        pause_poll();
+        stc_reset_start = $realtime;
+        reset_domains(1'b0, 1'b1, 1'b1);
+        stc_reset_end = stc_reset_start + STC_RESET_NS * 1ns;
+        stc_resets++;
+        poll_pause = 1'b0;
+        wait_output_fraction(70);
+        stc_pulse(random_fraction() * STC_PERIOD_NS);
+        finish_stream();
+        poll_stop = 1'b1;
+      end
+    join
+    $display("rate log with STC resets alone and with a register port reset: %0d entries, %0d drain floors, %0d across an STC reset, %0d pairs across the last",
+             log_entries, floor_checks, floor_checks_stc_reset, spans_stc_reset);
+    if (floor_checks_stc_reset == 0) fail("no drain floor was checked across an STC reset");
+    if (spans_stc_reset == 0) fail("no log entry pair spans the last STC reset");
+
+    // idle: no ticks are credited while the reset is set, a read in the first reg_clk cycle after the
+    // release sees no false credit, and ticks after the release drain again
+    reg_read_value(ADDR_RC_FULL + 8'(program_number), full_before);
+    start_ticks = stc_ticks;
+    if (256 * longint'(full_before) < drain * 60) begin
+      fail($sformatf("program %0d keeps %0d bits after the case, too few for the idle checks", program_number, full_before));
+    end
+    @(posedge stc_clk);
+    #((STC_PERIOD_NS / 2.0) * 1ns);
+    stc_rst_n = 1'b0;
+    ticks = stc_ticks - start_ticks;
+    #((40 * STC_PERIOD_NS) * 1ns);
+    @(posedge reg_clk);
+    stc_rst_n = 1'b1;
+    stc_resets++;
+    reg_read_value(ADDR_RC_FULL + 8'(program_number), full_after);
+    if (256 * (longint'(full_after) + 1) <= 256 * longint'(full_before) - drain * (ticks + 4)) begin
+      fail($sformatf("RC_FULL of program %0d fell from %0d to %0d across a 40-tick STC reset with %0d ticks before it",
+                     program_number, full_before, full_after, ticks));
+    end
+    $display("program %0d RC_FULL %0d before a 40-tick STC reset, %0d after it", program_number, full_before,
+             full_after);
+    full_before = full_after;
+    start_ticks = stc_ticks;
+    #((20 * STC_PERIOD_NS) * 1ns);
+    reg_read_value(ADDR_RC_FULL + 8'(program_number), full_after);
+    ticks = stc_ticks - start_ticks;
+    $display("program %0d RC_FULL %0d after %0d more ticks", program_number, full_after, ticks);
+    if (256 * longint'(full_after) > 256 * (longint'(full_before) + 1) - drain * (ticks - 10)) begin
+      fail($sformatf("RC_FULL of program %0d fell only from %0d to %0d in %0d ticks after an STC reset, drain %0d",
+                     program_number, full_before, full_after, ticks, drain));
+    end
+
+    // the same at the minimum length, with the read in the first reg_clk cycle after the release
+    reg_read_value(ADDR_RC_FULL + 8'(program_number), full_before);
+    start_ticks = stc_ticks;
+    stc_pulse(random_fraction() * STC_PERIOD_NS);
+    ticks = stc_ticks - start_ticks;
+    reg_read_value(ADDR_RC_FULL + 8'(program_number), full_after);
+    if (256 * (longint'(full_after) + 1) <= 256 * longint'(full_before) - drain * (ticks + 4)) begin
+      fail($sformatf("RC_FULL of program %0d fell from %0d to %0d across a minimum STC reset with %0d ticks",
+                     program_number, full_before, full_after, ticks));
+    end
+
+    // all three resets together in mid-traffic, then the case again with one more STC reset alone
+    entries_before_core = log_entries;
+    poll_stop = 1'b0;
+    start_stream();
+    fork
+      poll_log();
+      begin
+        wait_output_fraction(40);
+        pause_poll();
+        stc_reset_start = $realtime;
+        reset_domains(1'b1, 1'b1, 1'b1);
+        stc_reset_end = stc_reset_start + STC_RESET_NS * 1ns;
+        stc_resets++;
+        expect_fullness(program_number, 0, 0, "after a core reset");
+        load_case("budget");
+        apply_writes();
+        restart_log_checks();
+        poll_pause = 1'b0;
+        start_stream();
+        wait_output_fraction(50);
+        stc_pulse(random_fraction() * STC_PERIOD_NS);
+        finish_stream();
+        poll_stop = 1'b1;
+      end
+    join
+    $display("rate log: %0d entries after the core reset, %0d drain floors, %0d across an STC reset, least margin %0d/256 bit",
+             log_entries - entries_before_core, floor_checks, floor_checks_stc_reset, worst_margin);
+    if (log_entries == entries_before_core) fail("rate log stayed empty after the resets together");
   endtask
 
   // findings cases
@@ -1479,6 +1688,7 @@ module argentite_txr_tb;
       "reset_core": test_reset_core();
       "reset_reg": test_reset_reg();
       "reset_stc": test_reset_stc();
+      "reset_stc_log": test_reset_stc_log();
       "reset_all": test_reset_all();
       "regs": test_regs();
       "backpressure": test_backpressure();
