@@ -24,6 +24,7 @@ include flow/flow.mk
 ci: test-model
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci
 	$(MAKE) unit-tokens unit-tokens-cases
+	$(MAKE) $(UNIT_CI) unit-cases
 	$(MAKE) measure-cases
 	$(MAKE) place
 	$(MAKE) check-floorplan
