@@ -79,6 +79,18 @@ counts as failed.
        stopped and restarted. The stream and the registers must be
        undisturbed.
      - finding 7
+   * - ``reset_stc_log``
+     - Budget mode with the rate log polled while stc_rst_n is pulsed for
+       80 ns in mid-traffic, 50 ps before an stc_clk edge, 50 ps after one,
+       at a random phase, and together with reg_rst_n. Besides the checks of
+       ``budget``, each pair of a program's log entries must show the drain
+       of the ticks between them, less four ticks and six more for each STC
+       reset in between, wherever the fullness cannot have reached zero. In
+       idle, a 40-tick STC reset must credit no tick, a read in the first
+       reg_clk cycle after a minimum STC reset must see no false credit, and
+       the ticks after each release must drain. All three resets together
+       in mid-traffic follow, then the case again with one more STC reset.
+     - finding 7, case 19 in the STC domain
    * - ``reset_all``
      - All three resets at their minimum lengths from a random start state,
        alone and together, and at each step of a register write in three
@@ -102,6 +114,32 @@ the worst switch occur, and its count is checked in the coders.
 
 **Open.** The check that bounds the switch cycle count in the coders is
 named here once it exists.
+
+STC reset and the Gray counter
+------------------------------
+
+``reset_stc_log`` passes on the current RTL, in which the STC Gray counter
+clears on the asynchronously asserted reset state (Design review, case 19).
+The hazard of that clear cannot be seen in RTL simulation. There the
+asserted state reaches all 16 count flops in one zero-delay step and is
+sampled whole at the next stc_clk edge, so no bit clears an edge before
+its neighbour and none goes metastable. A copy of ``txr_stc_ticks`` in
+which every count bit clears or counts at random at an stc_clk edge within
+1 ns of the assertion also passed the run, with five seeds and seven such
+edges. Rate control blocks the credit from the third core_clk edge after
+the assertion, the count needs four registers to reach the credit stage,
+and the reset holds for at least two stc_clk edges, which clear every bit.
+The fault is therefore one of timing. The clear reaches the count flops on
+an untimed path, and a flop whose clear arrives inside its setup window can
+go metastable. Only a gate-level simulation with SDF timing checks, or a
+model that lets such a flop resolve late, could show it.
+
+The run was also checked against copies of ``txr_stc_ticks`` made in the
+build folder. It passes on a copy that clears the count two stc_clk edges
+after the assertion, as a timed clear on the synchronized reset would. It
+fails on a copy that credits ticks while the STC reset state is set (the
+fullness falls to 0) and on one that never takes a new reference (the
+drain floor is missed).
 
 The finding numbers are those of the Design review. The bench also runs on
 the synthesized and routed netlists through the sign-off command, which
@@ -132,6 +170,147 @@ push condition held at 1, which must fail. CI runs both. It is not a
 sign-off bench, because the sign-off mutant draw mutates the flattened top,
 whose bench cannot see the tokens.
 
+Unit benches
+------------
+
+Every unit bench in ``tb/unit/`` has a make target (``tb/unit/unit.mk``).
+``tb/unit/unit_bench.sh`` builds the bench with Verilator, runs it on every
+case that it takes, and exits with 0 on a pass, 1 when a check fails and 2
+when the bench cannot build or run. A run must end with exit status 0 and
+print its closing line, so a bench that stops early fails. ``make unit``
+runs them all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 56 12 12
+
+   * - target
+     - bench and checks
+     - time (s)
+     - CI
+   * - ``unit-io``
+     - ``txr_io_tb``: unpacker, register port and block, rate control and
+       STC ticks with the io clock gate. The rate log is read through the
+       register port and held to the control law, with STC resets and a
+       stopped stc_clk in mid-traffic, SCOPE_COUNT and STATUS.
+     - 25
+     - yes
+   * - ``unit-registers``
+     - ``txr_regs_tb``: register map, log pops, SCOPE_COUNT, and core and
+       register port resets at every phase of a read and a write, alone and
+       together, with an access in the first cycle after each.
+     - 61
+     - yes
+   * - ``unit-stc-ticks``
+     - ``txr_stc_ticks_tb``: every tick counted in the STC domain is
+       credited once, less at most one at each STC reset, across resets of
+       several lengths, a stopped stc_clk, a saturated pending count and a
+       core reset.
+     - 33
+     - yes
+   * - ``unit-token-fifo``
+     - ``txr_token_fifo_tb``: token order and the full and empty flags with
+       both sides on gated clocks.
+     - 20
+     - yes
+   * - ``unit-rate-control``
+     - ``txr_rate_ctrl_tb``: random requests, bit reports and ticks. The
+       trace of what the unit accepted is held to the control law by
+       ``txr_rate_ctrl_check.py``.
+     - 23
+     - yes
+   * - ``unit-unpacker``
+     - ``txr_unpack_tb``: directed and random streams with resets in
+       mid-traffic, then every case against the descriptors, pass queue
+       records and slice data expected by ``txr_unpack_case.py``.
+     - 59
+     - yes
+   * - ``unit-requant``
+     - ``txr_rqb_tb``: CU buffer and requantizer at 2 lanes on every case,
+       once with the encoder reading each CTB after it is done and once
+       interleaved. The levels and nz flag of every group and the CTB's
+       output QP are compared with the model's CU buffer trace.
+     - 78
+     - no
+   * - ``unit-packer``
+     - ``txr_pack_tb``: packer on every case, from the pass queue entries
+       and slice data bytes to the output beats of ``out.hex``.
+     - 45
+     - no
+   * - ``unit-encoder``
+     - ``txr_enc_tb``: encoder on every case, from the model's tokens, CU
+       buffer contents and side outputs to the slice data bytes and bit
+       reports.
+     - 56
+     - no
+   * - ``unit-decoder``
+     - ``txr_cabac_dec_tb``: decoder on every case with 20% random stalls.
+       Its tokens, group writes and side information writes are compared
+       with the model's by ``txr_cabac_dec_case.py``.
+     - 84
+     - no
+   * - ``unit-tokens``
+     - ``txr_dec_token_tb`` (Decoder token bench)
+     - 81
+     - yes
+
+The times are wall-clock times of the make target, build included, pinned
+to cores 8 to 14, from one sequential run of every target on commit
+2a39627 (``make unit-NAME``), in which ``unit-cases`` took 200 s. Other
+jobs shared those cores, and an earlier run took up to 2.3 times as long
+(``unit-packer`` 104 s). The Verilator build takes most of the time of the
+six benches in CI.
+
+CI runs the six benches that check themselves, about 3.7 minutes in all,
+and ``unit-tokens`` as before. The four benches that take their inputs
+from the reference model run it on every case first, which with the build
+takes 4.4 minutes more, and the top-level bench in CI already compares the
+same data paths bit-exactly. They run outside CI with ``make unit``.
+
+``make unit-cases`` runs every CI bench on a copy of one RTL file with one
+fault put in by sed in the build folder, and each must fail with exit
+status 1. CI runs it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - bench
+     - fault
+     - first failing check
+   * - ``unit-registers``
+     - ``txr_regs``: qp_max loses its top bit on a write
+     - read of RC_RANGE (0x11) gives 001f003f
+   * - ``unit-io``
+     - ``txr_rate_ctrl``: the QP answer is not clipped to qp_max
+     - log QP against the law
+   * - ``unit-stc-ticks``
+     - ``txr_stc_ticks``: ticks are credited while the STC reset state is
+       set
+     - pending count jumped from 0 to 63,447
+   * - ``unit-token-fifo``
+     - ``txr_token_fifo``: a write is taken while the FIFO is full
+     - token 6,510 differs
+   * - ``unit-rate-control``
+     - ``txr_rate_ctrl``: a fullness beyond the QP range answers qp_min
+     - answer 2 where the law gives 10
+   * - ``unit-unpacker``
+     - ``txr_unpack``: an emulation prevention byte in the third byte of a
+       chunk is kept
+     - pass byte 03 where 00 is expected
+
+The CU buffer and requantizer bench reported a data error in ``small_cu``
+(CTB 4, group 269) until the fault was found in the bench's conversion of
+the case, not in the RTL. ``txr_rqb_cases.py`` wrote a TU's scan and
+transform skip flags only where they were nonzero, but the CU buffer keeps
+these flags from the buffer's previous CTB wherever the decoder does not
+write them. CTB 4 therefore read the vertical scan that CTB 2 had left for
+Cb group 269, in which the group's first and last levels are three scan
+positions apart, so no sign was hidden and the model's parity move was
+missing. The decoder writes every coded TU, zeros included, as the decoder
+bench now checks, and the conversion does the same. Every case passes at
+2, 4 and 8 lanes.
+
 Checks outside the bench
 ------------------------
 
@@ -157,8 +336,10 @@ Status
 ================================  ==========================================
 run or check                      status
 ================================  ==========================================
-bench runs on RTL                 all pass (15 items, commit 633c64a, and in
-                                  the whole sign-off run r08 on dae7c2a)
+bench runs on RTL                 all pass (16 items with
+                                  ``reset_stc_log``, commit 1c714c0; 15
+                                  items on 633c64a and in the whole
+                                  sign-off run r08 on dae7c2a)
 bench on the Yosys reading        workload, findings and budget pass (run
                                   r03)
 mutants                           27 of 30, control 20 of 20, three
@@ -167,6 +348,9 @@ mutants                           27 of 30, control 20 of 20, three
 decoder token bench               passes all 12 cases on the RTL of
                                   633c64a, fails on the survivor of
                                   ``txr_dec_tokens`` line 62 applied by hand
+unit benches                      all 11 pass on every case (commit
+                                  2a39627), and the six in CI fail on
+                                  their bad cases
 coverage                          95.8% of lines, 95.0% of branches (commit
                                   633c64a); 95.6% and 94.8% on dae7c2a
 bench runs on netlists            ``gatesim`` passes 20 of 20 on the
@@ -224,16 +408,3 @@ mutants because its dense CTBs take longer to requantize than the sparse ones
 take to decode; at a quarter of the dense CTB density, one of them escapes.
 The bench prints the workload's step rate (0.571) without failing on the
 specification's 0.8, which stands open in the pending list.
-
-
-Known misses
-------------
-
-The CU buffer and requantizer unit bench (``tb/unit/txr_rqb_tb.sv``, fed
-the top bench's cases by ``tb/unit/txr_rqb_cases.py``) reports one data
-error in the ``small_cu`` case, at CTB 4 group 269, with and without
-interleaved encoder reads. It fails the same way on the RTL of run r05 and
-after the requantizer changes that followed it, while the top bench passes
-the same case. Its cause has not been found, so it stands as a miss of the
-RTL or of the unit bench's conversion of the case. The unit benches have no
-make target and are not run in CI.
