@@ -269,7 +269,8 @@ same data paths bit-exactly. They run outside CI with ``make unit``.
 
 ``make unit-cases`` runs every CI bench on a copy of one RTL file with one
 fault put in by sed in the build folder, and each must fail with exit
-status 1. CI runs it.
+status 1. CI runs it. ``make unit-cases-model`` does the same for the four
+benches outside CI, and each failed on its fault on commit 2a39627.
 
 .. list-table::
    :header-rows: 1
@@ -298,6 +299,21 @@ status 1. CI runs it.
      - ``txr_unpack``: an emulation prevention byte in the third byte of a
        chunk is kept
      - pass byte 03 where 00 is expected
+   * - ``unit-requant``
+     - ``txr_rq_hide``: a group hides its sign when its first and last
+       levels are three scan positions apart
+     - ``budget`` CTB 0, group 147 data
+   * - ``unit-packer``
+     - ``txr_pack``: no emulation prevention byte is inserted inside a
+       chunk
+     - ``budget`` output beat 0
+   * - ``unit-encoder``
+     - ``txr_enc_engine``: the flush sends no stop bit
+     - ``budget`` slice data byte 94
+   * - ``unit-decoder``
+     - ``txr_cabac_dec``: a luma TU is written with its transform skip flag
+       in place of its scan
+     - ``budget`` CTB 0, scan_luma[140]
 
 The CU buffer and requantizer bench reported a data error in ``small_cu``
 (CTB 4, group 269) until the fault was found in the bench's conversion of
