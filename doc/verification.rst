@@ -270,7 +270,8 @@ same data paths bit-exactly. They run outside CI with ``make unit``.
 ``make unit-cases`` runs every CI bench on a copy of one RTL file with one
 fault put in by sed in the build folder, and each must fail with exit
 status 1. CI runs it. ``make unit-cases-model`` does the same for the four
-benches outside CI, and each failed on its fault on commit 2a39627.
+benches outside CI, and each failed on its fault with the RTL of commit
+2a39627.
 
 .. list-table::
    :header-rows: 1
