@@ -35,6 +35,7 @@ ci-checks: test-model
 	taskset -c $(CI_CPUS) $(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j 7 \
 		--out build/signoff-ci
 	taskset -c $(CI_CPUS) $(MAKE) unit-tokens unit-tokens-cases
+	taskset -c $(CI_CPUS) $(MAKE) $(UNIT_CI) unit-cases
 	taskset -c $(CI_CPUS) $(MAKE) measure-cases
 
 ci-flow:
@@ -59,6 +60,8 @@ unit-tokens-cases:
 	! cmp -s rtl/txr_dec_tokens.sv $(UNIT_TOKENS_BAD)/txr_dec_tokens.sv
 	scripts/token_bench.sh $(UNIT_TOKENS_BAD)/run \
 		$(subst rtl/txr_dec_tokens.sv,$(UNIT_TOKENS_BAD)/txr_dec_tokens.sv,$(UNIT_RTL)); test $$? -eq 1
+
+include tb/unit/unit.mk
 
 # The whole sign-off run on the routed GDS, then the project's own measurements. Every step runs
 # even when an earlier one fails, and the target fails if any did.
