@@ -20,6 +20,7 @@ lock design bench:
 	$(SIGNOFF) run $(CONFIG) --only $@ --out build/signoff-$@
 
 include flow/flow.mk
+include flow/handoff.mk
 
 ci: test-model
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci
@@ -55,6 +56,7 @@ signoff: $(FLOW_OUT)/final.gds
 	@status=0; \
 	taskset -c $(FLOW_CPUS) $(SIGNOFF) run $(CONFIG) -j $(FLOW_THREADS) --record --out build/signoff || status=1; \
 	$(MAKE) measure || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 # scan shift through every chain of the final database
