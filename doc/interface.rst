@@ -37,6 +37,10 @@ scan_in[15:0]       in     chain   scan chain inputs, chain i on bit i
 scan_out[15:0]      out    chain   scan chain outputs, chain i on bit i
 ==================  =====  ======  ==========================================
 
+In the RTL scan_in is unread and scan_out is tied to 0. Scan flops and
+chains are inserted in the layout, so only the netlist shifts through them
+(Integration notes, Scan).
+
 Stream beats
 ------------
 
@@ -44,6 +48,13 @@ A beat is transferred in a core_clk cycle in which valid and ready are both
 1. Once valid is 1, the beat and its sideband stay unchanged until it is
 transferred. in_ready does not depend on in_valid in the same cycle, nor
 out_valid on out_ready.
+
+Both ready and valid of the engine are 0 while the io region's clock is
+stopped. When the engine is idle, in_ready is therefore 0 and rises in the
+cycle after the one in which in_valid is first 1, so a source raises
+in_valid without waiting for in_ready. in_ready can also be 1 for a few
+cycles while in_valid is 0, whenever rate control or the packer keeps the
+io clock running.
 
 A unit is a NAL unit (without start code, starting with its two-byte NAL
 unit header, with emulation prevention bytes) or a slice segment
@@ -132,6 +143,16 @@ while reg_req is 1, and raises the next request only after reg_ack has
 fallen. reg_rdata is stable while reg_ack is 1 after a read and carries no
 meaning otherwise.
 
+With core_clk and reg_clk at their specified frequencies, reg_ack rises
+after the sixth rising edge of reg_clk at which reg_req is 1, and falls
+after the first edge at which reg_req is 0. A request raised within two
+reg_clk cycles of the fall of reg_ack takes up to two cycles more, because
+the port first waits for the previous request's done level to fall. A
+request that follows a LOG_B read waits until the pop has reached the log,
+which takes at most two core_clk cycles. reg_rdata is loaded two reg_clk
+cycles before reg_ack rises and holds its value until the next transfer
+loads it. It is 0 after a write and after a register port reset.
+
 The registers are in the core_clk domain. A write takes effect at the end
 of the core_clk cycle in which it is served, and the hardware uses the new
 value from the next cycle. Unused addresses read 0 and ignore writes. Writes
@@ -150,7 +171,7 @@ address        name         acc   reset        fields
                                                valid, [30] overflow, [29:28]
                                                program, [27:22] QP,
                                                [21:0] bits
-0x05           LOG_B        RO    0            [31:0] buffer fullness in
+0x05           LOG_B        RO    0            [23:0] buffer fullness in
                                                bits; reading pops the entry
 0x10 + 4p      RC_MODE      RW    0x00001A00   [0] mode (0 fixed QP,
                                                1 budget), [13:8] fixed QP
@@ -158,11 +179,13 @@ address        name         acc   reset        fields
 0x12 + 4p      RC_DRAIN     RW    0            [23:0] drain per STC tick,
                                                1/256 bit
 0x13 + 4p      RC_SHIFT     RW    0x00000010   [4:0] fullness shift
-0x20 + p       RC_FULL      RO    0            [31:0] fullness in bits
+0x20 + p       RC_FULL      RO    0            [23:0] fullness in bits
 =============  ===========  ====  ===========  ==============================
 
 The reset values select fixed QP 26 with a range of 0 to 51 and a shift of
 16. QP values are used as written, so the host keeps them within 0 to 51.
+When qp_min is above qp_max, every budget-mode answer of that program is
+qp_max.
 
 SCOPE_COUNT counts the descriptors with pass_through set and holds at
 65,535. A write of any value clears it.
@@ -177,9 +200,10 @@ read 0. The overflow bit is set when an entry is dropped because the log is
 full, and it marks that entries were lost since the last LOG_B read. The
 bits field holds at its maximum of 2^22 - 1.
 
-RC_FULL is the fullness F of program p in bits (F >> 8), and like the
-fullness field of LOG_B it has 24 significant bits. F keeps its value when
-RC_MODE changes.
+RC_FULL is the fullness F of program p in bits (F >> 8), with 24
+significant bits like the fullness field of LOG_B. F keeps its value when
+RC_MODE changes, and it neither fills nor drains while its program is in
+fixed mode.
 
 Resets
 ------
@@ -199,8 +223,9 @@ core domain leaves reset  In the first core_clk cycle after ``rst``
                           is accepted. A register request that was
                           waiting, or that is raised in that cycle, is
                           served with the reset values.
-reg_rst_n low             reg_ack is 0 from the fourth rising edge of
-                          reg_clk after reg_rst_n falls. A request in
+reg_rst_n low             reg_ack falls as soon as reg_rst_n falls,
+                          without a reg_clk edge, and stays 0 until the
+                          domain has left reset. A request in
                           progress is dropped, and a write that it
                           carried is applied only if the core side had
                           already taken it. A LOG_B read that it carried
@@ -229,8 +254,11 @@ Concurrent requests
 -------------------
 
 Where two requests meet on one register, counter or memory in one core_clk
-cycle, the outcome is as follows. A read of a register always returns its
-value at the start of the cycle.
+cycle, the outcome is as follows. A register read is served in one core_clk
+cycle and returns the value at the start of that cycle, so a read of
+SCOPE_COUNT, STATUS or RC_FULL while it changes returns the old value and
+never a mix of old and new bits. The register port serves one request at a
+time, so two host requests never meet.
 
 ================================  ==========================================
 requests in one cycle             outcome
@@ -238,18 +266,42 @@ requests in one cycle             outcome
 host write and hardware update    SCOPE_COUNT is cleared and the increment
 of SCOPE_COUNT                    of the same cycle is counted, so it
                                   reads 1.
-LOG_B read and a new log entry    The read returns and pops the head as it
-                                  was at the start of the cycle, then the
-                                  new entry is appended. A full log takes
-                                  the new entry, and no overflow is set. An
-                                  empty log returns 0 and keeps the new
-                                  entry.
+LOG_B read and a new log entry    The read returns the head as it was at
+                                  the start of the cycle in which it is
+                                  served. The pop reaches the log one cycle
+                                  later, or two when the io clock was
+                                  stopped. A new entry in the cycle of the
+                                  pop is appended after it, so a full log
+                                  takes it and no overflow is set. A new
+                                  entry in the cycle in which the read is
+                                  served is lost without a trace when the
+                                  log was full or empty at the start of
+                                  that cycle. A full log drops it and the
+                                  pop that follows clears the overflow bit.
+                                  An empty log returns 0, takes the entry
+                                  and the pop removes it unread. A log that
+                                  is neither keeps it behind the head.
 LOG_A read and a new log entry    The read shows the head at the start of
                                   the cycle.
-host write of an RC register and  A request, bit report or tick drain
-rate-control work                 under way may use the old or the new
-                                  value. Every one accepted after the write
-                                  has taken effect uses the new value.
+host write of an RC register and  Each value is read in its own cycle. A QP
+rate-control work                 request reads the mode bit and RC_SHIFT in
+                                  the cycle after it is accepted, and
+                                  RC_RANGE and the fixed QP one cycle
+                                  later, so a write served in between gives
+                                  an answer from old and new values. A bit
+                                  report reads the mode bit in the cycle
+                                  after it is accepted. A tick drain reads
+                                  a program's RC_DRAIN when that program's
+                                  product starts and its mode bit when the
+                                  product is applied. Every request, report
+                                  or drain accepted after the write has
+                                  taken effect uses only new values.
+host write of a program's RC      The registers are read for each request
+registers while the stream        and not latched at a switch, so the order
+switches to or from that program  is free. The write applies from the next
+                                  QP request of that program, as in the row
+                                  above, whichever segment is in the
+                                  pipeline.
 tick drain, bit report and QP     Rate control applies one of them per
 request ready in rate control     cycle, the drain first, then the report,
                                   then the request, which is answered from
