@@ -128,9 +128,11 @@ bits              field                                range
 ================  ===================================  ==================
 
 Signed fields are two's complement. The CTB size is 64. The descriptor's
-program field equals the program of its sideband. When pass_through is 1,
-only program and pass_through are used, and the segment is forwarded
-unchanged. Reserved bits are ignored.
+program field equals the program of its sideband. Where they differ, the
+decoder, the encoder and rate control follow the descriptor's field, and
+the output units keep the program of their input sideband. When
+pass_through is 1, only program and pass_through are used, and the segment
+is forwarded unchanged. Reserved bits are ignored.
 
 Registers
 ---------

@@ -1,6 +1,6 @@
 # Hand-off views from a final database. The default is this checkout's own flow result; a run kept
 # elsewhere is named on the command line, for example
-#   make handoff HANDOFF_ODB=/path/to/6_final.odb HANDOFF_RUN=r08
+#   make handoff HANDOFF_ODB=/path/to/6_final.odb HANDOFF_RUN="run r08"
 HANDOFF_ODB ?= $(FLOW_RESULTS)/6_final.odb
 HANDOFF_GDS ?= $(dir $(HANDOFF_ODB))6_final.gds
 HANDOFF_CHAINS ?= $(dir $(HANDOFF_ODB))scan_chains.txt
@@ -37,16 +37,18 @@ handoff-check:
 		test -s $$file || { echo "FAIL  no $$file"; exit 1; }; \
 	done
 
-$(HANDOFF)/argentite_txr.gds: $(HANDOFF_GDS)
-	@mkdir -p $(@D)
-	cp $< $@
+# The views follow the content of the database, so that naming another one rebuilds them.
+$(HANDOFF)/source.stamp: handoff-check flow-force
+	@$(call flow_stamp,$(HANDOFF_ODB) $(HANDOFF_GDS) $(HANDOFF_CHAINS))
 
-$(HANDOFF)/scan_chains.txt: $(HANDOFF_CHAINS)
-	@mkdir -p $(@D)
-	cp $< $@
+$(HANDOFF)/argentite_txr.gds: $(HANDOFF)/source.stamp
+	cp $(HANDOFF_GDS) $@
+
+$(HANDOFF)/scan_chains.txt: $(HANDOFF)/source.stamp
+	cp $(HANDOFF_CHAINS) $@
 
 # netlists, abstract and one extraction
-$(HANDOFF_VIEWS) &: $(HANDOFF_ODB) flow/handoff_views.tcl
+$(HANDOFF_VIEWS) &: $(HANDOFF)/source.stamp flow/handoff_views.tcl
 	@mkdir -p $(HANDOFF)
 	HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) HANDOFF_OUT=$(abspath $(HANDOFF)) HANDOFF_LIBS="$(call handoff_libs,SS)" \
 		FLOW_HOME=$(FLOW_HOME) $(HANDOFF_OPENROAD) flow/handoff_views.tcl > $(HANDOFF)/views.log 2>&1 \
@@ -111,9 +113,9 @@ handoff-cases: $(HANDOFF)/liberty/argentite_txr_SS.lib $(HANDOFF)/load/flat_SS.t
 	$(call handoff_load,$(HANDOFF)/argentite_txr.lef,$(HANDOFF_BAD)/truncated.lib) LOAD_OUT=$(HANDOFF_BAD)/truncated.txt \
 		$(HANDOFF_STA) scripts/handoff_load.tcl > $(HANDOFF_BAD)/truncated.log 2>&1; \
 		test $$? -eq 1 && grep "^FAIL" $(HANDOFF_BAD)/truncated.log
-	$(PYTHON) -c "import re, sys; text = open(sys.argv[1]).read(); \
-		open(sys.argv[2], 'w').write(re.sub(r'(pin\(\"in_valid\"\) \{\s*direction : input;\s*capacitance : \S+;)\s*timing\(\) \{.*?\n      \}\n      timing\(\) \{.*?\n      \}\n', r'\1\n', text, count=1, flags=re.S))" \
-		$(HANDOFF)/liberty/argentite_txr_SS.lib $(HANDOFF_BAD)/no_arc.lib
+	awk '/^    pin\("in_valid"\)/ {inside = 1} inside && /^      timing\(\) \{/ {skip = 1} !skip {print} \
+		skip && /^      \}$$/ {skip = 0} inside && /^    \}$$/ {inside = 0}' \
+		$(HANDOFF)/liberty/argentite_txr_SS.lib > $(HANDOFF_BAD)/no_arc.lib
 	! cmp -s $(HANDOFF)/liberty/argentite_txr_SS.lib $(HANDOFF_BAD)/no_arc.lib
 	$(call handoff_load,$(HANDOFF)/argentite_txr.lef,$(HANDOFF_BAD)/no_arc.lib) LOAD_OUT=$(HANDOFF_BAD)/no_arc.txt \
 		$(HANDOFF_STA) scripts/handoff_load.tcl > $(HANDOFF_BAD)/no_arc.log 2>&1
@@ -126,7 +128,7 @@ handoff-cases: $(HANDOFF)/liberty/argentite_txr_SS.lib $(HANDOFF)/load/flat_SS.t
 		> $(HANDOFF_BAD)/no_supply.log 2>&1; test $$? -eq 1 && grep "^FAIL" $(HANDOFF_BAD)/no_supply.log
 
 # pin order of the final database, committed as doc/pin_order.rst
-$(HANDOFF)/pin_order.rst: $(HANDOFF_ODB) scripts/pin_order.tcl
+$(HANDOFF)/pin_order.rst: $(HANDOFF)/source.stamp scripts/pin_order.tcl
 	@mkdir -p $(@D)
 	PIN_ORDER_ODB=$(abspath $(HANDOFF_ODB)) PIN_ORDER_OUT=$@ PIN_ORDER_RUN="$(HANDOFF_RUN)" \
 		$(HANDOFF_OPENROAD) scripts/pin_order.tcl > $(HANDOFF)/pin_order.log 2>&1 \

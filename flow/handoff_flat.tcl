@@ -18,6 +18,9 @@ read_spef -corner $corner $::env(HANDOFF_SPEF)
 # Every port has a zero external delay and no uncertainty, so its slack gives the figure at the pin:
 # setup and hold for inputs, latest and earliest output for outputs.
 proc figure {port kind clock} {
+  if {$kind in {setup hold} && ![llength [all_fanout -from $port -endpoints_only]]} {
+    return none
+  }
   set period [get_property [get_clocks $clock] period]
   set slack [get_property $port [expr {$kind in {setup max} ? "slack_max" : "slack_min"}]]
   if {$slack eq "" || abs($slack) > 1e20} {

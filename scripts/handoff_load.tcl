@@ -87,18 +87,10 @@ if {[sta::find_liberty_cell argentite_txr] eq "NULL" || [sta::find_liberty_cell 
 attempt "wrapper" {read_verilog $::env(LOAD_WRAPPER)}
 attempt "link" {link_design argentite_txr_wrapper}
 if {$tool eq "openroad"} {
-  set liberty_pins {}
-  set iterator [[sta::find_liberty_cell argentite_txr] liberty_port_iterator]
-  while {[$iterator has_next]} {
-    set port [$iterator next]
-    if {![$port is_bus]} {
-      lappend liberty_pins [$port bus_name]
-    }
-  }
-  $iterator finish
   set missing {}
   foreach pin $lef_pins {
-    if {$pin ni $liberty_pins} {
+    set found [sta::find_pin u_txr/$pin]
+    if {$found eq "" || $found eq "NULL"} {
       lappend missing $pin
     }
   }
