@@ -23,11 +23,13 @@ HANDOFF_SDC := $(HANDOFF)/sdc/argentite_txr_func.sdc $(HANDOFF)/sdc/argentite_tx
 	$(HANDOFF)/sdc/argentite_txr_model.sdc
 HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/liberty/argentite_txr_$(corner).lib)
 HANDOFF_LOAD := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/load_test_$(corner).txt)
+HANDOFF_FIGURES := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/liberty/arrival_$(corner).txt \
+	$(HANDOFF)/load/flat_$(corner).txt)
 
 .PHONY: handoff handoff-check handoff-cases pin-order
 
 handoff: handoff-check $(HANDOFF)/argentite_txr.gds $(HANDOFF_VIEWS) $(HANDOFF_SDC) $(HANDOFF_LIBERTY) \
-		$(HANDOFF)/scan_chains.txt $(HANDOFF)/pin_order.rst $(HANDOFF_LOAD)
+		$(HANDOFF_FIGURES) $(HANDOFF)/scan_chains.txt $(HANDOFF)/pin_order.rst $(HANDOFF_LOAD)
 	@for report in $(wildcard $(MEASURE_OUT)/clock_report_*.txt); do cp $$report $(HANDOFF)/; done
 	@ls $(HANDOFF)/clock_report_*.txt >/dev/null 2>&1 || echo "note  no trunk report in $(MEASURE_OUT): run make clock-report"
 	@cat $(HANDOFF_LOAD)

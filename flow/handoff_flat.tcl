@@ -18,7 +18,8 @@ read_spef -corner $corner $::env(HANDOFF_SPEF)
 # Every port has a zero external delay and no uncertainty, so its slack gives the figure at the pin:
 # setup and hold for inputs, latest and earliest output for outputs.
 proc figure {port kind clock} {
-  if {$kind in {setup hold} && ![llength [all_fanout -from $port -endpoints_only]]} {
+  set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+  if {$net eq "NULL" || ![llength [$net getITerms]]} {
     return none
   }
   set period [get_property [get_clocks $clock] period]
@@ -39,7 +40,7 @@ set interfaces {
   reg_clk input {reg_req reg_write reg_addr[*] reg_wdata[*]}
   reg_clk output {reg_ack reg_rdata[*]}
 }
-set handle [open $::env(HANDOFF_FLAT) w]
+set handle [open $::env(HANDOFF_FLAT).next w]
 puts $handle "# flat timing of [file tail $::env(HANDOFF_ODB)] at $corner, ps from the clock edge at the pin"
 foreach basis {derated plain} {
   # the model is compared with the flat design as signed off (5% derates) and without derates
@@ -55,4 +56,5 @@ foreach basis {derated plain} {
   }
 }
 close $handle
+file rename -force $::env(HANDOFF_FLAT).next $::env(HANDOFF_FLAT)
 puts "flat figures [file tail $::env(HANDOFF_FLAT)] written"

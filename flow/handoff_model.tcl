@@ -27,9 +27,10 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${cell_name}_[string tolower $corner] -cell_name $cell_name $::env(HANDOFF_LIBERTY)
 
 # mean clock arrival at the registers, which the port budgets count from
-set handle [open $::env(HANDOFF_ARRIVAL) w]
+set handle [open $::env(HANDOFF_ARRIVAL).next w]
 foreach clock {core_clk reg_clk stc_clk} {
   puts $handle [format "%s %.1f" $clock [mean_clock_arrival $clock]]
 }
 close $handle
+file rename -force $::env(HANDOFF_ARRIVAL).next $::env(HANDOFF_ARRIVAL)
 puts "model [file tail $::env(HANDOFF_LIBERTY)] written"
