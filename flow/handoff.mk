@@ -106,10 +106,11 @@ $(HANDOFF)/load_test_%.txt: $(HANDOFF)/liberty/argentite_txr_%.lib $(HANDOFF)/li
 	mv $@.next $@
 
 # The load test must fail on a truncated Liberty view, on one that lacks a port's arcs and on an
-# abstract without its supply pins.
+# abstract without its supply pins, and the model's constraints on an SDC without a driving cell.
 HANDOFF_BAD := build/handoff_cases
 
-handoff-cases: $(HANDOFF)/liberty/argentite_txr_SS.lib $(HANDOFF)/load/flat_SS.txt $(HANDOFF)/argentite_txr.lef
+handoff-cases: $(HANDOFF)/liberty/argentite_txr_SS.lib $(HANDOFF)/load/flat_SS.txt $(HANDOFF)/argentite_txr.lef \
+		$(HANDOFF)/sdc/argentite_txr_model.sdc
 	@mkdir -p $(HANDOFF_BAD)
 	head -c 20000 $(HANDOFF)/liberty/argentite_txr_SS.lib > $(HANDOFF_BAD)/truncated.lib
 	$(call handoff_load,$(HANDOFF)/argentite_txr.lef,$(HANDOFF_BAD)/truncated.lib) LOAD_OUT=$(HANDOFF_BAD)/truncated.txt \
@@ -124,6 +125,8 @@ handoff-cases: $(HANDOFF)/liberty/argentite_txr_SS.lib $(HANDOFF)/load/flat_SS.t
 	$(PYTHON) scripts/handoff_compare.py --corner SS --flat $(HANDOFF)/load/flat_SS.txt \
 		--model $(HANDOFF_BAD)/no_arc.txt --report $(HANDOFF_BAD)/no_arc_report.txt > /dev/null; \
 		test $$? -eq 1 && grep "^FAIL  missing arc" $(HANDOFF_BAD)/no_arc_report.txt
+	$(PYTHON) scripts/handoff_sdc.py $(HANDOFF)/sdc/argentite_txr_model.sdc $(HANDOFF_BAD)/model.sdc \
+		> $(HANDOFF_BAD)/sdc.log 2>&1; test $$? -eq 1 && grep "^FAIL" $(HANDOFF_BAD)/sdc.log
 	sed '/^  PIN VDD/,/^  END VDD/d' $(HANDOFF)/argentite_txr.lef > $(HANDOFF_BAD)/no_supply.lef
 	$(call handoff_load,$(HANDOFF_BAD)/no_supply.lef,$(HANDOFF)/liberty/argentite_txr_SS.lib) \
 		LOAD_OUT=$(HANDOFF_BAD)/no_supply.txt $(HANDOFF_OPENROAD) scripts/handoff_load.tcl \
