@@ -7,11 +7,18 @@ program clock, one descriptor beat ahead of every coded slice segment, and
 its rate-control registers written per program. The rest of the stream
 passes through it.
 
+The block is not signed off. The only routed database is that of run r08,
+whose floorplan the later runs replace, so every physical and timing figure
+below is from r08 and will change with the release run. The hand-off views
+are built by ``make handoff`` from whichever final database it is given
+(Hand-off views).
+
 Pins
 ----
 
-The pins of each edge are listed in order. Within a bus the most
-significant bit comes first.
+Signal pins sit on M5 on the south and north edges and on M4 on the west
+and east edges, 0.3 um deep from the die edge. Within a bus the most
+significant bit comes first in the direction of the listing.
 
 =====  ===========================  ===============================================
 edge   span                         pins, in order
@@ -28,12 +35,33 @@ east   above the encoder context    scan_en, scan_in[15:0], scan_out[15:0]
        macro, south to north
 =====  ===========================  ===============================================
 
-The stream buses face the packet buffer in its own pin order, and core_clk
-enters between them at the centre of the south edge. The derivation of edge
-lengths and pin pitch is in Specification, Floorplan.
+In r08 the 293 south pins run from x = 41.292 um to 279.564 um at a pitch of
+0.816 um, with core_clk at x = 160.428 um. The 77 north pins run from
+x = 1.980 um to 85.884 um at 1.104 um. The west pins are at y = 52.956,
+54.972 and 56.988 um, and the east pins from y = 52.956 um at 1.008 um.
+Every pin with its edge, layer and position is listed in Pin order, a page
+that ``scripts/pin_order.tcl`` writes from the final database (``make
+pin-order HANDOFF_ODB=... HANDOFF_RUN=...``). The stream buses face the
+packet buffer in its own pin order. The derivation of edge lengths and
+pin pitch is in Specification, Floorplan.
 
 Clocks
 ------
+
+==========  ==========================  ============  ============  ========  ========
+clock       pin                         latency SS    latency FF    mean SS   mean FF
+==========  ==========================  ============  ============  ========  ========
+core_clk    south edge, x = 160.428 um  221 to 593    150 to 484    311       210
+reg_clk     north edge, x = 1.980 um    43 to 52      29 to 36      47        33
+stc_clk     west edge, y = 52.956 um    142 to 160    124 to 138    148       128
+==========  ==========================  ============  ============  ========  ========
+
+The latencies, in ps, are the earliest and latest clock arrival at a
+register or macro clock pin from the clock pin of the block, as the Liberty
+models of r08 give them (min_clock_tree_path and max_clock_tree_path,
+without derates). The means, in ps, are the mean arrival at the registers
+that the port budgets count from, each register taken midway between its
+early and late arrival with the sign-off derates.
 
 core_clk must run whenever the engine holds work or a register request is
 waiting. reg_clk may stop between register transfers. stc_clk may stop at
@@ -42,53 +70,20 @@ when it restarts, with no false ticks, because the tick reference sits on
 the ungated branch of core_clk. The frequencies, uncertainties and crossings
 are in Specification, Clocks.
 
-In shift mode scan_en is 1 and each chain is shifted by the clock of its own
-domain at 100 MHz. Chain i runs from scan_in[i] to scan_out[i]. Chains 0 to
-13 are on core_clk, chain 14 is on reg_clk and chain 15 on stc_clk.
-
-**Open.** The length of each chain is entered here from the scan insertion
-run.
-
-Port timing
------------
-
-Every input is driven by a BUFx4_ASAP7_75t_R and every output is loaded
-with 4 fF.
-
-=================================  =========  ========  =========  =============
-ports                              clock      input     output     left inside
-                                              delay     delay      the block
-=================================  =========  ========  =========  =============
-in_data, in_side, in_valid,        core_clk   450 ps               760 ps to the
-out_ready                                                          first flop
-in_ready, out_valid, out_side,     core_clk             500 ps     710 ps from
-out_data                                                           the clock pin
-reg_req, reg_write, reg_addr,      reg_clk    4 ns                 5.7 ns
-reg_wdata
-reg_ack, reg_rdata                 reg_clk              4 ns       5.7 ns
-core_rst_n, reg_rst_n, stc_rst_n   none                            asynchronous,
-                                                                   synchronized
-                                                                   inside
-scan_in, scan_out                  chain's    4 ns      4 ns       shift mode
-                                   clock
-scan_en                            none                            static in
-                                                                   each mode
-=================================  =========  ========  =========  =============
-
-The figures left inside the block are the period less the external delay
-and the setup uncertainty. On the output side the 710 ps include the clock
-insertion delay of up to 350 ps, which leaves at least 360 ps for the port
-flop and its wire to the pin.
-
-In functional mode the scan ports are idle. They are still constrained,
-chains 0 to 13 like the stream ports and chains 14 and 15 with 4 ns on
-their own clocks.
-
 Resets
 ------
 
-The effect of each reset and its minimum length are given in Specification,
-Resets. The integrator's duties follow from them.
+Each domain has an active-low asynchronous reset, asserted at once and
+released on the domain's own clock inside the block. The port behaviour is
+given in Interface, Resets, and the derivations in Specification, Resets.
+
+=============  ========  ===========================================
+reset          minimum   clocks that must run while it is low
+=============  ========  ===========================================
+core_rst_n     30 ns     core_clk and reg_clk
+reg_rst_n      60 ns     reg_clk and core_clk
+stc_rst_n      80 ns     stc_clk and core_clk
+=============  ========  ===========================================
 
 At power-up each reset is held low for at least its own minimum, with all
 three clocks running, and the three can be released in any order. The
@@ -111,6 +106,121 @@ entry.
 An STC reset alone needs no action. Rate control credits no ticks while it
 lasts, so the fullness of the programs in budget mode is not drained for
 that time.
+
+Port timing
+-----------
+
+The constraints give each interface a budget outside the block. Every
+input is driven by a BUFx4_ASAP7_75t_R and every output is loaded with 4 fF.
+The external delays count from the mean clock arrival at the block's
+registers (Clocks), not from the clock pin, so that the budget does not
+move with the clock tree.
+
+================================  =========  ============  =============  ==========
+ports                             clock      func in/out   shift in/out   hold
+================================  =========  ============  =============  ==========
+in_data, in_side, in_valid,       core_clk   450 ps in     450 ps in      0 ps
+out_ready
+in_ready, out_valid, out_side,    core_clk   500 ps out    500 ps out     0 ps
+out_data
+reg_req, reg_write, reg_addr,     reg_clk    4 ns in       4 ns in        0 ns
+reg_wdata
+reg_ack, reg_rdata                reg_clk    4 ns out      4 ns out       0 ns
+scan_in[13:0], scan_out[13:0]     core_clk   450 / 500 ps  4 ns / 4 ns    0 ns
+scan_in[14], scan_out[14]         reg_clk    4 ns / 4 ns   4 ns / 4 ns    0 ns
+scan_in[15], scan_out[15]         stc_clk    4 ns / 4 ns   4 ns / 4 ns    0 ns
+core_rst_n, reg_rst_n, stc_rst_n  own clock  asynchronous  asynchronous   none
+scan_en                           none       held at 0     held at 1      none
+================================  =========  ============  =============  ==========
+
+core_clk has a period of 1.25 ns in func and 10 ns in shift. The other two
+clocks keep 10 ns and 37.037 ns in func and run at 10 ns in shift. The
+hold column is the earliest external change, the -min delay of both SDC
+files. Each reset is bounded by one period of its own clock from the port
+(a set_max_delay in the SDC) and has no hold check, because it is
+synchronized inside. scan_en is static in each mode and is held by case
+analysis. In functional mode the scan ports are idle but still constrained.
+
+At the block's pins the budgets come to the figures of the Liberty models.
+For an input, the external delay plus the model's setup figure must fit in
+the period, and the model's hold figure is the time after the clock edge at
+the pin for which the input must stay. For an output, the model gives the
+delay from the clock edge at the pin to the port. These are the worst
+figures of each interface in the SS and FF models of r08, in ps, against
+the flat layout timed with the same parasitics (``make handoff``, from
+``build/handoff/load_test_SS.txt`` and ``load_test_FF.txt``):
+
+=================  =========  ========  =========  ========  =========
+ports              figure     SS model  SS flat    FF model  FF flat
+=================  =========  ========  =========  ========  =========
+stream inputs      setup      201       242        59        83
+stream inputs      hold       249       270        181       195
+stream outputs     latest     737       775        447       470
+stream outputs     earliest   628       415        363       258
+register inputs    setup      84        92         37        41
+register inputs    hold       16        20         18        21
+register outputs   latest     277       291        141       148
+register outputs   earliest   162       145        91        82
+=================  =========  ========  =========  ========  =========
+
+The flat columns include the sign-off derates. Timed without derates, the
+flat layout gives the models' input figures to within 0.1 ps and their
+latest outputs to within 4 ps, so each model holds its own corner's
+layout. At the pin the budgets move by the mean arrival. At SS a stream
+input may arrive up to 450 + 311 = 761 ps after the core_clk edge at the
+pin, and a stream output must be valid 1,250 + 311 - 500 = 1,061 ps after
+the edge that launched it.
+
+Scan
+----
+
+In shift mode scan_en is 1, every clock gate is held open through its test
+enable, and each chain is shifted by the clock of its own domain at 100 MHz.
+Chain i runs from scan_in[i] to scan_out[i]. Chains 0 to 13 are on core_clk,
+chain 14 is on reg_clk and chain 15 on stc_clk, and no chain mixes clocks.
+The scan flops have only an inverted output, so each chain inverts the data
+at every flop that it passes.
+
+In r08 chains 0 to 13 hold 1,556 or 1,557 flops each (21,794 in all), chain
+14 holds 78 and chain 15 holds 31. A full load therefore takes 1,557 shift
+cycles, 15.6 us at 100 MHz. The order of every chain is in
+``build/handoff/scan_chains.txt``, the flow's own list, and
+``scripts/scan_shift.py`` shifts through every chain of the final netlist.
+
+Shift mode has no Liberty model. It is handed over as the shift SDC
+(``constraints/argentite_txr_shift.sdc``), which the sign-off run checks
+beside the func SDC, and the chain list. The chip builds its test logic and
+its timing of the scan ports in shift mode from these two.
+
+Power
+-----
+
+VDD and VSS are the block's supply pins, as straps 1.6 um wide at a pitch of
+21.6 um: 15 of each run north to south on M9 and 9 of each run west to
+east on M8, from the core's edge at 2.05 um to the opposite edge. The VSS
+straps lie 2 um beside the VDD straps. The block joins its M8 and M9 straps
+with its own vias, so the chip connects to them on M9.
+
+The block is analysed for a static drop of 3% per rail from its M9 pin
+shapes, with 4 mW for each fakeram_256x128 and 3 mW for each
+fakeram7_64x256. The sign-off run of r08 read 1.89% on VDD (13.3 mV) and
+1.43% on VSS. These are estimates, because the macro power comes from the
+specification and not from a model. The block therefore takes 63% of a 3%
+budget on VDD and 48% on VSS. The drops of the chip grid and the block add,
+so with a limit of 3% per rail for the whole chip the grid up to the
+block's pins keeps 1.11% on VDD and 1.57% on VSS.
+
+Keep-outs and routing layers
+----------------------------
+
+Signals inside the block are routed on M2 to M7, and M1 carries only the
+cell rails and pin access. M8 and M9 carry nothing but the supply straps.
+The abstract therefore obstructs M1 to M7 over the whole block and leaves M8
+and M9 free outside the straps, so the chip may route over the block on M8
+and M9 between them. Signal pins are reached from outside the block on
+their own layer. The block has no halo of its own. The chip should keep its
+standard cells, with their taps, 2 um away from the block's edge, like the
+keep-outs of the block's own macros.
 
 Descriptor rules
 ----------------
@@ -162,35 +272,106 @@ requests that follow the write.
 The host reads the rate log by reading LOG_A and then LOG_B, which pops the
 entry (Interface, Registers).
 
-Power
------
-
-The supply pins are the M8 and M9 straps. The block is analysed for a
-static drop of 3% per rail from those pins, with 4 mW for each
-fakeram_256x128 and 3 mW for each fakeram7_64x256. The drop of the chip's
-own grid up to the block's pins comes on top of this, so the chip's limit
-must be divided between the two levels.
-
 Hand-off views
 --------------
 
-==================  ===================================================
-view                contents
-==================  ===================================================
-GDS                 layout of ``argentite_txr``
-LEF                 abstract with pins, obstructions and supply straps
-Liberty             timing model at SS and FF, both modes
-netlist             routed Verilog netlist
-SPEF                extracted parasitics of the routed design
-SDC                 constraints for the func and shift modes
-pin order           the table under Pins, as placed
-trunk report        insertion delay and skew per region, and enable slack
-                    at each gate at SS and FF
-==================  ===================================================
+``make handoff`` builds the views from a final database into
+``build/handoff/``. By default it takes this checkout's own flow result.
+Another database is named on the command line, with the run name that the
+pin order records::
 
-Timing through the SRAM macros rests on their typical-only Liberty views and
-is an estimate in all views.
+   make handoff HANDOFF_ODB=.../results/asap7/argentite_txr/base/6_final.odb HANDOFF_RUN="run r08"
 
-**Open.** The make targets and file names of each view, and the run that
-built them, are entered here once the views are built. None has been built
-yet.
+The GDS and the scan chain list are taken from beside the database.
+``make signoff`` ends with ``make handoff`` on the flow's own result. None of
+the views is committed except the pin order.
+
+=============================  =============================================
+file in build/handoff          contents and how it is made
+=============================  =============================================
+argentite_txr.gds              the flow's final GDS (6_final.gds)
+argentite_txr.lef              abstract from ``write_abstract_lef
+                               -bloat_occupied_layers``: every signal pin,
+                               VDD and VSS with their M8 and M9 straps, and
+                               obstructions over the whole block on each
+                               layer up to M7, with those of M8 and M9 taken
+                               out (Keep-outs and routing layers)
+liberty/argentite_txr_SS.lib,  timing models from ``write_timing_model``,
+argentite_txr_FF.lib           each written in an OpenROAD session that
+                               holds only its own corner, from the routed
+                               database with its extracted parasitics
+                               (``read_spef -corner``), propagated clocks and
+                               the func constraints without their driving
+                               cell (``sdc/argentite_txr_model.sdc``)
+argentite_txr.v                final netlist without supply pins, and
+                               without the cells that have only supply pins
+                               (fill, taps, decaps)
+argentite_txr_supply.v         final netlist with VDD and VSS on every cell,
+                               every cell included
+spef/argentite_txr_SS.spef,    parasitics extracted by OpenRCX from the
+argentite_txr_FF.spef          final database with the kit's rules and via
+                               resistances. The kit has one set of rules,
+                               so both corners hold the same extraction.
+sdc/argentite_txr_func.sdc,    the constraints of each mode as the sign-off
+argentite_txr_shift.sdc        run reads them, copied from
+                               ``constraints/``. Both source
+                               ``/opt/signoff/sdc.tcl`` for the mean clock
+                               arrival of the port budgets.
+sdc/argentite_txr_model.sdc    the func constraints without
+                               set_driving_cell, from
+                               ``scripts/handoff_sdc.py``
+scan_chains.txt                the order of every scan chain, from the flow
+pin_order.rst                  the pin order of the database, committed for
+                               r08 as the page Pin order
+load_test_SS.txt,              the load test and its figures
+load_test_FF.txt
+clock_report_*.txt             the trunk report (``make clock-report``),
+                               copied when it has been run
+=============================  =============================================
+
+Each Liberty view is written in a session of its own, because with both
+corners loaded the fast view can take the slow corner's clock-to-output,
+which would hide hold misses at the chip. The driving cell is left out of the model's
+constraints because ``write_timing_model`` counts it into every arc that
+starts at the clock port. The models hold the typical-only SRAM views of
+the macros, so every arc through a macro is an estimate, and the SS and FF
+models differ only in the standard cells around them.
+
+The load test reads the views as the chip will. OpenROAD reads the
+technology LEF, the block's abstract and the Liberty model around a small
+wrapper (``tests/cases/handoff/wrapper.v``) and checks that the block is a
+BLOCK with every signal pin in both views and VDD and VSS on M8 and M9.
+OpenROAD and OpenSTA then time the wrapper with zero port delays
+(``tests/cases/handoff/ports.sdc``), and ``scripts/handoff_compare.py``
+holds the figures of every stream and register port against the flat
+layout timed with the same port delays. The test fails when a view cannot
+be read, when the two tools disagree, or when a port that is timed in the
+flat layout has no arc in the model. ``make handoff-cases`` feeds it a
+truncated Liberty view, one without the arcs of in_valid and an abstract
+without VDD, and ``scripts/handoff_sdc.py`` an SDC without a driving cell,
+each of which must fail.
+
+The models differ from the timing that sign-off checks in three ways, which
+the chip must allow for:
+
+* ``write_timing_model`` applies no timing derate, so every figure is
+  nominal. Against the flat layout with the 5% derates, the SS model is up
+  to 41 ps short on the setup of the stream inputs, 25 ps on their hold and
+  38 ps on the latest stream output, and the FF model 24, 16 and 24 ps. The
+  register port's figures are short by 14 ps at most. The chip adds these
+  margins to the models, or times the block's ports with the final netlist
+  and parasitics.
+* Each output has one arc, with its latest delay, so the models have no
+  earliest output. At FF the earliest stream output changes 258 ps after
+  the clock edge at the pin, where the model gives 363 ps, and a register
+  output 82 ps where it gives 91 ps. Hold at the chip on paths from the
+  block's outputs is timed with the final netlist and parasitics, or with
+  the earliest figures of the load test.
+* The arcs through the SRAM macros rest on their typical-only views, so
+  they are estimates in both models.
+
+The figures are those of the load test on the r08 database, which is not
+the release run. With ``make handoff -j2`` on r08 the netlists, abstract and
+extraction took 9.5 minutes, the two model sessions side by side 10, the two
+flat sessions side by side 11 and the load tests a few seconds, about 31
+minutes in all. Each session runs two threads and took at most about 3.6 GB.
