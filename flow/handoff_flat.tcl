@@ -43,7 +43,7 @@ set interfaces {
 set handle [open $::env(HANDOFF_FLAT).next w]
 puts $handle "# flat timing of [file tail $::env(HANDOFF_ODB)] at $corner, ps from the clock edge at the pin"
 foreach basis {derated plain} {
-  # the model is compared with the flat design as signed off (5% derates) and without derates
+  # the model is compared with the flat design as sign-off times it (5% derates) and without derates
   if {$basis eq "plain"} {
     unset_timing_derate
   }

@@ -86,6 +86,9 @@ def main():
                 failures.append(f"{path} gives {other[key]} for {' '.join(key[:2])}, {args.model[0]} {value}")
 
     ports = sorted({key[0] for key in model})
+    missing = sorted({key[0] for key in flat} - set(ports))
+    if missing:
+        failures.append(f"{len(missing)} ports of the flat figures not in the model run: {', '.join(missing[:5])}")
     for name, direction, pattern in GROUPS:
         if not any(pattern.fullmatch(port) for port in ports):
             failures.append(f"no {name} in the model figures")
@@ -100,6 +103,9 @@ def main():
         for kind in KINDS[direction]:
             if (port, kind, "model") not in model:
                 failures.append(f"no {kind} figure for {port} in the model run")
+                continue
+            if (port, kind, "derated") not in flat or (port, kind, "plain") not in flat:
+                failures.append(f"no flat {kind} figure for {port}")
                 continue
             value = model[(port, kind, "model")]
             derated = flat.get((port, kind, "derated"))

@@ -5,7 +5,6 @@ foreach name {LOAD_LIBERTY LOAD_WRAPPER LOAD_SDC LOAD_OUT} {
   }
 }
 set tool [expr {[info commands read_lef] ne "" ? "openroad" : "sta"}]
-set figures {}
 
 proc stop {text} {
   puts "FAIL  $text"
