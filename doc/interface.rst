@@ -199,8 +199,9 @@ law). LOG_A shows the head entry and LOG_B its fullness field. Reading
 LOG_A has no side effect. Reading LOG_B returns the head's fullness, pops
 the head and clears the overflow bit. With the log empty, LOG_A and LOG_B
 read 0. The overflow bit is set when an entry is dropped because the log is
-full, and it marks that entries were lost since the last LOG_B read. The
-bits field holds at its maximum of 2^22 - 1.
+full, and it marks that entries were lost since the last LOG_B read, except
+for an entry that arrives in the cycle in which a LOG_B read is served
+(Concurrent requests). The bits field holds at its maximum of 2^22 - 1.
 
 RC_FULL is the fullness F of program p in bits (F >> 8), with 24
 significant bits like the fullness field of LOG_B. F keeps its value when
