@@ -20,6 +20,7 @@ lock design bench:
 	$(SIGNOFF) run $(CONFIG) --only $@ --out build/signoff-$@
 
 include flow/flow.mk
+include flow/handoff.mk
 
 # CI runs the sign-off groups and the short benches on cores 8 to 14 beside the flow on cores 0 to
 # 7. The flow's CI variant places without the timing- and routability-driven passes of global
@@ -69,6 +70,7 @@ signoff: $(FLOW_OUT)/final.gds
 	@status=0; \
 	taskset -c $(FLOW_CPUS) $(SIGNOFF) run $(CONFIG) -j $(FLOW_THREADS) --record --out build/signoff || status=1; \
 	$(MAKE) measure || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 # scan shift through every chain of the final database
