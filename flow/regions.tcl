@@ -40,15 +40,14 @@ proc region {name boxes patterns} {
 }
 
 # A channel region holds the cells wired to one macro's signal pins and to no other macro, which
-# are marked by a property because the groups are dissolved before legalisation.
-proc channel_region {name box macro} {
+# are marked by a property because the groups are dissolved before legalisation. The region is a
+# strip along the macro's pin edge, as wide as those cells need at half density, and the rest of
+# the channel stays open: r11's first placement fenced the whole 18 um channels for about 260
+# cells each, and the open centre rose from 56% to 65%.
+proc channel_region {name macro side keepout} {
   set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  lassign $box left bottom right top
-  odb::dbBox_create $region [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]
-  set group [odb::dbGroup_create $region $name]
-  set members 0
+  set members {}
+  set area 0.0
   foreach macro_pin [$macro getITerms] {
     set net [$macro_pin getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$macro_pin isClocked]} {
@@ -57,17 +56,33 @@ proc channel_region {name box macro} {
     foreach pin [$net getITerms] {
       set inst [$pin getInst]
       if {$inst eq $macro || [$inst isFixed] || [$inst getGroup] ne "NULL"
-          || [[$inst getMaster] getType] ne "CORE"} {
+          || [[$inst getMaster] getType] ne "CORE" || [lsearch -exact $members $inst] >= 0} {
         continue
       }
       if {[macros_wired $inst] == 1} {
-        $group addInst $inst
-        odb::dbStringProperty_create $inst txr_region $name
-        incr members
+        lappend members $inst
+        set master [$inst getMaster]
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
       }
     }
   }
-  utl::info FLW 931 "region $name holds $members instances wired to [$macro getName]"
+  lassign [box_microns [$macro getBBox]] left bottom right top
+  set width [expr {max(4.0, $area / (0.5 * ($top - $bottom)))}]
+  if {$side eq "west"} {
+    set box [list [expr {$left - $keepout - $width}] $bottom [expr {$left - $keepout}] $top]
+  } else {
+    set box [list [expr {$right + $keepout}] $bottom [expr {$right + $keepout + $width}] $top]
+  }
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {dbu $value}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+    odb::dbStringProperty_create $inst txr_region $name
+  }
+  utl::info FLW 931 "region $name holds [llength $members] instances wired to [$macro getName],\
+    [format %.1f $area] um2 in a strip [format %.1f $width] um wide"
 }
 
 # clock, reset and scan enable nets reach every macro's neighbours, so only small nets count
@@ -145,18 +160,16 @@ region enc [list [list $enc_west [expr {$enc_top + $keepout}] [expr {$core_right
 region regs [list [list $core_left $pocket_bottom $dec_east [expr {$core_top - $edge}]]] \
   {u_regs/* u_reg_port/*}
 
-# The channels beside the outer CU macros keep those macros' own interface cells: left open, the
-# west channel filled with rate control and the u_ram[0] clock buffer hung on a leaf 45 um away
-# (run r10).
-channel_region cub_west [list [expr {$dec_east + $gutter}] $row_bottom [expr {$row_left - $keepout}] \
-  [expr {$core_top - $edge}]] [lindex [find_macros_by fakeram_256x128] 0]
-channel_region cub_east [list [expr {$row_right + $keepout}] $row_bottom [expr {$enc_west - $gutter}] \
-  [expr {$core_top - $edge}]] [lindex [find_macros_by fakeram_256x128] end]
+# The channels beside the outer CU macros keep those macros' own interface cells next to their
+# pins: left open, the west channel filled with rate control and the u_ram[0] clock buffer hung on
+# a leaf 45 um away (run r10).
+channel_region cub_west [lindex [find_macros_by fakeram_256x128] 0] west $keepout
+channel_region cub_east [lindex [find_macros_by fakeram_256x128] end] east $keepout
 
 # Along the south band the stream flows west to east: the unpacker over the input pins, the packer
 # over the output pins, and rate control between them, east of a gap that the clock trunk takes
 # north from core_clk. Run r10 placed the unpacker at the east end of the band.
-set stream_density 0.55
+set stream_density 0.60
 set band_height [expr {$band_top - $core_bottom}]
 set trunk_gap 3.0
 set clock_x [port_x core_clk]
