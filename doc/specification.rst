@@ -9,7 +9,7 @@ its own rate control sets, and re-encodes the slice data at the lower rate.
 Every other syntax element passes through bit for bit. The block is one flat
 level on ASAP7, built with OpenROAD-flow-scripts and the project's own
 floorplan, power-grid, clock-tree and repair scripts. It runs core_clk at
-800 MHz and holds about 50,000 standard cells and eight SRAM macros.
+800 MHz and holds about 175,000 standard cells and eight SRAM macros.
 
 Stream scope
 ------------
@@ -164,7 +164,9 @@ The first synthesis (run r01) gave 194,109 cells at REQ_LANES 4. The
 requantizer alone takes 25,099, 31,253 and 41,874 cells at 2, 4 and 8
 lanes, and the CU buffer ports keep 2 and 4 lanes busy but not 8, so
 REQ_LANES is 2. The block then synthesizes to 185,911 cells (run r04),
-about four times the estimate.
+about four times the estimate, so the planned size is corrected to about
+175,000 cells without buffers and ties (174,233 in run r10), and the size
+limit of the sign-off configuration follows it.
 
 Memories
 --------
@@ -354,9 +356,10 @@ Floorplan
 ---------
 
 Data flows from west to east, from the decoder through the CU buffers to the
-encoder, with both stream buses on the south edge. The core is a rectangle
-1.6 times as wide as it is high, long edge to the south, filled to 54% by
-cells and macros. Its size is fixed at RTL freeze.
+encoder, with both stream buses on the south edge. The outline, which is the
+die, is a rectangle 1.6 times as wide as it is high, long edge to the south,
+and its core is filled to 54% by cells and macros. Its size is fixed at RTL
+freeze.
 
 The macro area is exact:
 
@@ -373,9 +376,12 @@ margins below are worked from that estimate.
 
 The outline was fixed at RTL freeze, from the synthesis of commit 633c64a:
 34,105.6 um2 of cells and macros as placed instances, filled to 54%, give a
-core of 317.790 um by 198.450 um (63,065.4 um2, aspect 1.601) inside a die
-of 321.889 um by 202.681 um (65,240.8 um2). ``flow/config.mk`` sets both
-boxes (``DIE_AREA``, ``CORE_AREA``).
+core of about 63,050 um2. Run r10 applied the aspect of 1.6 to the core,
+which made the die 321.889 um by 202.681 um (aspect 1.588). From run r11
+the die is 323.1 um by 201.9 um (65,233.9 um2, aspect 1.600) at the same
+area, with the same core margins of about 2.1 um, so the core is 318.978 um
+by 197.640 um (63,042.8 um2). ``flow/config.mk`` sets both boxes
+(``DIE_AREA``, ``CORE_AREA``).
 
 ==========================  ================================================
 object                      place
@@ -388,10 +394,13 @@ CU buffer macros            Centred on the north edge, flush with it, as
 decoder context macro       South-west corner, flush with both edges, pins
                             facing east.
 encoder context macro       South-east corner, mirrored, pins facing west.
-io region                   South band between the context macros. The
-                            unpacker is on the input side, the packer on the
-                            output side and rate control at the centre
-                            beside the clock entry.
+io regions                  South band between the context macros, in
+                            three regions sized from their cell area at
+                            60%. The unpacker spans the input pins, the
+                            packer stands at the east end of the output
+                            pins, and rate control lies between them, east
+                            of a 6 um gap that the clock trunk takes north
+                            from core_clk.
 dec region                  West of the macro row and north of its context
                             macro, with a 20 um channel left open beside
                             the west pin edge of the row. It meets the
@@ -399,8 +408,11 @@ dec region                  West of the macro row and north of its context
 decoder core                Context states, bin loader, engine and token
                             unit, in a region of their own below the macro
                             row, east of the decoder context macro.
-rqb region                  Centre, under the macro row, in its channels and
-                            in the open channels at both ends of the row.
+rqb region                  Centre, under the macro row and in its inner
+                            channels. The cells wired to the outer macros'
+                            pins and to no other macro stand in a strip
+                            along each outer pin edge, and the rest of the
+                            outer channels is open.
 enc region                  East strip above its context macro, with a 20 um
                             channel left open beside the east pin edge of
                             the row.
