@@ -58,56 +58,39 @@ module txr_enc_tree
   output logic [3:0]           op_bins
 );
 
-  // coded flag pyramids per node level
-  logic [63:0] luma_l3;
-  logic [15:0] luma_l2;
-  logic [3:0]  luma_l1;
-  logic [15:0] cb_l2;
-  logic [3:0]  cb_l1;
-  logic [15:0] cr_l2;
-  logic [3:0]  cr_l1;
-
-  always_comb begin
-    for (int y = 0; y < 8; y++) begin
-      for (int x = 0; x < 8; x++) begin
-        luma_l3[8*y+x] = nz[32*y+2*x] | nz[32*y+2*x+1] | nz[32*y+16+2*x] | nz[32*y+16+2*x+1];
-      end
+  // Rows and columns of 4x4 luma groups (16 a side) or 8x8 cells (8 a side) that a node at this
+  // level covers. A 4x4 luma node covers one group, and from level 3 on a chroma region is the
+  // one cell of the 8x8 parent.
+  function automatic logic [15:0] luma_span(input logic [2:0] level, input logic [3:0] position);
+    logic [2:0] shift;
+    shift = level >= 3'd4 ? 3'd0 : 3'd4 - level;
+    for (int g = 0; g < 16; g++) begin
+      luma_span[g] = (4'(g) >> shift) == (position >> shift);
     end
-    for (int y = 0; y < 4; y++) begin
-      for (int x = 0; x < 4; x++) begin
-        luma_l2[4*y+x] = luma_l3[16*y+2*x] | luma_l3[16*y+2*x+1] | luma_l3[16*y+8+2*x] | luma_l3[16*y+8+2*x+1];
-        cb_l2[4*y+x] = nz[256+16*y+2*x] | nz[256+16*y+2*x+1] | nz[256+16*y+8+2*x] | nz[256+16*y+8+2*x+1];
-        cr_l2[4*y+x] = nz[320+16*y+2*x] | nz[320+16*y+2*x+1] | nz[320+16*y+8+2*x] | nz[320+16*y+8+2*x+1];
-      end
-    end
-    for (int y = 0; y < 2; y++) begin
-      for (int x = 0; x < 2; x++) begin
-        luma_l1[2*y+x] = luma_l2[8*y+2*x] | luma_l2[8*y+2*x+1] | luma_l2[8*y+4+2*x] | luma_l2[8*y+4+2*x+1];
-        cb_l1[2*y+x] = cb_l2[8*y+2*x] | cb_l2[8*y+2*x+1] | cb_l2[8*y+4+2*x] | cb_l2[8*y+4+2*x+1];
-        cr_l1[2*y+x] = cr_l2[8*y+2*x] | cr_l2[8*y+2*x+1] | cr_l2[8*y+4+2*x] | cr_l2[8*y+4+2*x+1];
-      end
-    end
-  end
-
-  function automatic logic luma_coded(input logic [2:0] level, input logic [3:0] x4, input logic [3:0] y4);
-    case (level)
-      3'd0: return |luma_l1;
-      3'd1: return luma_l1[{y4[3], x4[3]}];
-      3'd2: return luma_l2[{y4[3:2], x4[3:2]}];
-      3'd3: return luma_l3[{y4[3:1], x4[3:1]}];
-      default: return nz[{1'b0, y4, x4}];
-    endcase
   endfunction
 
-  // A 4x4 luma node reports the chroma of its 8x8 parent.
-  function automatic logic chroma_coded(input logic [2:0] level, input logic [2:0] x8, input logic [2:0] y8,
-                                        input logic [3:0] l1, input logic [15:0] l2, input logic [63:0] l3);
-    case (level)
-      3'd0: return |l1;
-      3'd1: return l1[{y8[2], x8[2]}];
-      3'd2: return l2[{y8[2:1], x8[2:1]}];
-      default: return l3[{y8, x8}];
-    endcase
+  function automatic logic [7:0] chroma_span(input logic [2:0] level, input logic [2:0] position);
+    logic [2:0] shift;
+    shift = level >= 3'd3 ? 3'd0 : 3'd3 - level;
+    for (int g = 0; g < 8; g++) begin
+      chroma_span[g] = (3'(g) >> shift) == (position >> shift);
+    end
+  endfunction
+
+  function automatic logic luma_coded(input logic [15:0] columns, input logic [15:0] rows);
+    logic [15:0] row_coded;
+    for (int y = 0; y < 16; y++) begin
+      row_coded[y] = rows[y] && (nz[16*y +: 16] & columns) != '0;
+    end
+    return row_coded != '0;
+  endfunction
+
+  function automatic logic chroma_coded(input logic [7:0] columns, input logic [7:0] rows, input logic [63:0] plane);
+    logic [7:0] row_coded;
+    for (int y = 0; y < 8; y++) begin
+      row_coded[y] = rows[y] && (plane[8*y +: 8] & columns) != '0;
+    end
+    return row_coded != '0;
   endfunction
 
   // node steps in syntax order
@@ -152,33 +135,48 @@ module txr_enc_tree
   logic       chroma_tu;
   logic       luma_flag_coded;
   logic       qp_needed;
-  logic [5:0] q8;
-  logic [7:0] p4;
 
   assign depth = level_q - cu_level_q;
   assign log2_size = 3'd6 - level_q;
   assign child = {y4_q[0], x4_q[0]};
-  assign q8 = {y4_q[3:1], x4_q[3:1]};
-  assign p4 = {y4_q, x4_q};
 
   // Node flags are read from the side buses a cycle ahead, for the start node, the first child
-  // and the next node in z-order, so that the step logic sees only registered flags.
+  // or the next node in z-order, so that the step logic sees only registered flags. The node's
+  // region is decoded from registered position bits and gates the flag bits directly, so that
+  // the late side buses pass only an AND-OR tree on their way to the flags.
   function automatic logic [5:0] node_flags(input logic [2:0] level, input logic [3:0] x4, input logic [3:0] y4);
-    logic [6:0] index;
-    logic [2:0] up;
-    case (level)
-      3'd0: index = 7'd0;
-      3'd1: index = 7'd1 + 7'({y4[3], x4[3]});
-      3'd2: index = 7'd5 + 7'({y4[3:2], x4[3:2]});
-      default: index = 7'd21 + 7'({y4[3:1], x4[3:1]});
-    endcase
+    logic [15:0] columns;
+    logic [15:0] rows;
+    logic [7:0]  chroma_columns;
+    logic [7:0]  chroma_rows;
+    logic [7:0]  parent_columns;
+    logic [7:0]  parent_rows;
+    logic        split_flag;
+    logic [2:0]  up;
+    columns = luma_span(level, x4);
+    rows = luma_span(level, y4);
+    chroma_columns = chroma_span(level, x4[3:1]);
+    chroma_rows = chroma_span(level, y4[3:1]);
     up = level - 3'd1;
-    return {level <= 3'd3 && split[index],
-            luma_coded(level, x4, y4),
-            chroma_coded(level, x4[3:1], y4[3:1], cb_l1, cb_l2, nz[319:256]),
-            chroma_coded(level, x4[3:1], y4[3:1], cr_l1, cr_l2, nz[383:320]),
-            chroma_coded(up, x4[3:1], y4[3:1], cb_l1, cb_l2, nz[319:256]),
-            chroma_coded(up, x4[3:1], y4[3:1], cr_l1, cr_l2, nz[383:320])};
+    parent_columns = chroma_span(up, x4[3:1]);
+    parent_rows = chroma_span(up, y4[3:1]);
+    split_flag = 1'b0;
+    for (int l = 0; l < 4; l++) begin
+      for (int y = 0; y < (1 << l); y++) begin
+        for (int x = 0; x < (1 << l); x++) begin
+          if (level == 3'(l) && rows[y << (4 - l)] && columns[x << (4 - l)]
+              && split[((1 << (2 * l)) - 1) / 3 + (y << l) + x]) begin
+            split_flag = 1'b1;
+          end
+        end
+      end
+    end
+    return {split_flag,
+            luma_coded(columns, rows),
+            chroma_coded(chroma_columns, chroma_rows, nz[319:256]),
+            chroma_coded(chroma_columns, chroma_rows, nz[383:320]),
+            chroma_coded(parent_columns, parent_rows, nz[319:256]),
+            chroma_coded(parent_columns, parent_rows, nz[383:320])};
   endfunction
 
   logic [5:0] flags_q;
@@ -343,17 +341,17 @@ module txr_enc_tree
     block_log2 = log2_size;
     block_x4 = x4_q;
     block_y4 = y4_q;
-    block_scan = scan_luma[p4];
-    block_ts = ts_luma[p4];
+    block_scan = scan_luma_q;
+    block_ts = ts_luma_q;
     block_ts_coded = ts_enabled && !bypass_q && log2_size == 3'd2;
     block_hiding = sdh_enabled && !bypass_q;
     if (current == 4'(S_RES_CB) || current == 4'(S_RES_CR)) begin
       block_cidx = current == 4'(S_RES_CB) ? 2'd1 : 2'd2;
       block_log2 = level_q <= 3'd3 ? log2_size - 3'd1 : 3'd2;
-      block_ts = current == 4'(S_RES_CB) ? ts_cb[q8] : ts_cr[q8];
+      block_ts = current == 4'(S_RES_CB) ? ts_cb_q : ts_cr_q;
       block_x4 = {1'b0, x4_q[3:1]};
       block_y4 = {1'b0, y4_q[3:1]};
-      block_scan = scan_chroma[q8];
+      block_scan = scan_chroma_q;
       block_ts_coded = ts_enabled && !bypass_q && block_log2 == 3'd2;
     end
   end
@@ -389,31 +387,83 @@ module txr_enc_tree
     leave = trailing >= 3'd4 - cu_level_q;
   end
 
-  logic [2:0] next_level;
-  logic [3:0] next_x4;
-  logic [3:0] next_y4;
-  logic [5:0] next_flags;
-  logic [5:0] child_flags;
+  logic [2:0] load_level;
+  logic [3:0] load_x4;
+  logic [3:0] load_y4;
 
   always_comb begin
     if (!active_q) begin
-      next_level = 3'd3 - 3'(cu_size);
-      next_x4 = {cu_x8, 1'b0};
-      next_y4 = {cu_y8, 1'b0};
+      load_level = 3'd3 - 3'(cu_size);
+      load_x4 = {cu_x8, 1'b0};
+      load_y4 = {cu_y8, 1'b0};
+    end else if (node_split) begin
+      load_level = level_q + 3'd1;
+      load_x4 = x4_q;
+      load_y4 = y4_q;
     end else begin
-      next_level = 3'd4 - trailing;
-      next_x4 = {z_next[6], z_next[4], z_next[2], z_next[0]};
-      next_y4 = {z_next[7], z_next[5], z_next[3], z_next[1]};
+      load_level = 3'd4 - trailing;
+      load_x4 = {z_next[6], z_next[4], z_next[2], z_next[0]};
+      load_y4 = {z_next[7], z_next[5], z_next[3], z_next[1]};
     end
-    next_flags = node_flags(next_level, next_x4, next_y4);
-    child_flags = node_flags(level_q + 3'd1, x4_q, y4_q);
   end
 
+  // The node's transform skip and scan fields are taken with its flags, through the same kind of
+  // AND-OR tree.
+  function automatic logic luma_field(input logic [255:0] field, input logic [3:0] x4, input logic [3:0] y4);
+    logic [15:0] columns;
+    logic [15:0] rows;
+    logic [15:0] row_set;
+    columns = 16'd1 << x4;
+    rows = 16'd1 << y4;
+    for (int y = 0; y < 16; y++) begin
+      row_set[y] = rows[y] && (field[16*y +: 16] & columns) != '0;
+    end
+    return row_set != '0;
+  endfunction
+
+  function automatic logic cell_field(input logic [63:0] field, input logic [2:0] x8, input logic [2:0] y8);
+    logic [7:0] columns;
+    logic [7:0] rows;
+    logic [7:0] row_set;
+    columns = 8'd1 << x8;
+    rows = 8'd1 << y8;
+    for (int y = 0; y < 8; y++) begin
+      row_set[y] = rows[y] && (field[8*y +: 8] & columns) != '0;
+    end
+    return row_set != '0;
+  endfunction
+
+  logic [255:0] scan_luma_low;
+  logic [255:0] scan_luma_high;
+  logic [63:0]  scan_chroma_low;
+  logic [63:0]  scan_chroma_high;
+
+  always_comb begin
+    for (int p = 0; p < 256; p++) begin
+      scan_luma_low[p] = scan_luma[p][0];
+      scan_luma_high[p] = scan_luma[p][1];
+    end
+    for (int q = 0; q < 64; q++) begin
+      scan_chroma_low[q] = scan_chroma[q][0];
+      scan_chroma_high[q] = scan_chroma[q][1];
+    end
+  end
+
+  logic [1:0] scan_luma_q;
+  logic       ts_luma_q;
+  logic [1:0] scan_chroma_q;
+  logic       ts_cb_q;
+  logic       ts_cr_q;
+
   always_ff @(posedge clk) begin
-    if (!active_q) begin
-      flags_q <= next_flags;
-    end else if (node_end) begin
-      flags_q <= node_split ? child_flags : next_flags;
+    if (!active_q || node_end) begin
+      flags_q <= node_flags(load_level, load_x4, load_y4);
+      scan_luma_q <= {luma_field(scan_luma_high, load_x4, load_y4), luma_field(scan_luma_low, load_x4, load_y4)};
+      ts_luma_q <= luma_field(ts_luma, load_x4, load_y4);
+      scan_chroma_q <= {cell_field(scan_chroma_high, load_x4[3:1], load_y4[3:1]),
+                        cell_field(scan_chroma_low, load_x4[3:1], load_y4[3:1])};
+      ts_cb_q <= cell_field(ts_cb, load_x4[3:1], load_y4[3:1]);
+      ts_cr_q <= cell_field(ts_cr, load_x4[3:1], load_y4[3:1]);
     end
   end
 
