@@ -124,6 +124,13 @@ module txr_enc_residual
   logic [8:0]  group_q;
   logic [8:0]  next_group;
   logic        group_nz_q;
+  logic [2:0]  ahead_x_q;
+  logic [2:0]  ahead_y_q;
+  logic [8:0]  ahead_group_q;
+  logic [1:0]  first_scan;
+  logic [5:0]  first_index;
+  logic [5:0]  first_pos;
+  logic [8:0]  first_group;
   logic [2:0]  sub_limit;
   logic        right_coded;
   logic        below_coded;
@@ -133,15 +140,54 @@ module txr_enc_residual
   assign block_ready = dispatch_q == D_IDLE;
   assign sub_limit = 3'((4'd1 << (log2_q - 3'd2)) - 4'd1);
 
-  // the group of the next index and its coded flag are registered ahead of the fetch
-  always_comb begin
-    next_index = dispatch_q == D_PREPARE ? index_q : index_q - 6'd1;
-    next_pos = position_of_group(log2_q, scan_q, next_index);
-    case (cidx_q)
-      2'd0: next_group = {1'b0, 4'(y4_q + 4'(next_pos[5:3])), 4'(x4_q + 4'(next_pos[2:0]))};
-      2'd1: next_group = {3'b100, 3'(y4_q[2:0] + next_pos[5:3]), 3'(x4_q[2:0] + next_pos[2:0])};
-      default: next_group = {3'b101, 3'(y4_q[2:0] + next_pos[5:3]), 3'(x4_q[2:0] + next_pos[2:0])};
+  function automatic logic [8:0] group_at(input logic [1:0] cidx, input logic [3:0] x4, input logic [3:0] y4,
+                                          input logic [5:0] pos);
+    case (cidx)
+      2'd0: return {1'b0, 4'(y4 + 4'(pos[5:3])), 4'(x4 + 4'(pos[2:0]))};
+      2'd1: return {3'b100, 3'(y4[2:0] + pos[5:3]), 3'(x4[2:0] + pos[2:0])};
+      default: return {3'b101, 3'(y4[2:0] + pos[5:3]), 3'(x4[2:0] + pos[2:0])};
     endcase
+  endfunction
+
+  // A coded flag is read as an AND-OR over decoded rows and columns, so that the late flag bus
+  // passes a balanced tree and not a chain of multiplexers.
+  function automatic logic coded_at(input logic [8:0] group);
+    logic [15:0] columns;
+    logic [15:0] rows;
+    logic [7:0]  chroma_columns;
+    logic [7:0]  chroma_rows;
+    logic [15:0] luma_rows_coded;
+    logic [7:0]  cb_rows_coded;
+    logic [7:0]  cr_rows_coded;
+    columns = 16'd1 << group[3:0];
+    rows = 16'd1 << group[7:4];
+    chroma_columns = 8'd1 << group[2:0];
+    chroma_rows = 8'd1 << group[5:3];
+    for (int y = 0; y < 16; y++) begin
+      luma_rows_coded[y] = rows[y] && (nz[16*y +: 16] & columns) != '0;
+    end
+    for (int y = 0; y < 8; y++) begin
+      cb_rows_coded[y] = chroma_rows[y] && (nz[256 + 8*y +: 8] & chroma_columns) != '0;
+      cr_rows_coded[y] = chroma_rows[y] && (nz[320 + 8*y +: 8] & chroma_columns) != '0;
+    end
+    if (!group[8]) begin
+      return luma_rows_coded != '0;
+    end else if (!group[6]) begin
+      return cb_rows_coded != '0;
+    end
+    return cr_rows_coded != '0;
+  endfunction
+
+  // The last group of the block is found at the request. After that the group one index ahead
+  // is kept in registers, so that its coded flag is read with a registered group number.
+  always_comb begin
+    first_scan = (block_log2 > 3'd3 || (block_log2 == 3'd3 && block_cidx != 2'd0)) ? 2'd0 : block_scan;
+    first_index = 6'((7'd1 << (2 * (block_log2 - 3'd2))) - 7'd1);
+    first_pos = position_of_group(block_log2, first_scan, first_index);
+    first_group = group_at(block_cidx, block_x4, block_y4, first_pos);
+    next_index = dispatch_q == D_PREPARE ? index_q - 6'd1 : index_q - 6'd2;
+    next_pos = position_of_group(log2_q, scan_q, next_index);
+    next_group = group_at(cidx_q, x4_q, y4_q, next_pos);
   end
 
   always_comb begin
@@ -219,19 +265,25 @@ module txr_enc_residual
       ts_q <= block_ts;
       hiding_q <= block_hiding;
       buf_q <= block_buf;
-      index_q <= 6'((7'd1 << (2 * (block_log2 - 3'd2))) - 7'd1);
+      index_q <= first_index;
+      sub_x_q <= first_pos[2:0];
+      sub_y_q <= first_pos[5:3];
+      group_q <= first_group;
       coded_map_q <= '0;
     end else if (dispatch_q == D_PREPARE) begin
-      sub_x_q <= next_pos[2:0];
-      sub_y_q <= next_pos[5:3];
-      group_q <= next_group;
-      group_nz_q <= nz[next_group];
+      group_nz_q <= coded_at(group_q);
+      ahead_x_q <= next_pos[2:0];
+      ahead_y_q <= next_pos[5:3];
+      ahead_group_q <= next_group;
     end else if (fetch) begin
       index_q <= index_q - 6'd1;
-      sub_x_q <= next_pos[2:0];
-      sub_y_q <= next_pos[5:3];
-      group_q <= next_group;
-      group_nz_q <= nz[next_group];
+      sub_x_q <= ahead_x_q;
+      sub_y_q <= ahead_y_q;
+      group_q <= ahead_group_q;
+      group_nz_q <= coded_at(ahead_group_q);
+      ahead_x_q <= next_pos[2:0];
+      ahead_y_q <= next_pos[5:3];
+      ahead_group_q <= next_group;
       if (dispatch_q == D_SEARCH) begin
         last_index_q <= index_q;
       end
@@ -253,10 +305,13 @@ module txr_enc_residual
       end
     end else if (dispatch_q == D_SEARCH && !found) begin
       index_q <= index_q - 6'd1;
-      sub_x_q <= next_pos[2:0];
-      sub_y_q <= next_pos[5:3];
-      group_q <= next_group;
-      group_nz_q <= nz[next_group];
+      sub_x_q <= ahead_x_q;
+      sub_y_q <= ahead_y_q;
+      group_q <= ahead_group_q;
+      group_nz_q <= coded_at(ahead_group_q);
+      ahead_x_q <= next_pos[2:0];
+      ahead_y_q <= next_pos[5:3];
+      ahead_group_q <= next_group;
     end
     if (er_rdata_valid && slot_q == SLOT_READ) begin
       slot_data_q <= in_scan_order;
