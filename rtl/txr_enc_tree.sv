@@ -408,7 +408,8 @@ module txr_enc_tree
   end
 
   // The node's transform skip and scan fields are taken with its flags, through the same kind of
-  // AND-OR tree.
+  // AND-OR tree. They are read once per node, which relies on the buffer's side information
+  // staying unchanged while its coding unit is encoded.
   function automatic logic luma_field(input logic [255:0] field, input logic [3:0] x4, input logic [3:0] y4);
     logic [15:0] columns;
     logic [15:0] rows;
