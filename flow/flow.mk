@@ -26,7 +26,7 @@ FLOW_SETTINGS := flow/config.mk flow/flow.mk
 FLOW_SDC := constraints/argentite_txr_func.sdc constraints/argentite_txr_shift.sdc
 FLOW_FLOORPLAN_SCRIPTS := flow/query.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl \
 	flow/pdn.tcl flow/regions.tcl
-FLOW_PLACE_SCRIPTS := flow/query.tcl flow/scan_stitch.tcl flow/region_members.tcl flow/region_fit.tcl \
+FLOW_PLACE_SCRIPTS := flow/query.tcl flow/scan_stitch.tcl flow/channel_strips.tcl flow/region_members.tcl flow/region_fit.tcl \
 	flow/region_settle.tcl
 FLOW_CTS_SCRIPTS := flow/query.tcl flow/clock_query.tcl flow/clock_tree.tcl
 FLOW_ROUTE_SCRIPTS := flow/route_setup.tcl flow/global_route.tcl

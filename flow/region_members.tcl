@@ -4,6 +4,7 @@
 # every unit in its region, so unit cells still outside are moved inside and the groups are
 # dissolved before legalisation. The regions stay as the plan's record and for the floorplan
 # check, and flow/region_settle.tcl brings back the cells that legalisation pushes out.
+source $::env(PROJECT_DIR)/flow/channel_strips.tcl
 source $::env(PROJECT_DIR)/flow/region_fit.tcl
 fit_units_in_regions 0.5
 
