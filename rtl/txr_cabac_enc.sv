@@ -255,8 +255,6 @@ module txr_cabac_enc
 
   logic [1:0]  ctx_op_q;
   logic [3:0]  ctx_step_q;
-  // the init tables get their own copy of the step, away from the save mux fan-out
-  logic [3:0]  init_group_q;
   logic [5:0]  ctx_base_q;
   logic        ctx_fill_q;
   logic [4:0]  fill_word_q;
@@ -459,7 +457,7 @@ module txr_cabac_enc
   txr_ctx_init u_ctx_init (
     .init_type (init_type_q),
     .slice_qp  (init_qp_q),
-    .group     (init_group_q),
+    .group     (ctx_step_q),
     .states    (init_states)
   );
 
@@ -510,14 +508,12 @@ module txr_cabac_enc
       fill_word_q <= '0;
       fill_group_q <= '0;
       ctx_step_q <= '0;
-      init_group_q <= '0;
     end else begin
       ctx_fill_q <= 1'b0;
       fill_word_q <= '0;
       fill_group_q <= '0;
       if (ctx_op_q != CTX_IDLE) begin
         ctx_step_q <= ctx_step_q + 4'd1;
-        init_group_q <= ctx_step_q + 4'd1;
         ctx_fill_q <= ctx_op_q != CTX_SAVE;
         if (ctx_op_q == CTX_RESTORE) begin
           fill_word_q <= 5'd1 << ctx_step_q;
@@ -530,17 +526,14 @@ module txr_cabac_enc
         end
       end else if (tok_take && tok_kind == TOK_SEG) begin
         ctx_step_q <= '0;
-        init_group_q <= '0;
         ctx_op_q <= seg_action == CTX_ACT_INIT ? CTX_INIT : CTX_RESTORE;
       end else if (tok_take && tok_kind == TOK_WPP) begin
         ctx_step_q <= '0;
-        init_group_q <= '0;
         ctx_op_q <= CTX_SAVE;
       end else if (tok_take && tok_kind == TOK_EOS && !snapshot_clean_q) begin
         // An EOS with no bin since the snapshot skips the save, and the program's saved set is
         // then read from the snapshot words. This keeps the switch within 16 cycles.
         ctx_step_q <= '0;
-        init_group_q <= '0;
         ctx_op_q <= CTX_SAVE;
       end
     end

@@ -120,14 +120,28 @@ module txr_dec_engine (
 
   // Bypass bins, all four against the multiples of the range at once, so that the remainder
   // after the first t bins is the difference at the quotient's top t bits. The multiples are
-  // registers formed with the range, so that the compares start at flops.
+  // formed with the range, so that the compares start at flops.
   logic [3:0]  bypass_bins;
   logic [2:0]  bypass_taken;
   logic [8:0]  bypass_offset;
   logic [12:0] shifted;
   logic [13:0] difference [16];
-  logic [12:0] multiple_q [16];
+  logic [12:0] odd_multiple_q [1:7];
+  logic [12:0] multiple [16];
   logic [3:0]  quotient;
+
+  // Only the odd multiples from 3 up are registers. The first is the range itself, and an even
+  // multiple is an odd one shifted, so both are wires.
+  always_comb begin
+    multiple[0] = 13'd0;
+    multiple[1] = {4'd0, range_q};
+    for (int k = 1; k < 8; k++) begin
+      multiple[2 * k + 1] = odd_multiple_q[k];
+    end
+    for (int k = 1; k < 8; k++) begin
+      multiple[2 * k] = multiple[k] << 1;
+    end
+  end
 
   assign shifted = {offset_q, bit_buffer[63:60]};
 
@@ -136,7 +150,7 @@ module txr_dec_engine (
 
   always_comb begin
     for (int k = 0; k < 16; k++) begin
-      difference[k] = {1'b0, shifted} - {1'b0, multiple_q[k]};
+      difference[k] = {1'b0, shifted} - {1'b0, multiple[k]};
     end
     quotient = 4'd0;
     for (int k = 1; k < 16; k++) begin
@@ -274,15 +288,15 @@ module txr_dec_engine (
       offset_q <= 9'd0;
       excess_q <= 9'd509;
       quarter_q <= 4'b1000;
-      for (int k = 0; k < 16; k++) begin
-        multiple_q[k] <= 13'(k * 510);
+      for (int k = 1; k < 8; k++) begin
+        odd_multiple_q[k] <= 13'((2 * k + 1) * 510);
       end
     end else begin
       range_q <= range_next;
       offset_q <= offset_next;
       excess_q <= excess_next;
-      for (int k = 0; k < 16; k++) begin
-        multiple_q[k] <= 13'(k) * {4'd0, range_next};
+      for (int k = 1; k < 8; k++) begin
+        odd_multiple_q[k] <= 13'(2 * k + 1) * {4'd0, range_next};
       end
       quarter_q <= 4'd1 << range_next[7:6];
     end
