@@ -176,8 +176,6 @@ module txr_cabac_dec
     S_RES_LAST_Y_DONE,
     S_RES_SUFFIX_X_DONE,
     S_RES_SUFFIX_Y_DONE,
-    S_RES_LAST,
-    S_RES_SB_START,
     S_RES_CSBF_DONE,
     S_RES_SIG,
     S_RES_SIG_DONE,
@@ -1205,9 +1203,6 @@ module txr_cabac_dec
     logic        negative;
     logic        parity_next;
     logic [3:0]  position;
-    logic [4:0]  last_x;
-    logic [4:0]  last_y;
-    logic [4:0]  swap;
     logic [3:0]  chroma_x4;
     logic [3:0]  chroma_y4;
     logic        flag_cb;
@@ -1253,7 +1248,6 @@ module txr_cabac_dec
     logic [1:0]  chroma_step;
     logic        ts_cb_now;
     logic        ts_cr_now;
-    logic [3:0]  prefix_y_now;
     logic        do_cu_begin;
     logic        do_cu_skip;
     logic        do_cbf_cb;
@@ -1303,7 +1297,6 @@ module txr_cabac_dec
     chroma_step = 2'd0;
     ts_cb_now = 1'b0;
     ts_cr_now = 1'b0;
-    prefix_y_now = 4'(cur.count + {4'd0, result_bin});
     do_cu_begin = 1'b0;
     do_cu_skip = 1'b0;
     do_cbf_cb = 1'b0;
@@ -2258,29 +2251,6 @@ module txr_cabac_dec
         end
 
         // residual coding
-        S_RES_LAST_Y_DONE: begin
-          if (result_bin && (cur.count + 5'd1 != {1'b0, cur.rlog2, 1'b0} - 5'd1)) begin
-            nxt.count = cur.count + 5'd1;
-            issue = 1'b1;
-            issue_op = regular_op(8'(CTX_LAST_Y) + last_increment(cur.rlog2, cur.rcidx, cur.count + 5'd1), 1'b0);
-          end else begin
-            nxt.prefix_y = prefix_y_now;
-            nxt.suffix_x = 3'd0;
-            nxt.suffix_y = 3'd0;
-            if (cur.prefix_x > 4'd3) begin
-              issue = 1'b1;
-              issue_op = bypass_op(3'(cur.prefix_x[3:1] - 3'd1), 1'b0, 1'b0, 1'b0, 1'b0);
-              nxt.state = S_RES_SUFFIX_X_DONE;
-            end else if (prefix_y_now > 4'd3) begin
-              issue = 1'b1;
-              issue_op = bypass_op(3'(prefix_y_now[3:1] - 3'd1), 1'b0, 1'b0, 1'b0, 1'b0);
-              nxt.state = S_RES_SUFFIX_Y_DONE;
-            end else begin
-              nxt.state = S_RES_LAST;
-            end
-          end
-        end
-
         S_RES_SUFFIX_X_DONE: begin
           nxt.suffix_x = result_value[2:0];
           if (cur.prefix_y > 4'd3) begin
@@ -2288,49 +2258,13 @@ module txr_cabac_dec
             issue_op = bypass_op(3'(cur.prefix_y[3:1] - 3'd1), 1'b0, 1'b0, 1'b0, 1'b0);
             nxt.state = S_RES_SUFFIX_Y_DONE;
           end else begin
-            nxt.state = S_RES_LAST;
+            nxt = last_found(nxt, cur.prefix_x, result_value[2:0], cur.prefix_y, 3'd0);
           end
         end
 
         S_RES_SUFFIX_Y_DONE: begin
           nxt.suffix_y = result_value[2:0];
-          nxt.state = S_RES_LAST;
-        end
-
-        S_RES_LAST: begin
-          last_x = last_position(cur.prefix_x, cur.suffix_x);
-          last_y = last_position(cur.prefix_y, cur.suffix_y);
-          if (cur.rscan == 2'd2) begin
-            swap = last_x;
-            last_x = last_y;
-            last_y = swap;
-          end
-          nxt.sb = block_index(cur.rscan, grid_log2, last_x[4:2], last_y[4:2]);
-          nxt.sig = 16'd0;
-          nxt.g1 = 16'd0;
-          nxt.g2 = 1'b0;
-          nxt.infer_dc = 1'b0;
-          nxt.csbf[{last_y[4:2], last_x[4:2]}] = 1'b1;
-          nxt.sig[group_index(cur.rscan, last_x[1:0], last_y[1:0])] = 1'b1;
-          nxt.n = group_index(cur.rscan, last_x[1:0], last_y[1:0]) - 4'd1;
-          nxt.state = (group_index(cur.rscan, last_x[1:0], last_y[1:0]) == 4'd0) ? S_RES_G1_BEGIN : S_RES_SIG;
-        end
-
-        S_RES_SB_START: begin
-          nxt.sig = 16'd0;
-          nxt.g1 = 16'd0;
-          nxt.g2 = 1'b0;
-          nxt.infer_dc = 1'b0;
-          if (cur.sb != 6'd0) begin
-            issue = 1'b1;
-            issue_op = regular_op(8'(CTX_CSBF) + {6'd0, cur.rcidx != 2'd0, right || below}, 1'b0);
-            nxt.n = 4'd0;
-            nxt.state = S_RES_CSBF_DONE;
-          end else begin
-            nxt.csbf[{ys, xs}] = 1'b1;
-            nxt.n = 4'd15;
-            nxt.state = S_RES_SIG;
-          end
+          nxt = last_found(nxt, cur.prefix_x, cur.suffix_x, cur.prefix_y, result_value[2:0]);
         end
 
         S_RES_SIG: begin
@@ -2931,8 +2865,7 @@ module txr_cabac_dec
         if (cur.sb == 6'd0) begin
           nxt.state = S_RES_END;
         end else begin
-          nxt.sb = cur.sb - 6'd1;
-          nxt.state = S_RES_SB_START;
+          do_sb_next = 1'b1;
         end
       end
 
@@ -3141,9 +3074,58 @@ module txr_cabac_dec
   // The next bin is issued while this one decodes when its context does not depend on this
   // bin, and a failed guess falls back to the states above. The step is formed for both
   // values of the bin, so that the decoded bin only selects between them.
-  always_comb begin
-    logic fire_bin;
+  // first coefficient after the signs, when its remaining value is coded
+  logic [4:0] remaining_first;
+  logic [3:0] remaining_base;
+  logic       remaining_due;
 
+  always_comb begin
+    remaining_first = highest_below(cur.sig, cur.cursor);
+    remaining_base = 4'd1 + {3'd0, cur.g1[remaining_first[3:0]]} +
+                     {3'd0, cur.g1_any && (remaining_first[3:0] == cur.last_g1) && cur.g2};
+    if (cur.num_sig < 5'd8) begin
+      remaining_due = remaining_first[4] &&
+                      (remaining_base == ((cur.g1_any && (remaining_first[3:0] == cur.last_g1)) ? 4'd3 : 4'd2));
+    end else begin
+      remaining_due = remaining_first[4] && (remaining_base == 4'd1);
+    end
+  end
+
+  // last significant position from the prefixes and suffixes, and the first group to scan
+  function automatic parse_t last_found(input parse_t state, input logic [3:0] prefix_x, input logic [2:0] suffix_x,
+                                        input logic [3:0] prefix_y, input logic [2:0] suffix_y);
+    parse_t     found;
+    logic [4:0] last_x;
+    logic [4:0] last_y;
+    logic [4:0] swap;
+    logic [3:0] index;
+
+    found = state;
+    last_x = last_position(prefix_x, suffix_x);
+    last_y = last_position(prefix_y, suffix_y);
+    if (state.rscan == 2'd2) begin
+      swap = last_x;
+      last_x = last_y;
+      last_y = swap;
+    end
+    index = group_index(state.rscan, last_x[1:0], last_y[1:0]);
+    found.sb = block_index(state.rscan, 2'(state.rlog2 - 3'd2), last_x[4:2], last_y[4:2]);
+    found.sig = 16'd0;
+    found.g1 = 16'd0;
+    found.g2 = 1'b0;
+    found.infer_dc = 1'b0;
+    found.csbf[{last_y[4:2], last_x[4:2]}] = 1'b1;
+    found.sig[index] = 1'b1;
+    found.n = index - 4'd1;
+    found.state = (index == 4'd0) ? S_RES_G1_BEGIN : S_RES_SIG;
+    return found;
+  endfunction
+
+  always_comb begin
+    logic       fire_bin;
+    logic [3:0] prefix_y;
+
+    prefix_y = 4'd0;
     for (int b = 0; b < 2; b++) begin
       fire_bin = 1'(b);
       fire_next[b] = settled;
@@ -3331,7 +3313,21 @@ module txr_cabac_dec
               fire_issue[b] = 1'b1;
               fire_next[b].state = S_RES_G2_DONE;
             end else begin
-              fire_next[b].state = S_RES_SIGNS;
+              fire_next[b].sign_hidden = sign_hidden_now;
+              fire_next[b].sign_index = sign_total;
+              fire_next[b].sign_stream = 16'd0;
+              fire_next[b].cursor = 5'd16;
+              fire_next[b].num_sig = 5'd0;
+              fire_next[b].rice = 3'd0;
+              fire_next[b].parity = 1'b0;
+              if (sign_total == 5'd0) begin
+                fire_next[b].state = S_RES_REMAINING;
+              end else begin
+                fire_issue[b] = 1'b1;
+                fire_op[b] = bypass_op(chunk(3'd4, sign_total), 1'b0, 1'b0, 1'b0, 1'b0);
+                fire_next[b].remaining = sign_total - {2'd0, chunk(3'd4, sign_total)};
+                fire_next[b].state = S_RES_SIGNS_DONE;
+              end
             end
           end else begin
             fire_op[b] = regular_op(8'(CTX_GT1) + {3'd0, cur.rcidx != 2'd0, cur.ctx_set, c1_after_zero}, 1'b0);
@@ -3392,7 +3388,15 @@ module txr_cabac_dec
 
         S_RES_SIGNS_DONE: begin
           fire_next[b].sign_stream = 16'((cur.sign_stream << op_q.count) | {12'd0, engine_value});
-          if (cur.remaining == 5'd0) begin
+          if ((cur.remaining == 5'd0) && remaining_due) begin
+            fire_next[b].n = remaining_first[3:0];
+            fire_next[b].base_level = {12'd0, remaining_base};
+            fire_next[b].prefix_u = 5'd0;
+            fire_next[b].suffix_value = 20'd0;
+            fire_issue[b] = 1'b1;
+            fire_op[b] = bypass_op(3'd4, 1'b1, 1'b0, 1'b0, 1'b0);
+            fire_next[b].state = S_RES_PREFIX_DONE;
+          end else if (cur.remaining == 5'd0) begin
             fire_next[b].state = S_RES_REMAINING;
           end else begin
             fire_issue[b] = 1'b1;
@@ -3416,9 +3420,25 @@ module txr_cabac_dec
 
         S_RES_LAST_Y_DONE: begin
           fire_op[b] = regular_op(8'(CTX_LAST_Y) + last_increment(cur.rlog2, cur.rcidx, cur.count + 5'd1), 1'b0);
+          prefix_y = 4'(cur.count + {4'd0, fire_bin});
           if (fire_bin && (cur.count + 5'd1 != {1'b0, cur.rlog2, 1'b0} - 5'd1)) begin
             fire_next[b].count = cur.count + 5'd1;
             fire_issue[b] = 1'b1;
+          end else begin
+            fire_next[b].prefix_y = prefix_y;
+            fire_next[b].suffix_x = 3'd0;
+            fire_next[b].suffix_y = 3'd0;
+            if (cur.prefix_x > 4'd3) begin
+              fire_issue[b] = 1'b1;
+              fire_op[b] = bypass_op(3'(cur.prefix_x[3:1] - 3'd1), 1'b0, 1'b0, 1'b0, 1'b0);
+              fire_next[b].state = S_RES_SUFFIX_X_DONE;
+            end else if (prefix_y > 4'd3) begin
+              fire_issue[b] = 1'b1;
+              fire_op[b] = bypass_op(3'(prefix_y[3:1] - 3'd1), 1'b0, 1'b0, 1'b0, 1'b0);
+              fire_next[b].state = S_RES_SUFFIX_Y_DONE;
+            end else begin
+              fire_next[b] = last_found(fire_next[b], cur.prefix_x, 3'd0, prefix_y, 3'd0);
+            end
           end
         end
 
@@ -3452,7 +3472,6 @@ module txr_cabac_dec
   logic [7:0]  sig_last;
   logic [7:0]  sig_fourteen;
   logic [7:0]  sig_last_previous;
-  logic [7:0]  csbf_index;
   logic [7:0]  csbf_previous;
   logic [7:0]  csbf_twice;
   logic [7:0]  gt1_start;
@@ -3552,7 +3571,6 @@ module txr_cabac_dec
     sig_last_previous = 8'(CTX_SIG) + {2'd0, sig_increment(cur.rlog2, cur.rcidx, cur.rscan,
                                                           {xs_previous, position_last[1:0]},
                                                           {ys_previous, position_last[3:2]}, neighbour_previous)};
-    csbf_index = 8'(CTX_CSBF) + {6'd0, chroma, neighbour != 2'd0};
     csbf_previous = 8'(CTX_CSBF) + {6'd0, chroma, neighbour_previous != 2'd0};
     csbf_twice = 8'(CTX_CSBF) + {6'd0, chroma, neighbour_twice};
 
@@ -3663,7 +3681,6 @@ module txr_cabac_dec
       S_CU_BYPASS_DONE: index = after_bypass;
       S_TT_NODE: index = cbf_luma_index;
       S_RES_SIG: index = sig_op_current.index;
-      S_RES_SB_START: index = csbf_index;
       S_RES_G1_BEGIN: index = gt1_start;
       S_TT_VISIT: index = tree_root;
       S_TT_CBF_CB: index = cbf_chroma_index;
@@ -3811,10 +3828,9 @@ module txr_cabac_dec
     idle_known = 2'b11;
     case (cur.state)
       S_RES_SIG: idle_pair = {2{(cur.n == 4'd0) ? gt1_start : sig_op_next.index}};
-      S_RES_SB_START: idle_pair = {sig_last, (cur.sb != 6'd0) ? csbf_previous : sig_last};
       S_RES_G1_BEGIN: idle_pair = {2{gt1_more_if_0 ? gt1_first : gt2_start}};
       S_RES_G1: idle_pair = {2{gt1_resume}};
-      S_RES_REMAINING, S_RES_COMMIT: idle_pair = {2{csbf_previous}};
+      S_RES_REMAINING, S_RES_COMMIT: idle_pair = {sig_last_previous, csbf_previous};
       S_TU_LUMA: idle_pair = unit_prefix;
       S_QP_SIGN, S_QP_SIGN_DONE: idle_pair = {2{unit_first}};
       S_TT_NODE: begin

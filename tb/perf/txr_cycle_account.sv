@@ -34,12 +34,12 @@ module txr_cycle_account (
   input  logic       enc_tree_busy
 );
 
-  // parser states named in the table, in the order of the decoder's state type
-  localparam int S_SWITCH = 0;
-  localparam int S_CTU_TAKE = 1;
-  localparam int S_ABOVE_READ = 2;
-  localparam int S_CTU_END = 98;
-  localparam int S_WPP_STORE = 99;
+  // codes of the parser states named in the table, given by the build script from the decoder
+  localparam int S_SWITCH = `STATE_S_SWITCH;
+  localparam int S_CTU_TAKE = `STATE_S_CTU_TAKE;
+  localparam int S_ABOVE_READ = `STATE_S_ABOVE_READ;
+  localparam int S_CTU_END = `STATE_S_CTU_END;
+  localparam int S_WPP_STORE = `STATE_S_WPP_STORE;
 
   typedef enum int {
     C_REGULAR,
