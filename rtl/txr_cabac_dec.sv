@@ -3074,6 +3074,12 @@ module txr_cabac_dec
   // The next bin is issued while this one decodes when its context does not depend on this
   // bin, and a failed guess falls back to the states above. The step is formed for both
   // values of the bin, so that the decoded bin only selects between them.
+  // A 4x4 luma block other than the last of its split has no chroma flags and no QP delta after
+  // a zero cbf_luma, so the next block's cbf_luma follows.
+  logic luma_sibling;
+
+  assign luma_sibling = (cur.tl == 3'd4) && (cur.tz[1:0] != 2'd3) && !(qp_delta_enabled && !cur.qp_delta_coded && chroma_any);
+
   // first coefficient after the signs, when its remaining value is coded
   logic [4:0] remaining_first;
   logic [3:0] remaining_base;
@@ -3228,7 +3234,18 @@ module txr_cabac_dec
         // the luma flag is guessed set, so its residual or the QP delta starts at once
         S_TT_CBF_LUMA_DONE: begin
           fire_next[b].cbf_luma = fire_bin;
-          if (qp_delta_enabled && !cur.qp_delta_coded) begin
+          if (!fire_bin && luma_sibling) begin
+            fire_next[b].count = 5'd0;
+            fire_next[b].step = 4'd0;
+            fire_next[b].ts_cb = 1'b0;
+            fire_next[b].ts_cr = 1'b0;
+            fire_next[b].tz = cur.tz + 8'd1;
+            fire_next[b].tsplit = 1'b0;
+            fire_next[b].cbf_cb[t_depth] = 1'b0;
+            fire_next[b].cbf_cr[t_depth] = 1'b0;
+            fire_issue[b] = 1'b1;
+            fire_op[b] = regular_op(8'(CTX_CBF_LUMA), 1'b0);
+          end else if (qp_delta_enabled && !cur.qp_delta_coded) begin
             fire_op[b] = regular_op(8'(CTX_QP_DELTA), 1'b0);
             if (fire_bin || chroma_any) begin
               fire_issue[b] = 1'b1;
@@ -3377,12 +3394,32 @@ module txr_cabac_dec
         S_INTRA_FLAG_DONE: begin
           fire_next[b].pb_flags[cur.pb] = fire_bin;
           fire_op[b] = regular_op(8'(CTX_PREV_INTRA), 1'b1);
-          if (cur.pb == (intra_split ? 2'd3 : 2'd0)) begin
+          if (!intra_split) begin
+            fire_next[b].count = 5'd0;
+            fire_next[b].value = 5'd0;
+            fire_issue[b] = 1'b1;
+            if (fire_bin) begin
+              fire_op[b] = bypass_op(3'd2, 1'b1, 1'b1, 1'b1, 1'b1);
+              fire_next[b].state = S_INTRA_MPM_DONE;
+            end else begin
+              fire_op[b] = bypass_op(3'd4, 1'b0, 1'b1, 1'b0, 1'b0);
+              fire_next[b].state = S_INTRA_REMAINDER_DONE;
+            end
+          end else if (cur.pb == 2'd3) begin
             fire_next[b].pb = 2'd0;
             fire_next[b].state = S_INTRA_MODE;
           end else begin
             fire_next[b].pb = cur.pb + 2'd1;
             fire_issue[b] = 1'b1;
+          end
+        end
+
+        S_INTRA_REMAINDER_DONE: begin
+          if (cur.count + {2'd0, op_q.count} != 5'd5) begin
+            fire_next[b].value = 5'((cur.value << op_q.count) | {1'b0, engine_value});
+            fire_next[b].count = cur.count + {2'd0, op_q.count};
+            fire_issue[b] = 1'b1;
+            fire_op[b] = bypass_op(3'd1, 1'b0, 1'b1, 1'b1, 1'b0);
           end
         end
 
@@ -3675,7 +3712,7 @@ module txr_cabac_dec
       S_TT_SPLIT_DONE: index = cbf_chroma_index;
       S_TT_CBF_CB_DONE: index = cbf_chroma_index;
       S_TT_CBF_CR_DONE: index = cbf_luma_index;
-      S_TT_CBF_LUMA_DONE: index = luma_follow;
+      S_TT_CBF_LUMA_DONE: return {1'b1, luma_follow, 1'b1, luma_sibling ? 8'(CTX_CBF_LUMA) : luma_follow};
       S_QP_PREFIX_DONE: index = 8'(CTX_QP_DELTA + 1);
       S_INTRA_FLAG_DONE: index = 8'(CTX_PREV_INTRA);
       S_CU_BYPASS_DONE: index = after_bypass;
@@ -3752,8 +3789,13 @@ module txr_cabac_dec
         predict_pair[1] = predict_pair[0];
       end
       S_TT_CBF_LUMA_DONE: begin
-        predict_pair[0] = (qp_delta_enabled && !cur.qp_delta_coded) ? {2{8'(CTX_QP_DELTA + 1)}} : luma_prefix;
-        predict_pair[1] = predict_pair[0];
+        predict_pair[1] = (qp_delta_enabled && !cur.qp_delta_coded) ? {2{8'(CTX_QP_DELTA + 1)}} : luma_prefix;
+        if (luma_sibling) begin
+          predict_pair[0] = {luma_follow, 8'(CTX_CBF_LUMA)};
+          predict_known[0] = {1'b1, cur.tz[1:0] != 2'd2};
+        end else begin
+          predict_pair[0] = predict_pair[1];
+        end
       end
       S_QP_PREFIX_DONE: begin
         predict_pair[0] = {2{8'(CTX_QP_DELTA + 1)}};
@@ -3839,7 +3881,7 @@ module txr_cabac_dec
         end else if ((cur.tl != 3'd4) && cur.ds_valid && !ds_ready) begin
           idle_pair = {2{cbf_luma_index}};
         end else begin
-          idle_pair = {2{luma_follow}};
+          idle_pair = {luma_follow, luma_sibling ? 8'(CTX_CBF_LUMA) : luma_follow};
         end
       end
       S_TT_VISIT, S_TT_CBF_CB: idle_pair = {2{cbf_chroma_index}};
@@ -4119,7 +4161,7 @@ module txr_cabac_dec
 
   // most probable modes, sorted while the mode bins decode
   always_ff @(posedge clk) begin
-    if (!op_pending && (cur.state == S_INTRA_MODE)) begin
+    if ((!op_pending && (cur.state == S_INTRA_MODE)) || (engine_fire && (cur.state == S_INTRA_FLAG_DONE) && !intra_split)) begin
       mpm_candidates <= candidates;
     end
     mpm_sorted <= sorted_list(mpm_candidates);
