@@ -2452,31 +2452,37 @@ module txr_cabac_dec
           // The prefix part of the remaining value is folded in here: a short prefix becomes the
           // top bits of the suffix value, a long one a leading 1 above the suffix bits plus
           // 2 << rice on the base level, so the final sum has a single carry chain.
+          // The first suffix bins are issued here, and a value without suffix goes to its commit.
           if (stopped || (cur.prefix_u + ones >= 5'd28)) begin
             if (cur.prefix_u + ones < 5'd4) begin
               nxt.suffix_bits = {2'd0, cur.rice};
               nxt.suffix_value = {15'd0, 5'(cur.prefix_u + ones)};
+              if (cur.rice == 3'd0) begin
+                nxt.base_level = cur.base_level + {11'd0, 5'(cur.prefix_u + ones)};
+                nxt.state = S_RES_COMMIT;
+              end else begin
+                issue = 1'b1;
+                issue_op = bypass_op(chunk(3'd4, {2'd0, cur.rice}), 1'b0, 1'b0, 1'b0, 1'b0);
+                nxt.state = S_RES_SUFFIX_DONE;
+              end
             end else begin
               nxt.suffix_bits = cur.prefix_u + ones - 5'd3 + {2'd0, cur.rice};
               nxt.suffix_value = 20'd1;
               nxt.base_level = 16'(cur.base_level + (16'd2 << cur.rice));
+              issue = 1'b1;
+              issue_op = bypass_op(chunk(3'd4, cur.prefix_u + ones - 5'd3 + {2'd0, cur.rice}), 1'b0, 1'b0, 1'b0, 1'b0);
+              nxt.state = S_RES_SUFFIX_DONE;
             end
-            nxt.state = S_RES_SUFFIX;
           end else begin
             issue = 1'b1;
             issue_op = bypass_op(3'd4, 1'b1, 1'b0, 1'b0, 1'b0);
           end
         end
 
+        // the suffix bins are issued on the fire path, so this state only adds the value
         S_RES_SUFFIX: begin
-          if (cur.suffix_bits == 5'd0) begin
-            nxt.base_level = cur.base_level + cur.suffix_value[15:0];
-            nxt.state = S_RES_COMMIT;
-          end else begin
-            issue = 1'b1;
-            issue_op = bypass_op(chunk(3'd4, cur.suffix_bits), 1'b0, 1'b0, 1'b0, 1'b0);
-            nxt.state = S_RES_SUFFIX_DONE;
-          end
+          nxt.base_level = cur.base_level + cur.suffix_value[15:0];
+          nxt.state = S_RES_COMMIT;
         end
 
         // the level of a coefficient with a remaining value, a cycle after its magnitude
@@ -3759,6 +3765,10 @@ module txr_cabac_dec
           predict_pair[1] = predict_pair[0];
         end
       end
+      S_RES_SIGNS_DONE, S_RES_PREFIX_DONE, S_RES_SUFFIX_DONE: begin
+        predict_pair[0] = {sig_last_previous, csbf_previous};
+        predict_pair[1] = predict_pair[0];
+      end
       S_RES_G1_DONE: begin
         predict_pair[0] = {2{gt1_continues ? gt1_twice : gt2_index}};
         predict_pair[1] = {2{((cur.c1 != 2'd0) || gt1_continues) ? gt1_zero : gt2_index}};
@@ -3872,7 +3882,7 @@ module txr_cabac_dec
       S_RES_SIG: idle_pair = {2{(cur.n == 4'd0) ? gt1_start : sig_op_next.index}};
       S_RES_G1_BEGIN: idle_pair = {2{gt1_more_if_0 ? gt1_first : gt2_start}};
       S_RES_G1: idle_pair = {2{gt1_resume}};
-      S_RES_REMAINING, S_RES_COMMIT: idle_pair = {sig_last_previous, csbf_previous};
+      S_RES_REMAINING, S_RES_COMMIT, S_RES_PREFIX_DONE, S_RES_SUFFIX: idle_pair = {sig_last_previous, csbf_previous};
       S_TU_LUMA: idle_pair = unit_prefix;
       S_QP_SIGN, S_QP_SIGN_DONE: idle_pair = {2{unit_first}};
       S_TT_NODE: begin
