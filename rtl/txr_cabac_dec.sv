@@ -1715,21 +1715,6 @@ module txr_cabac_dec
           intra_now = result_bin;
         end
 
-        S_CU_PART0_DONE: begin
-          if (result_bin) begin
-            nxt.cu_part = PART_2NX2N;
-            do_intra_flag = cur.cu_intra;
-            do_pu_start = !cur.cu_intra;
-          end else if (cur.cu_intra) begin
-            nxt.cu_part = PART_NXN;
-            do_intra_flag = 1'b1;
-          end else begin
-            issue = 1'b1;
-            issue_op = regular_op(8'(CTX_PART_MODE + 1), 1'b1);
-            nxt.state = S_CU_PART1_DONE;
-          end
-        end
-
         S_CU_PART1_DONE: begin
           if (cu_log2 == log2_min_cb) begin
             if (result_bin) begin
@@ -1829,15 +1814,10 @@ module txr_cabac_dec
           end
         end
 
+        // a chroma mode bin of 1 goes on to its two bypass bins on the fire path
         S_INTRA_CHROMA0_DONE: begin
-          if (!result_bin) begin
-            nxt.chroma_choice = 3'd4;
-            do_cu_token = 1'b1;
-          end else begin
-            issue = 1'b1;
-            issue_op = bypass_op(3'd2, 1'b0, 1'b1, 1'b1, 1'b0);
-            nxt.state = S_INTRA_CHROMA1_DONE;
-          end
+          nxt.chroma_choice = 3'd4;
+          do_cu_token = 1'b1;
         end
 
         S_INTRA_CHROMA1_DONE: begin
@@ -3420,6 +3400,33 @@ module txr_cabac_dec
           end
         end
 
+        S_CU_PART0_DONE: begin
+          fire_issue[b] = 1'b1;
+          if (fire_bin) begin
+            fire_next[b].cu_part = PART_2NX2N;
+          end else if (cur.cu_intra) begin
+            fire_next[b].cu_part = PART_NXN;
+          end
+          if (cur.cu_intra) begin
+            fire_op[b] = regular_op(8'(CTX_PREV_INTRA), 1'b1);
+            fire_next[b].state = S_INTRA_FLAG_DONE;
+          end else if (fire_bin) begin
+            fire_op[b] = regular_op(8'(CTX_MERGE_FLAG), 1'b1);
+            fire_next[b].state = S_PU_MERGE_DONE;
+          end else begin
+            fire_op[b] = regular_op(8'(CTX_PART_MODE + 1), 1'b1);
+            fire_next[b].state = S_CU_PART1_DONE;
+          end
+        end
+
+        S_INTRA_CHROMA0_DONE: begin
+          if (fire_bin) begin
+            fire_issue[b] = 1'b1;
+            fire_op[b] = bypass_op(3'd2, 1'b0, 1'b1, 1'b1, 1'b0);
+            fire_next[b].state = S_INTRA_CHROMA1_DONE;
+          end
+        end
+
         S_INTRA_REMAINDER_DONE: begin
           if (cur.count + {2'd0, op_q.count} != 5'd5) begin
             fire_next[b].value = 5'((cur.value << op_q.count) | {1'b0, engine_value});
@@ -3550,6 +3557,7 @@ module txr_cabac_dec
   logic [7:0]  split_or_unit;
   logic [7:0]  after_bypass;
   logic [7:0]  cu_first;
+  logic [7:0]  cu_issue_next;
   logic [7:0]  unit_next;
 
   function automatic logic [1:0] num_units(input logic [2:0] part);
@@ -3686,6 +3694,8 @@ module txr_cabac_dec
       after_bypass = 8'(CTX_PREV_INTRA);
     end
     cu_first = bypass_enabled ? 8'(CTX_TQ_BYPASS) : after_bypass;
+    // the bin after the first one of a CU that starts in this cycle, as far as it is known here
+    cu_issue_next = (!bypass_enabled && (after_bypass == 8'(CTX_PART_MODE))) ? 8'(CTX_PREV_INTRA) : after_bypass;
     unit_next = (cur.pu == num_units(cur.cu_part)) ? 8'(CTX_RQT_ROOT_CBF) : 8'(CTX_MERGE_FLAG);
 
     // the node after a coding unit, whose own depth the columns take in the same cycle
@@ -3718,6 +3728,8 @@ module txr_cabac_dec
       S_TT_SPLIT_DONE: index = cbf_chroma_index;
       S_TT_CBF_CB_DONE: index = cbf_chroma_index;
       S_TT_CBF_CR_DONE: index = cbf_luma_index;
+      S_CU_PART0_DONE: return {1'b1, cur.cu_intra ? 8'(CTX_PREV_INTRA) : 8'(CTX_MERGE_FLAG),
+                               1'b1, cur.cu_intra ? 8'(CTX_PREV_INTRA) : 8'(CTX_PART_MODE + 1)};
       S_TT_CBF_LUMA_DONE: return {1'b1, luma_follow, 1'b1, luma_sibling ? 8'(CTX_CBF_LUMA) : luma_follow};
       S_QP_PREFIX_DONE: index = 8'(CTX_QP_DELTA + 1);
       S_INTRA_FLAG_DONE: index = 8'(CTX_PREV_INTRA);
@@ -3816,7 +3828,7 @@ module txr_cabac_dec
         predict_pair[1] = predict_pair[0];
       end
       S_CU_BYPASS_DONE: begin
-        predict_pair[0] = {2{after_bypass}};
+        predict_pair[0] = {2{(after_bypass == 8'(CTX_PART_MODE)) ? 8'(CTX_PREV_INTRA) : after_bypass}};
         predict_pair[1] = predict_pair[0];
       end
       S_CQT_SPLIT_DONE: begin
@@ -3824,8 +3836,8 @@ module txr_cabac_dec
         predict_pair[1] = {2{split_child}};
       end
       S_CU_PART0_DONE: begin
-        predict_pair[0] = {2{cur.cu_intra ? 8'(CTX_PREV_INTRA) : 8'(CTX_PART_MODE + 1)}};
-        predict_pair[1] = {2{cur.cu_intra ? 8'(CTX_PREV_INTRA) : 8'(CTX_MERGE_FLAG)}};
+        predict_pair[0] = {2{8'(CTX_PREV_INTRA)}};
+        predict_pair[1] = predict_pair[0];
       end
       S_CU_PART1_DONE: begin
         if (cu_log2 == log2_min_cb) begin
@@ -3898,11 +3910,11 @@ module txr_cabac_dec
       S_TT_CBF_CR: idle_pair = {2{cbf_luma_index}};
       S_TT_CBF_LUMA_DONE, S_RES_END: idle_pair = {2{8'(CTX_CBF_LUMA)}};
       S_INTRA_CHROMA0_DONE, S_INTRA_CHROMA1_DONE, S_CU_ROOT_DONE: idle_pair = {2{tree_root}};
-      S_CQT_SPLIT_DONE: idle_pair = {2{after_bypass}};
-      S_CQT_APPLY: idle_pair = {2{(cur.split && cur.ds_valid && !ds_ready) ? split_child : after_bypass}};
+      S_CQT_SPLIT_DONE: idle_pair = {2{cu_issue_next}};
+      S_CQT_APPLY: idle_pair = {2{(cur.split && cur.ds_valid && !ds_ready) ? split_child : cu_issue_next}};
       S_CQT_ADVANCE: idle_pair = {2{split_or_unit}};
       S_CU_END: idle_pair = {2{split_following}};
-      S_CU_PART0_DONE, S_CU_PRED_MODE_DONE: idle_pair = {2{8'(CTX_PREV_INTRA)}};
+      S_CU_PRED_MODE_DONE: idle_pair = result_bin ? {2{8'(CTX_PREV_INTRA)}} : {8'(CTX_MERGE_FLAG), 8'(CTX_PART_MODE + 1)};
       S_CU_SKIP_DONE: idle_pair = {2{8'(CTX_PRED_MODE)}};
       S_PU_REF0_DONE, S_PU_REF1_DONE, S_PU_REF_BYPASS_DONE: idle_pair = {2{8'(CTX_MVD_GT0)}};
       S_MVD_SIGN_DONE, S_MVD_COMPONENT, S_MVD_G0Y_DONE, S_MVD_G1Y_DONE: idle_pair = {2{8'(CTX_MVP_FLAG)}};
