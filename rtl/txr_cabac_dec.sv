@@ -118,7 +118,6 @@ module txr_cabac_dec
     S_CQT_ADVANCE,
     S_CU_BYPASS_DONE,
     S_CU_SKIP_DONE,
-    S_CU_PRED_MODE,
     S_CU_PRED_MODE_DONE,
     S_CU_PART0_DONE,
     S_CU_PART1_DONE,
@@ -1687,32 +1686,6 @@ module txr_cabac_dec
         S_CU_BYPASS_DONE: begin
           nxt.cu_bypass = result_bin;
           do_cu_skip = 1'b1;
-        end
-
-        S_CU_SKIP_DONE: begin
-          if (result_bin) begin
-            nxt.cu_skip = 1'b1;
-            nxt.cu_merge = 1'b1;
-            if (max_merge > 3'd1) begin
-              do_merge_index = 1'b1;
-            end else begin
-              nxt.state = S_CU_TOKEN;
-            end
-          end else begin
-            nxt.state = S_CU_PRED_MODE;
-          end
-        end
-
-        S_CU_PRED_MODE: begin
-          issue = 1'b1;
-          issue_op = regular_op(8'(CTX_PRED_MODE), 1'b1);
-          nxt.state = S_CU_PRED_MODE_DONE;
-        end
-
-        S_CU_PRED_MODE_DONE: begin
-          nxt.cu_intra = result_bin;
-          do_cu_part = 1'b1;
-          intra_now = result_bin;
         end
 
         S_CU_PART1_DONE: begin
@@ -3400,6 +3373,36 @@ module txr_cabac_dec
           end
         end
 
+        S_CU_SKIP_DONE: begin
+          if (fire_bin) begin
+            fire_next[b].cu_skip = 1'b1;
+            fire_next[b].cu_merge = 1'b1;
+            fire_op[b] = regular_op(8'(CTX_MERGE_IDX), 1'b1);
+            if (max_merge > 3'd1) begin
+              fire_issue[b] = 1'b1;
+              fire_next[b].state = S_PU_MERGE_INDEX0_DONE;
+            end else begin
+              fire_next[b].state = S_CU_TOKEN;
+            end
+          end else begin
+            fire_issue[b] = 1'b1;
+            fire_op[b] = regular_op(8'(CTX_PRED_MODE), 1'b1);
+            fire_next[b].state = S_CU_PRED_MODE_DONE;
+          end
+        end
+
+        S_CU_PRED_MODE_DONE: begin
+          fire_next[b].cu_intra = fire_bin;
+          fire_issue[b] = 1'b1;
+          if (!fire_bin || (cu_log2 == log2_min_cb)) begin
+            fire_op[b] = regular_op(8'(CTX_PART_MODE), 1'b1);
+            fire_next[b].state = S_CU_PART0_DONE;
+          end else begin
+            fire_op[b] = regular_op(8'(CTX_PREV_INTRA), 1'b1);
+            fire_next[b].state = S_INTRA_FLAG_DONE;
+          end
+        end
+
         S_CU_PART0_DONE: begin
           fire_issue[b] = 1'b1;
           if (fire_bin) begin
@@ -3557,7 +3560,7 @@ module txr_cabac_dec
   logic [7:0]  split_or_unit;
   logic [7:0]  after_bypass;
   logic [7:0]  cu_first;
-  logic [7:0]  cu_issue_next;
+  logic [15:0] cu_issue_next;
   logic [7:0]  unit_next;
 
   function automatic logic [1:0] num_units(input logic [2:0] part);
@@ -3695,7 +3698,13 @@ module txr_cabac_dec
     end
     cu_first = bypass_enabled ? 8'(CTX_TQ_BYPASS) : after_bypass;
     // the bin after the first one of a CU that starts in this cycle, as far as it is known here
-    cu_issue_next = (!bypass_enabled && (after_bypass == 8'(CTX_PART_MODE))) ? 8'(CTX_PREV_INTRA) : after_bypass;
+    if (bypass_enabled) begin
+      cu_issue_next = {2{after_bypass}};
+    end else if (slice_type != 2'd2) begin
+      cu_issue_next = {8'(CTX_MERGE_IDX), 8'(CTX_PRED_MODE)};
+    end else begin
+      cu_issue_next = {2{8'(CTX_PREV_INTRA)}};
+    end
     unit_next = (cur.pu == num_units(cur.cu_part)) ? 8'(CTX_RQT_ROOT_CBF) : 8'(CTX_MERGE_FLAG);
 
     // the node after a coding unit, whose own depth the columns take in the same cycle
@@ -3728,6 +3737,9 @@ module txr_cabac_dec
       S_TT_SPLIT_DONE: index = cbf_chroma_index;
       S_TT_CBF_CB_DONE: index = cbf_chroma_index;
       S_TT_CBF_CR_DONE: index = cbf_luma_index;
+      S_CU_SKIP_DONE: return {max_merge > 3'd1, 8'(CTX_MERGE_IDX), 1'b1, 8'(CTX_PRED_MODE)};
+      S_CU_PRED_MODE_DONE: return {1'b1, (cu_log2 == log2_min_cb) ? 8'(CTX_PART_MODE) : 8'(CTX_PREV_INTRA),
+                                   1'b1, 8'(CTX_PART_MODE)};
       S_CU_PART0_DONE: return {1'b1, cur.cu_intra ? 8'(CTX_PREV_INTRA) : 8'(CTX_MERGE_FLAG),
                                1'b1, cur.cu_intra ? 8'(CTX_PREV_INTRA) : 8'(CTX_PART_MODE + 1)};
       S_TT_CBF_LUMA_DONE: return {1'b1, luma_follow, 1'b1, luma_sibling ? 8'(CTX_CBF_LUMA) : luma_follow};
@@ -3743,7 +3755,6 @@ module txr_cabac_dec
       S_TU_LUMA: index = unit_first;
       S_CQT_APPLY: index = !cur.split ? after_bypass : ((node_log2 - 3'd1 > log2_min_cb) ? split_child : cu_first);
       S_CU_TOKEN: index = 8'(CTX_RQT_ROOT_CBF);
-      S_CU_PRED_MODE: index = 8'(CTX_PRED_MODE);
       S_PU_LIST: index = 8'(CTX_REF_IDX);
       S_PU_MVD: index = 8'(CTX_MVD_GT0);
       S_PU_MVP: index = 8'(CTX_MVP_FLAG);
@@ -3828,7 +3839,7 @@ module txr_cabac_dec
         predict_pair[1] = predict_pair[0];
       end
       S_CU_BYPASS_DONE: begin
-        predict_pair[0] = {2{(after_bypass == 8'(CTX_PART_MODE)) ? 8'(CTX_PREV_INTRA) : after_bypass}};
+        predict_pair[0] = (slice_type != 2'd2) ? {8'(CTX_MERGE_IDX), 8'(CTX_PRED_MODE)} : {2{8'(CTX_PREV_INTRA)}};
         predict_pair[1] = predict_pair[0];
       end
       S_CQT_SPLIT_DONE: begin
@@ -3849,11 +3860,11 @@ module txr_cabac_dec
         end
       end
       S_CU_PRED_MODE_DONE: begin
-        predict_pair[0] = {2{8'(CTX_PART_MODE)}};
-        predict_pair[1] = {2{(cu_log2 == log2_min_cb) ? 8'(CTX_PART_MODE) : 8'(CTX_PREV_INTRA)}};
+        predict_pair[0] = {8'(CTX_MERGE_FLAG), 8'(CTX_PART_MODE + 1)};
+        predict_pair[1] = {2{8'(CTX_PREV_INTRA)}};
       end
       S_CU_SKIP_DONE: begin
-        predict_pair[0] = {2{8'(CTX_PRED_MODE)}};
+        predict_pair[0] = {(cu_log2 == log2_min_cb) ? 8'(CTX_PART_MODE) : 8'(CTX_PREV_INTRA), 8'(CTX_PART_MODE)};
         predict_pair[1] = {2{8'(CTX_MERGE_IDX)}};
       end
       S_INTRA_MPM_DONE, S_INTRA_REMAINDER_DONE: begin
@@ -3910,12 +3921,10 @@ module txr_cabac_dec
       S_TT_CBF_CR: idle_pair = {2{cbf_luma_index}};
       S_TT_CBF_LUMA_DONE, S_RES_END: idle_pair = {2{8'(CTX_CBF_LUMA)}};
       S_INTRA_CHROMA0_DONE, S_INTRA_CHROMA1_DONE, S_CU_ROOT_DONE: idle_pair = {2{tree_root}};
-      S_CQT_SPLIT_DONE: idle_pair = {2{cu_issue_next}};
-      S_CQT_APPLY: idle_pair = {2{(cur.split && cur.ds_valid && !ds_ready) ? split_child : cu_issue_next}};
+      S_CQT_SPLIT_DONE: idle_pair = cu_issue_next;
+      S_CQT_APPLY: idle_pair = (cur.split && cur.ds_valid && !ds_ready) ? {2{split_child}} : cu_issue_next;
       S_CQT_ADVANCE: idle_pair = {2{split_or_unit}};
       S_CU_END: idle_pair = {2{split_following}};
-      S_CU_PRED_MODE_DONE: idle_pair = result_bin ? {2{8'(CTX_PREV_INTRA)}} : {8'(CTX_MERGE_FLAG), 8'(CTX_PART_MODE + 1)};
-      S_CU_SKIP_DONE: idle_pair = {2{8'(CTX_PRED_MODE)}};
       S_PU_REF0_DONE, S_PU_REF1_DONE, S_PU_REF_BYPASS_DONE: idle_pair = {2{8'(CTX_MVD_GT0)}};
       S_MVD_SIGN_DONE, S_MVD_COMPONENT, S_MVD_G0Y_DONE, S_MVD_G1Y_DONE: idle_pair = {2{8'(CTX_MVP_FLAG)}};
       S_PU_MVP_DONE: idle_pair = {2{(!cur.list && (cur.inter_dir == PRED_L0)) ? unit_next : 8'(CTX_REF_IDX)}};
