@@ -1192,7 +1192,6 @@ module txr_cabac_dec
     logic [6:0]  z_next;
     logic [8:0]  tz_next;
     logic [8:0]  cu_end4;
-    logic        coded;
     logic [1:0]  increment;
     logic [4:0]  ones;
     logic        stopped;
@@ -1582,14 +1581,14 @@ module txr_cabac_dec
             nxt.sao_nonzero[cur.sao_index[1:0]] = (cur.count + ones) != 5'd0;
             nxt.count = 5'd0;
             nxt.sao_index = cur.sao_index + 3'd1;
-            if (cur.sao_index == 3'd3) begin
-              nxt.sao_index = 3'd0;
-              nxt.state = (cur.sao_type == 2'd1) ? S_SAO_SIGN : S_SAO_BAND;
-            end else begin
-              nxt.state = S_SAO_OFFSET;
-            end
+          end
+          if ((stopped || (cur.count + ones == 5'd7)) && (cur.sao_index == 3'd3)) begin
+            nxt.sao_index = 3'd0;
+            nxt.state = (cur.sao_type == 2'd1) ? S_SAO_SIGN : S_SAO_BAND;
           end else begin
-            nxt.state = S_SAO_OFFSET;
+            issue = 1'b1;
+            issue_op = bypass_op(chunk(room, 5'd7 - nxt.count), 1'b1, 1'b1,
+                                 (nxt.count + {2'd0, chunk(room, 5'd7 - nxt.count)}) == 5'd7, 1'b1);
           end
         end
 
@@ -2042,21 +2041,19 @@ module txr_cabac_dec
         S_CU_ROOT_DONE: begin
           nxt.cu_tree = result_bin;
           nxt.state = result_bin ? S_TT_VISIT : S_CU_END;
+          if (result_bin && tree_coded) begin
+            issue = 1'b1;
+            issue_op = regular_op(8'(CTX_SPLIT_TF) + 8'(3'd5 - cu_log2), 1'b0);
+            nxt.state = S_TT_SPLIT_DONE;
+          end
         end
 
+        // a coded root split is issued with the CU token or rqt_root_cbf, so this root has none
         S_TT_VISIT: begin
-          coded = (t_log2 <= log2_max_tb) && (t_log2 > log2_min_tb) && (t_depth < cur.max_trafo_depth) &&
-                  !(intra_split && (t_depth == 3'd0));
-          if (coded) begin
-            issue = 1'b1;
-            issue_op = regular_op(8'(CTX_SPLIT_TF) + 8'(3'd5 - t_log2), 1'b0);
-            nxt.state = S_TT_SPLIT_DONE;
-          end else begin
-            tsplit_now = (t_log2 > log2_max_tb) || (intra_split && (t_depth == 3'd0)) ||
-                         ((depth_inter == 3'd0) && !cur.cu_intra && (cur.cu_part != PART_2NX2N) && (t_depth == 3'd0));
-            nxt.tsplit = tsplit_now;
-            do_cbf_cb = 1'b1;
-          end
+          tsplit_now = (t_log2 > log2_max_tb) || (intra_split && (t_depth == 3'd0)) ||
+                       ((depth_inter == 3'd0) && !cur.cu_intra && (cur.cu_part != PART_2NX2N) && (t_depth == 3'd0));
+          nxt.tsplit = tsplit_now;
+          do_cbf_cb = 1'b1;
         end
 
         S_TT_SPLIT_DONE: begin
@@ -2096,23 +2093,6 @@ module txr_cabac_dec
         end
 
         // transform unit and QP delta
-        S_QP_PREFIX_DONE: begin
-          if (result_bin) begin
-            nxt.count = cur.count + 5'd1;
-            issue = 1'b1;
-            if (cur.count == 5'd4) begin
-              nxt.remaining = 5'd0;
-              issue_op = bypass_op(3'd4, 1'b1, 1'b0, 1'b0, 1'b0);
-              nxt.state = S_QP_SUFFIX_PREFIX_DONE;
-            end else begin
-              issue_op = regular_op(8'(CTX_QP_DELTA + 1), 1'b0);
-            end
-          end else begin
-            nxt.base_level = {11'd0, cur.count};
-            nxt.state = S_QP_SIGN;
-          end
-        end
-
         S_QP_SUFFIX_PREFIX_DONE: begin
           nxt.remaining = cur.remaining + ones;
           nxt.suffix_value = 20'd0;
@@ -2158,6 +2138,8 @@ module txr_cabac_dec
           nxt.qp_delta = result_value[0] ? 7'(-cur.base_level[6:0]) : cur.base_level[6:0];
           nxt.qp_delta_coded = 1'b1;
           nxt.state = S_TU_LUMA;
+          do_tu_luma = 1'b1;
+          cbf_luma_now = cur.cbf_luma;
         end
 
         S_TU_LUMA: begin
@@ -2774,6 +2756,11 @@ module txr_cabac_dec
             end else begin
               nxt.cu_tree = 1'b1;
               nxt.state = S_TT_VISIT;
+              if (tree_coded) begin
+                issue = 1'b1;
+                issue_op = regular_op(8'(CTX_SPLIT_TF) + 8'(3'd5 - cu_log2), 1'b0);
+                nxt.state = S_TT_SPLIT_DONE;
+              end
             end
           end
         end else begin
@@ -3038,6 +3025,12 @@ module txr_cabac_dec
   logic luma_sibling;
 
   assign luma_sibling = (cur.tl == 3'd4) && (cur.tz[1:0] != 2'd3) && !(qp_delta_enabled && !cur.qp_delta_coded && chroma_any);
+
+  // split_transform_flag of the CU's root is coded
+  logic tree_coded;
+
+  assign tree_coded = (cu_log2 <= log2_max_tb) && (cu_log2 > log2_min_tb) && !intra_split &&
+                      ((cur.cu_intra ? depth_intra : depth_inter) != 3'd0);
 
   // first coefficient after the signs, when its remaining value is coded
   logic [4:0] remaining_first;
@@ -3347,6 +3340,16 @@ module txr_cabac_dec
               fire_next[b].remaining = 5'd0;
               fire_next[b].state = S_QP_SUFFIX_PREFIX_DONE;
             end
+          end else if (cur.count == 5'd0) begin
+            fire_next[b].base_level = 16'd0;
+            fire_next[b].qp_delta = 7'd0;
+            fire_next[b].qp_delta_coded = 1'b1;
+            fire_next[b].state = S_TU_LUMA;
+          end else begin
+            fire_next[b].base_level = {11'd0, cur.count};
+            fire_issue[b] = 1'b1;
+            fire_op[b] = bypass_op(3'd1, 1'b0, 1'b0, 1'b0, 1'b0);
+            fire_next[b].state = S_QP_SIGN_DONE;
           end
         end
 
@@ -3674,8 +3677,7 @@ module txr_cabac_dec
       unit_first = chroma_skip ? 8'(CTX_TS_FLAG + 1) : 8'(CTX_LAST_X + 15);
       unit_prefix = chroma_skip ? {2{8'(CTX_LAST_X + 15)}} : prefix_pair(chroma_log2, 2'd1);
     end
-    if ((cu_log2 <= log2_max_tb) && (cu_log2 > log2_min_tb) && !intra_split &&
-        ((cur.cu_intra ? depth_intra : depth_inter) != 3'd0)) begin
+    if (tree_coded) begin
       tree_root = 8'(CTX_SPLIT_TF) + 8'(3'd5 - cu_log2);
     end else begin
       tree_root = 8'(CTX_CBF_CHROMA);
@@ -3831,7 +3833,11 @@ module txr_cabac_dec
         end
       end
       S_QP_PREFIX_DONE: begin
-        predict_pair[0] = {2{8'(CTX_QP_DELTA + 1)}};
+        predict_pair[0] = {2{unit_first}};
+        predict_pair[1] = {2{8'(CTX_QP_DELTA + 1)}};
+      end
+      S_QP_SIGN_DONE: begin
+        predict_pair[0] = {2{unit_first}};
         predict_pair[1] = predict_pair[0];
       end
       S_INTRA_FLAG_DONE: begin
@@ -3866,6 +3872,10 @@ module txr_cabac_dec
       S_CU_SKIP_DONE: begin
         predict_pair[0] = {(cu_log2 == log2_min_cb) ? 8'(CTX_PART_MODE) : 8'(CTX_PREV_INTRA), 8'(CTX_PART_MODE)};
         predict_pair[1] = {2{8'(CTX_MERGE_IDX)}};
+      end
+      S_INTRA_CHROMA0_DONE, S_INTRA_CHROMA1_DONE: begin
+        predict_pair[0] = {2{tree_root}};
+        predict_pair[1] = predict_pair[0];
       end
       S_INTRA_MPM_DONE, S_INTRA_REMAINDER_DONE: begin
         predict_pair[0] = {2{8'(CTX_CHROMA_PRED)}};
@@ -3907,7 +3917,8 @@ module txr_cabac_dec
       S_RES_G1: idle_pair = {2{gt1_resume}};
       S_RES_REMAINING, S_RES_COMMIT, S_RES_PREFIX_DONE, S_RES_SUFFIX: idle_pair = {sig_last_previous, csbf_previous};
       S_TU_LUMA: idle_pair = unit_prefix;
-      S_QP_SIGN, S_QP_SIGN_DONE: idle_pair = {2{unit_first}};
+      S_QP_SIGN: idle_pair = {2{unit_first}};
+      S_QP_SIGN_DONE: idle_pair = unit_prefix;
       S_TT_NODE: begin
         if (cur.tsplit) begin
           idle_pair = {2{8'(CTX_CBF_LUMA)}};
@@ -3920,7 +3931,7 @@ module txr_cabac_dec
       S_TT_VISIT, S_TT_CBF_CB: idle_pair = {2{cbf_chroma_index}};
       S_TT_CBF_CR: idle_pair = {2{cbf_luma_index}};
       S_TT_CBF_LUMA_DONE, S_RES_END: idle_pair = {2{8'(CTX_CBF_LUMA)}};
-      S_INTRA_CHROMA0_DONE, S_INTRA_CHROMA1_DONE, S_CU_ROOT_DONE: idle_pair = {2{tree_root}};
+      S_INTRA_CHROMA0_DONE, S_INTRA_CHROMA1_DONE, S_CU_ROOT_DONE, S_CU_TOKEN: idle_pair = {2{8'(CTX_CBF_CHROMA)}};
       S_CQT_SPLIT_DONE: idle_pair = cu_issue_next;
       S_CQT_APPLY: idle_pair = (cur.split && cur.ds_valid && !ds_ready) ? {2{split_child}} : cu_issue_next;
       S_CQT_ADVANCE: idle_pair = {2{split_or_unit}};
