@@ -147,7 +147,6 @@ module txr_cabac_dec
     S_MVD_G1Y_DONE,
     S_MVD_COMPONENT,
     S_MVD_PREFIX_DONE,
-    S_MVD_SUFFIX,
     S_MVD_SUFFIX_DONE,
     S_MVD_SIGN_DONE,
     S_PU_MVP_DONE,
@@ -1111,6 +1110,13 @@ module txr_cabac_dec
 
   assign qp_previous = cur.first_qg ? slice_qp : cur.last_qp;
 
+  // reference indices of the list in parse, and whether the prediction unit uses it
+  logic [3:0] reference_count;
+  logic       list_coded;
+
+  assign reference_count = cur.list ? num_ref_l1 : num_ref_l0;
+  assign list_coded = cur.list ? (cur.inter_dir != PRED_L0) : (cur.inter_dir != PRED_L1);
+
   always_comb begin
     logic signed [7:0] sum;
     sum = 8'(signed'({2'b00, cur.qp_pred})) + 8'(signed'(cur.qp_delta));
@@ -1255,8 +1261,6 @@ module txr_cabac_dec
     logic [2:0]  start_log2;
     logic [1:0]  scan;
     logic [1:0]  num_pu;
-    logic        lists_used;
-    logic [3:0]  num_ref;
 
     nxt = settled;
     do_tu_luma = 1'b0;
@@ -1326,8 +1330,6 @@ module txr_cabac_dec
     tz_next = {1'b0, cur.tz} + (9'd1 << (2 * (3'd4 - cur.tl)));
     cu_end4 = {1'b0, cur.cu_z, 2'b00} + (9'd256 >> (2 * cur.cu_level));
     num_pu = (cur.cu_part == PART_2NX2N) ? 2'd0 : ((cur.cu_part == PART_NXN) ? 2'd3 : 2'd1);
-    num_ref = cur.list ? num_ref_l1 : num_ref_l0;
-    lists_used = cur.list ? (cur.inter_dir != PRED_L0) : (cur.inter_dir != PRED_L1);
 
     if (!op_pending) begin
       case (cur.state)
@@ -1858,8 +1860,8 @@ module txr_cabac_dec
 
         S_PU_LIST: begin
           nxt.count = 5'd0;
-          if (lists_used) begin
-            if (num_ref != 4'd0) begin
+          if (list_coded) begin
+            if (reference_count != 4'd0) begin
               issue = 1'b1;
               issue_op = regular_op(8'(CTX_REF_IDX), 1'b1);
               nxt.state = S_PU_REF0_DONE;
@@ -1873,36 +1875,26 @@ module txr_cabac_dec
           end
         end
 
-        S_PU_REF0_DONE: begin
-          if (!result_bin || (num_ref == 4'd1)) begin
-            nxt.state = S_PU_MVD;
-          end else begin
-            issue = 1'b1;
-            issue_op = regular_op(8'(CTX_REF_IDX + 1), 1'b1);
-            nxt.state = S_PU_REF1_DONE;
-          end
-        end
-
         S_PU_REF1_DONE: begin
-          if (!result_bin || (num_ref == 4'd2)) begin
+          if (!result_bin || (reference_count == 4'd2)) begin
             nxt.state = S_PU_MVD;
           end else begin
             nxt.count = 5'd2;
             issue = 1'b1;
-            issue_op = bypass_op(chunk(room, {1'b0, num_ref} - 5'd2), 1'b1, 1'b1,
-                                 (5'd2 + {2'd0, chunk(room, {1'b0, num_ref} - 5'd2)}) == {1'b0, num_ref}, 1'b1);
+            issue_op = bypass_op(chunk(room, {1'b0, reference_count} - 5'd2), 1'b1, 1'b1,
+                                 (5'd2 + {2'd0, chunk(room, {1'b0, reference_count} - 5'd2)}) == {1'b0, reference_count}, 1'b1);
             nxt.state = S_PU_REF_BYPASS_DONE;
           end
         end
 
         S_PU_REF_BYPASS_DONE: begin
           nxt.count = cur.count + ones;
-          if (stopped || (cur.count + ones == {1'b0, num_ref})) begin
+          if (stopped || (cur.count + ones == {1'b0, reference_count})) begin
             nxt.state = S_PU_MVD;
           end else begin
             issue = 1'b1;
-            issue_op = bypass_op(chunk(room, {1'b0, num_ref} - cur.count - ones), 1'b1, 1'b1,
-                                 (cur.count + ones + {2'd0, chunk(room, {1'b0, num_ref} - cur.count - ones)}) == {1'b0, num_ref},
+            issue_op = bypass_op(chunk(room, {1'b0, reference_count} - cur.count - ones), 1'b1, 1'b1,
+                                 (cur.count + ones + {2'd0, chunk(room, {1'b0, reference_count} - cur.count - ones)}) == {1'b0, reference_count},
                                  1'b1);
           end
         end
@@ -1914,42 +1906,6 @@ module txr_cabac_dec
             issue = 1'b1;
             issue_op = regular_op(8'(CTX_MVD_GT0), 1'b1);
             nxt.state = S_MVD_G0X_DONE;
-          end
-        end
-
-        S_MVD_G0X_DONE: begin
-          nxt.mvd_g0x = result_bin;
-          nxt.mvd_g1x = 1'b0;
-          nxt.mvd_g1y = 1'b0;
-          issue = 1'b1;
-          issue_op = regular_op(8'(CTX_MVD_GT0), 1'b1);
-          nxt.state = S_MVD_G0Y_DONE;
-        end
-
-        S_MVD_G0Y_DONE: begin
-          nxt.mvd_g0y = result_bin;
-          nxt.mvd_component = 1'b0;
-          if (cur.mvd_g0x) begin
-            issue = 1'b1;
-            issue_op = regular_op(8'(CTX_MVD_GT1), 1'b1);
-            nxt.state = S_MVD_G1X_DONE;
-          end else if (result_bin) begin
-            issue = 1'b1;
-            issue_op = regular_op(8'(CTX_MVD_GT1), 1'b1);
-            nxt.state = S_MVD_G1Y_DONE;
-          end else begin
-            nxt.state = S_PU_MVP;
-          end
-        end
-
-        S_MVD_G1X_DONE: begin
-          nxt.mvd_g1x = result_bin;
-          if (cur.mvd_g0y) begin
-            issue = 1'b1;
-            issue_op = regular_op(8'(CTX_MVD_GT1), 1'b1);
-            nxt.state = S_MVD_G1Y_DONE;
-          end else begin
-            nxt.state = S_MVD_COMPONENT;
           end
         end
 
@@ -1977,21 +1933,19 @@ module txr_cabac_dec
           end
         end
 
+        // the suffix bins follow the prefix's last result at once
         S_MVD_PREFIX_DONE: begin
           nxt.count = cur.count + ones;
           if (stopped) begin
             nxt.remaining = cur.count + ones;
-            nxt.state = S_MVD_SUFFIX;
+            issue = 1'b1;
+            issue_op = bypass_op(chunk(room, cur.count + ones), 1'b0, 1'b1,
+                                 {2'd0, chunk(room, cur.count + ones)} == cur.count + ones, 1'b0);
+            nxt.state = S_MVD_SUFFIX_DONE;
           end else begin
             issue = 1'b1;
             issue_op = bypass_op(room, 1'b1, 1'b1, 1'b0, 1'b0);
           end
-        end
-
-        S_MVD_SUFFIX: begin
-          issue = 1'b1;
-          issue_op = bypass_op(chunk(room, cur.remaining), 1'b0, 1'b1, {2'd0, chunk(room, cur.remaining)} == cur.remaining, 1'b0);
-          nxt.state = S_MVD_SUFFIX_DONE;
         end
 
         S_MVD_SUFFIX_DONE: begin
@@ -2001,16 +1955,10 @@ module txr_cabac_dec
             issue_op = bypass_op(3'd1, 1'b0, 1'b1, 1'b1, 1'b0);
             nxt.state = S_MVD_SIGN_DONE;
           end else begin
-            nxt.state = S_MVD_SUFFIX;
-          end
-        end
-
-        S_MVD_SIGN_DONE: begin
-          if (!cur.mvd_component) begin
-            nxt.mvd_component = 1'b1;
-            nxt.state = S_MVD_COMPONENT;
-          end else begin
-            nxt.state = S_PU_MVP;
+            issue = 1'b1;
+            issue_op = bypass_op(chunk(room, cur.remaining - {2'd0, result_taken}), 1'b0, 1'b1,
+                                 {2'd0, chunk(room, cur.remaining - {2'd0, result_taken})} ==
+                                 cur.remaining - {2'd0, result_taken}, 1'b0);
           end
         end
 
@@ -3376,6 +3324,66 @@ module txr_cabac_dec
           end
         end
 
+        S_PU_REF0_DONE: begin
+          fire_issue[b] = 1'b1;
+          fire_op[b] = regular_op(8'(CTX_MVD_GT0), 1'b1);
+          fire_next[b].state = S_MVD_G0X_DONE;
+          if (fire_bin && (reference_count != 4'd1)) begin
+            fire_op[b] = regular_op(8'(CTX_REF_IDX + 1), 1'b1);
+            fire_next[b].state = S_PU_REF1_DONE;
+          end else if (cur.list && mvd_l1_zero && (cur.inter_dir == PRED_BI)) begin
+            fire_issue[b] = 1'b0;
+            fire_next[b].state = S_PU_MVP;
+          end
+        end
+
+        S_MVD_G0X_DONE: begin
+          fire_next[b].mvd_g0x = fire_bin;
+          fire_next[b].mvd_g1x = 1'b0;
+          fire_next[b].mvd_g1y = 1'b0;
+          fire_issue[b] = 1'b1;
+          fire_op[b] = regular_op(8'(CTX_MVD_GT0), 1'b1);
+          fire_next[b].state = S_MVD_G0Y_DONE;
+        end
+
+        S_MVD_G0Y_DONE: begin
+          fire_next[b].mvd_g0y = fire_bin;
+          fire_next[b].mvd_component = 1'b0;
+          fire_op[b] = regular_op(8'(CTX_MVD_GT1), 1'b1);
+          if (cur.mvd_g0x) begin
+            fire_issue[b] = 1'b1;
+            fire_next[b].state = S_MVD_G1X_DONE;
+          end else if (fire_bin) begin
+            fire_issue[b] = 1'b1;
+            fire_next[b].state = S_MVD_G1Y_DONE;
+          end else begin
+            fire_next[b].state = S_PU_MVP;
+          end
+        end
+
+        S_MVD_G1X_DONE: begin
+          fire_next[b].mvd_g1x = fire_bin;
+          fire_op[b] = regular_op(8'(CTX_MVD_GT1), 1'b1);
+          if (cur.mvd_g0y) begin
+            fire_issue[b] = 1'b1;
+            fire_next[b].state = S_MVD_G1Y_DONE;
+          end else begin
+            fire_next[b].state = S_MVD_COMPONENT;
+          end
+        end
+
+        // the sign's value goes to no register, so the step after it does not wait for it
+        S_MVD_SIGN_DONE: begin
+          if (cur.mvd_component) begin
+            fire_issue[b] = 1'b1;
+            fire_op[b] = regular_op(8'(CTX_MVP_FLAG), 1'b1);
+            fire_next[b].state = S_PU_MVP_DONE;
+          end else begin
+            fire_next[b].mvd_component = 1'b1;
+            fire_next[b].state = S_MVD_COMPONENT;
+          end
+        end
+
         S_CU_SKIP_DONE: begin
           if (fire_bin) begin
             fire_next[b].cu_skip = 1'b1;
@@ -3881,13 +3889,17 @@ module txr_cabac_dec
         predict_pair[0] = {2{8'(CTX_CHROMA_PRED)}};
         predict_pair[1] = predict_pair[0];
       end
-      S_MVD_G0X_DONE: begin
+      S_PU_REF0_DONE: begin
         predict_pair[0] = {2{8'(CTX_MVD_GT0)}};
         predict_pair[1] = predict_pair[0];
       end
-      S_MVD_G0Y_DONE, S_MVD_G1X_DONE: begin
+      S_MVD_G0X_DONE, S_MVD_G1X_DONE: begin
         predict_pair[0] = {2{8'(CTX_MVD_GT1)}};
         predict_pair[1] = predict_pair[0];
+      end
+      S_MVD_G0Y_DONE: begin
+        predict_pair[0] = {2{cur.mvd_g0x ? 8'(CTX_MVD_GT1) : 8'(CTX_MVP_FLAG)}};
+        predict_pair[1] = {2{8'(CTX_MVD_GT1)}};
       end
       S_PU_MERGE_INDEX1_DONE, S_PU_MVP_DONE: begin
         predict_pair[0] = {2{unit_next}};
@@ -3936,8 +3948,10 @@ module txr_cabac_dec
       S_CQT_APPLY: idle_pair = (cur.split && cur.ds_valid && !ds_ready) ? {2{split_child}} : cu_issue_next;
       S_CQT_ADVANCE: idle_pair = {2{split_or_unit}};
       S_CU_END: idle_pair = {2{split_following}};
-      S_PU_REF0_DONE, S_PU_REF1_DONE, S_PU_REF_BYPASS_DONE: idle_pair = {2{8'(CTX_MVD_GT0)}};
-      S_MVD_SIGN_DONE, S_MVD_COMPONENT, S_MVD_G0Y_DONE, S_MVD_G1Y_DONE: idle_pair = {2{8'(CTX_MVP_FLAG)}};
+      S_PU_REF1_DONE, S_PU_REF_BYPASS_DONE: idle_pair = {2{8'(CTX_MVD_GT0)}};
+      S_MVD_COMPONENT, S_MVD_G1Y_DONE, S_MVD_SUFFIX_DONE: idle_pair = {2{8'(CTX_MVP_FLAG)}};
+      S_PU_LIST: idle_pair = (list_coded && (reference_count != 4'd0)) ? {8'(CTX_REF_IDX + 1), 8'(CTX_MVD_GT0)} :
+                                                                         {2{8'(CTX_REF_IDX)}};
       S_PU_MVP_DONE: idle_pair = {2{(!cur.list && (cur.inter_dir == PRED_L0)) ? unit_next : 8'(CTX_REF_IDX)}};
       S_PU_MERGE_DONE, S_PU_DIRECTION0_DONE, S_PU_DIRECTION1_DONE: idle_pair = {2{8'(CTX_REF_IDX)}};
       S_SAO_NEXT: idle_pair = {2{(cur.sao_component == 2'd2) ? split_root : 8'(CTX_SAO_TYPE)}};
