@@ -3115,7 +3115,7 @@ module txr_cabac_dec
           fire_next[b].cbf_cr[t_depth] = fire_bin;
           fire_next[b].state = S_TT_NODE;
           fire_op[b] = regular_op(8'(CTX_CBF_LUMA) + {7'd0, t_depth == 3'd0}, 1'b0);
-          if (!cur.tsplit && (cur.cu_intra || (t_depth != 3'd0) || cur.cbf_cb[t_depth]) &&
+          if (!cur.tsplit && (cur.cu_intra || (t_depth != 3'd0) || cur.cbf_cb[t_depth] || fire_bin) &&
               ((cur.tl == 3'd4) || !cur.ds_valid || ds_ready)) begin
             if (cur.tl != 3'd4) begin
               fire_next[b].ds_valid = 1'b1;
@@ -3127,6 +3127,22 @@ module txr_cabac_dec
               fire_next[b].tt_split0 = 1'b0;
             end
             fire_issue[b] = 1'b1;
+            fire_next[b].state = S_TT_CBF_LUMA_DONE;
+          end else if (cur.tsplit && (t_log2 == 3'd3) && (!cur.ds_valid || ds_ready)) begin
+            // an 8x8 node split into 4x4 blocks, whose first luma flag follows
+            fire_next[b].ds_valid = 1'b1;
+            fire_next[b].ds_kind = DS_NODE;
+            fire_next[b].ds_index = {1'b0, node_index(cur.tl[1:0], tx4[3:1], ty4[3:1])};
+            fire_next[b].ds_data = {30'd0, t_depth == 3'd0, 1'b1};
+            if (t_depth == 3'd0) begin
+              fire_next[b].tt_split0 = 1'b1;
+            end
+            fire_next[b].tl = 3'd4;
+            fire_next[b].tsplit = 1'b0;
+            fire_next[b].cbf_cb[t_depth + 3'd1] = 1'b0;
+            fire_next[b].cbf_cr[t_depth + 3'd1] = 1'b0;
+            fire_issue[b] = 1'b1;
+            fire_op[b] = regular_op(8'(CTX_CBF_LUMA), 1'b0);
             fire_next[b].state = S_TT_CBF_LUMA_DONE;
           end
         end
@@ -3559,6 +3575,7 @@ module txr_cabac_dec
   logic [7:0]  last_y_after;
   logic [7:0]  cbf_chroma_index;
   logic [7:0]  cbf_luma_index;
+  logic [7:0]  node_luma_index;
   logic [7:0]  luma_start;
   logic [7:0]  luma_follow;
   logic [15:0] luma_prefix;
@@ -3672,6 +3689,8 @@ module txr_cabac_dec
     // transform tree and transform unit
     cbf_chroma_index = 8'(CTX_CBF_CHROMA) + {5'd0, t_depth};
     cbf_luma_index = 8'(CTX_CBF_LUMA) + {7'd0, t_depth == 3'd0};
+    // an 8x8 node split into 4x4 blocks goes on to its first block's luma flag
+    node_luma_index = (cur.tsplit && (t_log2 == 3'd3)) ? 8'(CTX_CBF_LUMA) : cbf_luma_index;
     luma_skip = ts_enabled && !cur.cu_bypass && (t_log2 == 3'd2);
     chroma_skip = ts_enabled && !cur.cu_bypass && (t_log2 <= 3'd3);
     chroma_log2 = (t_log2 > 3'd2) ? t_log2 - 3'd1 : 3'd2;
@@ -3746,7 +3765,7 @@ module txr_cabac_dec
       S_RES_G1_DONE: index = gt1_fire;
       S_TT_SPLIT_DONE: index = cbf_chroma_index;
       S_TT_CBF_CB_DONE: index = cbf_chroma_index;
-      S_TT_CBF_CR_DONE: index = cbf_luma_index;
+      S_TT_CBF_CR_DONE: index = node_luma_index;
       S_CU_SKIP_DONE: return {max_merge > 3'd1, 8'(CTX_MERGE_IDX), 1'b1, 8'(CTX_PRED_MODE)};
       S_CU_PRED_MODE_DONE: return {1'b1, (cu_log2 == log2_min_cb) ? 8'(CTX_PART_MODE) : 8'(CTX_PREV_INTRA),
                                    1'b1, 8'(CTX_PART_MODE)};
@@ -3824,7 +3843,7 @@ module txr_cabac_dec
         predict_pair[1] = predict_pair[0];
       end
       S_TT_CBF_CB_DONE: begin
-        predict_pair[0] = {2{cbf_luma_index}};
+        predict_pair[0] = {2{node_luma_index}};
         predict_pair[1] = predict_pair[0];
       end
       S_TT_CBF_CR_DONE: begin
@@ -3941,7 +3960,7 @@ module txr_cabac_dec
         end
       end
       S_TT_VISIT, S_TT_CBF_CB: idle_pair = {2{cbf_chroma_index}};
-      S_TT_CBF_CR: idle_pair = {2{cbf_luma_index}};
+      S_TT_CBF_CR: idle_pair = {2{node_luma_index}};
       S_TT_CBF_LUMA_DONE, S_RES_END: idle_pair = {2{8'(CTX_CBF_LUMA)}};
       S_INTRA_CHROMA0_DONE, S_INTRA_CHROMA1_DONE, S_CU_ROOT_DONE, S_CU_TOKEN: idle_pair = {2{8'(CTX_CBF_CHROMA)}};
       S_CQT_SPLIT_DONE: idle_pair = cu_issue_next;
