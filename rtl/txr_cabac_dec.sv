@@ -3588,6 +3588,7 @@ module txr_cabac_dec
   logic [7:0]  split_or_unit;
   logic [7:0]  after_bypass;
   logic [7:0]  cu_first;
+  logic [7:0]  child_first;
   logic [15:0] cu_issue_next;
   logic [7:0]  unit_next;
 
@@ -3726,6 +3727,13 @@ module txr_cabac_dec
       after_bypass = 8'(CTX_PREV_INTRA);
     end
     cu_first = bypass_enabled ? 8'(CTX_TQ_BYPASS) : after_bypass;
+    if (bypass_enabled) begin
+      child_first = 8'(CTX_TQ_BYPASS);
+    end else if (slice_type != 2'd2) begin
+      child_first = after_bypass;
+    end else begin
+      child_first = (node_log2 - 3'd1 == log2_min_cb) ? 8'(CTX_PART_MODE) : 8'(CTX_PREV_INTRA);
+    end
     // the bin after the first one of a CU that starts in this cycle, as far as it is known here
     if (bypass_enabled) begin
       cu_issue_next = {2{after_bypass}};
@@ -3753,6 +3761,32 @@ module txr_cabac_dec
                     8'(CTX_SPLIT_CU) + {6'd0, following_child_increment} : cu_first;
   end
 
+  // context of the first bin after the last position, when the prefixes have no suffix
+  function automatic logic [7:0] first_scan_index(input logic [3:0] prefix_x, input logic [3:0] prefix_y);
+    logic [4:0] last_x;
+    logic [4:0] last_y;
+    logic [4:0] swap;
+    logic [3:0] index;
+    logic [3:0] position;
+    logic       chroma;
+
+    chroma = cur.rcidx != 2'd0;
+    last_x = last_position(prefix_x, 3'd0);
+    last_y = last_position(prefix_y, 3'd0);
+    if (cur.rscan == 2'd2) begin
+      swap = last_x;
+      last_x = last_y;
+      last_y = swap;
+    end
+    index = group_index(cur.rscan, last_x[1:0], last_y[1:0]);
+    position = group_position(cur.rscan, index - 4'd1);
+    if (index == 4'd0) begin
+      return 8'(CTX_GT1) + {3'd0, chroma, (chroma || (last_x[4:2] == 3'd0) && (last_y[4:2] == 3'd0)) ? 2'd0 : 2'd2, 2'd1};
+    end
+    return 8'(CTX_SIG) + {2'd0, sig_increment(cur.rlog2, cur.rcidx, cur.rscan, {last_x[4:2], position[1:0]},
+                                              {last_y[4:2], position[3:2]}, 2'b00)};
+  endfunction
+
   // bin that each state issues, as {known, index} after a bin of 1 and after a bin of 0
   function automatic logic [17:0] issued_pair(input parse_state_t state);
     logic [7:0] index;
@@ -3766,6 +3800,11 @@ module txr_cabac_dec
       S_TT_SPLIT_DONE: index = cbf_chroma_index;
       S_TT_CBF_CB_DONE: index = cbf_chroma_index;
       S_TT_CBF_CR_DONE: index = node_luma_index;
+      S_PU_REF0_DONE: return {1'b1, (reference_count != 4'd1) ? 8'(CTX_REF_IDX + 1) : 8'(CTX_MVD_GT0), 1'b1, 8'(CTX_MVD_GT0)};
+      S_MVD_G0X_DONE: index = 8'(CTX_MVD_GT0);
+      S_MVD_G0Y_DONE: return {1'b1, 8'(CTX_MVD_GT1), cur.mvd_g0x, 8'(CTX_MVD_GT1)};
+      S_MVD_G1X_DONE: return {cur.mvd_g0y, 8'(CTX_MVD_GT1), cur.mvd_g0y, 8'(CTX_MVD_GT1)};
+      S_MVD_SIGN_DONE: return {cur.mvd_component, 8'(CTX_MVP_FLAG), cur.mvd_component, 8'(CTX_MVP_FLAG)};
       S_CU_SKIP_DONE: return {max_merge > 3'd1, 8'(CTX_MERGE_IDX), 1'b1, 8'(CTX_PRED_MODE)};
       S_CU_PRED_MODE_DONE: return {1'b1, (cu_log2 == log2_min_cb) ? 8'(CTX_PART_MODE) : 8'(CTX_PREV_INTRA),
                                    1'b1, 8'(CTX_PART_MODE)};
@@ -3834,9 +3873,14 @@ module txr_cabac_dec
         predict_pair[1] = last_more ? {last_more_after ? last_x_after : last_y_first, last_y_first} : {2{last_y_second}};
       end
       S_RES_LAST_Y_DONE: begin
-        predict_pair[1] = {2{last_y_after}};
-        predict_known[0] = 2'b00;
-        predict_known[1] = {2{last_more}};
+        predict_pair[1] = last_more ? {2{last_y_after}} : {2{first_scan_index(cur.prefix_x, 4'(cur.count + 5'd1))}};
+        predict_pair[0] = {2{first_scan_index(cur.prefix_x, cur.count[3:0])}};
+        predict_known[0] = {2{(cur.prefix_x <= 4'd3) && (cur.count <= 5'd3)}};
+        predict_known[1] = {2{last_more || ((cur.prefix_x <= 4'd3) && (cur.count <= 5'd2))}};
+      end
+      S_CU_ROOT_DONE: begin
+        predict_pair[0] = {2{tree_root}};
+        predict_pair[1] = predict_pair[0];
       end
       S_TT_SPLIT_DONE: begin
         predict_pair[0] = {2{cbf_chroma_index}};
@@ -3847,7 +3891,7 @@ module txr_cabac_dec
         predict_pair[1] = predict_pair[0];
       end
       S_TT_CBF_CR_DONE: begin
-        predict_pair[0] = {2{luma_follow}};
+        predict_pair[0] = (cur.tsplit && (t_log2 == 3'd3)) ? {luma_follow, 8'(CTX_CBF_LUMA)} : {2{luma_follow}};
         predict_pair[1] = predict_pair[0];
       end
       S_TT_CBF_LUMA_DONE: begin
@@ -3963,14 +4007,19 @@ module txr_cabac_dec
       S_TT_CBF_CR: idle_pair = {2{node_luma_index}};
       S_TT_CBF_LUMA_DONE, S_RES_END: idle_pair = {2{8'(CTX_CBF_LUMA)}};
       S_INTRA_CHROMA0_DONE, S_INTRA_CHROMA1_DONE, S_CU_ROOT_DONE, S_CU_TOKEN: idle_pair = {2{8'(CTX_CBF_CHROMA)}};
-      S_CQT_SPLIT_DONE: idle_pair = cu_issue_next;
-      S_CQT_APPLY: idle_pair = (cur.split && cur.ds_valid && !ds_ready) ? {2{split_child}} : cu_issue_next;
+      S_CQT_SPLIT_DONE: idle_pair = !result_bin ? cu_issue_next : {2{(cur.ds_valid && !ds_ready) ? split_child : child_first}};
+      S_CQT_APPLY: idle_pair = !cur.split ? cu_issue_next : {2{(cur.ds_valid && !ds_ready) ? split_child : child_first}};
       S_CQT_ADVANCE: idle_pair = {2{split_or_unit}};
       S_CU_END: idle_pair = {2{split_following}};
       S_PU_REF1_DONE, S_PU_REF_BYPASS_DONE: idle_pair = {2{8'(CTX_MVD_GT0)}};
       S_MVD_COMPONENT, S_MVD_G1Y_DONE, S_MVD_SUFFIX_DONE: idle_pair = {2{8'(CTX_MVP_FLAG)}};
-      S_PU_LIST: idle_pair = (list_coded && (reference_count != 4'd0)) ? {8'(CTX_REF_IDX + 1), 8'(CTX_MVD_GT0)} :
-                                                                         {2{8'(CTX_REF_IDX)}};
+      S_PU_LIST: begin
+        if (list_coded && (reference_count != 4'd0)) begin
+          idle_pair = {(reference_count != 4'd1) ? 8'(CTX_REF_IDX + 1) : 8'(CTX_MVD_GT0), 8'(CTX_MVD_GT0)};
+        end else begin
+          idle_pair = {2{8'(CTX_REF_IDX)}};
+        end
+      end
       S_PU_MVP_DONE: idle_pair = {2{(!cur.list && (cur.inter_dir == PRED_L0)) ? unit_next : 8'(CTX_REF_IDX)}};
       S_PU_MERGE_DONE, S_PU_DIRECTION0_DONE, S_PU_DIRECTION1_DONE: idle_pair = {2{8'(CTX_REF_IDX)}};
       S_SAO_NEXT: idle_pair = {2{(cur.sao_component == 2'd2) ? split_root : 8'(CTX_SAO_TYPE)}};
