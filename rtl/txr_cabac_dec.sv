@@ -1067,6 +1067,13 @@ module txr_cabac_dec
   logic [1:0]  pb_index;
   logic        right;
   logic        below;
+  // the quadtree node after a coding unit, with the depths and skip flags that the unit writes
+  logic [1:0]  level_following;
+  logic [7:0]  split_following;
+  logic        following_visit;
+  logic        tu_last;
+  logic        following_coded;
+  logic [7:0]  following_first;
   parse_t      settled;
   parse_t      fire_next [2];
   logic [1:0]  fire_issue;
@@ -2129,7 +2136,21 @@ module txr_cabac_dec
                 end
               end
             end
+            // The next node is visited here when it is in the picture, so that a node of the
+            // minimum size starts its coding unit in the next cycle.
             nxt.state = S_CQT_ADVANCE;
+            if (following_visit) begin
+              nxt.z = z_next[5:0];
+              nxt.level = level_following;
+              if (following_coded) begin
+                issue = 1'b1;
+                issue_op = regular_op(split_following, 1'b1);
+                nxt.state = S_CQT_SPLIT_DONE;
+              end else begin
+                nxt.split = 3'd6 - {1'b0, level_following} > log2_min_cb;
+                nxt.state = S_CQT_APPLY;
+              end
+            end
           end
         end
 
@@ -3584,7 +3605,6 @@ module txr_cabac_dec
   logic [7:0]  tree_root;
   logic [7:0]  split_root;
   logic [7:0]  split_child;
-  logic [7:0]  split_following;
   logic [7:0]  split_or_unit;
   logic [7:0]  after_bypass;
   logic [7:0]  cu_first;
@@ -3624,13 +3644,16 @@ module txr_cabac_dec
     logic [1:0] root_increment;
     logic [1:0] child_increment;
     logic [5:0] z_following;
-    logic [1:0] level_following;
     logic [2:0] x_following;
     logic [2:0] y_following;
     logic [1:0] left_following;
     logic [1:0] above_following;
     logic [1:0] following_increment;
     logic [1:0] following_child_increment;
+    logic [6:0] z_carry;
+    logic [6:0] size_following;
+    logic       left_skip_following;
+    logic       above_skip_following;
 
     chroma = cur.rcidx != 2'd0;
     grid_end = 3'((4'd1 << grid_log2) - 4'd1);
@@ -3757,6 +3780,25 @@ module txr_cabac_dec
         {1'b0, ((x_following != 3'd0) || cur.left_ctb) && (cur.left_depth[y_following] > level_following + 2'd1)} +
         {1'b0, ((y_following != 3'd0) || cur.above_ctb) && (cur.above_depth[x_following] > level_following + 2'd1)};
     split_following = 8'(CTX_SPLIT_CU) + {6'd0, following_increment};
+
+    z_carry = {1'b0, cur.z} + (7'd1 << (2 * (2'd3 - cur.level)));
+    tu_last = ({1'b0, cur.tz} + (9'd1 << (2 * (3'd4 - cur.tl)))) == ({1'b0, cur.cu_z, 2'b00} + (9'd256 >> (2 * cur.cu_level)));
+    size_following = 7'd64 >> level_following;
+    following_visit = !z_carry[6] && ({1'b0, cur.ctb_x, 6'd0} + {7'd0, x_following, 3'd0} < pic_width) &&
+                      ({cur.ctb_y, 6'd0} + {6'd0, y_following, 3'd0} < pic_height);
+    following_coded = ({1'b0, cur.ctb_x, 6'd0} + {7'd0, x_following, 3'd0} + {6'd0, size_following} <= pic_width) &&
+                      ({cur.ctb_y, 6'd0} + {6'd0, y_following, 3'd0} + {5'd0, size_following} <= pic_height) &&
+                      (3'd6 - {1'b0, level_following} > log2_min_cb);
+    left_skip_following = span_mask8(cu_y8, cu_span8)[y_following] ? cur.cu_skip : cur.left_skip[y_following];
+    above_skip_following = span_mask8(cu_x8, cu_span8)[x_following] ? cur.cu_skip : cur.above_skip[x_following];
+    if (bypass_enabled) begin
+      following_first = 8'(CTX_TQ_BYPASS);
+    end else if (slice_type != 2'd2) begin
+      following_first = 8'(CTX_CU_SKIP) + {6'd0, {1'b0, ((x_following != 3'd0) || cur.left_ctb) && left_skip_following} +
+                                               {1'b0, ((y_following != 3'd0) || cur.above_ctb) && above_skip_following}};
+    end else begin
+      following_first = (3'd6 - {1'b0, level_following} == log2_min_cb) ? 8'(CTX_PART_MODE) : 8'(CTX_PREV_INTRA);
+    end
     split_or_unit = ((level_following != 2'd3) && (3'd5 - {1'b0, level_following} > log2_min_cb)) ?
                     8'(CTX_SPLIT_CU) + {6'd0, following_child_increment} : cu_first;
   end
@@ -4005,12 +4047,14 @@ module txr_cabac_dec
       end
       S_TT_VISIT, S_TT_CBF_CB: idle_pair = {2{cbf_chroma_index}};
       S_TT_CBF_CR: idle_pair = {2{node_luma_index}};
-      S_TT_CBF_LUMA_DONE, S_RES_END: idle_pair = {2{8'(CTX_CBF_LUMA)}};
+      S_TT_CBF_LUMA_DONE: idle_pair = {2{(tu_last && !chroma_any) ? split_following : 8'(CTX_CBF_LUMA)}};
+      S_RES_END: idle_pair = {2{(tu_last && (!chroma_any || (cur.res_return == 2'd2))) ? split_following : 8'(CTX_CBF_LUMA)}};
+      S_PU_MERGE_INDEX0_DONE, S_PU_MERGE_INDEX1_DONE: idle_pair = {2{cur.cu_skip ? split_following : unit_next}};
       S_INTRA_CHROMA0_DONE, S_INTRA_CHROMA1_DONE, S_CU_ROOT_DONE, S_CU_TOKEN: idle_pair = {2{8'(CTX_CBF_CHROMA)}};
       S_CQT_SPLIT_DONE: idle_pair = !result_bin ? cu_issue_next : {2{(cur.ds_valid && !ds_ready) ? split_child : child_first}};
       S_CQT_APPLY: idle_pair = !cur.split ? cu_issue_next : {2{(cur.ds_valid && !ds_ready) ? split_child : child_first}};
       S_CQT_ADVANCE: idle_pair = {2{split_or_unit}};
-      S_CU_END: idle_pair = {2{split_following}};
+      S_CU_END: idle_pair = {2{following_coded ? split_following : following_first}};
       S_PU_REF1_DONE, S_PU_REF_BYPASS_DONE: idle_pair = {2{8'(CTX_MVD_GT0)}};
       S_MVD_COMPONENT, S_MVD_G1Y_DONE, S_MVD_SUFFIX_DONE: idle_pair = {2{8'(CTX_MVP_FLAG)}};
       S_PU_LIST: begin
