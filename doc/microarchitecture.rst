@@ -181,6 +181,65 @@ the standard's ctxIdx tables order them). A context is 7 bits,
 ``[6:1]`` pStateIdx and ``[0]`` valMps. A set is stored in five 256-bit
 words: context i in word i / 36 at bits ``[7k+6:7k]``, k = i mod 36.
 
+Decoder parsing steps
+~~~~~~~~~~~~~~~~~~~~~
+
+The decoder's parser issues at most one coder operation a cycle. When a
+regular bin fires, the parser forms its next step from its own registers for
+both values of the bin, and the decoded bin only selects one of the two (the
+fire path). The next operation is then issued in the bin's own cycle, and its
+context is read in that cycle through the index selected a cycle ahead. Where
+the next step needs a bypass result, a level or the walk of a quadtree, the
+parser takes a cycle of its own on the registered result, and the engine
+waits in it.
+
+===========================  ==============================================
+after                        issued on the fire path
+===========================  ==============================================
+split_transform_flag,        the next chroma or luma coded block flag, the
+cbf_cb, cbf_cr               first luma flag of an 8x8 node split into 4x4
+                             blocks
+cbf_luma                     the QP delta or the residual, or after a zero
+                             flag the next 4x4 luma block's flag
+cu_skip_flag                 merge_idx, or pred_mode_flag
+pred_mode_flag, part_mode    part_mode, prev_intra_luma_pred_flag or
+                             merge_flag
+prev_intra_luma_pred_flag    the next flag, or the mode bins of a CU that is
+                             not split into four
+intra_chroma_pred_mode       its two bypass bins
+transquant bypass flag       cu_skip_flag, part_mode or the intra flag
+abs_mvd_greater0/1_flag,     the next flag, the sign, or mvp_flag
+ref_idx, the mvd sign
+cu_qp_delta_abs prefix       the next prefix bin, its sign, or the transform
+                             unit when the delta is 0
+last position prefixes       the next prefix bin, the suffix, or the first
+                             scan position of the block
+coded_sub_block_flag,        as before, and after greater1 without greater2
+significance and greater1    the sign bins
+sign bins                    the prefix of the first remaining value
+===========================  ==============================================
+
+Some steps that act on a registered result also issue in their own cycle:
+the last position with its suffix, the first suffix of a remaining value or
+motion vector difference with its prefix, the next SAO offset bins, the
+transform unit after the QP delta's sign, the root transform split with the
+CU token or rqt_root_cbf, the next sub-block's flag with the end of a group,
+and the next coding quadtree node with the end of a coding unit. The read
+index that each of these selects a cycle ahead is the context of the bin
+after it, as far as the parser's registers give it, and a read that missed
+costs one cycle.
+
+The fire path covered the residual flags alone until the workload run
+measured 0.571 steps a cycle. A cycle account of that run (run coder_rate)
+gave 9,374 of its 28,704 cycles to parser cycles between syntax elements, so
+the fire path and the read-ahead were widened to the elements above. The
+workload then takes 24,895 cycles (0.658). The parser cycles that remain,
+the encoder's waits and the one-CTB limit of the rate feedback are listed in
+that run's record. Every new path starts at the parser's registers and meets
+the engine's result only at the existing select by the bin, or, as the sign
+and suffix steps already did, where bypass bins are shifted into a
+register, so the regular-bin path of the engine is unchanged.
+
 CU buffer
 ~~~~~~~~~
 
