@@ -229,8 +229,8 @@ index that each of these selects a cycle ahead is the context of the bin
 after it, as far as the parser's registers give it, and a read that missed
 costs one cycle.
 
-The fire path covered the residual flags alone until the workload run
-measured 0.571 steps a cycle. A cycle account of that run (run coder_rate)
+The fire path covered the residual flags and a few transform tree and
+coding unit flags until the workload run measured 0.571 steps a cycle. A cycle account of that run (run coder_rate)
 gave 9,374 of its 28,704 cycles to parser cycles between syntax elements, so
 the fire path and the read-ahead were widened to the elements above. The
 workload then takes 24,895 cycles (0.658). The parser cycles that remain,

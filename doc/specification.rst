@@ -133,8 +133,9 @@ decodes in one cycle. Between syntax elements the decoder's parser forms the
 step after a bin for both values of the bin, so that the next operation is
 issued in the bin's own cycle wherever that step does not need a bypass
 result, a level or the quadtree walk (Microarchitecture, Decoder parsing
-steps). This was widened from the residual flags to most syntax elements
-after the workload measured 0.571 steps a cycle, because a cycle account
+steps). This was widened from the residual flags and a few transform tree
+and coding unit flags to most syntax elements after the workload measured
+0.571 steps a cycle, because a cycle account
 showed a third of its cycles spent by the parser between elements. The
 workload now measures 0.658 (run coder_rate), which stays below the
 specification's 0.8.

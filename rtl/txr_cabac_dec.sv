@@ -1117,6 +1117,12 @@ module txr_cabac_dec
 
   assign qp_previous = cur.first_qg ? slice_qp : cur.last_qp;
 
+  // split_transform_flag of the CU's root is coded
+  logic tree_coded;
+
+  assign tree_coded = (cu_log2 <= log2_max_tb) && (cu_log2 > log2_min_tb) && !intra_split &&
+                      ((cur.cu_intra ? depth_intra : depth_inter) != 3'd0);
+
   // reference indices of the list in parse, and whether the prediction unit uses it
   logic [3:0] reference_count;
   logic       list_coded;
@@ -2994,12 +3000,6 @@ module txr_cabac_dec
   logic luma_sibling;
 
   assign luma_sibling = (cur.tl == 3'd4) && (cur.tz[1:0] != 2'd3) && !(qp_delta_enabled && !cur.qp_delta_coded && chroma_any);
-
-  // split_transform_flag of the CU's root is coded
-  logic tree_coded;
-
-  assign tree_coded = (cu_log2 <= log2_max_tb) && (cu_log2 > log2_min_tb) && !intra_split &&
-                      ((cur.cu_intra ? depth_intra : depth_inter) != 3'd0);
 
   // first coefficient after the signs, when its remaining value is coded
   logic [4:0] remaining_first;
