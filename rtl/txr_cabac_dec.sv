@@ -959,6 +959,8 @@ module txr_cabac_dec
   logic        engine_start;
   logic        start_due;
   logic        engine_flush;
+  logic        general_flush;
+  logic        general_start;
   logic        engine_rearm;
   logic        engine_flush_done;
 
@@ -1276,6 +1278,8 @@ module txr_cabac_dec
     logic [1:0]  num_pu;
 
     nxt = settled;
+    general_flush = 1'b0;
+    general_start = 1'b0;
     do_tu_luma = 1'b0;
     do_group_end = 1'b0;
     cu_log2_now = cu_log2;
@@ -2985,6 +2989,8 @@ module txr_cabac_dec
         end
       end
 
+      general_flush = (nxt.state == S_SWITCH) && !nxt.flushed;
+      general_start = (nxt.state == S_CTU_TAKE) && !nxt.engine_ready;
     end else if (engine_fire) begin
       nxt = fire_next[engine_bin];
       issue = fire_issue[engine_bin];
@@ -4353,8 +4359,10 @@ module txr_cabac_dec
       engine_flush <= 1'b0;
       start_due <= 1'b0;
     end else begin
-      engine_flush <= (nxt.state == S_SWITCH) && !nxt.flushed;
-      start_due <= (nxt.state == S_CTU_TAKE) && !nxt.engine_ready;
+      // No fire-path step enters or leaves these states, so with an operation pending the
+      // current state decides, and the fire path stays out of these registers.
+      engine_flush <= op_pending ? ((cur.state == S_SWITCH) && !cur.flushed) : general_flush;
+      start_due <= op_pending ? ((cur.state == S_CTU_TAKE) && !cur.engine_ready) : general_start;
     end
   end
 

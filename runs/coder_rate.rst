@@ -112,6 +112,11 @@ added, register to register:
   coded_sub_block_flag (``op_q``, ``op_ready``, ``context_index``);
 * ``cur`` through the prefix length and the suffix chunk to ``op_q``
   (remaining values, motion vector differences, SAO offsets);
+* ``cur`` and ``result_value`` through the transform unit start to ``op_q``
+  after the QP delta's sign, and ``cur`` through the root split condition to
+  ``op_q`` with the CU token and rqt_root_cbf;
+* ``cur`` through the next quadtree node's position, the picture bounds and
+  its split context to ``cur`` and ``op_q`` at the coding-unit end;
 * ``cur`` through the new read-ahead indices (first bin after the last
   position, the next node's split context and first CU bin) to
   ``read_index`` and ``context_index``;
@@ -151,3 +156,24 @@ pending decoder write one registered cycle late.
 
 Three groups of changes leave the rate at 0.658. It stays open against the
 specification's 0.8.
+
+Checks
+------
+
+On commit 82633d5 (the RTL of b421759 with the root split flag declared
+ahead of its use)::
+
+   taskset -c 8-14 signoff run signoff/argentite_txr.toml --only lock,design,bench,mutants,coverage -j 3 --out build/signoff-ci
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 11 s
+   PASS  bench        15 of 15 items passed, 264 s
+   PASS  coverage     3 of 3 items passed, 274 s
+   PASS  mutants      2 of 2 items passed, 1554 s
+
+Coverage is 96.0% of lines and 95.2% of branches. The mutants reach 26 of
+30 over all modules and 19 of 20 in control logic. One survivor is in the
+new read-ahead: a state bit stuck at 1 in the match of the chroma mode
+states in the prediction of the next context. A wrong prediction only costs
+a read cycle, and the testbench bounds no cycle count of a case, so no run
+catches it. It is listed as a weakness of the bench. ``make unit-tokens
+unit-tokens-cases`` passes, the bad accumulator case failing as it must.
