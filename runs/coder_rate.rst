@@ -24,7 +24,8 @@ also counted by parser state. The command is::
 It builds the bench with Verilator, runs ``+test=workload`` and prints the
 figures, the table and the 25 largest gap states, and fails when the run
 does not pass or prints no table. The window's sum equals the bench's
-``FIGURE cycles`` in every run below. The decoder fires 16,483 operations
+``FIGURE cycles`` in every run below, and the workload took the same
+24,895 cycles on 981f921. The decoder fires 16,483 operations
 for the 16,384 steps. A regular or terminate bin is one operation and one
 step, so the 99 more are bypass operations where the decoder splits a run
 that the model counts as one step.
@@ -126,11 +127,19 @@ added, register to register:
 * ``range_q`` to the bypass compares in place of a copy of it, and
   ``ctx_step_q`` to the encoder's init tables in place of a copy of it.
 
-A Yosys reading of the decoder with generic gates (``synth -flatten``,
-``abc -g``, ``ltp -noff``) gives a longest topological path of 65 gates on
-6859e2b and 63 after group 1 (52250b7). This is a count of gate levels
-without placement or cell delays, not a timing result. Placement was not run,
-so the placed WNS of -93.4 ps at SS is not re-measured.
+A Yosys reading of the decoder alone with generic gates (``synth -flatten``,
+``abc -g``, ``ltp -noff``) counts gate levels without cell delays or
+placement. It gives 65 levels on 6859e2b, to a table-lookup register, and
+between 61 and 71 on the commits above, the count moving by several levels
+between commits that do not touch the path. On b421759 and 981f921 the
+longest path (68 and 71 levels) starts at the residual scan cursor, passes
+the choice of the next coefficients and the end of the group, and ends at the
+decoder's start and flush registers through the parser's next state. The
+group end now also takes the next sub-block's step (52250b7), which adds a
+selection after that decision. Placement was not run, so the placed WNS of
+-93.4 ps at SS is not re-measured, and this path is the first to check in
+the next placed run. If it fails, taking the next sub-block back into a
+state of its own undoes the added selection at a cost of one cycle a group.
 
 What limits the rate
 --------------------
@@ -160,17 +169,19 @@ specification's 0.8.
 Checks
 ------
 
-On commit 82633d5 (the RTL of b421759 with the root split flag declared
-ahead of its use)::
+On commit 981f921, which has the RTL of b421759 with the root split flag
+declared ahead of its use and the flush and start registers decoded
+without the fire path::
 
-   taskset -c 8-14 signoff run signoff/argentite_txr.toml --only lock,design,bench,mutants,coverage -j 3 --out build/signoff-ci
+   taskset -c 8-14 signoff run signoff/argentite_txr.toml --only lock,design,bench,mutants,coverage -j 3 --out build/signoff-ci2
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  design       14 of 14 items passed, 11 s
-   PASS  bench        15 of 15 items passed, 264 s
-   PASS  coverage     3 of 3 items passed, 274 s
-   PASS  mutants      2 of 2 items passed, 1554 s
+   PASS  design       14 of 14 items passed, 25 s
+   PASS  bench        15 of 15 items passed, 589 s
+   PASS  coverage     3 of 3 items passed, 634 s
+   PASS  mutants      2 of 2 items passed, 1660 s
 
-Coverage is 96.0% of lines and 95.2% of branches. The mutants reach 26 of
+Coverage is 96.0% of lines and 95.2% of branches. The same run on 82633d5
+gave the same results. The mutants reach 26 of
 30 over all modules and 19 of 20 in control logic. One survivor is in the
 new read-ahead: a state bit stuck at 1 in the match of the chroma mode
 states in the prediction of the next context. A wrong prediction only costs
