@@ -180,9 +180,9 @@ without the fire path::
    PASS  coverage     3 of 3 items passed, 634 s
    PASS  mutants      2 of 2 items passed, 1660 s
 
-Coverage is 96.0% of lines and 95.2% of branches. The same run on 82633d5
-gave the same results. The mutants reach 26 of
-30 over all modules and 19 of 20 in control logic. One survivor is in the
+Coverage is 96.0% of lines and 95.2% of branches, and the mutants reach 26
+of 30 over all modules and 19 of 20 in control logic. The same run on
+82633d5 gave the same figures. One survivor is in the
 new read-ahead: a state bit stuck at 1 in the match of the chroma mode
 states in the prediction of the next context. A wrong prediction only costs
 a read cycle, and the testbench bounds no cycle count of a case, so no run
