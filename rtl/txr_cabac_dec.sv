@@ -118,7 +118,6 @@ module txr_cabac_dec
     S_CQT_ADVANCE,
     S_CU_BYPASS_DONE,
     S_CU_SKIP_DONE,
-    S_CU_PRED_MODE,
     S_CU_PRED_MODE_DONE,
     S_CU_PART0_DONE,
     S_CU_PART1_DONE,
@@ -148,7 +147,6 @@ module txr_cabac_dec
     S_MVD_G1Y_DONE,
     S_MVD_COMPONENT,
     S_MVD_PREFIX_DONE,
-    S_MVD_SUFFIX,
     S_MVD_SUFFIX_DONE,
     S_MVD_SIGN_DONE,
     S_PU_MVP_DONE,
@@ -176,8 +174,6 @@ module txr_cabac_dec
     S_RES_LAST_Y_DONE,
     S_RES_SUFFIX_X_DONE,
     S_RES_SUFFIX_Y_DONE,
-    S_RES_LAST,
-    S_RES_SB_START,
     S_RES_CSBF_DONE,
     S_RES_SIG,
     S_RES_SIG_DONE,
@@ -963,6 +959,8 @@ module txr_cabac_dec
   logic        engine_start;
   logic        start_due;
   logic        engine_flush;
+  logic        general_flush;
+  logic        general_start;
   logic        engine_rearm;
   logic        engine_flush_done;
 
@@ -1071,6 +1069,13 @@ module txr_cabac_dec
   logic [1:0]  pb_index;
   logic        right;
   logic        below;
+  // the quadtree node after a coding unit, with the depths and skip flags that the unit writes
+  logic [1:0]  level_following;
+  logic [7:0]  split_following;
+  logic        following_visit;
+  logic        tu_last;
+  logic        following_coded;
+  logic [7:0]  following_first;
   parse_t      settled;
   parse_t      fire_next [2];
   logic [1:0]  fire_issue;
@@ -1113,6 +1118,19 @@ module txr_cabac_dec
   end
 
   assign qp_previous = cur.first_qg ? slice_qp : cur.last_qp;
+
+  // split_transform_flag of the CU's root is coded
+  logic tree_coded;
+
+  assign tree_coded = (cu_log2 <= log2_max_tb) && (cu_log2 > log2_min_tb) && !intra_split &&
+                      ((cur.cu_intra ? depth_intra : depth_inter) != 3'd0);
+
+  // reference indices of the list in parse, and whether the prediction unit uses it
+  logic [3:0] reference_count;
+  logic       list_coded;
+
+  assign reference_count = cur.list ? num_ref_l1 : num_ref_l0;
+  assign list_coded = cur.list ? (cur.inter_dir != PRED_L0) : (cur.inter_dir != PRED_L1);
 
   always_comb begin
     logic signed [7:0] sum;
@@ -1195,7 +1213,6 @@ module txr_cabac_dec
     logic [6:0]  z_next;
     logic [8:0]  tz_next;
     logic [8:0]  cu_end4;
-    logic        coded;
     logic [1:0]  increment;
     logic [4:0]  ones;
     logic        stopped;
@@ -1205,9 +1222,6 @@ module txr_cabac_dec
     logic        negative;
     logic        parity_next;
     logic [3:0]  position;
-    logic [4:0]  last_x;
-    logic [4:0]  last_y;
-    logic [4:0]  swap;
     logic [3:0]  chroma_x4;
     logic [3:0]  chroma_y4;
     logic        flag_cb;
@@ -1253,7 +1267,6 @@ module txr_cabac_dec
     logic [1:0]  chroma_step;
     logic        ts_cb_now;
     logic        ts_cr_now;
-    logic [3:0]  prefix_y_now;
     logic        do_cu_begin;
     logic        do_cu_skip;
     logic        do_cbf_cb;
@@ -1263,10 +1276,10 @@ module txr_cabac_dec
     logic [2:0]  start_log2;
     logic [1:0]  scan;
     logic [1:0]  num_pu;
-    logic        lists_used;
-    logic [3:0]  num_ref;
 
     nxt = settled;
+    general_flush = 1'b0;
+    general_start = 1'b0;
     do_tu_luma = 1'b0;
     do_group_end = 1'b0;
     cu_log2_now = cu_log2;
@@ -1303,7 +1316,6 @@ module txr_cabac_dec
     chroma_step = 2'd0;
     ts_cb_now = 1'b0;
     ts_cr_now = 1'b0;
-    prefix_y_now = 4'(cur.count + {4'd0, result_bin});
     do_cu_begin = 1'b0;
     do_cu_skip = 1'b0;
     do_cbf_cb = 1'b0;
@@ -1335,8 +1347,6 @@ module txr_cabac_dec
     tz_next = {1'b0, cur.tz} + (9'd1 << (2 * (3'd4 - cur.tl)));
     cu_end4 = {1'b0, cur.cu_z, 2'b00} + (9'd256 >> (2 * cur.cu_level));
     num_pu = (cur.cu_part == PART_2NX2N) ? 2'd0 : ((cur.cu_part == PART_NXN) ? 2'd3 : 2'd1);
-    num_ref = cur.list ? num_ref_l1 : num_ref_l0;
-    lists_used = cur.list ? (cur.inter_dir != PRED_L0) : (cur.inter_dir != PRED_L1);
 
     if (!op_pending) begin
       case (cur.state)
@@ -1590,14 +1600,14 @@ module txr_cabac_dec
             nxt.sao_nonzero[cur.sao_index[1:0]] = (cur.count + ones) != 5'd0;
             nxt.count = 5'd0;
             nxt.sao_index = cur.sao_index + 3'd1;
-            if (cur.sao_index == 3'd3) begin
-              nxt.sao_index = 3'd0;
-              nxt.state = (cur.sao_type == 2'd1) ? S_SAO_SIGN : S_SAO_BAND;
-            end else begin
-              nxt.state = S_SAO_OFFSET;
-            end
+          end
+          if ((stopped || (cur.count + ones == 5'd7)) && (cur.sao_index == 3'd3)) begin
+            nxt.sao_index = 3'd0;
+            nxt.state = (cur.sao_type == 2'd1) ? S_SAO_SIGN : S_SAO_BAND;
           end else begin
-            nxt.state = S_SAO_OFFSET;
+            issue = 1'b1;
+            issue_op = bypass_op(chunk(room, 5'd7 - nxt.count), 1'b1, 1'b1,
+                                 (nxt.count + {2'd0, chunk(room, 5'd7 - nxt.count)}) == 5'd7, 1'b1);
           end
         end
 
@@ -1694,47 +1704,6 @@ module txr_cabac_dec
         S_CU_BYPASS_DONE: begin
           nxt.cu_bypass = result_bin;
           do_cu_skip = 1'b1;
-        end
-
-        S_CU_SKIP_DONE: begin
-          if (result_bin) begin
-            nxt.cu_skip = 1'b1;
-            nxt.cu_merge = 1'b1;
-            if (max_merge > 3'd1) begin
-              do_merge_index = 1'b1;
-            end else begin
-              nxt.state = S_CU_TOKEN;
-            end
-          end else begin
-            nxt.state = S_CU_PRED_MODE;
-          end
-        end
-
-        S_CU_PRED_MODE: begin
-          issue = 1'b1;
-          issue_op = regular_op(8'(CTX_PRED_MODE), 1'b1);
-          nxt.state = S_CU_PRED_MODE_DONE;
-        end
-
-        S_CU_PRED_MODE_DONE: begin
-          nxt.cu_intra = result_bin;
-          do_cu_part = 1'b1;
-          intra_now = result_bin;
-        end
-
-        S_CU_PART0_DONE: begin
-          if (result_bin) begin
-            nxt.cu_part = PART_2NX2N;
-            do_intra_flag = cur.cu_intra;
-            do_pu_start = !cur.cu_intra;
-          end else if (cur.cu_intra) begin
-            nxt.cu_part = PART_NXN;
-            do_intra_flag = 1'b1;
-          end else begin
-            issue = 1'b1;
-            issue_op = regular_op(8'(CTX_PART_MODE + 1), 1'b1);
-            nxt.state = S_CU_PART1_DONE;
-          end
         end
 
         S_CU_PART1_DONE: begin
@@ -1836,15 +1805,10 @@ module txr_cabac_dec
           end
         end
 
+        // a chroma mode bin of 1 goes on to its two bypass bins on the fire path
         S_INTRA_CHROMA0_DONE: begin
-          if (!result_bin) begin
-            nxt.chroma_choice = 3'd4;
-            do_cu_token = 1'b1;
-          end else begin
-            issue = 1'b1;
-            issue_op = bypass_op(3'd2, 1'b0, 1'b1, 1'b1, 1'b0);
-            nxt.state = S_INTRA_CHROMA1_DONE;
-          end
+          nxt.chroma_choice = 3'd4;
+          do_cu_token = 1'b1;
         end
 
         S_INTRA_CHROMA1_DONE: begin
@@ -1913,8 +1877,8 @@ module txr_cabac_dec
 
         S_PU_LIST: begin
           nxt.count = 5'd0;
-          if (lists_used) begin
-            if (num_ref != 4'd0) begin
+          if (list_coded) begin
+            if (reference_count != 4'd0) begin
               issue = 1'b1;
               issue_op = regular_op(8'(CTX_REF_IDX), 1'b1);
               nxt.state = S_PU_REF0_DONE;
@@ -1928,36 +1892,26 @@ module txr_cabac_dec
           end
         end
 
-        S_PU_REF0_DONE: begin
-          if (!result_bin || (num_ref == 4'd1)) begin
-            nxt.state = S_PU_MVD;
-          end else begin
-            issue = 1'b1;
-            issue_op = regular_op(8'(CTX_REF_IDX + 1), 1'b1);
-            nxt.state = S_PU_REF1_DONE;
-          end
-        end
-
         S_PU_REF1_DONE: begin
-          if (!result_bin || (num_ref == 4'd2)) begin
+          if (!result_bin || (reference_count == 4'd2)) begin
             nxt.state = S_PU_MVD;
           end else begin
             nxt.count = 5'd2;
             issue = 1'b1;
-            issue_op = bypass_op(chunk(room, {1'b0, num_ref} - 5'd2), 1'b1, 1'b1,
-                                 (5'd2 + {2'd0, chunk(room, {1'b0, num_ref} - 5'd2)}) == {1'b0, num_ref}, 1'b1);
+            issue_op = bypass_op(chunk(room, {1'b0, reference_count} - 5'd2), 1'b1, 1'b1,
+                                 (5'd2 + {2'd0, chunk(room, {1'b0, reference_count} - 5'd2)}) == {1'b0, reference_count}, 1'b1);
             nxt.state = S_PU_REF_BYPASS_DONE;
           end
         end
 
         S_PU_REF_BYPASS_DONE: begin
           nxt.count = cur.count + ones;
-          if (stopped || (cur.count + ones == {1'b0, num_ref})) begin
+          if (stopped || (cur.count + ones == {1'b0, reference_count})) begin
             nxt.state = S_PU_MVD;
           end else begin
             issue = 1'b1;
-            issue_op = bypass_op(chunk(room, {1'b0, num_ref} - cur.count - ones), 1'b1, 1'b1,
-                                 (cur.count + ones + {2'd0, chunk(room, {1'b0, num_ref} - cur.count - ones)}) == {1'b0, num_ref},
+            issue_op = bypass_op(chunk(room, {1'b0, reference_count} - cur.count - ones), 1'b1, 1'b1,
+                                 (cur.count + ones + {2'd0, chunk(room, {1'b0, reference_count} - cur.count - ones)}) == {1'b0, reference_count},
                                  1'b1);
           end
         end
@@ -1969,42 +1923,6 @@ module txr_cabac_dec
             issue = 1'b1;
             issue_op = regular_op(8'(CTX_MVD_GT0), 1'b1);
             nxt.state = S_MVD_G0X_DONE;
-          end
-        end
-
-        S_MVD_G0X_DONE: begin
-          nxt.mvd_g0x = result_bin;
-          nxt.mvd_g1x = 1'b0;
-          nxt.mvd_g1y = 1'b0;
-          issue = 1'b1;
-          issue_op = regular_op(8'(CTX_MVD_GT0), 1'b1);
-          nxt.state = S_MVD_G0Y_DONE;
-        end
-
-        S_MVD_G0Y_DONE: begin
-          nxt.mvd_g0y = result_bin;
-          nxt.mvd_component = 1'b0;
-          if (cur.mvd_g0x) begin
-            issue = 1'b1;
-            issue_op = regular_op(8'(CTX_MVD_GT1), 1'b1);
-            nxt.state = S_MVD_G1X_DONE;
-          end else if (result_bin) begin
-            issue = 1'b1;
-            issue_op = regular_op(8'(CTX_MVD_GT1), 1'b1);
-            nxt.state = S_MVD_G1Y_DONE;
-          end else begin
-            nxt.state = S_PU_MVP;
-          end
-        end
-
-        S_MVD_G1X_DONE: begin
-          nxt.mvd_g1x = result_bin;
-          if (cur.mvd_g0y) begin
-            issue = 1'b1;
-            issue_op = regular_op(8'(CTX_MVD_GT1), 1'b1);
-            nxt.state = S_MVD_G1Y_DONE;
-          end else begin
-            nxt.state = S_MVD_COMPONENT;
           end
         end
 
@@ -2032,21 +1950,19 @@ module txr_cabac_dec
           end
         end
 
+        // the suffix bins follow the prefix's last result at once
         S_MVD_PREFIX_DONE: begin
           nxt.count = cur.count + ones;
           if (stopped) begin
             nxt.remaining = cur.count + ones;
-            nxt.state = S_MVD_SUFFIX;
+            issue = 1'b1;
+            issue_op = bypass_op(chunk(room, cur.count + ones), 1'b0, 1'b1,
+                                 {2'd0, chunk(room, cur.count + ones)} == cur.count + ones, 1'b0);
+            nxt.state = S_MVD_SUFFIX_DONE;
           end else begin
             issue = 1'b1;
             issue_op = bypass_op(room, 1'b1, 1'b1, 1'b0, 1'b0);
           end
-        end
-
-        S_MVD_SUFFIX: begin
-          issue = 1'b1;
-          issue_op = bypass_op(chunk(room, cur.remaining), 1'b0, 1'b1, {2'd0, chunk(room, cur.remaining)} == cur.remaining, 1'b0);
-          nxt.state = S_MVD_SUFFIX_DONE;
         end
 
         S_MVD_SUFFIX_DONE: begin
@@ -2056,16 +1972,10 @@ module txr_cabac_dec
             issue_op = bypass_op(3'd1, 1'b0, 1'b1, 1'b1, 1'b0);
             nxt.state = S_MVD_SIGN_DONE;
           end else begin
-            nxt.state = S_MVD_SUFFIX;
-          end
-        end
-
-        S_MVD_SIGN_DONE: begin
-          if (!cur.mvd_component) begin
-            nxt.mvd_component = 1'b1;
-            nxt.state = S_MVD_COMPONENT;
-          end else begin
-            nxt.state = S_PU_MVP;
+            issue = 1'b1;
+            issue_op = bypass_op(chunk(room, cur.remaining - {2'd0, result_taken}), 1'b0, 1'b1,
+                                 {2'd0, chunk(room, cur.remaining - {2'd0, result_taken})} ==
+                                 cur.remaining - {2'd0, result_taken}, 1'b0);
           end
         end
 
@@ -2096,21 +2006,19 @@ module txr_cabac_dec
         S_CU_ROOT_DONE: begin
           nxt.cu_tree = result_bin;
           nxt.state = result_bin ? S_TT_VISIT : S_CU_END;
+          if (result_bin && tree_coded) begin
+            issue = 1'b1;
+            issue_op = regular_op(8'(CTX_SPLIT_TF) + 8'(3'd5 - cu_log2), 1'b0);
+            nxt.state = S_TT_SPLIT_DONE;
+          end
         end
 
+        // a coded root split is issued with the CU token or rqt_root_cbf, so this root has none
         S_TT_VISIT: begin
-          coded = (t_log2 <= log2_max_tb) && (t_log2 > log2_min_tb) && (t_depth < cur.max_trafo_depth) &&
-                  !(intra_split && (t_depth == 3'd0));
-          if (coded) begin
-            issue = 1'b1;
-            issue_op = regular_op(8'(CTX_SPLIT_TF) + 8'(3'd5 - t_log2), 1'b0);
-            nxt.state = S_TT_SPLIT_DONE;
-          end else begin
-            tsplit_now = (t_log2 > log2_max_tb) || (intra_split && (t_depth == 3'd0)) ||
-                         ((depth_inter == 3'd0) && !cur.cu_intra && (cur.cu_part != PART_2NX2N) && (t_depth == 3'd0));
-            nxt.tsplit = tsplit_now;
-            do_cbf_cb = 1'b1;
-          end
+          tsplit_now = (t_log2 > log2_max_tb) || (intra_split && (t_depth == 3'd0)) ||
+                       ((depth_inter == 3'd0) && !cur.cu_intra && (cur.cu_part != PART_2NX2N) && (t_depth == 3'd0));
+          nxt.tsplit = tsplit_now;
+          do_cbf_cb = 1'b1;
         end
 
         S_TT_SPLIT_DONE: begin
@@ -2150,23 +2058,6 @@ module txr_cabac_dec
         end
 
         // transform unit and QP delta
-        S_QP_PREFIX_DONE: begin
-          if (result_bin) begin
-            nxt.count = cur.count + 5'd1;
-            issue = 1'b1;
-            if (cur.count == 5'd4) begin
-              nxt.remaining = 5'd0;
-              issue_op = bypass_op(3'd4, 1'b1, 1'b0, 1'b0, 1'b0);
-              nxt.state = S_QP_SUFFIX_PREFIX_DONE;
-            end else begin
-              issue_op = regular_op(8'(CTX_QP_DELTA + 1), 1'b0);
-            end
-          end else begin
-            nxt.base_level = {11'd0, cur.count};
-            nxt.state = S_QP_SIGN;
-          end
-        end
-
         S_QP_SUFFIX_PREFIX_DONE: begin
           nxt.remaining = cur.remaining + ones;
           nxt.suffix_value = 20'd0;
@@ -2212,6 +2103,8 @@ module txr_cabac_dec
           nxt.qp_delta = result_value[0] ? 7'(-cur.base_level[6:0]) : cur.base_level[6:0];
           nxt.qp_delta_coded = 1'b1;
           nxt.state = S_TU_LUMA;
+          do_tu_luma = 1'b1;
+          cbf_luma_now = cur.cbf_luma;
         end
 
         S_TU_LUMA: begin
@@ -2253,34 +2146,25 @@ module txr_cabac_dec
                 end
               end
             end
+            // The next node is visited here when it is in the picture, so that a node of the
+            // minimum size starts its coding unit in the next cycle.
             nxt.state = S_CQT_ADVANCE;
-          end
-        end
-
-        // residual coding
-        S_RES_LAST_Y_DONE: begin
-          if (result_bin && (cur.count + 5'd1 != {1'b0, cur.rlog2, 1'b0} - 5'd1)) begin
-            nxt.count = cur.count + 5'd1;
-            issue = 1'b1;
-            issue_op = regular_op(8'(CTX_LAST_Y) + last_increment(cur.rlog2, cur.rcidx, cur.count + 5'd1), 1'b0);
-          end else begin
-            nxt.prefix_y = prefix_y_now;
-            nxt.suffix_x = 3'd0;
-            nxt.suffix_y = 3'd0;
-            if (cur.prefix_x > 4'd3) begin
-              issue = 1'b1;
-              issue_op = bypass_op(3'(cur.prefix_x[3:1] - 3'd1), 1'b0, 1'b0, 1'b0, 1'b0);
-              nxt.state = S_RES_SUFFIX_X_DONE;
-            end else if (prefix_y_now > 4'd3) begin
-              issue = 1'b1;
-              issue_op = bypass_op(3'(prefix_y_now[3:1] - 3'd1), 1'b0, 1'b0, 1'b0, 1'b0);
-              nxt.state = S_RES_SUFFIX_Y_DONE;
-            end else begin
-              nxt.state = S_RES_LAST;
+            if (following_visit) begin
+              nxt.z = z_next[5:0];
+              nxt.level = level_following;
+              if (following_coded) begin
+                issue = 1'b1;
+                issue_op = regular_op(split_following, 1'b1);
+                nxt.state = S_CQT_SPLIT_DONE;
+              end else begin
+                nxt.split = 3'd6 - {1'b0, level_following} > log2_min_cb;
+                nxt.state = S_CQT_APPLY;
+              end
             end
           end
         end
 
+        // residual coding
         S_RES_SUFFIX_X_DONE: begin
           nxt.suffix_x = result_value[2:0];
           if (cur.prefix_y > 4'd3) begin
@@ -2288,49 +2172,13 @@ module txr_cabac_dec
             issue_op = bypass_op(3'(cur.prefix_y[3:1] - 3'd1), 1'b0, 1'b0, 1'b0, 1'b0);
             nxt.state = S_RES_SUFFIX_Y_DONE;
           end else begin
-            nxt.state = S_RES_LAST;
+            nxt = last_found(nxt, cur.prefix_x, result_value[2:0], cur.prefix_y, 3'd0);
           end
         end
 
         S_RES_SUFFIX_Y_DONE: begin
           nxt.suffix_y = result_value[2:0];
-          nxt.state = S_RES_LAST;
-        end
-
-        S_RES_LAST: begin
-          last_x = last_position(cur.prefix_x, cur.suffix_x);
-          last_y = last_position(cur.prefix_y, cur.suffix_y);
-          if (cur.rscan == 2'd2) begin
-            swap = last_x;
-            last_x = last_y;
-            last_y = swap;
-          end
-          nxt.sb = block_index(cur.rscan, grid_log2, last_x[4:2], last_y[4:2]);
-          nxt.sig = 16'd0;
-          nxt.g1 = 16'd0;
-          nxt.g2 = 1'b0;
-          nxt.infer_dc = 1'b0;
-          nxt.csbf[{last_y[4:2], last_x[4:2]}] = 1'b1;
-          nxt.sig[group_index(cur.rscan, last_x[1:0], last_y[1:0])] = 1'b1;
-          nxt.n = group_index(cur.rscan, last_x[1:0], last_y[1:0]) - 4'd1;
-          nxt.state = (group_index(cur.rscan, last_x[1:0], last_y[1:0]) == 4'd0) ? S_RES_G1_BEGIN : S_RES_SIG;
-        end
-
-        S_RES_SB_START: begin
-          nxt.sig = 16'd0;
-          nxt.g1 = 16'd0;
-          nxt.g2 = 1'b0;
-          nxt.infer_dc = 1'b0;
-          if (cur.sb != 6'd0) begin
-            issue = 1'b1;
-            issue_op = regular_op(8'(CTX_CSBF) + {6'd0, cur.rcidx != 2'd0, right || below}, 1'b0);
-            nxt.n = 4'd0;
-            nxt.state = S_RES_CSBF_DONE;
-          end else begin
-            nxt.csbf[{ys, xs}] = 1'b1;
-            nxt.n = 4'd15;
-            nxt.state = S_RES_SIG;
-          end
+          nxt = last_found(nxt, cur.prefix_x, cur.suffix_x, cur.prefix_y, result_value[2:0]);
         end
 
         S_RES_SIG: begin
@@ -2518,31 +2366,37 @@ module txr_cabac_dec
           // The prefix part of the remaining value is folded in here: a short prefix becomes the
           // top bits of the suffix value, a long one a leading 1 above the suffix bits plus
           // 2 << rice on the base level, so the final sum has a single carry chain.
+          // The first suffix bins are issued here, and a value without suffix goes to its commit.
           if (stopped || (cur.prefix_u + ones >= 5'd28)) begin
             if (cur.prefix_u + ones < 5'd4) begin
               nxt.suffix_bits = {2'd0, cur.rice};
               nxt.suffix_value = {15'd0, 5'(cur.prefix_u + ones)};
+              if (cur.rice == 3'd0) begin
+                nxt.base_level = cur.base_level + {11'd0, 5'(cur.prefix_u + ones)};
+                nxt.state = S_RES_COMMIT;
+              end else begin
+                issue = 1'b1;
+                issue_op = bypass_op(chunk(3'd4, {2'd0, cur.rice}), 1'b0, 1'b0, 1'b0, 1'b0);
+                nxt.state = S_RES_SUFFIX_DONE;
+              end
             end else begin
               nxt.suffix_bits = cur.prefix_u + ones - 5'd3 + {2'd0, cur.rice};
               nxt.suffix_value = 20'd1;
               nxt.base_level = 16'(cur.base_level + (16'd2 << cur.rice));
+              issue = 1'b1;
+              issue_op = bypass_op(chunk(3'd4, cur.prefix_u + ones - 5'd3 + {2'd0, cur.rice}), 1'b0, 1'b0, 1'b0, 1'b0);
+              nxt.state = S_RES_SUFFIX_DONE;
             end
-            nxt.state = S_RES_SUFFIX;
           end else begin
             issue = 1'b1;
             issue_op = bypass_op(3'd4, 1'b1, 1'b0, 1'b0, 1'b0);
           end
         end
 
+        // the suffix bins are issued on the fire path, so this state only adds the value
         S_RES_SUFFIX: begin
-          if (cur.suffix_bits == 5'd0) begin
-            nxt.base_level = cur.base_level + cur.suffix_value[15:0];
-            nxt.state = S_RES_COMMIT;
-          end else begin
-            issue = 1'b1;
-            issue_op = bypass_op(chunk(3'd4, cur.suffix_bits), 1'b0, 1'b0, 1'b0, 1'b0);
-            nxt.state = S_RES_SUFFIX_DONE;
-          end
+          nxt.base_level = cur.base_level + cur.suffix_value[15:0];
+          nxt.state = S_RES_COMMIT;
         end
 
         // the level of a coefficient with a remaining value, a cycle after its magnitude
@@ -2881,6 +2735,11 @@ module txr_cabac_dec
             end else begin
               nxt.cu_tree = 1'b1;
               nxt.state = S_TT_VISIT;
+              if (tree_coded) begin
+                issue = 1'b1;
+                issue_op = regular_op(8'(CTX_SPLIT_TF) + 8'(3'd5 - cu_log2), 1'b0);
+                nxt.state = S_TT_SPLIT_DONE;
+              end
             end
           end
         end else begin
@@ -2931,8 +2790,7 @@ module txr_cabac_dec
         if (cur.sb == 6'd0) begin
           nxt.state = S_RES_END;
         end else begin
-          nxt.sb = cur.sb - 6'd1;
-          nxt.state = S_RES_SB_START;
+          do_sb_next = 1'b1;
         end
       end
 
@@ -3131,6 +2989,8 @@ module txr_cabac_dec
         end
       end
 
+      general_flush = (nxt.state == S_SWITCH) && !nxt.flushed;
+      general_start = (nxt.state == S_CTU_TAKE) && !nxt.engine_ready;
     end else if (engine_fire) begin
       nxt = fire_next[engine_bin];
       issue = fire_issue[engine_bin];
@@ -3141,9 +3001,64 @@ module txr_cabac_dec
   // The next bin is issued while this one decodes when its context does not depend on this
   // bin, and a failed guess falls back to the states above. The step is formed for both
   // values of the bin, so that the decoded bin only selects between them.
-  always_comb begin
-    logic fire_bin;
+  // A 4x4 luma block other than the last of its split has no chroma flags and no QP delta after
+  // a zero cbf_luma, so the next block's cbf_luma follows.
+  logic luma_sibling;
 
+  assign luma_sibling = (cur.tl == 3'd4) && (cur.tz[1:0] != 2'd3) && !(qp_delta_enabled && !cur.qp_delta_coded && chroma_any);
+
+  // first coefficient after the signs, when its remaining value is coded
+  logic [4:0] remaining_first;
+  logic [3:0] remaining_base;
+  logic       remaining_due;
+
+  always_comb begin
+    remaining_first = highest_below(cur.sig, cur.cursor);
+    remaining_base = 4'd1 + {3'd0, cur.g1[remaining_first[3:0]]} +
+                     {3'd0, cur.g1_any && (remaining_first[3:0] == cur.last_g1) && cur.g2};
+    if (cur.num_sig < 5'd8) begin
+      remaining_due = remaining_first[4] &&
+                      (remaining_base == ((cur.g1_any && (remaining_first[3:0] == cur.last_g1)) ? 4'd3 : 4'd2));
+    end else begin
+      remaining_due = remaining_first[4] && (remaining_base == 4'd1);
+    end
+  end
+
+  // last significant position from the prefixes and suffixes, and the first group to scan
+  function automatic parse_t last_found(input parse_t state, input logic [3:0] prefix_x, input logic [2:0] suffix_x,
+                                        input logic [3:0] prefix_y, input logic [2:0] suffix_y);
+    parse_t     found;
+    logic [4:0] last_x;
+    logic [4:0] last_y;
+    logic [4:0] swap;
+    logic [3:0] index;
+
+    found = state;
+    last_x = last_position(prefix_x, suffix_x);
+    last_y = last_position(prefix_y, suffix_y);
+    if (state.rscan == 2'd2) begin
+      swap = last_x;
+      last_x = last_y;
+      last_y = swap;
+    end
+    index = group_index(state.rscan, last_x[1:0], last_y[1:0]);
+    found.sb = block_index(state.rscan, 2'(state.rlog2 - 3'd2), last_x[4:2], last_y[4:2]);
+    found.sig = 16'd0;
+    found.g1 = 16'd0;
+    found.g2 = 1'b0;
+    found.infer_dc = 1'b0;
+    found.csbf[{last_y[4:2], last_x[4:2]}] = 1'b1;
+    found.sig[index] = 1'b1;
+    found.n = index - 4'd1;
+    found.state = (index == 4'd0) ? S_RES_G1_BEGIN : S_RES_SIG;
+    return found;
+  endfunction
+
+  always_comb begin
+    logic       fire_bin;
+    logic [3:0] prefix_y;
+
+    prefix_y = 4'd0;
     for (int b = 0; b < 2; b++) begin
       fire_bin = 1'(b);
       fire_next[b] = settled;
@@ -3227,7 +3142,7 @@ module txr_cabac_dec
           fire_next[b].cbf_cr[t_depth] = fire_bin;
           fire_next[b].state = S_TT_NODE;
           fire_op[b] = regular_op(8'(CTX_CBF_LUMA) + {7'd0, t_depth == 3'd0}, 1'b0);
-          if (!cur.tsplit && (cur.cu_intra || (t_depth != 3'd0) || cur.cbf_cb[t_depth]) &&
+          if (!cur.tsplit && (cur.cu_intra || (t_depth != 3'd0) || cur.cbf_cb[t_depth] || fire_bin) &&
               ((cur.tl == 3'd4) || !cur.ds_valid || ds_ready)) begin
             if (cur.tl != 3'd4) begin
               fire_next[b].ds_valid = 1'b1;
@@ -3240,13 +3155,40 @@ module txr_cabac_dec
             end
             fire_issue[b] = 1'b1;
             fire_next[b].state = S_TT_CBF_LUMA_DONE;
+          end else if (cur.tsplit && (t_log2 == 3'd3) && (!cur.ds_valid || ds_ready)) begin
+            // an 8x8 node split into 4x4 blocks, whose first luma flag follows
+            fire_next[b].ds_valid = 1'b1;
+            fire_next[b].ds_kind = DS_NODE;
+            fire_next[b].ds_index = {1'b0, node_index(cur.tl[1:0], tx4[3:1], ty4[3:1])};
+            fire_next[b].ds_data = {30'd0, t_depth == 3'd0, 1'b1};
+            if (t_depth == 3'd0) begin
+              fire_next[b].tt_split0 = 1'b1;
+            end
+            fire_next[b].tl = 3'd4;
+            fire_next[b].tsplit = 1'b0;
+            fire_next[b].cbf_cb[t_depth + 3'd1] = 1'b0;
+            fire_next[b].cbf_cr[t_depth + 3'd1] = 1'b0;
+            fire_issue[b] = 1'b1;
+            fire_op[b] = regular_op(8'(CTX_CBF_LUMA), 1'b0);
+            fire_next[b].state = S_TT_CBF_LUMA_DONE;
           end
         end
 
         // the luma flag is guessed set, so its residual or the QP delta starts at once
         S_TT_CBF_LUMA_DONE: begin
           fire_next[b].cbf_luma = fire_bin;
-          if (qp_delta_enabled && !cur.qp_delta_coded) begin
+          if (!fire_bin && luma_sibling) begin
+            fire_next[b].count = 5'd0;
+            fire_next[b].step = 4'd0;
+            fire_next[b].ts_cb = 1'b0;
+            fire_next[b].ts_cr = 1'b0;
+            fire_next[b].tz = cur.tz + 8'd1;
+            fire_next[b].tsplit = 1'b0;
+            fire_next[b].cbf_cb[t_depth] = 1'b0;
+            fire_next[b].cbf_cr[t_depth] = 1'b0;
+            fire_issue[b] = 1'b1;
+            fire_op[b] = regular_op(8'(CTX_CBF_LUMA), 1'b0);
+          end else if (qp_delta_enabled && !cur.qp_delta_coded) begin
             fire_op[b] = regular_op(8'(CTX_QP_DELTA), 1'b0);
             if (fire_bin || chroma_any) begin
               fire_issue[b] = 1'b1;
@@ -3331,7 +3273,21 @@ module txr_cabac_dec
               fire_issue[b] = 1'b1;
               fire_next[b].state = S_RES_G2_DONE;
             end else begin
-              fire_next[b].state = S_RES_SIGNS;
+              fire_next[b].sign_hidden = sign_hidden_now;
+              fire_next[b].sign_index = sign_total;
+              fire_next[b].sign_stream = 16'd0;
+              fire_next[b].cursor = 5'd16;
+              fire_next[b].num_sig = 5'd0;
+              fire_next[b].rice = 3'd0;
+              fire_next[b].parity = 1'b0;
+              if (sign_total == 5'd0) begin
+                fire_next[b].state = S_RES_REMAINING;
+              end else begin
+                fire_issue[b] = 1'b1;
+                fire_op[b] = bypass_op(chunk(3'd4, sign_total), 1'b0, 1'b0, 1'b0, 1'b0);
+                fire_next[b].remaining = sign_total - {2'd0, chunk(3'd4, sign_total)};
+                fire_next[b].state = S_RES_SIGNS_DONE;
+              end
             end
           end else begin
             fire_op[b] = regular_op(8'(CTX_GT1) + {3'd0, cur.rcidx != 2'd0, cur.ctx_set, c1_after_zero}, 1'b0);
@@ -3375,13 +3331,34 @@ module txr_cabac_dec
               fire_next[b].remaining = 5'd0;
               fire_next[b].state = S_QP_SUFFIX_PREFIX_DONE;
             end
+          end else if (cur.count == 5'd0) begin
+            fire_next[b].base_level = 16'd0;
+            fire_next[b].qp_delta = 7'd0;
+            fire_next[b].qp_delta_coded = 1'b1;
+            fire_next[b].state = S_TU_LUMA;
+          end else begin
+            fire_next[b].base_level = {11'd0, cur.count};
+            fire_issue[b] = 1'b1;
+            fire_op[b] = bypass_op(3'd1, 1'b0, 1'b0, 1'b0, 1'b0);
+            fire_next[b].state = S_QP_SIGN_DONE;
           end
         end
 
         S_INTRA_FLAG_DONE: begin
           fire_next[b].pb_flags[cur.pb] = fire_bin;
           fire_op[b] = regular_op(8'(CTX_PREV_INTRA), 1'b1);
-          if (cur.pb == (intra_split ? 2'd3 : 2'd0)) begin
+          if (!intra_split) begin
+            fire_next[b].count = 5'd0;
+            fire_next[b].value = 5'd0;
+            fire_issue[b] = 1'b1;
+            if (fire_bin) begin
+              fire_op[b] = bypass_op(3'd2, 1'b1, 1'b1, 1'b1, 1'b1);
+              fire_next[b].state = S_INTRA_MPM_DONE;
+            end else begin
+              fire_op[b] = bypass_op(3'd4, 1'b0, 1'b1, 1'b0, 1'b0);
+              fire_next[b].state = S_INTRA_REMAINDER_DONE;
+            end
+          end else if (cur.pb == 2'd3) begin
             fire_next[b].pb = 2'd0;
             fire_next[b].state = S_INTRA_MODE;
           end else begin
@@ -3390,9 +3367,143 @@ module txr_cabac_dec
           end
         end
 
+        S_PU_REF0_DONE: begin
+          fire_issue[b] = 1'b1;
+          fire_op[b] = regular_op(8'(CTX_MVD_GT0), 1'b1);
+          fire_next[b].state = S_MVD_G0X_DONE;
+          if (fire_bin && (reference_count != 4'd1)) begin
+            fire_op[b] = regular_op(8'(CTX_REF_IDX + 1), 1'b1);
+            fire_next[b].state = S_PU_REF1_DONE;
+          end else if (cur.list && mvd_l1_zero && (cur.inter_dir == PRED_BI)) begin
+            fire_issue[b] = 1'b0;
+            fire_next[b].state = S_PU_MVP;
+          end
+        end
+
+        S_MVD_G0X_DONE: begin
+          fire_next[b].mvd_g0x = fire_bin;
+          fire_next[b].mvd_g1x = 1'b0;
+          fire_next[b].mvd_g1y = 1'b0;
+          fire_issue[b] = 1'b1;
+          fire_op[b] = regular_op(8'(CTX_MVD_GT0), 1'b1);
+          fire_next[b].state = S_MVD_G0Y_DONE;
+        end
+
+        S_MVD_G0Y_DONE: begin
+          fire_next[b].mvd_g0y = fire_bin;
+          fire_next[b].mvd_component = 1'b0;
+          fire_op[b] = regular_op(8'(CTX_MVD_GT1), 1'b1);
+          if (cur.mvd_g0x) begin
+            fire_issue[b] = 1'b1;
+            fire_next[b].state = S_MVD_G1X_DONE;
+          end else if (fire_bin) begin
+            fire_issue[b] = 1'b1;
+            fire_next[b].state = S_MVD_G1Y_DONE;
+          end else begin
+            fire_next[b].state = S_PU_MVP;
+          end
+        end
+
+        S_MVD_G1X_DONE: begin
+          fire_next[b].mvd_g1x = fire_bin;
+          fire_op[b] = regular_op(8'(CTX_MVD_GT1), 1'b1);
+          if (cur.mvd_g0y) begin
+            fire_issue[b] = 1'b1;
+            fire_next[b].state = S_MVD_G1Y_DONE;
+          end else begin
+            fire_next[b].state = S_MVD_COMPONENT;
+          end
+        end
+
+        // the sign's value goes to no register, so the step after it does not wait for it
+        S_MVD_SIGN_DONE: begin
+          if (cur.mvd_component) begin
+            fire_issue[b] = 1'b1;
+            fire_op[b] = regular_op(8'(CTX_MVP_FLAG), 1'b1);
+            fire_next[b].state = S_PU_MVP_DONE;
+          end else begin
+            fire_next[b].mvd_component = 1'b1;
+            fire_next[b].state = S_MVD_COMPONENT;
+          end
+        end
+
+        S_CU_SKIP_DONE: begin
+          if (fire_bin) begin
+            fire_next[b].cu_skip = 1'b1;
+            fire_next[b].cu_merge = 1'b1;
+            fire_op[b] = regular_op(8'(CTX_MERGE_IDX), 1'b1);
+            if (max_merge > 3'd1) begin
+              fire_issue[b] = 1'b1;
+              fire_next[b].state = S_PU_MERGE_INDEX0_DONE;
+            end else begin
+              fire_next[b].state = S_CU_TOKEN;
+            end
+          end else begin
+            fire_issue[b] = 1'b1;
+            fire_op[b] = regular_op(8'(CTX_PRED_MODE), 1'b1);
+            fire_next[b].state = S_CU_PRED_MODE_DONE;
+          end
+        end
+
+        S_CU_PRED_MODE_DONE: begin
+          fire_next[b].cu_intra = fire_bin;
+          fire_issue[b] = 1'b1;
+          if (!fire_bin || (cu_log2 == log2_min_cb)) begin
+            fire_op[b] = regular_op(8'(CTX_PART_MODE), 1'b1);
+            fire_next[b].state = S_CU_PART0_DONE;
+          end else begin
+            fire_op[b] = regular_op(8'(CTX_PREV_INTRA), 1'b1);
+            fire_next[b].state = S_INTRA_FLAG_DONE;
+          end
+        end
+
+        S_CU_PART0_DONE: begin
+          fire_issue[b] = 1'b1;
+          if (fire_bin) begin
+            fire_next[b].cu_part = PART_2NX2N;
+          end else if (cur.cu_intra) begin
+            fire_next[b].cu_part = PART_NXN;
+          end
+          if (cur.cu_intra) begin
+            fire_op[b] = regular_op(8'(CTX_PREV_INTRA), 1'b1);
+            fire_next[b].state = S_INTRA_FLAG_DONE;
+          end else if (fire_bin) begin
+            fire_op[b] = regular_op(8'(CTX_MERGE_FLAG), 1'b1);
+            fire_next[b].state = S_PU_MERGE_DONE;
+          end else begin
+            fire_op[b] = regular_op(8'(CTX_PART_MODE + 1), 1'b1);
+            fire_next[b].state = S_CU_PART1_DONE;
+          end
+        end
+
+        S_INTRA_CHROMA0_DONE: begin
+          if (fire_bin) begin
+            fire_issue[b] = 1'b1;
+            fire_op[b] = bypass_op(3'd2, 1'b0, 1'b1, 1'b1, 1'b0);
+            fire_next[b].state = S_INTRA_CHROMA1_DONE;
+          end
+        end
+
+        S_INTRA_REMAINDER_DONE: begin
+          if (cur.count + {2'd0, op_q.count} != 5'd5) begin
+            fire_next[b].value = 5'((cur.value << op_q.count) | {1'b0, engine_value});
+            fire_next[b].count = cur.count + {2'd0, op_q.count};
+            fire_issue[b] = 1'b1;
+            fire_op[b] = bypass_op(3'd1, 1'b0, 1'b1, 1'b1, 1'b0);
+          end
+        end
+
         S_RES_SIGNS_DONE: begin
           fire_next[b].sign_stream = 16'((cur.sign_stream << op_q.count) | {12'd0, engine_value});
-          if (cur.remaining == 5'd0) begin
+          if ((cur.remaining == 5'd0) && remaining_due) begin
+            fire_next[b].n = remaining_first[3:0];
+            fire_next[b].base_level = {12'd0, remaining_base};
+            fire_next[b].prefix_u = 5'd0;
+            fire_next[b].suffix_value = 20'd0;
+            fire_issue[b] = 1'b1;
+            fire_op[b] = bypass_op(3'd4, 1'b1, 1'b0, 1'b0, 1'b0);
+            fire_next[b].state = S_RES_PREFIX_DONE;
+          end else if (cur.remaining == 5'd0) begin
             fire_next[b].state = S_RES_REMAINING;
           end else begin
             fire_issue[b] = 1'b1;
@@ -3416,9 +3527,25 @@ module txr_cabac_dec
 
         S_RES_LAST_Y_DONE: begin
           fire_op[b] = regular_op(8'(CTX_LAST_Y) + last_increment(cur.rlog2, cur.rcidx, cur.count + 5'd1), 1'b0);
+          prefix_y = 4'(cur.count + {4'd0, fire_bin});
           if (fire_bin && (cur.count + 5'd1 != {1'b0, cur.rlog2, 1'b0} - 5'd1)) begin
             fire_next[b].count = cur.count + 5'd1;
             fire_issue[b] = 1'b1;
+          end else begin
+            fire_next[b].prefix_y = prefix_y;
+            fire_next[b].suffix_x = 3'd0;
+            fire_next[b].suffix_y = 3'd0;
+            if (cur.prefix_x > 4'd3) begin
+              fire_issue[b] = 1'b1;
+              fire_op[b] = bypass_op(3'(cur.prefix_x[3:1] - 3'd1), 1'b0, 1'b0, 1'b0, 1'b0);
+              fire_next[b].state = S_RES_SUFFIX_X_DONE;
+            end else if (prefix_y > 4'd3) begin
+              fire_issue[b] = 1'b1;
+              fire_op[b] = bypass_op(3'(prefix_y[3:1] - 3'd1), 1'b0, 1'b0, 1'b0, 1'b0);
+              fire_next[b].state = S_RES_SUFFIX_Y_DONE;
+            end else begin
+              fire_next[b] = last_found(fire_next[b], cur.prefix_x, 3'd0, prefix_y, 3'd0);
+            end
           end
         end
 
@@ -3452,7 +3579,6 @@ module txr_cabac_dec
   logic [7:0]  sig_last;
   logic [7:0]  sig_fourteen;
   logic [7:0]  sig_last_previous;
-  logic [7:0]  csbf_index;
   logic [7:0]  csbf_previous;
   logic [7:0]  csbf_twice;
   logic [7:0]  gt1_start;
@@ -3476,6 +3602,7 @@ module txr_cabac_dec
   logic [7:0]  last_y_after;
   logic [7:0]  cbf_chroma_index;
   logic [7:0]  cbf_luma_index;
+  logic [7:0]  node_luma_index;
   logic [7:0]  luma_start;
   logic [7:0]  luma_follow;
   logic [15:0] luma_prefix;
@@ -3484,10 +3611,11 @@ module txr_cabac_dec
   logic [7:0]  tree_root;
   logic [7:0]  split_root;
   logic [7:0]  split_child;
-  logic [7:0]  split_following;
   logic [7:0]  split_or_unit;
   logic [7:0]  after_bypass;
   logic [7:0]  cu_first;
+  logic [7:0]  child_first;
+  logic [15:0] cu_issue_next;
   logic [7:0]  unit_next;
 
   function automatic logic [1:0] num_units(input logic [2:0] part);
@@ -3522,13 +3650,16 @@ module txr_cabac_dec
     logic [1:0] root_increment;
     logic [1:0] child_increment;
     logic [5:0] z_following;
-    logic [1:0] level_following;
     logic [2:0] x_following;
     logic [2:0] y_following;
     logic [1:0] left_following;
     logic [1:0] above_following;
     logic [1:0] following_increment;
     logic [1:0] following_child_increment;
+    logic [6:0] z_carry;
+    logic [6:0] size_following;
+    logic       left_skip_following;
+    logic       above_skip_following;
 
     chroma = cur.rcidx != 2'd0;
     grid_end = 3'((4'd1 << grid_log2) - 4'd1);
@@ -3552,7 +3683,6 @@ module txr_cabac_dec
     sig_last_previous = 8'(CTX_SIG) + {2'd0, sig_increment(cur.rlog2, cur.rcidx, cur.rscan,
                                                           {xs_previous, position_last[1:0]},
                                                           {ys_previous, position_last[3:2]}, neighbour_previous)};
-    csbf_index = 8'(CTX_CSBF) + {6'd0, chroma, neighbour != 2'd0};
     csbf_previous = 8'(CTX_CSBF) + {6'd0, chroma, neighbour_previous != 2'd0};
     csbf_twice = 8'(CTX_CSBF) + {6'd0, chroma, neighbour_twice};
 
@@ -3589,6 +3719,8 @@ module txr_cabac_dec
     // transform tree and transform unit
     cbf_chroma_index = 8'(CTX_CBF_CHROMA) + {5'd0, t_depth};
     cbf_luma_index = 8'(CTX_CBF_LUMA) + {7'd0, t_depth == 3'd0};
+    // an 8x8 node split into 4x4 blocks goes on to its first block's luma flag
+    node_luma_index = (cur.tsplit && (t_log2 == 3'd3)) ? 8'(CTX_CBF_LUMA) : cbf_luma_index;
     luma_skip = ts_enabled && !cur.cu_bypass && (t_log2 == 3'd2);
     chroma_skip = ts_enabled && !cur.cu_bypass && (t_log2 <= 3'd3);
     chroma_log2 = (t_log2 > 3'd2) ? t_log2 - 3'd1 : 3'd2;
@@ -3602,8 +3734,7 @@ module txr_cabac_dec
       unit_first = chroma_skip ? 8'(CTX_TS_FLAG + 1) : 8'(CTX_LAST_X + 15);
       unit_prefix = chroma_skip ? {2{8'(CTX_LAST_X + 15)}} : prefix_pair(chroma_log2, 2'd1);
     end
-    if ((cu_log2 <= log2_max_tb) && (cu_log2 > log2_min_tb) && !intra_split &&
-        ((cur.cu_intra ? depth_intra : depth_inter) != 3'd0)) begin
+    if (tree_coded) begin
       tree_root = 8'(CTX_SPLIT_TF) + 8'(3'd5 - cu_log2);
     end else begin
       tree_root = 8'(CTX_CBF_CHROMA);
@@ -3625,6 +3756,21 @@ module txr_cabac_dec
       after_bypass = 8'(CTX_PREV_INTRA);
     end
     cu_first = bypass_enabled ? 8'(CTX_TQ_BYPASS) : after_bypass;
+    if (bypass_enabled) begin
+      child_first = 8'(CTX_TQ_BYPASS);
+    end else if (slice_type != 2'd2) begin
+      child_first = after_bypass;
+    end else begin
+      child_first = (node_log2 - 3'd1 == log2_min_cb) ? 8'(CTX_PART_MODE) : 8'(CTX_PREV_INTRA);
+    end
+    // the bin after the first one of a CU that starts in this cycle, as far as it is known here
+    if (bypass_enabled) begin
+      cu_issue_next = {2{after_bypass}};
+    end else if (slice_type != 2'd2) begin
+      cu_issue_next = {8'(CTX_MERGE_IDX), 8'(CTX_PRED_MODE)};
+    end else begin
+      cu_issue_next = {2{8'(CTX_PREV_INTRA)}};
+    end
     unit_next = (cur.pu == num_units(cur.cu_part)) ? 8'(CTX_RQT_ROOT_CBF) : 8'(CTX_MERGE_FLAG);
 
     // the node after a coding unit, whose own depth the columns take in the same cycle
@@ -3640,9 +3786,54 @@ module txr_cabac_dec
         {1'b0, ((x_following != 3'd0) || cur.left_ctb) && (cur.left_depth[y_following] > level_following + 2'd1)} +
         {1'b0, ((y_following != 3'd0) || cur.above_ctb) && (cur.above_depth[x_following] > level_following + 2'd1)};
     split_following = 8'(CTX_SPLIT_CU) + {6'd0, following_increment};
+
+    z_carry = {1'b0, cur.z} + (7'd1 << (2 * (2'd3 - cur.level)));
+    tu_last = ({1'b0, cur.tz} + (9'd1 << (2 * (3'd4 - cur.tl)))) == ({1'b0, cur.cu_z, 2'b00} + (9'd256 >> (2 * cur.cu_level)));
+    size_following = 7'd64 >> level_following;
+    following_visit = !z_carry[6] && ({1'b0, cur.ctb_x, 6'd0} + {7'd0, x_following, 3'd0} < pic_width) &&
+                      ({cur.ctb_y, 6'd0} + {6'd0, y_following, 3'd0} < pic_height);
+    following_coded = ({1'b0, cur.ctb_x, 6'd0} + {7'd0, x_following, 3'd0} + {6'd0, size_following} <= pic_width) &&
+                      ({cur.ctb_y, 6'd0} + {6'd0, y_following, 3'd0} + {5'd0, size_following} <= pic_height) &&
+                      (3'd6 - {1'b0, level_following} > log2_min_cb);
+    left_skip_following = span_mask8(cu_y8, cu_span8)[y_following] ? cur.cu_skip : cur.left_skip[y_following];
+    above_skip_following = span_mask8(cu_x8, cu_span8)[x_following] ? cur.cu_skip : cur.above_skip[x_following];
+    if (bypass_enabled) begin
+      following_first = 8'(CTX_TQ_BYPASS);
+    end else if (slice_type != 2'd2) begin
+      following_first = 8'(CTX_CU_SKIP) + {6'd0, {1'b0, ((x_following != 3'd0) || cur.left_ctb) && left_skip_following} +
+                                               {1'b0, ((y_following != 3'd0) || cur.above_ctb) && above_skip_following}};
+    end else begin
+      following_first = (3'd6 - {1'b0, level_following} == log2_min_cb) ? 8'(CTX_PART_MODE) : 8'(CTX_PREV_INTRA);
+    end
     split_or_unit = ((level_following != 2'd3) && (3'd5 - {1'b0, level_following} > log2_min_cb)) ?
                     8'(CTX_SPLIT_CU) + {6'd0, following_child_increment} : cu_first;
   end
+
+  // context of the first bin after the last position, when the prefixes have no suffix
+  function automatic logic [7:0] first_scan_index(input logic [3:0] prefix_x, input logic [3:0] prefix_y);
+    logic [4:0] last_x;
+    logic [4:0] last_y;
+    logic [4:0] swap;
+    logic [3:0] index;
+    logic [3:0] position;
+    logic       chroma;
+
+    chroma = cur.rcidx != 2'd0;
+    last_x = last_position(prefix_x, 3'd0);
+    last_y = last_position(prefix_y, 3'd0);
+    if (cur.rscan == 2'd2) begin
+      swap = last_x;
+      last_x = last_y;
+      last_y = swap;
+    end
+    index = group_index(cur.rscan, last_x[1:0], last_y[1:0]);
+    position = group_position(cur.rscan, index - 4'd1);
+    if (index == 4'd0) begin
+      return 8'(CTX_GT1) + {3'd0, chroma, (chroma || (last_x[4:2] == 3'd0) && (last_y[4:2] == 3'd0)) ? 2'd0 : 2'd2, 2'd1};
+    end
+    return 8'(CTX_SIG) + {2'd0, sig_increment(cur.rlog2, cur.rcidx, cur.rscan, {last_x[4:2], position[1:0]},
+                                              {last_y[4:2], position[3:2]}, 2'b00)};
+  endfunction
 
   // bin that each state issues, as {known, index} after a bin of 1 and after a bin of 0
   function automatic logic [17:0] issued_pair(input parse_state_t state);
@@ -3656,14 +3847,23 @@ module txr_cabac_dec
       S_RES_G1_DONE: index = gt1_fire;
       S_TT_SPLIT_DONE: index = cbf_chroma_index;
       S_TT_CBF_CB_DONE: index = cbf_chroma_index;
-      S_TT_CBF_CR_DONE: index = cbf_luma_index;
-      S_TT_CBF_LUMA_DONE: index = luma_follow;
+      S_TT_CBF_CR_DONE: index = node_luma_index;
+      S_PU_REF0_DONE: return {1'b1, (reference_count != 4'd1) ? 8'(CTX_REF_IDX + 1) : 8'(CTX_MVD_GT0), 1'b1, 8'(CTX_MVD_GT0)};
+      S_MVD_G0X_DONE: index = 8'(CTX_MVD_GT0);
+      S_MVD_G0Y_DONE: return {1'b1, 8'(CTX_MVD_GT1), cur.mvd_g0x, 8'(CTX_MVD_GT1)};
+      S_MVD_G1X_DONE: return {cur.mvd_g0y, 8'(CTX_MVD_GT1), cur.mvd_g0y, 8'(CTX_MVD_GT1)};
+      S_MVD_SIGN_DONE: return {cur.mvd_component, 8'(CTX_MVP_FLAG), cur.mvd_component, 8'(CTX_MVP_FLAG)};
+      S_CU_SKIP_DONE: return {max_merge > 3'd1, 8'(CTX_MERGE_IDX), 1'b1, 8'(CTX_PRED_MODE)};
+      S_CU_PRED_MODE_DONE: return {1'b1, (cu_log2 == log2_min_cb) ? 8'(CTX_PART_MODE) : 8'(CTX_PREV_INTRA),
+                                   1'b1, 8'(CTX_PART_MODE)};
+      S_CU_PART0_DONE: return {1'b1, cur.cu_intra ? 8'(CTX_PREV_INTRA) : 8'(CTX_MERGE_FLAG),
+                               1'b1, cur.cu_intra ? 8'(CTX_PREV_INTRA) : 8'(CTX_PART_MODE + 1)};
+      S_TT_CBF_LUMA_DONE: return {1'b1, luma_follow, 1'b1, luma_sibling ? 8'(CTX_CBF_LUMA) : luma_follow};
       S_QP_PREFIX_DONE: index = 8'(CTX_QP_DELTA + 1);
       S_INTRA_FLAG_DONE: index = 8'(CTX_PREV_INTRA);
       S_CU_BYPASS_DONE: index = after_bypass;
       S_TT_NODE: index = cbf_luma_index;
       S_RES_SIG: index = sig_op_current.index;
-      S_RES_SB_START: index = csbf_index;
       S_RES_G1_BEGIN: index = gt1_start;
       S_TT_VISIT: index = tree_root;
       S_TT_CBF_CB: index = cbf_chroma_index;
@@ -3671,7 +3871,6 @@ module txr_cabac_dec
       S_TU_LUMA: index = unit_first;
       S_CQT_APPLY: index = !cur.split ? after_bypass : ((node_log2 - 3'd1 > log2_min_cb) ? split_child : cu_first);
       S_CU_TOKEN: index = 8'(CTX_RQT_ROOT_CBF);
-      S_CU_PRED_MODE: index = 8'(CTX_PRED_MODE);
       S_PU_LIST: index = 8'(CTX_REF_IDX);
       S_PU_MVD: index = 8'(CTX_MVD_GT0);
       S_PU_MVP: index = 8'(CTX_MVP_FLAG);
@@ -3705,6 +3904,10 @@ module txr_cabac_dec
           predict_pair[1] = predict_pair[0];
         end
       end
+      S_RES_SIGNS_DONE, S_RES_PREFIX_DONE, S_RES_SUFFIX_DONE: begin
+        predict_pair[0] = {sig_last_previous, csbf_previous};
+        predict_pair[1] = predict_pair[0];
+      end
       S_RES_G1_DONE: begin
         predict_pair[0] = {2{gt1_continues ? gt1_twice : gt2_index}};
         predict_pair[1] = {2{((cur.c1 != 2'd0) || gt1_continues) ? gt1_zero : gt2_index}};
@@ -3718,28 +3921,42 @@ module txr_cabac_dec
         predict_pair[1] = last_more ? {last_more_after ? last_x_after : last_y_first, last_y_first} : {2{last_y_second}};
       end
       S_RES_LAST_Y_DONE: begin
-        predict_pair[1] = {2{last_y_after}};
-        predict_known[0] = 2'b00;
-        predict_known[1] = {2{last_more}};
+        predict_pair[1] = last_more ? {2{last_y_after}} : {2{first_scan_index(cur.prefix_x, 4'(cur.count + 5'd1))}};
+        predict_pair[0] = {2{first_scan_index(cur.prefix_x, cur.count[3:0])}};
+        predict_known[0] = {2{(cur.prefix_x <= 4'd3) && (cur.count <= 5'd3)}};
+        predict_known[1] = {2{last_more || ((cur.prefix_x <= 4'd3) && (cur.count <= 5'd2))}};
+      end
+      S_CU_ROOT_DONE: begin
+        predict_pair[0] = {2{tree_root}};
+        predict_pair[1] = predict_pair[0];
       end
       S_TT_SPLIT_DONE: begin
         predict_pair[0] = {2{cbf_chroma_index}};
         predict_pair[1] = predict_pair[0];
       end
       S_TT_CBF_CB_DONE: begin
-        predict_pair[0] = {2{cbf_luma_index}};
+        predict_pair[0] = {2{node_luma_index}};
         predict_pair[1] = predict_pair[0];
       end
       S_TT_CBF_CR_DONE: begin
-        predict_pair[0] = {2{luma_follow}};
+        predict_pair[0] = (cur.tsplit && (t_log2 == 3'd3)) ? {luma_follow, 8'(CTX_CBF_LUMA)} : {2{luma_follow}};
         predict_pair[1] = predict_pair[0];
       end
       S_TT_CBF_LUMA_DONE: begin
-        predict_pair[0] = (qp_delta_enabled && !cur.qp_delta_coded) ? {2{8'(CTX_QP_DELTA + 1)}} : luma_prefix;
-        predict_pair[1] = predict_pair[0];
+        predict_pair[1] = (qp_delta_enabled && !cur.qp_delta_coded) ? {2{8'(CTX_QP_DELTA + 1)}} : luma_prefix;
+        if (luma_sibling) begin
+          predict_pair[0] = {luma_follow, 8'(CTX_CBF_LUMA)};
+          predict_known[0] = {1'b1, cur.tz[1:0] != 2'd2};
+        end else begin
+          predict_pair[0] = predict_pair[1];
+        end
       end
       S_QP_PREFIX_DONE: begin
-        predict_pair[0] = {2{8'(CTX_QP_DELTA + 1)}};
+        predict_pair[0] = {2{unit_first}};
+        predict_pair[1] = {2{8'(CTX_QP_DELTA + 1)}};
+      end
+      S_QP_SIGN_DONE: begin
+        predict_pair[0] = {2{unit_first}};
         predict_pair[1] = predict_pair[0];
       end
       S_INTRA_FLAG_DONE: begin
@@ -3747,7 +3964,7 @@ module txr_cabac_dec
         predict_pair[1] = predict_pair[0];
       end
       S_CU_BYPASS_DONE: begin
-        predict_pair[0] = {2{after_bypass}};
+        predict_pair[0] = (slice_type != 2'd2) ? {8'(CTX_MERGE_IDX), 8'(CTX_PRED_MODE)} : {2{8'(CTX_PREV_INTRA)}};
         predict_pair[1] = predict_pair[0];
       end
       S_CQT_SPLIT_DONE: begin
@@ -3755,8 +3972,8 @@ module txr_cabac_dec
         predict_pair[1] = {2{split_child}};
       end
       S_CU_PART0_DONE: begin
-        predict_pair[0] = {2{cur.cu_intra ? 8'(CTX_PREV_INTRA) : 8'(CTX_PART_MODE + 1)}};
-        predict_pair[1] = {2{cur.cu_intra ? 8'(CTX_PREV_INTRA) : 8'(CTX_MERGE_FLAG)}};
+        predict_pair[0] = {2{8'(CTX_PREV_INTRA)}};
+        predict_pair[1] = predict_pair[0];
       end
       S_CU_PART1_DONE: begin
         if (cu_log2 == log2_min_cb) begin
@@ -3768,24 +3985,32 @@ module txr_cabac_dec
         end
       end
       S_CU_PRED_MODE_DONE: begin
-        predict_pair[0] = {2{8'(CTX_PART_MODE)}};
-        predict_pair[1] = {2{(cu_log2 == log2_min_cb) ? 8'(CTX_PART_MODE) : 8'(CTX_PREV_INTRA)}};
+        predict_pair[0] = {8'(CTX_MERGE_FLAG), 8'(CTX_PART_MODE + 1)};
+        predict_pair[1] = {2{8'(CTX_PREV_INTRA)}};
       end
       S_CU_SKIP_DONE: begin
-        predict_pair[0] = {2{8'(CTX_PRED_MODE)}};
+        predict_pair[0] = {(cu_log2 == log2_min_cb) ? 8'(CTX_PART_MODE) : 8'(CTX_PREV_INTRA), 8'(CTX_PART_MODE)};
         predict_pair[1] = {2{8'(CTX_MERGE_IDX)}};
+      end
+      S_INTRA_CHROMA0_DONE, S_INTRA_CHROMA1_DONE: begin
+        predict_pair[0] = {2{tree_root}};
+        predict_pair[1] = predict_pair[0];
       end
       S_INTRA_MPM_DONE, S_INTRA_REMAINDER_DONE: begin
         predict_pair[0] = {2{8'(CTX_CHROMA_PRED)}};
         predict_pair[1] = predict_pair[0];
       end
-      S_MVD_G0X_DONE: begin
+      S_PU_REF0_DONE: begin
         predict_pair[0] = {2{8'(CTX_MVD_GT0)}};
         predict_pair[1] = predict_pair[0];
       end
-      S_MVD_G0Y_DONE, S_MVD_G1X_DONE: begin
+      S_MVD_G0X_DONE, S_MVD_G1X_DONE: begin
         predict_pair[0] = {2{8'(CTX_MVD_GT1)}};
         predict_pair[1] = predict_pair[0];
+      end
+      S_MVD_G0Y_DONE: begin
+        predict_pair[0] = {2{cur.mvd_g0x ? 8'(CTX_MVD_GT1) : 8'(CTX_MVP_FLAG)}};
+        predict_pair[1] = {2{8'(CTX_MVD_GT1)}};
       end
       S_PU_MERGE_INDEX1_DONE, S_PU_MVP_DONE: begin
         predict_pair[0] = {2{unit_next}};
@@ -3811,33 +4036,40 @@ module txr_cabac_dec
     idle_known = 2'b11;
     case (cur.state)
       S_RES_SIG: idle_pair = {2{(cur.n == 4'd0) ? gt1_start : sig_op_next.index}};
-      S_RES_SB_START: idle_pair = {sig_last, (cur.sb != 6'd0) ? csbf_previous : sig_last};
       S_RES_G1_BEGIN: idle_pair = {2{gt1_more_if_0 ? gt1_first : gt2_start}};
       S_RES_G1: idle_pair = {2{gt1_resume}};
-      S_RES_REMAINING, S_RES_COMMIT: idle_pair = {2{csbf_previous}};
+      S_RES_REMAINING, S_RES_COMMIT, S_RES_PREFIX_DONE, S_RES_SUFFIX: idle_pair = {sig_last_previous, csbf_previous};
       S_TU_LUMA: idle_pair = unit_prefix;
-      S_QP_SIGN, S_QP_SIGN_DONE: idle_pair = {2{unit_first}};
+      S_QP_SIGN: idle_pair = {2{unit_first}};
+      S_QP_SIGN_DONE: idle_pair = unit_prefix;
       S_TT_NODE: begin
         if (cur.tsplit) begin
           idle_pair = {2{8'(CTX_CBF_LUMA)}};
         end else if ((cur.tl != 3'd4) && cur.ds_valid && !ds_ready) begin
           idle_pair = {2{cbf_luma_index}};
         end else begin
-          idle_pair = {2{luma_follow}};
+          idle_pair = {luma_follow, luma_sibling ? 8'(CTX_CBF_LUMA) : luma_follow};
         end
       end
       S_TT_VISIT, S_TT_CBF_CB: idle_pair = {2{cbf_chroma_index}};
-      S_TT_CBF_CR: idle_pair = {2{cbf_luma_index}};
-      S_TT_CBF_LUMA_DONE, S_RES_END: idle_pair = {2{8'(CTX_CBF_LUMA)}};
-      S_INTRA_CHROMA0_DONE, S_INTRA_CHROMA1_DONE, S_CU_ROOT_DONE: idle_pair = {2{tree_root}};
-      S_CQT_SPLIT_DONE: idle_pair = {2{after_bypass}};
-      S_CQT_APPLY: idle_pair = {2{(cur.split && cur.ds_valid && !ds_ready) ? split_child : after_bypass}};
+      S_TT_CBF_CR: idle_pair = {2{node_luma_index}};
+      S_TT_CBF_LUMA_DONE: idle_pair = {2{(tu_last && !chroma_any) ? split_following : 8'(CTX_CBF_LUMA)}};
+      S_RES_END: idle_pair = {2{(tu_last && (!chroma_any || (cur.res_return == 2'd2))) ? split_following : 8'(CTX_CBF_LUMA)}};
+      S_PU_MERGE_INDEX0_DONE, S_PU_MERGE_INDEX1_DONE: idle_pair = {2{cur.cu_skip ? split_following : unit_next}};
+      S_INTRA_CHROMA0_DONE, S_INTRA_CHROMA1_DONE, S_CU_ROOT_DONE, S_CU_TOKEN: idle_pair = {2{8'(CTX_CBF_CHROMA)}};
+      S_CQT_SPLIT_DONE: idle_pair = !result_bin ? cu_issue_next : {2{(cur.ds_valid && !ds_ready) ? split_child : child_first}};
+      S_CQT_APPLY: idle_pair = !cur.split ? cu_issue_next : {2{(cur.ds_valid && !ds_ready) ? split_child : child_first}};
       S_CQT_ADVANCE: idle_pair = {2{split_or_unit}};
-      S_CU_END: idle_pair = {2{split_following}};
-      S_CU_PART0_DONE, S_CU_PRED_MODE_DONE: idle_pair = {2{8'(CTX_PREV_INTRA)}};
-      S_CU_SKIP_DONE: idle_pair = {2{8'(CTX_PRED_MODE)}};
-      S_PU_REF0_DONE, S_PU_REF1_DONE, S_PU_REF_BYPASS_DONE: idle_pair = {2{8'(CTX_MVD_GT0)}};
-      S_MVD_SIGN_DONE, S_MVD_COMPONENT, S_MVD_G0Y_DONE, S_MVD_G1Y_DONE: idle_pair = {2{8'(CTX_MVP_FLAG)}};
+      S_CU_END: idle_pair = {2{following_coded ? split_following : following_first}};
+      S_PU_REF1_DONE, S_PU_REF_BYPASS_DONE: idle_pair = {2{8'(CTX_MVD_GT0)}};
+      S_MVD_COMPONENT, S_MVD_G1Y_DONE, S_MVD_SUFFIX_DONE: idle_pair = {2{8'(CTX_MVP_FLAG)}};
+      S_PU_LIST: begin
+        if (list_coded && (reference_count != 4'd0)) begin
+          idle_pair = {(reference_count != 4'd1) ? 8'(CTX_REF_IDX + 1) : 8'(CTX_MVD_GT0), 8'(CTX_MVD_GT0)};
+        end else begin
+          idle_pair = {2{8'(CTX_REF_IDX)}};
+        end
+      end
       S_PU_MVP_DONE: idle_pair = {2{(!cur.list && (cur.inter_dir == PRED_L0)) ? unit_next : 8'(CTX_REF_IDX)}};
       S_PU_MERGE_DONE, S_PU_DIRECTION0_DONE, S_PU_DIRECTION1_DONE: idle_pair = {2{8'(CTX_REF_IDX)}};
       S_SAO_NEXT: idle_pair = {2{(cur.sao_component == 2'd2) ? split_root : 8'(CTX_SAO_TYPE)}};
@@ -4103,7 +4335,7 @@ module txr_cabac_dec
 
   // most probable modes, sorted while the mode bins decode
   always_ff @(posedge clk) begin
-    if (!op_pending && (cur.state == S_INTRA_MODE)) begin
+    if ((!op_pending && (cur.state == S_INTRA_MODE)) || (engine_fire && (cur.state == S_INTRA_FLAG_DONE) && !intra_split)) begin
       mpm_candidates <= candidates;
     end
     mpm_sorted <= sorted_list(mpm_candidates);
@@ -4127,8 +4359,10 @@ module txr_cabac_dec
       engine_flush <= 1'b0;
       start_due <= 1'b0;
     end else begin
-      engine_flush <= (nxt.state == S_SWITCH) && !nxt.flushed;
-      start_due <= (nxt.state == S_CTU_TAKE) && !nxt.engine_ready;
+      // No fire-path step enters or leaves these states, so with an operation pending the
+      // current state decides, and the fire path stays out of these registers.
+      engine_flush <= op_pending ? ((cur.state == S_SWITCH) && !cur.flushed) : general_flush;
+      start_due <= op_pending ? ((cur.state == S_CTU_TAKE) && !cur.engine_ready) : general_start;
     end
   end
 
