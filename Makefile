@@ -24,6 +24,7 @@ include flow/flow.mk
 ci: test-model
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci
 	$(MAKE) unit-tokens unit-tokens-cases
+	$(MAKE) unit-stc unit-stc-cases
 	$(MAKE) measure-cases
 	$(MAKE) place
 	$(MAKE) check-floorplan
@@ -48,6 +49,22 @@ unit-tokens-cases:
 	! cmp -s rtl/txr_dec_tokens.sv $(UNIT_TOKENS_BAD)/txr_dec_tokens.sv
 	scripts/token_bench.sh $(UNIT_TOKENS_BAD)/run \
 		$(subst rtl/txr_dec_tokens.sv,$(UNIT_TOKENS_BAD)/txr_dec_tokens.sv,$(UNIT_RTL)); test $$? -eq 1
+
+# STC tick unit bench (tb/unit/txr_stc_ticks_tb.sv)
+UNIT_STC := build/unit_stc
+UNIT_STC_BAD := build/unit_stc_bad
+
+.PHONY: unit-stc unit-stc-cases
+
+unit-stc:
+	scripts/stc_bench.sh $(UNIT_STC) rtl/txr_reset_sync.sv
+
+# a synchronizer stage that drives the synchronous reset directly must fail the bench
+unit-stc-cases:
+	@mkdir -p $(UNIT_STC_BAD)
+	sed 's/assign rst = hold_q\[1\];/assign rst = rst_async;/' rtl/txr_reset_sync.sv > $(UNIT_STC_BAD)/txr_reset_sync.sv
+	! cmp -s rtl/txr_reset_sync.sv $(UNIT_STC_BAD)/txr_reset_sync.sv
+	scripts/stc_bench.sh $(UNIT_STC_BAD)/run $(UNIT_STC_BAD)/txr_reset_sync.sv; test $$? -eq 1
 
 # The whole sign-off run on the routed GDS, then the project's own measurements. Every step runs
 # even when an earlier one fails, and the target fails if any did.

@@ -179,10 +179,13 @@ name.
        synchronous resets, and these cycles count in the minimum reset
        length.
      - ``reset_core`` and ``reset_all``, and the structure of
-       ``txr_reset_sync``, whose reset paths are timed as data. Open in the
-       STC domain: its Gray counter clears on the asynchronously asserted
-       reset state, so a pulse that asserts close to an stc_clk edge can
-       clear some count bits an edge before the others.
+       ``txr_reset_sync``, whose reset paths are timed as data. In the STC
+       domain the Gray counter clears on ``rst``, and the same ``rst`` is
+       the reset state synchronized into core_clk. The STC tick unit bench
+       (``make unit-stc``) checks that the counter's reset changes only on
+       an stc_clk edge and that core_clk sees it before the count clears,
+       and fails when the synchronizer stage drives the reset
+       (``make unit-stc-cases``).
    * - 20
      - With the tick reference in the gated io region, an idle of more than
        65,536 ticks lets the Gray count wrap unseen, and an STC reset

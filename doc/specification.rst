@@ -223,7 +223,7 @@ register port        reg_clk to         Four-phase handshake. The request
                                         back. Address, write data and read
                                         data are held stable meanwhile.
 STC ticks            stc_clk to         A Gray-coded 16-bit tick count and
-                     core_clk           the STC reset state, both
+                     core_clk           the STC domain's ``rst``, both
                                         synchronized into ``txr_stc_ticks``
                                         on the ungated branch.
 core reset state     core_clk to        Synchronized into reg_clk, where it
@@ -278,10 +278,10 @@ A reset of one domain alone has these effects:
        keep their values, and the stream is not disturbed.
      - reg_ack is 0.
    * - stc_rst_n
-     - Restarts the STC tick count at 0. Rate control credits no ticks while
-       the STC reset state is set at the core_clk side, and takes the first
-       stable count after the release as its new reference. Ticks already
-       pending are kept.
+     - Restarts the STC tick count at 0. Rate control credits no ticks
+       while the STC domain's ``rst`` is seen at the core_clk side, and
+       takes the first stable count after the release as its new reference.
+       Ticks already pending are kept.
      - none
 
 No port accepts a transfer while the logic behind it is in reset, and an
@@ -327,10 +327,11 @@ than its assertion.
      - 60 ns
    * - stc_rst_n
      - The two reset flops assert ``rst`` within two stc_clk cycles
-       (74.1 ns), and the STC count is cleared by then. Rate control must
-       see the STC reset state through its core_clk synchronizer, three
-       cycles or 3.75 ns, and 1 ns of stc_clk uncertainty is added. The sum
-       of 78.8 ns is rounded up.
+       (74.1 ns), and 1 ns of stc_clk uncertainty is added. The STC count
+       clears on the next edge, and rate control sees ``rst`` through its
+       core_clk synchronizer within three core_clk cycles. Both happen
+       while ``rst`` is still asserted, so neither lengthens the input. The
+       sum of 75.1 ns is rounded up.
      - 80 ns
 
 Each minimum assumes that the clocks named in its derivation run during

@@ -132,6 +132,26 @@ push condition held at 1, which must fail. CI runs both. It is not a
 sign-off bench, because the sign-off mutant draw mutates the flattened top,
 whose bench cannot see the tokens.
 
+STC tick bench
+--------------
+
+``txr_stc_ticks_tb`` (``tb/unit/txr_stc_ticks_tb.sv``) runs
+``txr_stc_ticks`` with the reset synchronizers of both domains and a stand-in
+for rate control that takes the pending count at random intervals. It
+counts every tick of the STC domain and fails when more ticks are credited
+than counted, or more than two fewer per STC reset. The phases are steady
+ticks, 60 STC resets from 0.4 ns to 1 us long at random phases, a stopped
+and restarted stc_clk, resets asserted and released while stc_clk is
+stopped, a saturated pending count and core resets alone and together with
+STC resets. In every phase it checks that the count's reset changes only on
+an stc_clk edge, that each STC reset clears the count by the third stc_clk
+edge, that the count moves only by one tick or to zero under reset, and
+that core_clk sees the STC reset before a running count is cleared.
+
+``make unit-stc`` builds it with Verilator and runs it, and ``make
+unit-stc-cases`` runs it with a ``txr_reset_sync`` whose synchronizer stage
+drives ``rst`` directly, which must fail. CI runs both.
+
 Checks outside the bench
 ------------------------
 
@@ -235,5 +255,6 @@ error in the ``small_cu`` case, at CTB 4 group 269, with and without
 interleaved encoder reads. It fails the same way on the RTL of run r05 and
 after the requantizer changes that followed it, while the top bench passes
 the same case. Its cause has not been found, so it stands as a miss of the
-RTL or of the unit bench's conversion of the case. The unit benches have no
-make target and are not run in CI.
+RTL or of the unit bench's conversion of the case. The unit benches other
+than the token and STC tick benches have no make target and are not run in
+CI.

@@ -1,6 +1,6 @@
 module txr_stc_ticks (
   input  logic        stc_clk,
-  input  logic        stc_rst_async,
+  input  logic        stc_rst,
   input  logic        clk,
   input  logic        rst,
   input  logic        tick_take,
@@ -27,13 +27,10 @@ module txr_stc_ticks (
   logic [15:0] pending_next;
 
   // stc domain count
-  // the counter clears on the asynchronously asserted reset state rather than on
-  // the delayed reset, so that it is already zero whenever core_clk sees the STC
-  // domain leave reset, even after a short pulse or with stc_clk stopped.
   assign count_next = stc_count_q + 16'd1;
 
   always_ff @(posedge stc_clk) begin
-    if (stc_rst_async) begin
+    if (stc_rst) begin
       stc_count_q <= '0;
       stc_gray_q <= '0;
     end else begin
@@ -54,13 +51,15 @@ module txr_stc_ticks (
     .q   (gray_sync)
   );
 
+  // the synchronous reset crosses rather than the synchronizer stage, because it
+  // is set from the edge before the count's first clear until its last clear.
   txr_sync #(
     .WIDTH       (1),
     .RESET_VALUE (1'b1)
   ) u_reset_sync (
     .clk (clk),
     .rst (rst),
-    .d   (stc_rst_async),
+    .d   (stc_rst),
     .q   (stc_reset_sync)
   );
 

@@ -18,7 +18,7 @@ module txr_stc_ticks_tb;
   end
 
   logic        core_rst;
-  logic        stc_rst_async;
+  logic        stc_rst;
   logic        tick_take = 1'b0;
   logic [15:0] tick_count;
   logic        tick_pending;
@@ -33,13 +33,13 @@ module txr_stc_ticks_tb;
   txr_reset_sync u_stc_reset (
     .clk       (stc_clk),
     .rst_n     (stc_rst_n),
-    .rst       (),
-    .rst_async (stc_rst_async)
+    .rst       (stc_rst),
+    .rst_async ()
   );
 
   txr_stc_ticks u_stc (
     .stc_clk       (stc_clk),
-    .stc_rst_async (stc_rst_async),
+    .stc_rst       (stc_rst),
     .clk           (core_clk),
     .rst           (core_rst),
     .tick_take     (tick_take),
@@ -88,6 +88,57 @@ module txr_stc_ticks_tb;
       increments++;
     end
     stc_previous = u_stc.stc_count_q;
+  end
+
+  // the count's reset changes only on an stc_clk edge, so that every count flop
+  // takes it on the same edge
+  realtime stc_edge_time = 0.0;
+
+  always @(posedge stc_clk) begin
+    stc_edge_time = $realtime;
+  end
+
+  always @(stc_rst) begin
+    check($realtime == stc_edge_time,
+          $sformatf("STC count reset changed %0.3f ns after the last stc_clk edge", $realtime - stc_edge_time));
+  end
+
+  // every STC reset restarts the count at 0 within three stc_clk edges, and
+  // core_clk holds back credit before the count is cleared
+  int edges_since_reset = -1;
+  logic stc_rst_previous = 1'b0;
+  logic [15:0] count_before_edge = '0;
+  int clears = 0;
+
+  always @(negedge stc_rst_n) begin
+    if (edges_since_reset < 0) begin
+      edges_since_reset = 0;
+    end
+  end
+
+  always @(posedge stc_clk) begin
+    stc_rst_previous = stc_rst;
+    count_before_edge = u_stc.stc_count_q;
+    if (edges_since_reset >= 0) begin
+      edges_since_reset++;
+    end
+    #0.1;
+    if (stc_rst_previous) begin
+      check(u_stc.stc_count_q == 16'd0, "STC count not cleared by its reset");
+      if (count_before_edge != 16'd0) begin
+        clears++;
+        check(u_stc.stc_reset_sync || core_rst, "STC count cleared before core_clk saw its reset");
+      end
+    end else begin
+      check(u_stc.stc_count_q == count_before_edge + 16'd1, "STC count moved without a tick");
+    end
+    if (edges_since_reset > 0) begin
+      if (u_stc.stc_count_q == 16'd0 && stc_rst) begin
+        edges_since_reset = -1;
+      end else begin
+        check(edges_since_reset < 3, "STC reset not seen on the third stc_clk edge");
+      end
+    end
   end
 
   // no single cycle credits more than one tick
@@ -226,7 +277,8 @@ module txr_stc_ticks_tb;
     check(taken + tick_count <= increments, $sformatf("after core resets %0d credited, %0d counted", taken + tick_count, increments));
     stc_running = 1'b1;
 
-    $display("txr_stc_ticks_tb: %0d checks, %0d errors", checks, errors);
+    check(clears > 60, $sformatf("only %0d STC resets cleared a running count", clears));
+    $display("txr_stc_ticks_tb: %0d count clears, %0d checks, %0d errors", clears, checks, errors);
     if (errors != 0) begin
       $fatal(1, "txr_stc_ticks_tb failed");
     end
