@@ -8,9 +8,9 @@ module txr_stc_ticks (
   output logic        tick_pending
 );
 
-  logic [15:0] stc_count_q;
   logic [15:0] stc_gray_q;
-  logic [15:0] count_next;
+  logic [15:0] stc_binary;
+  logic [15:0] binary_next;
 
   logic [15:0] gray_sync;
   logic        stc_reset_sync;
@@ -27,15 +27,21 @@ module txr_stc_ticks (
   logic [15:0] pending_next;
 
   // stc domain count
-  assign count_next = stc_count_q + 16'd1;
+  // the count is held in Gray code alone, because a binary register beside it
+  // would have a top bit equal to the Gray code's.
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      stc_binary[i] = ^(stc_gray_q >> i);
+    end
+  end
+
+  assign binary_next = stc_binary + 16'd1;
 
   always_ff @(posedge stc_clk) begin
     if (stc_rst) begin
-      stc_count_q <= '0;
       stc_gray_q <= '0;
     end else begin
-      stc_count_q <= count_next;
-      stc_gray_q <= count_next ^ (count_next >> 1);
+      stc_gray_q <= binary_next ^ (binary_next >> 1);
     end
   end
 

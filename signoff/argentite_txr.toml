@@ -97,8 +97,8 @@ reason = "a domain's reset state seen in another domain goes through a two-flop 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.req", "u_regs.done", "u_stc.stc_gray_q", "u_stc.stc_count_q[15]"]
-reason = "request and done toggles of the register handshake, and the Gray-coded STC count (its top bit equals the binary count's, and synthesis merges the two)"
+from = ["u_reg_port.req", "u_regs.done", "u_stc.stc_gray_q"]
+reason = "request and done toggles of the register handshake, and the Gray-coded STC count"
 
 [[crossing]]
 scheme = "qualified"

@@ -80,14 +80,21 @@ module txr_stc_ticks_tb;
   end
 
   // STC counter increments seen in the stc domain
+  logic [15:0] stc_count;
   logic [15:0] stc_previous = '0;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      stc_count[i] = ^(u_stc.stc_gray_q >> i);
+    end
+  end
 
   always @(posedge stc_clk) begin
     #0.1;
-    if (counting && u_stc.stc_count_q == stc_previous + 16'd1) begin
+    if (counting && stc_count == stc_previous + 16'd1) begin
       increments++;
     end
-    stc_previous = u_stc.stc_count_q;
+    stc_previous = stc_count;
   end
 
   // the count's reset changes only on an stc_clk edge, so that every count flop
@@ -118,22 +125,22 @@ module txr_stc_ticks_tb;
 
   always @(posedge stc_clk) begin
     stc_rst_previous = stc_rst;
-    count_before_edge = u_stc.stc_count_q;
+    count_before_edge = stc_count;
     if (edges_since_reset >= 0) begin
       edges_since_reset++;
     end
     #0.1;
     if (stc_rst_previous) begin
-      check(u_stc.stc_count_q == 16'd0, "STC count not cleared by its reset");
+      check(stc_count == 16'd0, "STC count not cleared by its reset");
       if (count_before_edge != 16'd0) begin
         clears++;
         check(u_stc.stc_reset_sync || core_rst, "STC count cleared before core_clk saw its reset");
       end
     end else begin
-      check(u_stc.stc_count_q == count_before_edge + 16'd1, "STC count moved without a tick");
+      check(stc_count == count_before_edge + 16'd1, "STC count moved without a tick");
     end
     if (edges_since_reset > 0) begin
-      if (u_stc.stc_count_q == 16'd0 && stc_rst) begin
+      if (stc_count == 16'd0 && stc_rst) begin
         edges_since_reset = -1;
       end else begin
         check(edges_since_reset < 3, "STC reset not seen on the third stc_clk edge");
