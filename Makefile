@@ -66,6 +66,23 @@ unit-stc-cases:
 	! cmp -s rtl/txr_reset_sync.sv $(UNIT_STC_BAD)/txr_reset_sync.sv
 	scripts/stc_bench.sh $(UNIT_STC_BAD)/run $(UNIT_STC_BAD)/txr_reset_sync.sv; test $$? -eq 1
 
+# Stand-in for the points of the sign-off rtl check that it cannot judge (signoff/pending): the
+# encoder's syntax tree unit, RTL and synthesized netlist side by side on random inputs
+RTL_PAIR_NETLIST ?= $(FLOW_OUT)/synth.v
+RTL_PAIR = taskset -c $(FLOW_CPUS) $(PYTHON) scripts/rtl_pair.py --instance u_enc.u_tree --registers queue_q qp_phase_q
+
+.PHONY: rtl-pair rtl-pair-cases
+
+rtl-pair: $(RTL_PAIR_NETLIST)
+	$(RTL_PAIR) --netlist $(RTL_PAIR_NETLIST) --work build/rtl_pair/tree
+
+# a queue flip-flop whose input is tied low must fail
+rtl-pair-cases: $(RTL_PAIR_NETLIST)
+	@mkdir -p build/rtl_pair_cases
+	sed '/\\queue_q\[0\]\$$_DFFE_PP_/,/);/ s/\.D([^)]*)/.D(1'"'"'b0)/' $(RTL_PAIR_NETLIST) > build/rtl_pair_cases/tied.v
+	! cmp -s $(RTL_PAIR_NETLIST) build/rtl_pair_cases/tied.v
+	$(RTL_PAIR) --netlist build/rtl_pair_cases/tied.v --work build/rtl_pair_cases/tied; test $$? -eq 1
+
 # The whole sign-off run on the routed GDS, then the project's own measurements. Every step runs
 # even when an earlier one fails, and the target fails if any did.
 signoff: $(FLOW_OUT)/final.gds
