@@ -27,6 +27,7 @@ ci: test-model
 	$(MAKE) unit-stc unit-stc-cases
 	$(MAKE) measure-cases
 	$(MAKE) place
+	$(MAKE) rtl-pair-cases
 	$(MAKE) check-floorplan
 	$(MAKE) early
 
@@ -153,7 +154,7 @@ cell-shares:
 
 # Every measurement runs even when an earlier one fails.
 measure:
-	$(MAKE) --no-print-directory -k scan-shift reset-x clock-report cell-shares
+	$(MAKE) --no-print-directory -k scan-shift reset-x clock-report cell-shares rtl-pair
 
 # pictures for a run record: the final stage's routing and congestion images at 800 pixels
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/argentite_txr/$(FLOW_VARIANT)

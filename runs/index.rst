@@ -28,7 +28,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_bench_and_mutants.rst``, ``r04_placement.rst``,
 ``r05_place_and_clock_tree.rst``, ``r06_routing.rst``,
 ``r07_rtl_paths_placement.rst``, ``r08_route_signoff.rst``,
-``r09_rtl_paths_placement.rst``, ``r10_floorplan_regions.rst``.
+``r09_rtl_paths_placement.rst``, ``r10_floorplan_regions.rst``, and
+``rtl_check.rst`` for the rtl check on synthesized netlists.
 ``signoff.csv`` holds the 16 figures that ``signoff run --record`` wrote
 in the whole sign-off run of r08 (commit fa03df8).
 
