@@ -7,10 +7,10 @@ rename synth stock_synth
 set arrays_mapped 0
 
 # Register arrays become flip-flops before the first synth call. Its memory pass would join an
-# array's words into wider words, and each flip-flop would then be named by its place in the wide
-# word (in run r10, multiple_q[1][12] held bit 12 of multiple_q[8]). No register is merged into
-# an array's read port either, because a merged address register came back as a copy with a
-# private name.
+# array's words into wider words and name each flip-flop by its place in the wide word (in run
+# r10, the flip-flop named multiple_q[1][12] held multiple_q[9][3]). No register is merged into an
+# array's read port either, because a merged address register came back as a copy with a private
+# name.
 proc synth {args} {
   if { !$::arrays_mapped } {
     yosys proc
