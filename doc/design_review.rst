@@ -180,8 +180,8 @@ name.
        length.
      - ``reset_core`` and ``reset_all``, and the structure of
        ``txr_reset_sync``, whose reset paths are timed as data. In the STC
-       domain the Gray counter clears on ``rst``, and the same ``rst`` is
-       the reset state synchronized into core_clk. The STC tick unit bench
+       domain the Gray counter clears on ``rst``, which is synchronized
+       into core_clk beside the reset state. The STC tick unit bench
        (``make unit-stc``) checks that the counter's reset changes only on
        an stc_clk edge and that core_clk sees it before the count clears,
        and fails when the synchronizer stage drives the reset

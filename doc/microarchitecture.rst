@@ -61,12 +61,14 @@ runs during core reset because every enable register is forced to 1 while
 the core reset state is set.
 
 A second output, ``rst_async``, is the synchronizer stage itself, asserted
-at once and released on the clock. It is the core reset state that crosses
-into reg_clk, where it holds reg_ack low. The STC domain sends its ``rst``
-into core_clk instead. Its Gray count clears on ``rst`` like any other
+at once and released on the clock. It is the reset state that crosses to
+another clock (the core reset state into reg_clk, the STC reset state into
+core_clk). The STC domain's Gray count clears on ``rst`` like any other
 flop, one stc_clk edge after ``rst`` asserts and for the last time on the
-edge that releases it, so rate control sees the STC reset before the count
-jumps to zero and sees the release only after the count's last clear.
+edge that releases it. ``rst`` therefore crosses into core_clk as well, and
+rate control credits no ticks while either view is set. It sees the reset
+from the input's fall, before stc_clk has clocked ``rst``, and sees the
+release only after the count's last clear.
 
 Unit interfaces
 ---------------

@@ -222,10 +222,11 @@ register port        reg_clk to         Four-phase handshake. The request
                                         and a done level is synchronized
                                         back. Address, write data and read
                                         data are held stable meanwhile.
-STC ticks            stc_clk to         A Gray-coded 16-bit tick count and
-                     core_clk           the STC domain's ``rst``, both
-                                        synchronized into ``txr_stc_ticks``
-                                        on the ungated branch.
+STC ticks            stc_clk to         A Gray-coded 16-bit tick count,
+                     core_clk           the STC reset state and the STC
+                                        domain's ``rst``, each synchronized
+                                        into ``txr_stc_ticks`` on the
+                                        ungated branch.
 core reset state     core_clk to        Synchronized into reg_clk, where it
                      reg_clk            holds reg_ack low.
 ===================  =================  =====================================
@@ -279,9 +280,9 @@ A reset of one domain alone has these effects:
      - reg_ack is 0.
    * - stc_rst_n
      - Restarts the STC tick count at 0. Rate control credits no ticks
-       while the STC domain's ``rst`` is seen at the core_clk side, and
-       takes the first stable count after the release as its new reference.
-       Ticks already pending are kept.
+       while the STC reset state or the STC domain's ``rst`` is seen at the
+       core_clk side, and takes the first stable count after both are
+       released as its new reference. Ticks already pending are kept.
      - none
 
 No port accepts a transfer while the logic behind it is in reset, and an
@@ -327,11 +328,11 @@ than its assertion.
      - 60 ns
    * - stc_rst_n
      - The two reset flops assert ``rst`` within two stc_clk cycles
-       (74.1 ns), and 1 ns of stc_clk uncertainty is added. The STC count
-       clears on the next edge, and rate control sees ``rst`` through its
-       core_clk synchronizer within three core_clk cycles. Both happen
-       while ``rst`` is still asserted, so neither lengthens the input. The
-       sum of 75.1 ns is rounded up.
+       (74.1 ns), and 1 ns of stc_clk uncertainty is added. Rate control
+       sees the reset state through its core_clk synchronizer three core_clk
+       cycles after the input falls, and the STC count clears on the edge
+       after ``rst`` asserts, while ``rst`` is still set. Neither lengthens
+       the input. The sum of 75.1 ns is rounded up.
      - 80 ns
 
 Each minimum assumes that the clocks named in its derivation run during

@@ -35,6 +35,7 @@ module argentite_txr #(
   logic reg_rst;
   logic reg_rst_async;
   logic stc_rst;
+  logic stc_rst_async;
 
   txr_reset_sync u_core_rst (
     .clk       (core_clk),
@@ -54,7 +55,7 @@ module argentite_txr #(
     .clk       (stc_clk),
     .rst_n     (stc_rst_n),
     .rst       (stc_rst),
-    .rst_async ()
+    .rst_async (stc_rst_async)
   );
 
   // unit channels
@@ -616,6 +617,7 @@ module argentite_txr #(
   txr_stc_ticks u_stc (
     .stc_clk       (stc_clk),
     .stc_rst       (stc_rst),
+    .stc_rst_async (stc_rst_async),
     .clk           (core_clk),
     .rst           (core_rst),
     .tick_take     (tick_take),

@@ -1,6 +1,7 @@
 module txr_stc_ticks (
   input  logic        stc_clk,
   input  logic        stc_rst,
+  input  logic        stc_rst_async,
   input  logic        clk,
   input  logic        rst,
   input  logic        tick_take,
@@ -14,6 +15,7 @@ module txr_stc_ticks (
 
   logic [15:0] gray_sync;
   logic        stc_reset_sync;
+  logic        stc_state_sync;
   logic [15:0] sample_q;
   logic [15:0] count_q;
   logic [15:0] reference_q;
@@ -57,8 +59,9 @@ module txr_stc_ticks (
     .q   (gray_sync)
   );
 
-  // the synchronous reset crosses rather than the synchronizer stage, because it
-  // is set from the edge before the count's first clear until its last clear.
+  // Both reset views cross. The synchronous reset is set from the edge before the
+  // count's first clear until its last clear, and the synchronizer stage is set
+  // from the input's fall, before stc_clk has clocked the synchronous reset.
   txr_sync #(
     .WIDTH       (1),
     .RESET_VALUE (1'b1)
@@ -67,6 +70,16 @@ module txr_stc_ticks (
     .rst (rst),
     .d   (stc_rst),
     .q   (stc_reset_sync)
+  );
+
+  txr_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) u_state_sync (
+    .clk (clk),
+    .rst (rst),
+    .d   (stc_rst_async),
+    .q   (stc_state_sync)
   );
 
   always_comb begin
@@ -84,7 +97,7 @@ module txr_stc_ticks (
 
   // reference and credit
   always_ff @(posedge clk) begin
-    if (rst || stc_reset_sync) begin
+    if (rst || stc_reset_sync || stc_state_sync) begin
       reference_valid_q <= 1'b0;
       credit_q <= '0;
     end else if (!reference_valid_q) begin

@@ -92,7 +92,7 @@ reason = "STC reset input, asserted asynchronously and released through two flop
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_rst.release_q[1]", "u_stc_rst.hold_q[1]"]
+from = ["u_core_rst.release_q[1]", "u_stc_rst.release_q[1]", "u_stc_rst.hold_q[1]"]
 reason = "a domain's reset state seen in another domain goes through a two-flop synchronizer there"
 
 [[crossing]]

@@ -19,6 +19,7 @@ module txr_stc_ticks_tb;
 
   logic        core_rst;
   logic        stc_rst;
+  logic        stc_rst_async;
   logic        tick_take = 1'b0;
   logic [15:0] tick_count;
   logic        tick_pending;
@@ -34,12 +35,13 @@ module txr_stc_ticks_tb;
     .clk       (stc_clk),
     .rst_n     (stc_rst_n),
     .rst       (stc_rst),
-    .rst_async ()
+    .rst_async (stc_rst_async)
   );
 
   txr_stc_ticks u_stc (
     .stc_clk       (stc_clk),
     .stc_rst       (stc_rst),
+    .stc_rst_async (stc_rst_async),
     .clk           (core_clk),
     .rst           (core_rst),
     .tick_take     (tick_take),
@@ -165,8 +167,8 @@ module txr_stc_ticks_tb;
     repeat (count) @(posedge core_clk);
   endtask
 
-  // every tick counted in the stc domain must be credited once, less at most one
-  // tick lost at each STC reset while the new reference is found
+  // every tick counted in the stc domain must be credited once, less the two
+  // ticks that each STC reset counts between its fall and the count's clear
   task automatic account(input string phase);
     longint credited;
     stc_running = 1'b0;
