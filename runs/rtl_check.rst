@@ -136,6 +136,28 @@ of ``qp_pos_q`` in the RTL would also remove the point.
 
 The crossings check on the h1 database passed (11 of 11 items, 539 s).
 
+Four-state reset on the h1 netlist
+----------------------------------
+
+The h1 netlist also carried the first STC reset change, in which core_clk
+saw only the STC domain's ``rst``. ``scripts/reset_x.py`` failed on it,
+while it passes on the r10 netlist::
+
+   read 0x04: xxxxxxxx
+   RESET X FAIL 1307 unknown values
+
+``rst`` comes from two plain flops, which hold no known value until
+stc_clk has clocked the reset through them. Rate control sampled that
+unknown after the core reset ended, so the pending tick count became
+unknown, and with it the io region's clock enable. The reset state, which
+clears with the input, now crosses beside ``rst`` (commit 2fd2e9f), and
+rate control credits nothing while either is set. On a synthesis of that
+commit (h2: 193,651 cells and macros, 22,480 flip-flops, 33,817.3 um2 in
+Yosys's report) the four-state run passes (``RESET X PASS``, 147 s), its
+bad case with a 20 ns core reset still fails, the crossings check passes
+(11 of 11 items, 257 s, three reset-state crossings into core_clk) and
+``rtl_pair.py`` on ``u_enc.u_tree`` passes.
+
 Not done
 --------
 
