@@ -209,8 +209,9 @@ netlist against RTL               ``rtl`` fails in r08: 2,025 registers'
                                   next states differ, next to registers
                                   that synthesis re-encoded or merged; on
                                   the synthesized netlist of the current
-                                  flow 651 differ, 25 of them judged by
-                                  ``make rtl-pair`` instead, which passes
+                                  flow 651 or 1,719 differ, 25 of them
+                                  judged by ``make rtl-pair`` instead,
+                                  which passes
 floorplan check and placement     floorplan check passes on the placements
                                   of r04, r05 and r07
 trunk report                      run on the routed database of r08 with

@@ -79,15 +79,25 @@ After
            note: 132 registers of the RTL have no partner: u_enc.ctx_op_q[0], ...
            note: 10 registers of the final netlist have no partner: u_enc.ctx_op_q[0], ...
 
-=======================================  =======  =======
-figure                                   r10      h1
-=======================================  =======  =======
-registers' next states differ            2,023    651
-of them proved different                 27       25
-macro inputs differ                      278      278
-RTL registers without a partner          229      132
-netlist registers without a partner      126      10
-=======================================  =======  =======
+=======================================  =======  =======  =======
+figure                                   r10      h1       h2
+=======================================  =======  =======  =======
+registers' next states differ            2,023    651      1,719
+of them proved different                 27       25       26
+macro inputs differ                      278      278      278
+RTL registers without a partner          229      132      145
+netlist registers without a partner      126      10       23
+=======================================  =======  =======  =======
+
+h2 is the synthesis of commit 2fd2e9f (below), whose RTL differs from h1's
+only in the STC reset crossing. Its extra unpaired registers are the
+encoder's ``fill_group_q`` and ``fill_word_q`` on both sides, so that the
+966 bits of ``u_enc.ctx_q`` that read them are unmatched again. How these
+copies of ``ctx_step_q`` pair therefore changes from one synthesis to the
+next. The registers proved different in h2 are the 25 of h1 (with both
+bits of ``qp_phase_q`` named). No point of h2 lies in the STC, rate control
+or register files, apart from 11 undecided bits of ``u_stc``, which the
+check settles by random runs.
 
 The RTL registers without a partner, by cause:
 
