@@ -37,10 +37,11 @@ ci-checks: test-model
 		--out build/signoff-ci
 	taskset -c $(CI_CPUS) $(MAKE) unit-tokens unit-tokens-cases
 	taskset -c $(CI_CPUS) $(MAKE) $(UNIT_CI) unit-cases
+	taskset -c $(CI_CPUS) $(MAKE) unit-stc unit-stc-cases
 	taskset -c $(CI_CPUS) $(MAKE) measure-cases
 
 ci-flow:
-	$(MAKE) place check-floorplan early FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+	$(MAKE) place check-floorplan early rtl-pair-cases FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 
 # decoder token bench on every case (tb/unit/txr_dec_token_tb.sv)
 UNIT_TOKENS := build/unit_tokens
@@ -63,6 +64,39 @@ unit-tokens-cases:
 		$(subst rtl/txr_dec_tokens.sv,$(UNIT_TOKENS_BAD)/txr_dec_tokens.sv,$(UNIT_RTL)); test $$? -eq 1
 
 include tb/unit/unit.mk
+
+# STC tick unit bench (tb/unit/txr_stc_ticks_tb.sv)
+UNIT_STC := build/unit_stc
+UNIT_STC_BAD := build/unit_stc_bad
+
+.PHONY: unit-stc unit-stc-cases
+
+unit-stc:
+	scripts/stc_bench.sh $(UNIT_STC) rtl/txr_reset_sync.sv
+
+# a synchronizer stage that drives the synchronous reset directly must fail the bench
+unit-stc-cases:
+	@mkdir -p $(UNIT_STC_BAD)
+	sed 's/assign rst = hold_q\[1\];/assign rst = rst_async;/' rtl/txr_reset_sync.sv > $(UNIT_STC_BAD)/txr_reset_sync.sv
+	! cmp -s rtl/txr_reset_sync.sv $(UNIT_STC_BAD)/txr_reset_sync.sv
+	scripts/stc_bench.sh $(UNIT_STC_BAD)/run $(UNIT_STC_BAD)/txr_reset_sync.sv; test $$? -eq 1
+
+# Stand-in for the points of the sign-off rtl check that it cannot judge (signoff/pending): the
+# encoder's syntax tree unit, RTL and synthesized netlist side by side on random inputs
+RTL_PAIR_NETLIST ?= $(FLOW_OUT)/synth.v
+RTL_PAIR = taskset -c $(FLOW_CPUS) $(PYTHON) scripts/rtl_pair.py --instance u_enc.u_tree --registers queue_q qp_phase_q
+
+.PHONY: rtl-pair rtl-pair-cases
+
+rtl-pair: $(RTL_PAIR_NETLIST)
+	$(RTL_PAIR) --netlist $(RTL_PAIR_NETLIST) --work build/rtl_pair/tree
+
+# a queue flip-flop whose input is tied low must fail
+rtl-pair-cases: $(RTL_PAIR_NETLIST)
+	@mkdir -p build/rtl_pair_cases
+	sed '/\\queue_q\[0\]\$$_DFFE_PP_/,/);/ s/\.D([^)]*)/.D(1'"'"'b0)/' $(RTL_PAIR_NETLIST) > build/rtl_pair_cases/tied.v
+	! cmp -s $(RTL_PAIR_NETLIST) build/rtl_pair_cases/tied.v
+	$(RTL_PAIR) --netlist build/rtl_pair_cases/tied.v --work build/rtl_pair_cases/tied; test $$? -eq 1
 
 # The whole sign-off run on the routed GDS, then the project's own measurements. Every step runs
 # even when an earlier one fails, and the target fails if any did.
@@ -135,7 +169,7 @@ cell-shares:
 
 # Every measurement runs even when an earlier one fails.
 measure:
-	$(MAKE) --no-print-directory -k scan-shift reset-x clock-report cell-shares
+	$(MAKE) --no-print-directory -k scan-shift reset-x clock-report cell-shares rtl-pair
 
 # pictures for a run record: the final stage's routing and congestion images at 800 pixels
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/argentite_txr/$(FLOW_VARIANT)

@@ -63,8 +63,12 @@ the core reset state is set.
 A second output, ``rst_async``, is the synchronizer stage itself, asserted
 at once and released on the clock. It is the reset state that crosses to
 another clock (the core reset state into reg_clk, the STC reset state into
-core_clk), and it clears the STC count, so that the count is already zero
-when core_clk sees the STC domain leave reset.
+core_clk). The STC domain's Gray count clears on ``rst`` like any other
+flop, one stc_clk edge after ``rst`` asserts and for the last time on the
+edge that releases it. ``rst`` therefore crosses into core_clk as well, and
+rate control credits no ticks while either view is set. It sees the reset
+from the input's fall, before stc_clk has clocked ``rst``, and sees the
+release only after the count's last clear.
 
 Unit interfaces
 ---------------

@@ -328,6 +328,26 @@ missing. The decoder writes every coded TU, zeros included, as the decoder
 bench now checks, and the conversion does the same. Every case passes at
 2, 4 and 8 lanes.
 
+STC tick bench
+--------------
+
+``txr_stc_ticks_tb`` (``tb/unit/txr_stc_ticks_tb.sv``) runs
+``txr_stc_ticks`` with the reset synchronizers of both domains and a stand-in
+for rate control that takes the pending count at random intervals. It
+counts every tick of the STC domain and fails when more ticks are credited
+than counted, or more than two fewer per STC reset. The phases are steady
+ticks, 60 STC resets from 0.4 ns to 1 us long at random phases, a stopped
+and restarted stc_clk, resets asserted and released while stc_clk is
+stopped, a saturated pending count and core resets alone and together with
+STC resets. In every phase it checks that the count's reset changes only on
+an stc_clk edge, that each STC reset clears the count by the third stc_clk
+edge, that the count moves only by one tick or to zero under reset, and
+that core_clk sees the STC reset before a running count is cleared.
+
+``make unit-stc`` builds it with Verilator and runs it, and ``make
+unit-stc-cases`` runs it with a ``txr_reset_sync`` whose synchronizer stage
+drives ``rst`` directly, which must fail. CI runs both.
+
 Checks outside the bench
 ------------------------
 
@@ -342,7 +362,21 @@ sign-off command does not measure them:
 * the share of core_clk flops behind a regional gate, at least 80%
 * the share of SLVT cells, at most 32%
 * utilization, keep-outs, pin sides, macro orientation, chains and routing
-  layers of the placed design, checked in CI against the floorplan.
+  layers of the placed design, checked in CI against the floorplan
+* the encoder's syntax tree unit (``u_enc.u_tree``) against its synthesized
+  netlist, where the sign-off rtl check cannot judge it (below).
+
+``make rtl-pair`` runs the RTL of ``u_enc.u_tree`` and its module of the
+synthesized netlist side by side in Verilator for 20,000 cycles of random
+inputs, with a reset at the start and about every 1,000 cycles. It fails
+when an output differs in any cycle after the first reset, or when a
+flip-flop named after ``queue_q`` or ``qp_phase_q`` differs from the RTL bit
+of that name. ``make rtl-pair-cases`` runs it on a copy of the netlist in
+which the input of ``queue_q[0]`` is tied low, which must fail. The
+sign-off check reports 25 registers of this unit different, all fed by
+``qp_pos_q``, whose bits 1 and 0 synthesis merges into one flip-flop. From
+start states that keep this merge, the unit's RTL and netlist give the
+same next states (run record ``rtl_check.rst``).
 
 The floorplan check and placement of the first layout cover finding 11, and
 the trunk report of the first clock tree covers finding 12.
@@ -374,7 +408,11 @@ bench runs on netlists            ``gatesim`` passes 20 of 20 on the
                                   synthesized and final netlists of r08
 netlist against RTL               ``rtl`` fails in r08: 2,025 registers'
                                   next states differ, next to registers
-                                  that synthesis re-encoded or merged
+                                  that synthesis re-encoded or merged; on
+                                  the synthesized netlist of the current
+                                  flow 651 or 1,719 differ, 25 of them
+                                  judged by ``make rtl-pair`` instead,
+                                  which passes
 floorplan check and placement     floorplan check passes on the placements
                                   of r04, r05 and r07
 trunk report                      run on the routed database of r08 with
@@ -423,5 +461,5 @@ packer's buffering while its tail is paced, so a change to that case can
 lose the kill. The ``run_ahead`` case catches the CU buffer side-information
 mutants because its dense CTBs take longer to requantize than the sparse ones
 take to decode; at a quarter of the dense CTB density, one of them escapes.
-The bench prints the workload's step rate (0.571) without failing on the
-specification's 0.8, which stands open in the pending list.
+The bench prints the workload's step rate (0.658 since the parser change of
+run coder_rate) without failing on the specification's 0.8, which stands open in the pending list.

@@ -616,6 +616,7 @@ module argentite_txr #(
   // ungated branch
   txr_stc_ticks u_stc (
     .stc_clk       (stc_clk),
+    .stc_rst       (stc_rst),
     .stc_rst_async (stc_rst_async),
     .clk           (core_clk),
     .rst           (core_rst),

@@ -1,5 +1,6 @@
 module txr_stc_ticks (
   input  logic        stc_clk,
+  input  logic        stc_rst,
   input  logic        stc_rst_async,
   input  logic        clk,
   input  logic        rst,
@@ -8,12 +9,13 @@ module txr_stc_ticks (
   output logic        tick_pending
 );
 
-  logic [15:0] stc_count_q;
   logic [15:0] stc_gray_q;
-  logic [15:0] count_next;
+  logic [15:0] stc_binary;
+  logic [15:0] binary_next;
 
   logic [15:0] gray_sync;
   logic        stc_reset_sync;
+  logic        stc_state_sync;
   logic [15:0] sample_q;
   logic [15:0] count_q;
   logic [15:0] reference_q;
@@ -27,18 +29,21 @@ module txr_stc_ticks (
   logic [15:0] pending_next;
 
   // stc domain count
-  // the counter clears on the asynchronously asserted reset state rather than on
-  // the delayed reset, so that it is already zero whenever core_clk sees the STC
-  // domain leave reset, even after a short pulse or with stc_clk stopped.
-  assign count_next = stc_count_q + 16'd1;
+  // the count is held in Gray code alone, because a binary register beside it
+  // would have a top bit equal to the Gray code's.
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      stc_binary[i] = ^(stc_gray_q >> i);
+    end
+  end
+
+  assign binary_next = stc_binary + 16'd1;
 
   always_ff @(posedge stc_clk) begin
-    if (stc_rst_async) begin
-      stc_count_q <= '0;
+    if (stc_rst) begin
       stc_gray_q <= '0;
     end else begin
-      stc_count_q <= count_next;
-      stc_gray_q <= count_next ^ (count_next >> 1);
+      stc_gray_q <= binary_next ^ (binary_next >> 1);
     end
   end
 
@@ -54,14 +59,27 @@ module txr_stc_ticks (
     .q   (gray_sync)
   );
 
+  // Both reset views cross. The synchronous reset is set from the edge before the
+  // count's first clear until its last clear, and the synchronizer stage is set
+  // from the input's fall, before stc_clk has clocked the synchronous reset.
   txr_sync #(
     .WIDTH       (1),
     .RESET_VALUE (1'b1)
   ) u_reset_sync (
     .clk (clk),
     .rst (rst),
-    .d   (stc_rst_async),
+    .d   (stc_rst),
     .q   (stc_reset_sync)
+  );
+
+  txr_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) u_state_sync (
+    .clk (clk),
+    .rst (rst),
+    .d   (stc_rst_async),
+    .q   (stc_state_sync)
   );
 
   always_comb begin
@@ -79,7 +97,7 @@ module txr_stc_ticks (
 
   // reference and credit
   always_ff @(posedge clk) begin
-    if (rst || stc_reset_sync) begin
+    if (rst || stc_reset_sync || stc_state_sync) begin
       reference_valid_q <= 1'b0;
       credit_q <= '0;
     end else if (!reference_valid_q) begin

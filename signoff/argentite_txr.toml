@@ -92,13 +92,13 @@ reason = "STC reset input, asserted asynchronously and released through two flop
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_rst.release_q[1]", "u_stc_rst.release_q[1]"]
+from = ["u_core_rst.release_q[1]", "u_stc_rst.release_q[1]", "u_stc_rst.hold_q[1]"]
 reason = "a domain's reset state seen in another domain goes through a two-flop synchronizer there"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.req", "u_regs.done", "u_stc.stc_gray_q", "u_stc.stc_count_q[15]"]
-reason = "request and done toggles of the register handshake, and the Gray-coded STC count (its top bit equals the binary count's, and synthesis merges the two)"
+from = ["u_reg_port.req", "u_regs.done", "u_stc.stc_gray_q"]
+reason = "request and done toggles of the register handshake, and the Gray-coded STC count"
 
 [[crossing]]
 scheme = "qualified"
