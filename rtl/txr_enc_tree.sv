@@ -119,7 +119,8 @@ module txr_enc_tree
   logic       qp_sent_q;
   logic [1:0] qp_phase_q;
   logic [2:0] qp_count_q;
-  logic [3:0] qp_pos_q;
+  logic [1:0] qp_chunk_q;
+  logic [3:0] qp_pos;
 
   logic [2:0] depth;
   logic [2:0] log2_size;
@@ -228,12 +229,15 @@ module txr_enc_tree
                       | {4'd0, qp_suffix_value & ~(5'h1f << qp_suffix_msb)};
   end
 
+  // suffix bins go out four at a time
+  assign qp_pos = {qp_chunk_q, 2'b00};
+
   always_comb begin
-    qp_chunk = 4'(qp_suffix_bins_q >> (qp_suffix_length_q - qp_pos_q - 4'd4));
-    if (qp_suffix_length_q - qp_pos_q >= 4'd4) begin
+    qp_chunk = 4'(qp_suffix_bins_q >> (qp_suffix_length_q - qp_pos - 4'd4));
+    if (qp_suffix_length_q - qp_pos >= 4'd4) begin
       qp_chunk_count = 3'd4;
     end else begin
-      qp_chunk_count = 3'(qp_suffix_length_q - qp_pos_q);
+      qp_chunk_count = 3'(qp_suffix_length_q - qp_pos);
       qp_chunk = 4'(qp_suffix_bins_q & ~(9'h1ff << qp_chunk_count));
     end
   end
@@ -572,7 +576,7 @@ module txr_enc_tree
     if (!active_q) begin
       qp_phase_q <= 2'd0;
       qp_count_q <= '0;
-      qp_pos_q <= '0;
+      qp_chunk_q <= '0;
     end else if (take && current == 4'(S_QP)) begin
       case (qp_phase_q)
         2'd0: begin
@@ -584,15 +588,15 @@ module txr_enc_tree
           end
         end
         2'd1: begin
-          qp_pos_q <= qp_pos_q + 4'd4;
-          if (qp_pos_q + 4'd4 >= qp_suffix_length_q) begin
+          qp_chunk_q <= qp_chunk_q + 2'd1;
+          if (qp_pos + 4'd4 >= qp_suffix_length_q) begin
             qp_phase_q <= 2'd2;
           end
         end
         default: begin
           qp_phase_q <= 2'd0;
           qp_count_q <= '0;
-          qp_pos_q <= '0;
+          qp_chunk_q <= '0;
         end
       endcase
     end
