@@ -90,12 +90,13 @@ reset-x-cases: $(FLOW_OUT)/synth.v
 		--core-reset-ns 20; test $$? -eq 1
 
 # trunk report and clock path slew at both corners in both modes, on the sign-off parasitics (SS.spef
-# and FF.spef)
+# and FF.spef), and clock path slew against the specification's limit at the typical corner (TT.spef)
 MEASURE_ODB ?= $(FLOW_RESULTS)/6_final.odb
 MEASURE_PARASITICS ?= build/signoff/parasitics
 MEASURE_OUT ?= build/measure
 CLOCK_REPORT = taskset -c $(FLOW_CPUS) openroad -no_splash -exit scripts/clock_report.tcl
-CLOCK_REPORTS := clock-report-slow-func clock-report-slow-shift clock-report-fast-func clock-report-fast-shift
+CLOCK_REPORTS := clock-report-slow-func clock-report-slow-shift clock-report-fast-func clock-report-fast-shift \
+	clock-report-typical-func
 
 .PHONY: clock-report $(CLOCK_REPORTS) cell-shares clock-report-cases cell-shares-cases
 
@@ -103,7 +104,7 @@ clock-report: $(CLOCK_REPORTS)
 
 $(CLOCK_REPORTS): clock-report-%:
 	@mkdir -p $(MEASURE_OUT) && rm -f $(MEASURE_OUT)/clock_report_$*.txt
-	@spef=$(MEASURE_PARASITICS)/$(if $(filter slow,$(word 1,$(subst -, ,$*))),SS,FF).spef; \
+	@spef=$(MEASURE_PARASITICS)/$(word 2,$(subst :, ,$(filter $(word 1,$(subst -, ,$*)):%,slow:SS fast:FF typical:TT))).spef; \
 	if [ ! -f $$spef ]; then echo "FAIL  no sign-off parasitics $$spef: run signoff first"; exit 1; fi; \
 	MEASURE_ODB=$(MEASURE_ODB) MEASURE_SPEF=$$spef MEASURE_CORNER=$(word 1,$(subst -, ,$*)) \
 		MEASURE_MODE=$(word 2,$(subst -, ,$*)) MEASURE_REPORT=$(MEASURE_OUT)/clock_report_$*.txt \
@@ -167,6 +168,8 @@ clock-report-cases: $(MEASURE_TOY)/gated_tree_cts.odb $(MEASURE_TOY)/gated_tree.
 	$(call expect_pass,$(call toy_clock,slew_met_shift,cts,slow,shift,clock_slew_met),slew_met_shift)
 	$(call expect_miss,$(call toy_clock,slew_over,cts,slow,func,clock_slew_over),slew_over,core_clk clock path slew)
 	$(call expect_miss,$(call toy_clock,slew_over_shift,cts,fast,shift,clock_slew_over),slew_over_shift,core_clk clock path slew)
+	$(call expect_pass,$(call toy_clock,slew_typical,cts,typical,func,gated_tree),slew_typical)
+	$(call expect_miss,$(call toy_clock,slew_weak,weak,typical,func,gated_tree),slew_weak,core_clk clock path slew)
 	$(call expect_miss,$(call toy_clock,enable_late,cts,slow,func,enable_late),enable_late,io enable setup slack)
 	$(call expect_miss,$(call toy_clock,enable_hold,cts,fast,func,enable_hold),enable_hold,io enable hold slack)
 	$(call expect_miss,$(call toy_clock,trunk_late,cts,slow,func,trunk_late),trunk_late,io gate output arrival)

@@ -15,6 +15,7 @@ set regions {io dec rqb enc ungated}
 set insertion_limit 350.0
 set skew_limit 80.0
 set trunk_window {130.0 180.0}
+set typical_slew_limit 60.0
 
 set lines {}
 set failures {}
@@ -170,8 +171,8 @@ if {[catch {
   if {$odb_file eq ""} {
     stop "MEASURE_ODB is not set"
   }
-  if {$corner ni {slow fast}} {
-    stop "MEASURE_CORNER '$corner' is neither slow nor fast"
+  if {$corner ni {slow fast typical}} {
+    stop "MEASURE_CORNER '$corner' is neither slow, fast nor typical"
   }
   if {$mode ni {func shift}} {
     stop "MEASURE_MODE '$mode' is neither func nor shift"
@@ -182,18 +183,23 @@ if {[catch {
     }
   }
 
-  # The libraries are the flow's own lists for the corner (SLOW_LIB_FILES, FAST_LIB_FILES).
-  set variable [string toupper $corner]_LIB_FILES
-  if {[catch {exec -ignorestderr make --no-print-directory -C $flow_home DESIGN_CONFIG=$project/flow/config.mk \
-                 WORK_HOME=[file normalize [file dirname $report_file]] print-$variable} printed]} {
-    stop "could not read $variable from the flow settings: $printed"
-  }
-  if {![regexp -line "^$variable: (.*)\$" $printed -> listed]} {
-    stop "no $variable line in the flow's answer: $printed"
-  }
-  set libraries [regexp -all -inline {\S+} $listed]
-  if {![llength $libraries]} {
-    stop "$variable is empty"
+  # The libraries are the flow's own lists for the corner (SLOW_LIB_FILES, FAST_LIB_FILES), and at
+  # the typical corner the platform's TT list with the macros' views.
+  set variables [dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES typical {TC_NLDM_LIB_FILES FAKERAM_LIBS}} $corner]
+  set libraries {}
+  foreach variable $variables {
+    if {[catch {exec -ignorestderr make --no-print-directory -C $flow_home DESIGN_CONFIG=$project/flow/config.mk \
+                   WORK_HOME=[file normalize [file dirname $report_file]] print-$variable} printed]} {
+      stop "could not read $variable from the flow settings: $printed"
+    }
+    if {![regexp -line "^$variable: (.*)\$" $printed -> listed]} {
+      stop "no $variable line in the flow's answer: $printed"
+    }
+    set listed [regexp -all -inline {\S+} $listed]
+    if {![llength $listed]} {
+      stop "$variable is empty"
+    }
+    lappend libraries {*}$listed
   }
 
   foreach library $libraries {
@@ -284,7 +290,9 @@ if {[catch {
   }
 
   # insertion delay and skew per region
-  if {$mode eq "func"} {
+  if {$corner eq "typical"} {
+    say "      at the typical corner only the clock path slew is measured"
+  } elseif {$mode eq "func"} {
     set judged [expr {$corner eq "slow"}]
     set missing {}
     foreach region [concat $regions other] {
@@ -402,12 +410,18 @@ if {[catch {
   }
 
   # clock path slew
-  # A limit on a clock without -clock_path or -data_path binds its clock paths too.
+  # A limit on a clock without -clock_path or -data_path binds its clock paths too. At the typical
+  # corner every clock also has the specification's limit.
   set clock_limits {}
   foreach limit $slew_limits {
     lassign $limit clock transition path_type min_max value
     if {$path_type eq "clk" && $min_max eq "max"} {
       dict lappend clock_limits $clock [list $transition $value]
+    }
+  }
+  if {$corner eq "typical"} {
+    foreach clock_object [all_clocks] {
+      dict lappend clock_limits [get_name $clock_object] [list rise_fall $typical_slew_limit]
     }
   }
   say ""

@@ -75,10 +75,23 @@ foreach net_name {io_clk dec_clk rqb_clk enc_clk u_clk/free_clk} {
   insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins [get_pins $loads] -location $location \
     -buffer_name ${name}_leaf -net_name ${name}_leaf
 }
+
+# the SRAM clock pin through a buffer of its own beside the pin
+lassign [[[$block findInst u_ram] findITerm clk] getAvgXY] found pin_x pin_y
+insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins [get_pins u_ram/clk] \
+  -location [list [expr {$pin_x / double($dbu) - 3.0}] [expr {$pin_y / double($dbu)}]] \
+  -buffer_name u_ram_clk_leaf -net_name u_ram_clk_leaf
 detailed_placement
 write_db $out/gated_tree_cts.odb
 
 # bad inputs, each made from the good tree and undone before the next
+
+# a weak io leaf buffer
+set leaf [[[[$block findInst u_io/u_reg0] findITerm CLK] getNet] getFirstOutput]
+set leaf_master [[$leaf getInst] getMaster]
+[$leaf getInst] swapMaster [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
+write_db $out/gated_tree_weak.odb
+[$leaf getInst] swapMaster $leaf_master
 
 # most cells SLVT
 set swapped {}

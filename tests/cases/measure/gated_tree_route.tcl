@@ -15,13 +15,17 @@ set block [ord::get_db_block]
 
 # insert_buffer gave each new net the name of its buffer, and read_spef takes the nodes of such a
 # net for pins of the buffer, so the leaf nets are renamed. The turned macro's clock pin has no
-# access point, so it leaves the routed copy.
+# access point, so it leaves the routed copy with its own clock buffer.
 foreach net [$block getNets] {
   if {[string match *_leaf* [$net getName]]} {
     $net rename [string map {/ _} [$net getName]]_net
   }
 }
-[[$block findInst u_ram] findITerm clk] disconnect
+set ram_clock [[$block findInst u_ram] findITerm clk]
+set ram_net [$ram_clock getNet]
+$ram_clock disconnect
+odb::dbInst_destroy [[$ram_net getFirstOutput] getInst]
+odb::dbNet_destroy $ram_net
 
 set_routing_layers -signal M2-M7
 global_route
