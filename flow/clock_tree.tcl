@@ -7,36 +7,50 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set trunk_cell BUFx12f_ASAP7_75t_SL
 set trunk_master [$db findMaster $trunk_cell]
-set trunk_levels 2
+set regions {io dec rqb enc free}
 
 # clock wires on M5 and above, not the platform's average of all layers
 set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
 
 # SRAM clock pins
 # The tree builder puts macros on a tree of their own that arrives well ahead of the flops, so the
-# SRAM clock pins leave the tree here and join a leaf net of their own gate once it is built.
-set sram_gates {}
+# SRAM clock pins leave the tree here and join their own region's tree once it is built.
+set sram_regions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
     continue
   }
   set pin [$inst findITerm clk]
-  dict set sram_gates [$inst getName] [[$pin getNet] getName]
+  set region [regsub {_clk$} [[$pin getNet] getName] {}]
+  if {$region ni {io dec rqb enc}} {
+    utl::error FLW 939 "[$inst getName] is clocked from [[$pin getNet] getName], which is no regional gate"
+  }
+  dict set sram_regions [$inst getName] $region
   $pin disconnect
 }
 
-# regional gates at the centre of their flops
-set gates [dict create]
-foreach region {io dec rqb enc} {
-  set gate [$block findInst u_clk/u_cg_$region/u_icg]
-  if {$gate eq "NULL"} {
-    utl::error FLW 940 "clock gate of region $region is missing"
+# ungated sinks onto a net of their own, the gates' clock pins onto another
+set root_net [[$block findBTerm core_clk] getNet]
+set free_net [odb::dbNet_create $block clk_free]
+$free_net setSigType CLOCK
+set gate_input_net [odb::dbNet_create $block clk_gates]
+$gate_input_net setSigType CLOCK
+foreach pin [$root_net getITerms] {
+  if {![$pin isInputSignal]} {
+    continue
   }
-  set gated_net [[$gate findITerm GCLK] getNet]
+  set is_gate [string match ICG* [[[$pin getInst] getMaster] getName]]
+  $pin disconnect
+  $pin connect [expr {$is_gate ? $gate_input_net : $free_net}]
+}
+
+# each gate, and the root buffer of the ungated branch, at the centre of its sinks
+proc sink_centre {net} {
   set sum_x 0.0
   set sum_y 0.0
   set count 0
-  foreach pin [$gated_net getITerms] {
+  foreach pin [$net getITerms] {
     set inst [$pin getInst]
     if {[[$inst getMaster] isSequential] && [$pin isInputSignal]} {
       lassign [$inst getLocation] x y
@@ -45,15 +59,42 @@ foreach region {io dec rqb enc} {
       incr count
     }
   }
-  set x [expr {round($sum_x / $count)}]
-  set y [expr {round($sum_y / $count)}]
-  $gate setLocation $x $y
-  $gate setPlacementStatus PLACED
-  dict set gates $region $gate
-  utl::info FLW 941 "gate $region at ([microns $x], [microns $y]) for $count flops"
+  return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}] $count]
 }
 
-# trunk from the core_clk pin north to the branch point under the macro row
+set roots [dict create]
+foreach region {io dec rqb enc} {
+  set gate [$block findInst u_clk/u_cg_$region/u_icg]
+  if {$gate eq "NULL"} {
+    utl::error FLW 940 "clock gate of region $region is missing"
+  }
+  lassign [sink_centre [[$gate findITerm GCLK] getNet]] x y count
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  dict set roots $region [list $gate CLK GCLK]
+  utl::info FLW 941 "gate $region at ([microns $x], [microns $y]) for $count flops"
+}
+lassign [sink_centre $free_net] x y count
+set free_root [odb::dbInst_create $block $trunk_master clk_free_root]
+$free_root setLocation $x $y
+$free_root setPlacementStatus PLACED
+set free_root_net [odb::dbNet_create $block clk_free_root_net]
+$free_root_net setSigType CLOCK
+[$free_root findITerm A] connect $gate_input_net
+[$free_root findITerm Y] connect $free_root_net
+foreach pin [$free_net getITerms] {
+  $pin disconnect
+  $pin connect $free_root_net
+}
+odb::dbNet_destroy $free_net
+dict set roots free [list $free_root A Y]
+utl::info FLW 941 "ungated root at ([microns $x], [microns $y]) for $count flops"
+
+proc root_pin {region direction} {
+  lassign [dict get $::roots $region] inst input output
+  return [$inst findITerm [expr {$direction eq "in" ? $input : $output}]]
+}
+
 proc clock_buffer {name x y input_net} {
   global block trunk_master
   set inst [odb::dbInst_create $block $trunk_master $name]
@@ -66,94 +107,323 @@ proc clock_buffer {name x y input_net} {
   return $output_net
 }
 
-proc move_loads {from_net to_net} {
-  foreach pin [$from_net getITerms] {
-    if {[$pin isInputSignal]} {
-      $pin disconnect
-      $pin connect $to_net
+# trunk from the core_clk pin north to the branch point under the macro row
+lassign [box_microns [$block getCoreArea]] core_left core_bottom core_right core_top
+lassign [macro_box fakeram_256x128] row_left row_bottom row_right row_top
+lassign [[$block findBTerm core_clk] getFirstPinLocation] found pin_x pin_y
+set trunk_x [microns $pin_x]
+set branch_y [expr {$row_bottom - 14.0}]
+set net [clock_buffer clk_trunk_0 $trunk_x [expr {$core_bottom + 4.0}] $root_net]
+set branch_net [clock_buffer clk_trunk_1 $trunk_x $branch_y $net]
+foreach pin [$gate_input_net getITerms] {
+  $pin disconnect
+  $pin connect $branch_net
+}
+odb::dbNet_destroy $gate_input_net
+
+# sink groups
+# The ungated branch has sinks far apart (register block in the north-west pocket, STC ticks by
+# the west pins, enable registers beside the gates). Its root buffer drives group buffers, one
+# for each part that lies more than 30 um from the rest or spreads wider than 180 um, split at
+# the widest gap or else at the median, and each group gets a tree of its own. A group of fewer
+# than 10 sinks joins the nearest larger one. Gated regions stay whole, because an ICG driving
+# group buffers far apart added 60 to 80 ps to its sinks.
+set group_gap 30.0
+set group_span 180.0
+set group_least 10
+
+proc split_sinks {sinks} {
+  global group_gap group_span group_least
+  set span {}
+  foreach axis {1 2} {
+    set values [lmap sink $sinks {lindex $sink $axis}]
+    lappend span [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+  }
+  set axis [expr {[lindex $span 0] >= [lindex $span 1] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $sinks]
+  set gap 0.0
+  set cut 0
+  for {set index 1} {$index < [llength $sorted]} {incr index} {
+    set step [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+    if {$step > $gap} {
+      set gap $step
+      set cut $index
     }
+  }
+  if {$gap <= $group_gap} {
+    if {[tcl::mathfunc::max {*}$span] <= $group_span || [llength $sinks] < 2 * $group_least} {
+      return [list $sinks]
+    }
+    set cut [expr {[llength $sorted] / 2}]
+  }
+  return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]]] [split_sinks [lrange $sorted $cut end]]]
+}
+
+proc centre {sinks} {
+  set x 0.0
+  set y 0.0
+  foreach sink $sinks {
+    set x [expr {$x + [lindex $sink 1]}]
+    set y [expr {$y + [lindex $sink 2]}]
+  }
+  return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+}
+
+foreach region $regions {
+  lassign [dict get $roots $region] inst
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set root_net [[root_pin $region out] getNet]
+  set sinks {}
+  foreach pin [$root_net getITerms] {
+    if {[$pin isInputSignal]} {
+      lassign [[$pin getInst] getLocation] x y
+      lappend sinks [list $pin [microns $x] [microns $y]]
+    }
+  }
+  set large {}
+  set small {}
+  foreach group [split_sinks $sinks] {
+    if {[llength $group] >= $group_least} {
+      lappend large $group
+    } else {
+      lappend small {*}$group
+    }
+  }
+  if {[llength $large] < 2} {
+    continue
+  }
+  foreach sink $small {
+    set nearest 0
+    set best 1e18
+    for {set index 0} {$index < [llength $large]} {incr index} {
+      lassign [centre [lindex $large $index]] x y
+      set distance [expr {abs($x - [lindex $sink 1]) + abs($y - [lindex $sink 2])}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $index
+      }
+    }
+    lset large $nearest [concat [lindex $large $nearest] [list $sink]]
+  }
+  set index 0
+  foreach group $large {
+    lassign [centre $group] x y
+    set net [clock_buffer clk_group_${region}_$index $x $y $root_net]
+    foreach sink $group {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $net
+    }
+    utl::info FLW 955 [format "region %s group %d: %d sinks around (%.1f, %.1f)" $region $index [llength $group] $x $y]
+    incr index
   }
 }
 
-lassign [box_microns [$block getCoreArea]] core_left core_bottom core_right core_top
-lassign [macro_box fakeram_256x128] row_left row_bottom row_right row_top
-set clock_port [$block findBTerm core_clk]
-set root_net [$clock_port getNet]
-lassign [$clock_port getFirstPinLocation] found pin_x pin_y
-set trunk_x [microns $pin_x]
-set branch_y [expr {$row_bottom - 14.0}]
-set trunk_step [expr {($branch_y - $core_bottom - 4.0) / ($trunk_levels - 1)}]
+proc group_nets {region} {
+  set nets {}
+  set root_net [[root_pin $region out] getNet]
+  foreach pin [$root_net getITerms] {
+    if {[$pin isInputSignal] && [string match clk_group_* [[$pin getInst] getName]]} {
+      lappend nets [[[$pin getInst] findITerm Y] getNet]
+    }
+  }
+  return [expr {[llength $nets] ? $nets : [list $root_net]}]
+}
 
-set sinks [odb::dbNet_create $block clk_sinks]
-move_loads $root_net $sinks
-set net $root_net
-for {set level 0} {$level < $trunk_levels} {incr level} {
-  set y [expr {$core_bottom + 4.0 + $level * $trunk_step}]
-  set net [clock_buffer clk_trunk_$level $trunk_x $y $net]
+# leaf trees
+# Every leaf tree gets at most four H-tree levels between its root buffer and the cluster buffers,
+# so that six buffers of about 30 ps stay inside the 190 ps below the gate. The tree builder stops
+# dividing at 15 clusters a part, so the largest region sets the cluster size, and the cluster
+# diameter follows from that region's sink density.
+set largest {}
+set largest_count 0
+foreach region $regions {
+  set xs {}
+  set ys {}
+  foreach net [group_nets $region] {
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal]} {
+        lassign [[$pin getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  set count [llength $xs]
+  set area [expr {[microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
+                  * [microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]}]
+  set density [expr {$count / max($area, 1.0)}]
+  utl::info FLW 946 [format "region %s: %d sinks over %.0f um2, %.3f sinks per um2" $region $count $area $density]
+  if {$count > $largest_count} {
+    set largest_count $count
+    set largest [list $region $density]
+  }
 }
-set branch_net $net
+set tree_levels 4
+set cluster_size [expr {int(ceil($largest_count / (15.0 * (1 << $tree_levels))))}]
+set cluster_diameter [expr {round(2.0 * sqrt(2.0 * $cluster_size / [lindex $largest 1]))}]
+utl::info FLW 947 "clusters of up to $cluster_size sinks within $cluster_diameter um, set by region [lindex $largest 0]"
 
-# one tap a gate, side by side at the branch point, and the ungated tap beside them
-set offset -6.0
-foreach region {io dec rqb enc} {
-  set gate [dict get $gates $region]
-  set tap_net [clock_buffer clk_tap_$region [expr {$trunk_x + $offset}] [expr {$branch_y + 2.0}] $branch_net]
-  set clock_pin [$gate findITerm CLK]
-  $clock_pin disconnect
-  $clock_pin connect $tap_net
-  set offset [expr {$offset + 3.0}]
-}
-# The ungated branch feeds about 400 flops, so its tree is two levels shallower than the gated
-# ones. Three more buffers at the tap bring its flops to the arrival of the gated flops.
-set free_net [clock_buffer clk_tap_free [expr {$trunk_x + $offset}] [expr {$branch_y + 2.0}] $branch_net]
-foreach stage {1 2 3} {
-  set free_net [clock_buffer clk_tap_free_$stage [expr {$trunk_x + $offset}] [expr {$branch_y + 2.0 + 1.5 * $stage}] $free_net]
-}
-move_loads $sinks $free_net
-odb::dbNet_destroy $sinks
-global_connect
-
-# leaf trees below each gate, the ungated branch and the two slow clocks
-set tree_nets [list [$free_net getName] reg_clk stc_clk]
-foreach region {io dec rqb enc} {
-  lappend tree_nets [[[dict get $gates $region] findITerm GCLK] getNet]
-}
-set tree_names {}
-foreach net $tree_nets {
-  lappend tree_names [expr {[string match *dbNet* $net] ? [$net getName] : $net}]
+set tree_names [list reg_clk stc_clk]
+foreach region $regions {
+  foreach net [group_nets $region] {
+    lappend tree_names [$net getName]
+  }
 }
 utl::info FLW 942 "leaf trees on [join $tree_names {, }]"
 clock_tree_synthesis -clk_nets $tree_names -buf_list $trunk_cell -root_buf $trunk_cell \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none {*}$::env(FLOW_CTS_ARGS)
+  -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
+  -repair_clock_nets -apply_ndr none {*}$::env(FLOW_CTS_ARGS)
 
-# SRAM clock pins onto the nearest leaf net of their gate, each through a buffer beside its pin
-# The leaf drivers nearest the outer CU macros stood 42 to 44 um from the pins, with 255 ps of
-# slew at the pin (run r05), so the last stretch is driven by a buffer placed in the pin channel.
-set sram_buffer_master [$db findMaster BUFx4f_ASAP7_75t_SL]
-foreach {name gated_name} $sram_gates {
+# timing of the built tree
+proc late {pin} {
+  if {[string match *dbITerm* $pin]} {
+    set pin [[$pin getInst] getName]/[[$pin getMTerm] getName]
+  }
+  set sta_pin [sta::find_pin $pin]
+  if {$sta_pin eq "NULL" || $sta_pin eq ""} {
+    return ""
+  }
+  set value [get_property $sta_pin arrival_max_rise]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    return ""
+  }
+  return $value
+}
+
+# clock pins below a root net, through repeaters, each with the net it hangs on and its depth
+proc tree_sinks {root} {
+  set sinks {}
+  set pending [list [list $root 0]]
+  while {[llength $pending]} {
+    set pending [lassign $pending item]
+    lassign $item net depth
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} {
+        continue
+      }
+      set inst [$pin getInst]
+      if {[is_clock_repeater $inst]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending [list $output [expr {$depth + 1}]]
+        }
+      } elseif {[[$inst getMaster] isSequential] || [[$inst getMaster] getType] eq "BLOCK"} {
+        lappend sinks [list $pin $net $depth]
+      }
+    }
+  }
+  return $sinks
+}
+
+# late arrival of every sink of a region, less that of its root output
+proc leaf_latency {region} {
+  set root [late [root_pin $region out]]
+  set values {}
+  foreach sink [tree_sinks [[root_pin $region out] getNet]] {
+    set value [late [lindex $sink 0]]
+    if {$value ne ""} {
+      lappend values [expr {$value - $root}]
+    }
+  }
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
+  return [list $low $high $mean [llength $values]]
+}
+
+estimate_parasitics -placement
+
+# SRAM clock pins
+# Each SRAM clock pin gets a buffer beside its pin edge, fed from the tree net of its region whose
+# arrival plus one buffer stage comes nearest to the region's mean flop arrival. A net farther
+# than 30 um from the buffer is taken only when no nearer one exists.
+proc stage_delay {region} {
+  set delays {}
+  foreach sink [tree_sinks [[root_pin $region out] getNet]] {
+    set driver [[lindex $sink 1] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[is_clock_repeater $inst]} {
+      set input [late [$inst findITerm A]]
+      set output [late $driver]
+      if {$input ne "" && $output ne ""} {
+        lappend delays [expr {$output - $input}]
+      }
+    }
+    if {[llength $delays] >= 200} {
+      break
+    }
+  }
+  return [lindex [lsort -real $delays] [expr {[llength $delays] / 2}]]
+}
+
+proc tree_nets {root} {
+  set nets {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    lappend nets $net
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal] && [is_clock_repeater [$pin getInst]]} {
+        set output [[[$pin getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+set sram_master $trunk_master
+set sram_targets [dict create]
+foreach {name region} $sram_regions {
   set inst [$block findInst $name]
-  set gated_net [$block findNet $gated_name]
   set pin [$inst findITerm clk]
   set pin_box [$pin getBBox]
-  set width [$sram_buffer_master getWidth]
   if {[$inst getOrient] eq "MY"} {
     set buffer_x [expr {[[$inst getBBox] xMax] + [dbu 3.0]}]
   } else {
-    set buffer_x [expr {[[$inst getBBox] xMin] - [dbu 3.0] - $width}]
+    set buffer_x [expr {[[$inst getBBox] xMin] - [dbu 3.0] - [$sram_master getWidth]}]
   }
   set buffer_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set root_net [[root_pin $region out] getNet]
+  if {![dict exists $sram_targets $region]} {
+    lassign [leaf_latency $region] low high mean
+    dict set sram_targets $region [list [expr {[late [root_pin $region out]] + $mean}] [stage_delay $region]]
+  }
+  lassign [dict get $sram_targets $region] target stage
   set best {}
-  set best_distance 1e18
-  foreach leaf [leaf_nets $gated_net] {
-    lassign [[[$leaf getFirstOutput] getInst] getLocation] x y
-    set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
+  set best_cost 1e18
+  foreach net [tree_nets $root_net] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match clkbuf_sram* [[$driver getInst] getName]]} {
+      continue
+    }
+    set distance 1e18
+    foreach load [$net getITerms] {
+      lassign [[$load getInst] getLocation] x y
+      set distance [expr {min($distance, abs($x - $buffer_x) + abs($y - $buffer_y))}]
+    }
+    set arrival [late $driver]
+    if {$arrival eq ""} {
+      continue
+    }
+    set miss [expr {abs($arrival + $stage - $target)}]
+    set cost [expr {$miss + ([microns $distance] > 30.0 ? 1000.0 + [microns $distance] : 0.0)}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+      set best_distance [microns $distance]
+      set best_arrival [expr {$arrival + $stage}]
     }
   }
   set buffer_name clkbuf_sram_[regsub -all {[^A-Za-z0-9]+} [string map {/u_macro {}} $name] _]
-  set buffer [odb::dbInst_create $block $sram_buffer_master $buffer_name]
+  set buffer [odb::dbInst_create $block $sram_master $buffer_name]
   $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
   set pin_net [odb::dbNet_create $block ${buffer_name}_net]
@@ -161,7 +431,345 @@ foreach {name gated_name} $sram_gates {
   [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $pin_net
   $pin connect $pin_net
-  utl::info FLW 943 "$name clocked through $buffer_name from [$best getName], [microns $best_distance] um from its driver"
+  utl::info FLW 943 [format "%s on %s, %.1f um away, expected at %.1f ps for a mean of %.1f" \
+                       $name [$best getName] $best_distance $best_arrival $target]
+}
+
+# leaf balance
+# Cluster buffers whose sinks arrive early get delay in front, and those whose sinks arrive more
+# than a step after the region's 80th percentile hang one level higher, so that each region's
+# sinks arrive within a few picoseconds of one another before the trunk is balanced.
+set pad_master [$db findMaster BUFx4f_ASAP7_75t_SL]
+set leaf_pads 0
+
+# Only buffers that drive sinks alone count as clusters, because delay in front of a buffer that
+# also drives other buffers would reach the clusters below it twice.
+proc drives_repeater {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal] && [is_clock_repeater [$pin getInst]]
+        && [[[$pin getInst] findITerm Y] getNet] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A sink that the tree builder left on a net that also drives buffers gets a leaf buffer of its
+# own, so that it can be balanced like a cluster.
+set lone_sinks 0
+foreach region $regions {
+  foreach sink [tree_sinks [[root_pin $region out] getNet]] {
+    lassign $sink pin net
+    if {![drives_repeater $net]} {
+      continue
+    }
+    set name clk_lone_$lone_sinks
+    incr lone_sinks
+    lassign [[$pin getInst] getLocation] x y
+    set inst [odb::dbInst_create $block $pad_master $name]
+    $inst setLocation $x [expr {$y + [dbu 1.0]}]
+    $inst setPlacementStatus PLACED
+    set own [odb::dbNet_create $block ${name}_net]
+    $own setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $own
+    $pin disconnect
+    $pin connect $own
+  }
+}
+utl::info FLW 961 "$lone_sinks sinks beside buffers got a leaf buffer of their own"
+
+proc cluster_arrivals {region} {
+  set values [dict create]
+  set mixed [dict create]
+  foreach sink [tree_sinks [[root_pin $region out] getNet]] {
+    lassign $sink pin net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_clock_repeater [$driver getInst]]} {
+      continue
+    }
+    if {![dict exists $mixed [$net getName]]} {
+      dict set mixed [$net getName] [drives_repeater $net]
+    }
+    if {[dict get $mixed [$net getName]]} {
+      continue
+    }
+    set value [late $pin]
+    if {$value ne ""} {
+      dict lappend values [[$driver getInst] getName] $value
+    }
+  }
+  set result [dict create]
+  dict for {name list} $values {
+    dict set result $name [expr {[tcl::mathop::+ {*}$list] / double([llength $list])}]
+  }
+  return $result
+}
+
+proc percentile {values share} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {int($share * ([llength $sorted] - 1))}]]
+}
+
+proc pad_cluster {inst count} {
+  global block pad_master leaf_pads
+  lassign [$inst getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set name clk_leafpad_$leaf_pads
+    incr leaf_pads
+    set pad [odb::dbInst_create $block $pad_master $name]
+    $pad setLocation [expr {$x - [dbu 1.0]}] $y
+    $pad setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    set input [$inst findITerm A]
+    [$pad findITerm A] connect [$input getNet]
+    [$pad findITerm Y] connect $net
+    $input disconnect
+    $input connect $net
+  }
+}
+
+set leaf_step 15.0
+set leaf_share 0.8
+set raised 0
+foreach region $regions {
+  set arrivals [cluster_arrivals $region]
+  set target [percentile [dict values $arrivals] $leaf_share]
+  dict for {name arrival} $arrivals {
+    if {$arrival <= $target + $leaf_step} {
+      continue
+    }
+    set input [[$block findInst $name] findITerm A]
+    set parent [[$input getNet] getFirstOutput]
+    if {$parent eq "NULL" || ![is_clock_repeater [$parent getInst]]} {
+      continue
+    }
+    set higher [[[$parent getInst] findITerm A] getNet]
+    set above [$higher getFirstOutput]
+    if {$above eq "NULL" || ![is_clock_repeater [$above getInst]]} {
+      continue
+    }
+    $input disconnect
+    $input connect $higher
+    incr raised
+  }
+}
+utl::info FLW 956 "$raised late clusters hang one level higher"
+estimate_parasitics -placement
+
+foreach region $regions {
+  set arrivals [cluster_arrivals $region]
+  dict set leaf_targets $region [percentile [dict values $arrivals] $leaf_share]
+  dict set leaf_before $region $arrivals
+}
+for {set round 0} {$round < 2} {incr round} {
+  set padded {}
+  foreach region $regions {
+    set target [dict get $leaf_targets $region]
+    dict for {name arrival} [dict get $leaf_before $region] {
+      set count [expr {int(floor(($target - $arrival) / $leaf_step + 0.5))}]
+      if {$count > 0} {
+        pad_cluster [$block findInst $name] $count
+        lappend padded [list $region $name $arrival $count]
+      }
+    }
+  }
+  utl::info FLW 957 "round $round: [llength $padded] clusters padded, $leaf_pads leaf pads in all"
+  if {![llength $padded]} {
+    break
+  }
+  estimate_parasitics -placement
+  set gained 0.0
+  set total 0
+  foreach region $regions {
+    dict set leaf_before $region [cluster_arrivals $region]
+  }
+  foreach item $padded {
+    lassign $item region name before count
+    set gained [expr {$gained + [dict get $leaf_before $region $name] - $before}]
+    incr total $count
+  }
+  set leaf_step [expr {max(5.0, $gained / $total)}]
+  utl::info FLW 958 [format "leaf pad step %.1f ps" $leaf_step]
+}
+foreach region $regions {
+  set values [dict values [dict get $leaf_before $region]]
+  utl::info FLW 959 [format "region %s: %d clusters at %.1f to %.1f ps, aimed at %.1f" $region [llength $values] \
+                       [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [dict get $leaf_targets $region]]
+}
+
+# branches
+# Each region's branch runs from the branch point to its root through repeaters at most 70 um
+# apart, and is routed round the macros. Its delay is then set from the measured leaf latency, so
+# that the sinks of every region arrive around one time.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend macro_boxes [box_microns [$inst getBBox]]
+  }
+}
+
+proc outside_macros {x y} {
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    set left [expr {$left - 3.0}]
+    set bottom [expr {$bottom - 3.0}]
+    set right [expr {$right + 3.0}]
+    set top [expr {$top + 3.0}]
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+                   [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] shift x y
+    }
+  }
+  return [list $x $y]
+}
+
+set segment 70.0
+set heads [dict create]
+set offset -9.0
+foreach region $regions {
+  set tap_x [expr {$trunk_x + $offset}]
+  set tap_y [expr {$branch_y + 2.0}]
+  set net [clock_buffer clk_tap_$region $tap_x $tap_y $branch_net]
+  dict set heads $region [$block findInst clk_tap_$region]
+  lassign [[[root_pin $region in] getInst] getLocation] x y
+  set end_x [microns $x]
+  set end_y [microns $y]
+  set length [expr {abs($end_x - $tap_x) + abs($end_y - $tap_y)}]
+  set count [expr {int(ceil($length / $segment)) - 1}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$length * $index / ($count + 1)}]
+    set run_x [expr {abs($end_x - $tap_x)}]
+    if {$along <= $run_x} {
+      set x [expr {$tap_x + ($end_x > $tap_x ? $along : -$along)}]
+      set y $tap_y
+    } else {
+      set x $end_x
+      set y [expr {$tap_y + ($end_y > $tap_y ? 1 : -1) * ($along - $run_x)}]
+    }
+    lassign [outside_macros $x $y] x y
+    set net [clock_buffer clk_branch_${region}_$index $x $y $net]
+  }
+  [root_pin $region in] disconnect
+  [root_pin $region in] connect $net
+  set offset [expr {$offset + 4.5}]
+}
+global_connect
+estimate_parasitics -placement
+
+# arrival targets
+# The gate output must see the clock between 130 and 180 ps at SS. The late arrival is aimed at
+# 146 ps or more, whose early arrival with the 5% derates is above 132 ps.
+set gate_floor 146.0
+set gate_ceiling 176.0
+set common 0.0
+foreach region $regions {
+  lassign [leaf_latency $region] low high mean
+  set middle [expr {($low + $high) / 2.0}]
+  dict set middles $region $middle
+  set arrival [late [root_pin $region out]]
+  set floor [expr {$region eq "free" ? $arrival : max($arrival, $gate_floor)}]
+  set common [expr {max($common, $floor + $middle)}]
+  utl::info FLW 948 [format "region %s: root output at %.1f ps, leaf latency %.1f to %.1f ps" \
+                       $region $arrival $low $high]
+}
+utl::info FLW 949 [format "sinks aimed at %.1f ps" $common]
+
+# Delay goes in at the head of a branch. Where a region's leaf tree is so fast that its gate would
+# pass the window, the rest goes in right below the gate.
+proc pad_branch {region} {
+  global block trunk_master branch_net heads
+  set head [dict get $heads $region]
+  lassign [$head getLocation] x y
+  set index 0
+  while {[$block findInst clk_pad_${region}_$index] ne "NULL"} {
+    incr index
+  }
+  set name clk_pad_${region}_$index
+  set inst [odb::dbInst_create $block $trunk_master $name]
+  $inst setLocation $x [expr {$y + [dbu 1.5]}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $branch_net
+  [$inst findITerm Y] connect $net
+  [$head findITerm A] disconnect
+  [$head findITerm A] connect $net
+  dict set heads $region $inst
+}
+
+proc pad_below {region} {
+  global block trunk_master
+  set output [root_pin $region out]
+  set gated_net [$output getNet]
+  lassign [[$output getInst] getLocation] x y
+  set index 0
+  while {[$block findInst clk_below_${region}_$index] ne "NULL"} {
+    incr index
+  }
+  set name clk_below_${region}_$index
+  set inst [odb::dbInst_create $block $trunk_master $name]
+  $inst setLocation [expr {$x + [dbu 2.0]}] $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  foreach pin [$gated_net getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin disconnect
+      $pin connect $net
+    }
+  }
+  [$inst findITerm A] connect $gated_net
+  [$inst findITerm Y] connect $net
+}
+
+set steps [dict create]
+foreach region $regions {
+  dict set steps $region 20.0
+}
+for {set round 0} {$round < 8} {incr round} {
+  set added 0
+  foreach region $regions {
+    set arrival [late [root_pin $region out]]
+    set goal [expr {$common - [dict get $middles $region]}]
+    if {$region ne "free" && $goal > $gate_ceiling} {
+      set below [expr {int(ceil(($goal - $gate_ceiling) / [dict get $steps $region]))}]
+      for {set index 0} {$index < $below} {incr index} {
+        pad_below $region
+      }
+      utl::info FLW 951 "region $region: $below buffers below the gate"
+      dict set middles $region [expr {[dict get $middles $region] + $below * [dict get $steps $region]}]
+      set goal [expr {$common - [dict get $middles $region]}]
+      incr added $below
+    }
+    set count [expr {int(floor(($goal - $arrival) / [dict get $steps $region] + 0.5))}]
+    for {set index 0} {$index < $count} {incr index} {
+      pad_branch $region
+    }
+    dict set pending $region [list $arrival $count]
+    incr added $count
+  }
+  if {!$added} {
+    break
+  }
+  estimate_parasitics -placement
+  foreach region $regions {
+    lassign [dict get $pending $region] before count
+    if {$count > 0} {
+      set after [late [root_pin $region out]]
+      dict set steps $region [expr {max(5.0, ($after - $before) / $count)}]
+    }
+  }
+}
+
+# leaf latency again, since delay below a gate and the SRAM buffers changed it
+foreach region $regions {
+  lassign [leaf_latency $region] low high mean count
+  set arrival [late [root_pin $region out]]
+  utl::info FLW 952 [format "region %s: root output %.1f ps, sinks %.1f to %.1f ps (%d)" \
+                       $region $arrival [expr {$arrival + $low}] [expr {$arrival + $high}] $count]
 }
 global_connect
 
@@ -171,6 +779,14 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
 detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
 check_placement
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
+
+estimate_parasitics -placement
+foreach region $regions {
+  lassign [leaf_latency $region] low high mean count
+  set arrival [late [root_pin $region out]]
+  utl::info FLW 953 [format "legalized, region %s: root output %.1f ps, sinks %.1f to %.1f ps" \
+                       $region $arrival [expr {$arrival + $low}] [expr {$arrival + $high}]]
+}
 
 # Port budgets count from the mean clock arrival of the built tree, so the constraints are read
 # again before any repair.
@@ -187,15 +803,20 @@ repair_design -verbose
 set scan_loads [llength [[[ord::get_db_block] findNet scan_en] getITerms]]
 utl::info FLW 945 "scan_en drives $scan_loads pins after repair"
 
-# func setup and hold, then shift hold
+# func setup on every failing endpoint, then hold in both modes on the balanced tree
+# Hold is repaired to zero slack here and again on the global routes, since the flow's 20 ps
+# margin on the placement estimate put 19,947 endpoints into repair.
 read_sdc $::env(FUNC_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -setup -hold -setup_margin 0 -hold_margin 0.020 -repair_tns 0 -max_passes 20 -verbose
+report_worst_slack -max
+report_worst_slack -min
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -max_passes 20 -verbose
+repair_timing -hold -hold_margin 0 -verbose
 read_sdc $::env(SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.020 -allow_setup_violations -verbose
+repair_timing -hold -hold_margin 0 -allow_setup_violations -verbose
 
 join_regions_by_location
 detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
@@ -208,5 +829,14 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+set slvt 0
+set cells 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE"} {
+    incr cells
+    incr slvt [string match *_SL [[$inst getMaster] getName]]
+  }
+}
+utl::info FLW 954 [format "%d of %d cells SLVT (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts.odb
 orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc

@@ -1,14 +1,14 @@
-# trunk and taps at double width and spacing on M6 and M7
+# trunk, taps and branches at double width and spacing on M6 and M7
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
-set trunk_nets 0
+set trunk_nets [dict create trunk 0 tap 0 pad 0 branch 0]
 foreach net [[ord::get_db_block] getNets] {
-  if {[regexp {^clk_(trunk|tap)_.*_net$} [$net getName]]} {
+  if {[regexp {^clk_(trunk|tap|pad|branch)_.*_net$} [$net getName]  -> kind]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
-    incr trunk_nets
+    dict incr trunk_nets $kind
   }
 }
-if {$trunk_nets != 10} {
-  utl::error FLW 950 "expected 10 trunk and tap nets, found $trunk_nets"
+if {[dict get $trunk_nets trunk] != 2 || [dict get $trunk_nets tap] != 5} {
+  utl::error FLW 950 "expected 2 trunk and 5 tap nets, found $trunk_nets"
 }
 
 # non-leaf clock nets on the two upper layers, leaf nets with the signals
