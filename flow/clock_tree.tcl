@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set trunk_cell BUFx12f_ASAP7_75t_SL
 set trunk_master [$db findMaster $trunk_cell]
-set regions {io dec rqb enc free}
+set regions {io dec rqb enc}
 
 # clock wires on M5 and above, not the platform's average of all layers
 set_wire_rc -clock -layer M5
@@ -45,7 +45,7 @@ foreach pin [$root_net getITerms] {
   $pin connect [expr {$is_gate ? $gate_input_net : $free_net}]
 }
 
-# each gate, and the root buffer of the ungated branch, at the centre of its sinks
+# each gate at the centre of its flops
 proc sink_centre {net} {
   set sum_x 0.0
   set sum_y 0.0
@@ -74,22 +74,6 @@ foreach region {io dec rqb enc} {
   dict set roots $region [list $gate CLK GCLK]
   utl::info FLW 941 "gate $region at ([microns $x], [microns $y]) for $count flops"
 }
-lassign [sink_centre $free_net] x y count
-set free_root [odb::dbInst_create $block $trunk_master clk_free_root]
-$free_root setLocation $x $y
-$free_root setPlacementStatus PLACED
-set free_root_net [odb::dbNet_create $block clk_free_root_net]
-$free_root_net setSigType CLOCK
-[$free_root findITerm A] connect $gate_input_net
-[$free_root findITerm Y] connect $free_root_net
-foreach pin [$free_net getITerms] {
-  $pin disconnect
-  $pin connect $free_root_net
-}
-odb::dbNet_destroy $free_net
-dict set roots free [list $free_root A Y]
-utl::info FLW 941 "ungated root at ([microns $x], [microns $y]) for $count flops"
-
 proc root_pin {region direction} {
   lassign [dict get $::roots $region] inst input output
   return [$inst findITerm [expr {$direction eq "in" ? $input : $output}]]
@@ -107,27 +91,13 @@ proc clock_buffer {name x y input_net} {
   return $output_net
 }
 
-# trunk from the core_clk pin north to the branch point under the macro row
-lassign [box_microns [$block getCoreArea]] core_left core_bottom core_right core_top
-lassign [macro_box fakeram_256x128] row_left row_bottom row_right row_top
-lassign [[$block findBTerm core_clk] getFirstPinLocation] found pin_x pin_y
-set trunk_x [microns $pin_x]
-set branch_y [expr {$row_bottom - 14.0}]
-set net [clock_buffer clk_trunk_0 $trunk_x [expr {$core_bottom + 4.0}] $root_net]
-set branch_net [clock_buffer clk_trunk_1 $trunk_x $branch_y $net]
-foreach pin [$gate_input_net getITerms] {
-  $pin disconnect
-  $pin connect $branch_net
-}
-odb::dbNet_destroy $gate_input_net
-
-# sink groups
-# The ungated branch has sinks far apart (register block in the north-west pocket, STC ticks by
-# the west pins, enable registers beside the gates). Its root buffer drives group buffers, one
-# for each part that lies more than 30 um from the rest or spreads wider than 180 um, split at
-# the widest gap or else at the median, and each group gets a tree of its own. A group of fewer
-# than 10 sinks joins the nearest larger one. Gated regions stay whole, because an ICG driving
-# group buffers far apart added 60 to 80 ps to its sinks.
+# ungated groups
+# The ungated sinks lie far apart (register block in the north-west pocket, STC ticks by the west
+# pins, enable registers beside the gates). They are split at every gap wider than 30 um, and at
+# the median of any part wider than 180 um, and each group gets a root buffer at its centre and
+# a branch of its own. Groups of 10 sinks or more get a tree below the root, smaller ones hang on
+# it directly. Group buffers below an ICG were tried and added 60 to 80 ps to the gated sinks, so
+# gated regions stay whole.
 set group_gap 30.0
 set group_span 180.0
 set group_least 10
@@ -159,95 +129,72 @@ proc split_sinks {sinks} {
   return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]]] [split_sinks [lrange $sorted $cut end]]]
 }
 
-proc centre {sinks} {
+set sinks {}
+foreach pin [$free_net getITerms] {
+  lassign [[$pin getInst] getLocation] x y
+  lappend sinks [list $pin [microns $x] [microns $y]]
+}
+set tree_groups {}
+set index 0
+foreach group [split_sinks $sinks] {
   set x 0.0
   set y 0.0
-  foreach sink $sinks {
-    set x [expr {$x + [lindex $sink 1]}]
-    set y [expr {$y + [lindex $sink 2]}]
+  foreach sink $group {
+    set x [expr {$x + [lindex $sink 1] / [llength $group]}]
+    set y [expr {$y + [lindex $sink 2] / [llength $group]}]
   }
-  return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+  set region free_$index
+  set root [odb::dbInst_create $block $trunk_master clk_free_root_$index]
+  $root setLocation [dbu $x] [dbu $y]
+  $root setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clk_free_root_${index}_net]
+  $net setSigType CLOCK
+  [$root findITerm A] connect $gate_input_net
+  [$root findITerm Y] connect $net
+  foreach sink $group {
+    [lindex $sink 0] disconnect
+    [lindex $sink 0] connect $net
+  }
+  dict set roots $region [list $root A Y]
+  lappend regions $region
+  if {[llength $group] >= $group_least} {
+    lappend tree_groups $region
+  }
+  utl::info FLW 955 [format "ungated group %d: %d sinks around (%.1f, %.1f)" $index [llength $group] $x $y]
+  incr index
 }
+odb::dbNet_destroy $free_net
 
-foreach region $regions {
-  lassign [dict get $roots $region] inst
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set root_net [[root_pin $region out] getNet]
-  set sinks {}
-  foreach pin [$root_net getITerms] {
-    if {[$pin isInputSignal]} {
-      lassign [[$pin getInst] getLocation] x y
-      lappend sinks [list $pin [microns $x] [microns $y]]
-    }
-  }
-  set large {}
-  set small {}
-  foreach group [split_sinks $sinks] {
-    if {[llength $group] >= $group_least} {
-      lappend large $group
-    } else {
-      lappend small {*}$group
-    }
-  }
-  if {[llength $large] < 2} {
-    continue
-  }
-  foreach sink $small {
-    set nearest 0
-    set best 1e18
-    for {set index 0} {$index < [llength $large]} {incr index} {
-      lassign [centre [lindex $large $index]] x y
-      set distance [expr {abs($x - [lindex $sink 1]) + abs($y - [lindex $sink 2])}]
-      if {$distance < $best} {
-        set best $distance
-        set nearest $index
-      }
-    }
-    lset large $nearest [concat [lindex $large $nearest] [list $sink]]
-  }
-  set index 0
-  foreach group $large {
-    lassign [centre $group] x y
-    set net [clock_buffer clk_group_${region}_$index $x $y $root_net]
-    foreach sink $group {
-      [lindex $sink 0] disconnect
-      [lindex $sink 0] connect $net
-    }
-    utl::info FLW 955 [format "region %s group %d: %d sinks around (%.1f, %.1f)" $region $index [llength $group] $x $y]
-    incr index
-  }
+# trunk from the core_clk pin north to the branch point under the macro row
+lassign [box_microns [$block getCoreArea]] core_left core_bottom core_right core_top
+lassign [macro_box fakeram_256x128] row_left row_bottom row_right row_top
+lassign [[$block findBTerm core_clk] getFirstPinLocation] found pin_x pin_y
+set trunk_x [microns $pin_x]
+set branch_y [expr {$row_bottom - 14.0}]
+set net [clock_buffer clk_trunk_0 $trunk_x [expr {$core_bottom + 4.0}] $root_net]
+set branch_net [clock_buffer clk_trunk_1 $trunk_x $branch_y $net]
+foreach pin [$gate_input_net getITerms] {
+  $pin disconnect
+  $pin connect $branch_net
 }
-
-proc group_nets {region} {
-  set nets {}
-  set root_net [[root_pin $region out] getNet]
-  foreach pin [$root_net getITerms] {
-    if {[$pin isInputSignal] && [string match clk_group_* [[$pin getInst] getName]]} {
-      lappend nets [[[$pin getInst] findITerm Y] getNet]
-    }
-  }
-  return [expr {[llength $nets] ? $nets : [list $root_net]}]
-}
+odb::dbNet_destroy $gate_input_net
 
 # leaf trees
 # Every leaf tree gets at most four H-tree levels between its root buffer and the cluster buffers,
 # so that six buffers of about 30 ps stay inside the 190 ps below the gate. The tree builder stops
 # dividing at 15 clusters a part, so the largest region sets the cluster size, and the cluster
 # diameter follows from that region's sink density.
+set tree_regions [concat {io dec rqb enc} $tree_groups]
 set largest {}
 set largest_count 0
-foreach region $regions {
+foreach region $tree_regions {
   set xs {}
   set ys {}
-  foreach net [group_nets $region] {
-    foreach pin [$net getITerms] {
-      if {[$pin isInputSignal]} {
-        lassign [[$pin getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
-      }
+  foreach pin [[[root_pin $region out] getNet] getITerms] {
+    if {[$pin isInputSignal]} {
+      lassign [[$pin getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
     }
   }
   set count [llength $xs]
@@ -266,10 +213,8 @@ set cluster_diameter [expr {round(2.0 * sqrt(2.0 * $cluster_size / [lindex $larg
 utl::info FLW 947 "clusters of up to $cluster_size sinks within $cluster_diameter um, set by region [lindex $largest 0]"
 
 set tree_names [list reg_clk stc_clk]
-foreach region $regions {
-  foreach net [group_nets $region] {
-    lappend tree_names [$net getName]
-  }
+foreach region $tree_regions {
+  lappend tree_names [[[root_pin $region out] getNet] getName]
 }
 utl::info FLW 942 "leaf trees on [join $tree_names {, }]"
 clock_tree_synthesis -clk_nets $tree_names -buf_list $trunk_cell -root_buf $trunk_cell \
@@ -670,7 +615,7 @@ foreach region $regions {
   set middle [expr {($low + $high) / 2.0}]
   dict set middles $region $middle
   set arrival [late [root_pin $region out]]
-  set floor [expr {$region eq "free" ? $arrival : max($arrival, $gate_floor)}]
+  set floor [expr {[string match free_* $region] ? $arrival : max($arrival, $gate_floor)}]
   set common [expr {max($common, $floor + $middle)}]
   utl::info FLW 948 [format "region %s: root output at %.1f ps, leaf latency %.1f to %.1f ps" \
                        $region $arrival $low $high]
@@ -734,7 +679,7 @@ for {set round 0} {$round < 8} {incr round} {
   foreach region $regions {
     set arrival [late [root_pin $region out]]
     set goal [expr {$common - [dict get $middles $region]}]
-    if {$region ne "free" && $goal > $gate_ceiling} {
+    if {![string match free_* $region] && $goal > $gate_ceiling} {
       set below [expr {int(ceil(($goal - $gate_ceiling) / [dict get $steps $region]))}]
       for {set index 0} {$index < $below} {incr index} {
         pad_below $region

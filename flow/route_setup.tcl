@@ -7,8 +7,8 @@ foreach net [[ord::get_db_block] getNets] {
     dict incr trunk_nets $kind
   }
 }
-if {[dict get $trunk_nets trunk] != 2 || [dict get $trunk_nets tap] != 5} {
-  utl::error FLW 950 "expected 2 trunk and 5 tap nets, found $trunk_nets"
+if {[dict get $trunk_nets trunk] != 2 || [dict get $trunk_nets tap] < 5} {
+  utl::error FLW 950 "expected 2 trunk nets and at least 5 tap nets, found $trunk_nets"
 }
 
 # non-leaf clock nets on the two upper layers, leaf nets with the signals
