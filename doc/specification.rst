@@ -477,37 +477,112 @@ regions and enables). The rqb enable includes a pending decoder write and a
 pending encoder read, because the CU macros are behind that gate. At least
 80% of the core_clk flops must sit behind a regional gate.
 
-The ungated branch starts with a clock buffer where the others have their
-gate, and has as many levels as a gated leaf tree, so that its flops are
-clocked with the rest. The trunk is routed on M6 and M7 at double width and
-spacing. The tap nearest the pin carries extra delay, so that the clock
-reaches every gate output between 130 and 180 ps at SS. Leaf trees below
-each gate include the SRAM clock pins of their region. Over every flop and
-SRAM clock pin the insertion delay must be 350 ps or less and the skew 80 ps
-or less. The trunk may spread by 50 ps across the gates, which leaves
-30 ps for the differences between leaf trees.
+Every branch is a chain of clock buffers from the branch point to its gate,
+or on the ungated branch to a group's root buffer, placed at most 70 um
+apart and kept clear of the macros. The trunk and the branches are routed on M6 and M7
+at double width and spacing. A leaf tree is built below each gate output
+and below the ungated root, with the SRAM clock pins on the trees of their
+regions. Its latency is measured once it is built, and delay buffers at the
+head of each branch then bring every region's sinks to one common arrival.
+
+Over every flop and SRAM clock pin the insertion delay must be 350 ps or
+less and the skew 80 ps or less. Every gate output must see the clock
+between 130 and 180 ps. All figures are at SS with the 5% derates, and
+insertion and skew are taken from late arrivals. The budget:
+
+====================================================  ===================
+part                                                  budget (ps)
+====================================================  ===================
+clock pin to gate output, late arrival                146 to 176
+clock pin to gate output, early arrival               130 to 180
+gate output to the latest sink                        about 190
+insertion delay                                       350
+spread of sinks within one leaf tree                  about 50
+spread of the five branches after their delay steps   about 20
+skew                                                  80
+====================================================  ===================
+
+The derates alone make an early arrival 0.905 of the late one (0.95
+against 1.05), so the clock stage aims the late arrival at a gate output at
+146 ps or more. Five buffer stages and the gate between the pin and a gate
+output take about 130 to 170 ps, so the branches nearest the pin get delay
+and the farthest none.
+
+The leaf trees must fit in what remains below the insertion limit, about
+190 ps, or six buffer stages of about 30 ps. The tree builder clusters sinks
+and then divides the region in an H-tree until no part holds more than 15
+clusters. With four H-tree levels between the root buffer and the cluster
+buffers, a region of N sinks needs clusters of N / 240 sinks, so the
+largest region sets the cluster size (34 sinks for the 8,110 of rqb). The
+cluster diameter is 2 sqrt(2 S / d) for cluster size S and that region's
+sink density d over its sink area.
+
+The ungated sinks lie far apart, so they are split at every gap wider
+than 30 um (and at the median of any part wider than 180 um) into groups,
+each with a root buffer at its centre and a branch of its own from the
+branch point. The register block in the north-west pocket and the STC tick
+counter beside the west pins get trees, and the enable registers beside
+the gates hang on their root buffers directly. The gated regions stay
+whole, because an ICG driving group buffers far apart was found to add 60
+to 80 ps to its sinks.
+
+Within a tree, the clusters whose sinks arrive early get delay buffers of
+about 12 to 15 ps in front of them, up to the tree's 80th percentile,
+and those that arrive more than one step later hang one level higher. A
+sink that the tree builder leaves on a net that also drives buffers gets a
+leaf buffer of its own first. The
+sinks of one tree then arrive within a few tens of picoseconds.
+
+Each SRAM clock pin has a clock buffer of its own 3 um beyond the macro's
+pin edge, because a leaf net of the tree ends up to 45 um from the pins of
+the outer macros. It is fed from the tree net of its region whose arrival
+plus one buffer stage comes nearest to the region's mean sink arrival,
+within 30 um of the buffer where such a net exists, and is then balanced
+like a cluster.
+
+The registers of the stream ports and of the CU macros' side ports are
+ordinary sinks of their leaf trees. With the skew under 80 ps they stay
+within 40 ps of the mean arrival, inside the 62.5 ps that sign-off allows
+for port registers.
 
 Each enable must meet setup at its gate against the gate's early clock,
-with no timing exception. The enable register sits at leaf depth, about
-135 ps after its tap, and the gate captures one cycle later at the tap:
+with no timing exception. The enable register is a sink of the ungated
+branch and arrives with all other sinks, about 200 ps after the clock
+reaches the gate's clock pin, and the gate captures one cycle later:
 
 =====================================================  ===========
 term                                                   ps
 =====================================================  ===========
 clock period                                           1,250
-launch at leaf depth after the tap                     -135
+launch at the common sink arrival after the gate's     -200
+clock pin
 setup uncertainty                                      -40
 clock-to-output, latch setup and 5% derate (estimate)  -110
-available for the enable logic and wire                about 965
+available for the enable logic and wire                about 900
 =====================================================  ===========
 
 The enable registers are fed from registered queue status, so the path is
 short against this budget. Hold has margin at both corners, because the
 launch is later than the capture by the leaf depth.
 
-**Open.** The trunk arrival, insertion delay and skew per region and the
-enable slack at each gate at SS and FF are entered here from the trunk
-report of the first clock tree.
+The clock slew must stay within 60 ps at every clock tree pin at TT, the
+sign-off limit for ASAP7. Every tree buffer is a BUFx12f, and clusters of
+34 sinks keep the leaf nets well inside it.
+
+The trunk report (``scripts/clock_report.tcl``) measures these targets:
+insertion and skew per region and over all sinks, the arrival at each
+gate output and the enable slack at SS, the enable slack at FF, and the
+clock slew at every clock tree pin at TT.
+
+**Open.** On the placement estimate of clock stage trial c6 (Runs, Clock
+stage trials on the r10 placement) the skew is 56.7 ps and the least
+enable slack 474.0 ps at SS and 255.9 ps at FF, but the insertion delay is
+385.5 ps, because the leaf trees take 200 to 220 ps where this budget
+allows about 190. The early arrival at the io gate output is 123.3 ps,
+because early arrivals in the trunk report are 0.85 of late ones rather
+than 0.905, so the late floor at a gate output must be about 155 ps. At
+TT, 142 clock pins are over 60 ps. The routed and extracted figures are
+not yet measured.
 
 Power
 -----
