@@ -566,8 +566,8 @@ short against this budget. Hold has margin at both corners, because the
 launch is later than the capture by the leaf depth.
 
 The clock slew must stay within 60 ps at every clock tree pin at TT, the
-sign-off limit for ASAP7. Every tree buffer is a BUFx12f, and clusters of
-34 sinks keep the leaf nets well inside it.
+sign-off limit for ASAP7. Every tree and branch buffer is a BUFx12f, and
+the pads in front of clusters are BUFx4f.
 
 The trunk report (``scripts/clock_report.tcl``) measures these targets:
 insertion and skew per region and over all sinks, the arrival at each
