@@ -30,11 +30,13 @@ estimate_parasitics -global_routing
 # With -repair_tns 0 only the worst endpoint was repaired, and 243 of 581 failing endpoints were
 # left (run r10), so every failing endpoint is worked on, setup ahead of hold.
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 20 -verbose
-repair_timing -hold -hold_margin 0.020 -allow_setup_violations -verbose
+# The constraints are in ps, so the margin is 10 ps, against what detailed routing and extraction
+# move (r10 was written with 0.020, which is 0.02 ps).
+repair_timing -hold -hold_margin 10 -allow_setup_violations -verbose
 read_sdc $::env(SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 0.020 -allow_setup_violations -verbose
+repair_timing -hold -hold_margin 10 -allow_setup_violations -verbose
 read_sdc $::env(FUNC_SDC_FILE)
 set_propagated_clock [all_clocks]
 global_route -start_incremental
