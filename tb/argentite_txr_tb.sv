@@ -1663,6 +1663,345 @@ module argentite_txr_tb;
     pace_tail = 0;
   endtask
 
+  // LOG_B read served in the core_clk cycle of a new log entry
+  localparam int SERVE_LAG = 3;
+  localparam int FILL_CTBS = 16;
+  localparam int COLLIDE_WINDOW = 2;
+  localparam int COLLIDE_GUESS = 56;
+
+  logic [143:0] ctb_header_in [$];
+  logic [143:0] ctb_header_out [$];
+  logic [143:0] ctb_unit_in [$];
+  logic [143:0] ctb_unit_out [$];
+  logic [39:0] ctb_writes [$];
+  logic [31:0] drained_a [$];
+  logic [31:0] drained_b [$];
+  int collide_trials = 0;
+
+  // parameter sets of picparams, then its first segment, which is one CTB of program 1
+  task automatic load_ctb_source();
+    int unit;
+    int nal_units;
+    int slice_unit;
+    int desc_first;
+    int slice_first;
+    int slice_last;
+    load_case("picparams");
+    desc_first = -1;
+    for (int i = 0; i < in_count && desc_first < 0; i++) begin
+      if (in_beats[i][128] && in_beats[i][134]) begin
+        desc_first = i;
+      end
+    end
+    if (desc_first < 0 || in_beats[desc_first][136:135] != 2'd1) fatal("picparams does not begin with a segment of program 1");
+
+    slice_first = desc_first;
+    while (slice_first < in_count && !in_beats[slice_first][129]) begin
+      slice_first++;
+    end
+    slice_first++;
+    slice_last = slice_first;
+    while (slice_last < in_count && !in_beats[slice_last][129]) begin
+      slice_last++;
+    end
+    if (slice_last >= in_count || in_beats[slice_first][134]) fatal("no slice after the first descriptor of picparams");
+
+    nal_units = 0;
+    for (int i = 0; i < desc_first; i++) begin
+      if (in_beats[i][128]) begin
+        nal_units++;
+      end
+    end
+    slice_unit = nal_units;
+    if (slice_unit >= unit_count || unit_program[slice_unit] != 2'd1 || !unit_slice[slice_unit]) begin
+      fatal("output units of picparams do not follow its input units");
+    end
+
+    ctb_header_in.delete();
+    ctb_header_out.delete();
+    ctb_unit_in.delete();
+    ctb_unit_out.delete();
+    ctb_writes.delete();
+    for (int i = 0; i < desc_first; i++) begin
+      ctb_header_in.push_back(in_beats[i]);
+    end
+    for (int i = 0; i < unit_first[slice_unit]; i++) begin
+      ctb_header_out.push_back(out_beats[i]);
+    end
+    for (int i = desc_first; i <= slice_last; i++) begin
+      ctb_unit_in.push_back(in_beats[i]);
+    end
+    unit = unit_first[slice_unit];
+    do begin
+      ctb_unit_out.push_back(out_beats[unit]);
+      unit++;
+    end while (!out_beats[unit - 1][129]);
+    for (int i = 0; i < write_count; i++) begin
+      ctb_writes.push_back(write_list[i]);
+    end
+  endtask
+
+  // the parameter sets, then the CTB of program 1 repeated
+  task automatic make_ctb_stream(int copies);
+    case_name = $sformatf("picparams parameter sets and %0d CTBs of program 1", copies);
+    in_count = 0;
+    out_count = 0;
+    foreach (ctb_header_in[i]) begin
+      in_beats[in_count] = ctb_header_in[i];
+      in_count++;
+    end
+    foreach (ctb_header_out[i]) begin
+      out_beats[out_count] = ctb_header_out[i];
+      out_count++;
+    end
+    for (int copy = 0; copy < copies; copy++) begin
+      foreach (ctb_unit_in[i]) begin
+        in_beats[in_count] = ctb_unit_in[i];
+        in_count++;
+      end
+      foreach (ctb_unit_out[i]) begin
+        out_beats[out_count] = ctb_unit_out[i];
+        out_count++;
+      end
+    end
+    write_count = 0;
+    budget_case = 1'b0;
+    build_units();
+  endtask
+
+  task automatic drain_log();
+    logic [31:0] log_a;
+    logic [31:0] log_b;
+    drained_a.delete();
+    drained_b.delete();
+    forever begin
+      reg_read_value(ADDR_LOG_A, log_a);
+      if (!log_a[31]) begin
+        if (log_a != 0) begin
+          fail($sformatf("LOG_A %h with the log empty", log_a));
+        end
+        break;
+      end
+      reg_read_value(ADDR_LOG_B, log_b);
+      drained_a.push_back(log_a);
+      drained_b.push_back(log_b);
+      if (drained_a.size() > FILL_CTBS + 1) begin
+        fail("rate log holds more entries than were made");
+        break;
+      end
+    end
+  endtask
+
+  // The read request is seen at a reg_clk edge and served in the third core_clk cycle after it, after
+  // two synchronizer flops and the sample, so counting core_clk edges from a reg_clk edge sets the
+  // serve cycle exactly. The stream starts offset cycles before the serve cycle.
+  task automatic collide_read(logic [7:0] addr, int offset, output logic [31:0] value);
+    int ratio;
+    int lead;
+    int start_edge;
+    bit done;
+    ratio = int'(REG_PERIOD_NS / core_period_ns);
+    if (real'(ratio) * core_period_ns != REG_PERIOD_NS) fatal("reg_clk period is not a whole number of core_clk periods");
+    lead = offset > SERVE_LAG - 1 ? (offset - SERVE_LAG + ratio) / ratio : 1;
+    start_edge = ratio * lead + SERVE_LAG - offset;
+    @(posedge reg_clk);
+    fork
+      begin
+        repeat (start_edge) begin
+          @(posedge core_clk);
+        end
+        start_stream();
+      end
+      begin
+        repeat (lead - 1) begin
+          @(posedge reg_clk);
+        end
+        reg_access(1'b0, addr, 32'h0, value, done);
+        if (!done) fail($sformatf("read of %h aborted", addr));
+      end
+    join
+  endtask
+
+  // One trial from a core reset. The log is first left empty, with a nonzero fullness for program 1,
+  // or filled with 16 entries. A read of LOG_B, or of LOG_A on a full log, then meets the entry of one
+  // more CTB. seen tells whether the read found the entry (LOG_B) or its overflow (LOG_A), kept
+  // whether the entry was read back, and flagged whether the overflow bit showed after the read.
+  task automatic collide_trial(bit full, bit read_head, int offset, output bit seen, output bit kept,
+                               output bit flagged);
+    logic [31:0] value;
+    logic [31:0] fullness;
+    string what;
+    int left;
+    seen = 1'b0;
+    kept = 1'b0;
+    flagged = 1'b0;
+    collide_trials++;
+    what = $sformatf("%s log, %s served %0d cycles after the stream start", full ? "full" : "empty",
+                     read_head ? "LOG_A" : "LOG_B", offset);
+
+    // the same timeline from the reset in every trial
+    @(posedge reg_clk);
+    core_rst_n = 1'b0;
+    #(CORE_RESET_NS * 1ns);
+    core_rst_n = 1'b1;
+    reset_shadow();
+    foreach (ctb_writes[i]) begin
+      reg_write_value(ctb_writes[i][39:32], ctb_writes[i][31:0]);
+    end
+
+    // budget mode with qp_min and qp_max at the fixed QP, so that the output stays bit-exact
+    reg_write_value(rc_address(ADDR_RC_MODE, 1), shadow[rc_address(ADDR_RC_MODE, 1)] | 32'h1);
+    reg_write_value(rc_address(ADDR_RC_RANGE, 1), {10'd0, shadow[rc_address(ADDR_RC_MODE, 1)][13:8],
+                                                  10'd0, shadow[rc_address(ADDR_RC_MODE, 1)][13:8]});
+
+    make_ctb_stream(full ? FILL_CTBS : 2);
+    start_stream();
+    finish_stream();
+    if (!full) begin
+      drain_log();
+      if (drained_a.size() != 2 || drained_a[0][30]) begin
+        fail($sformatf("%s: %0d log entries from 2 CTBs, overflow bit %b", what, drained_a.size(), drained_a[0][30]));
+      end
+    end
+    reg_read_value(ADDR_RC_FULL + 8'd1, fullness);
+    if (!full && fullness == 0) fatal("program 1 has no fullness after two CTBs");
+
+    make_ctb_stream(1);
+    collide_read(read_head ? ADDR_LOG_A : ADDR_LOG_B, offset, value);
+    finish_stream();
+    drain_log();
+    if (show_log) begin
+      $display("%s: read %h, %0d entries left, fullness of the new entry %0d", what, value, drained_a.size(), fullness);
+      foreach (drained_a[i]) begin
+        $display("  LOG_A %h LOG_B %h", drained_a[i], drained_b[i]);
+      end
+    end
+
+    // entries in order, all of program 1, and an overflow bit only on the first
+    foreach (drained_a[i]) begin
+      if (drained_a[i][29:28] != 2'd1) fail($sformatf("%s: entry %0d of program %0d", what, i, drained_a[i][29:28]));
+      if (i > 0 && drained_a[i][30]) fail($sformatf("%s: overflow bit on entry %0d after a LOG_B read", what, i));
+      if (i > 0 && drained_b[i] < drained_b[i - 1]) begin
+        fail($sformatf("%s: fullness falls from %0d to %0d in the log with no drain", what, drained_b[i - 1], drained_b[i]));
+      end
+    end
+
+    if (!full) begin
+      seen = value != 0;
+      kept = seen || drained_a.size() != 0;
+      if (seen && value != fullness) begin
+        fail($sformatf("%s: LOG_B returned %0d, neither 0 nor the fullness %0d of the new entry", what, value, fullness));
+      end else if (seen && drained_a.size() != 0) begin
+        fail($sformatf("%s: %0d entries left after LOG_B returned the only one", what, drained_a.size()));
+      end else if (!seen && drained_a.size() == 0) begin
+        fail($sformatf("%s: LOG_B returned 0 from the empty log and the new entry is lost", what));
+      end else if (!seen && (drained_a.size() != 1 || drained_b[0] != fullness || drained_a[0][30])) begin
+        fail($sformatf("%s: %0d entries left where the new entry alone is expected", what, drained_a.size()));
+      end
+      return;
+    end
+
+    // full log: a LOG_B read has popped the first of the 16 entries
+    left = read_head ? FILL_CTBS : FILL_CTBS - 1;
+    flagged = drained_a.size() > 0 && drained_a[0][30];
+    if (read_head) begin
+      seen = value[30];
+      if (!value[31]) fail($sformatf("%s: LOG_A %h shows no head", what, value));
+    end
+    if (drained_a.size() == left + 1) begin
+      kept = 1'b1;
+      if (drained_b[left] != fullness) begin
+        fail($sformatf("%s: last entry has fullness %0d, the new entry %0d", what, drained_b[left], fullness));
+      end
+      if (flagged) fail($sformatf("%s: overflow bit with no entry lost", what));
+      if (read_head) fail($sformatf("%s: the full log took the new entry with no pop", what));
+    end else if (drained_a.size() == left) begin
+      if (read_head && !flagged) fail($sformatf("%s: entry dropped with no overflow bit and no LOG_B read", what));
+    end else begin
+      fail($sformatf("%s: %0d entries left, expected %0d or %0d", what, drained_a.size(), left, left + 1));
+    end
+  endtask
+
+  // offset at which the push meets the read, found from both sides of a guess
+  task automatic locate_push(bit full, int guess, output int boundary);
+    int low;
+    int high;
+    int step;
+    int middle;
+    bit seen;
+    bit kept;
+    bit flagged;
+    low = guess;
+    high = guess + 1;
+    step = 4;
+    collide_trial(full, full, low, seen, kept, flagged);
+    while (seen) begin
+      high = low;
+      low = low - step;
+      step = 2 * step;
+      if (step > 65536) fatal("the read never misses the new entry");
+      collide_trial(full, full, low, seen, kept, flagged);
+    end
+    if (high == guess + 1) begin
+      collide_trial(full, full, high, seen, kept, flagged);
+      while (!seen) begin
+        low = high;
+        high = high + step;
+        step = 2 * step;
+        if (step > 65536) fatal("the read never finds the new entry");
+        collide_trial(full, full, high, seen, kept, flagged);
+      end
+    end
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      collide_trial(full, full, middle, seen, kept, flagged);
+      if (seen) begin
+        high = middle;
+      end else begin
+        low = middle;
+      end
+    end
+    boundary = low;
+  endtask
+
+  task automatic test_log_collision();
+    int empty_push;
+    int full_push;
+    bit seen;
+    bit kept;
+    bit flagged;
+    power_on_reset();
+
+    // no STC ticks, so that no drain delays a QP request
+    stc_running = 1'b0;
+    load_ctb_source();
+
+    // empty log: the read returns the entry when the push comes before its serve cycle
+    locate_push(1'b0, COLLIDE_GUESS, empty_push);
+    for (int offset = empty_push - COLLIDE_WINDOW; offset <= empty_push + COLLIDE_WINDOW; offset++) begin
+      collide_trial(1'b0, 1'b0, offset, seen, kept, flagged);
+      if (seen != (offset > empty_push)) fail($sformatf("the push moved between trials at offset %0d", offset));
+    end
+
+    // Full log: LOG_A shows the overflow once the push has been dropped. A pop that reaches the log
+    // before or with the push leaves room for it, the push in the serve cycle must be kept or flagged,
+    // and a later read clears the overflow of an entry dropped before it.
+    locate_push(1'b1, empty_push, full_push);
+    for (int offset = full_push - COLLIDE_WINDOW; offset <= full_push + COLLIDE_WINDOW; offset++) begin
+      collide_trial(1'b1, 1'b0, offset, seen, kept, flagged);
+      if (offset < full_push && !kept) begin
+        fail($sformatf("full log, LOG_B served %0d cycles after the stream start: the new entry is lost", offset));
+      end else if (offset == full_push && !kept && !flagged) begin
+        fail($sformatf("full log, LOG_B served %0d cycles after the stream start: the new entry is lost with no overflow bit",
+                       offset));
+      end else if (offset > full_push && kept) begin
+        fail($sformatf("the push moved between trials at offset %0d", offset));
+      end
+    end
+    $display("log collision: push %0d cycles after the stream start with the log empty, %0d with it full, %0d trials",
+             empty_push, full_push, collide_trials);
+  endtask
+
   initial begin
     string test;
     int seed;
@@ -1692,6 +2031,7 @@ module argentite_txr_tb;
       "reset_all": test_reset_all();
       "regs": test_regs();
       "backpressure": test_backpressure();
+      "log_collision": test_log_collision();
       default: fatal({"unknown test ", test});
     endcase
     end_run();
