@@ -88,7 +88,8 @@
       "+test=reset_all +seed=1",
       "+test=reset_all +seed=2",
       "+test=regs",
-      "+test=backpressure +seed=1"
+      "+test=backpressure +seed=1",
+      "+test=log_collision"
     ]
   },
   "spec": "doc/specification.rst",

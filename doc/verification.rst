@@ -107,6 +107,13 @@ counts as failed.
        2000 cycles, so that the closing bytes of the final slice wait in the
        encoder after its last token. Every stream must complete.
      - stream beat rules
+   * - ``log_collision``
+     - A LOG_B read served in the core_clk cycle of a new rate log entry,
+       with the log empty and with it full. The push is located from the
+       ports and the read is swept over two cycles either side. No entry
+       may be lost unless the overflow bit shows it. Fails on the current
+       RTL at the collision cycle in both cases, a listed miss.
+     - Interface, Concurrent requests
 
 The cycle counts of the program switch that findings 13 and 14 bound are
 not visible at the ports. The cases ``wpp_switch`` and ``init_switch`` make
