@@ -199,8 +199,7 @@ law). LOG_A shows the head entry and LOG_B its fullness field. Reading
 LOG_A has no side effect. Reading LOG_B returns the head's fullness, pops
 the head and clears the overflow bit. With the log empty, LOG_A and LOG_B
 read 0. The overflow bit is set when an entry is dropped because the log is
-full, and it marks that entries were lost since the last LOG_B read, except
-for an entry that arrives in the cycle in which a LOG_B read is served
+full, and it marks that entries were lost since the last LOG_B read
 (Concurrent requests). The bits field holds at its maximum of 2^22 - 1.
 
 RC_FULL is the fullness F of program p in bits (F >> 8), with 24
@@ -271,19 +270,14 @@ of SCOPE_COUNT                    of the same cycle is counted, so it
                                   reads 1.
 LOG_B read and a new log entry    The read returns the head as it was at
                                   the start of the cycle in which it is
-                                  served. The pop reaches the log one cycle
-                                  later, or two when the io clock was
-                                  stopped. A new entry in the cycle of the
-                                  pop is appended after it, so a full log
-                                  takes it and no overflow is set. A new
-                                  entry in the cycle in which the read is
-                                  served is lost without a trace when the
-                                  log was full or empty at the start of
-                                  that cycle. A full log drops it and the
-                                  pop that follows clears the overflow bit.
-                                  An empty log returns 0, takes the entry
-                                  and the pop removes it unread. A log that
-                                  is neither keeps it behind the head.
+                                  served, and the pop reaches the log in
+                                  that cycle, or once the io clock runs
+                                  when it was stopped. A new entry in the
+                                  cycle of the pop is appended after the
+                                  head, so a full log takes it and no
+                                  overflow is set. A read of an empty log
+                                  returns 0 and pops nothing, so an entry
+                                  that arrives in that cycle stays.
 LOG_A read and a new log entry    The read shows the head at the start of
                                   the cycle.
 host write of an RC register and  Each value is read in its own cycle. A QP

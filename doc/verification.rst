@@ -111,8 +111,9 @@ counts as failed.
      - A LOG_B read served in the core_clk cycle of a new rate log entry,
        with the log empty and with it full. The push is located from the
        ports and the read is swept over two cycles either side. No entry
-       may be lost unless the overflow bit shows it. Fails on the current
-       RTL at the collision cycle in both cases, a listed miss.
+       may be lost unless the overflow bit shows it. It failed at the
+       collision cycle in both cases until the pop was made to reach rate
+       control in the cycle of the read.
      - Interface, Concurrent requests
 
 The cycle counts of the program switch that findings 13 and 14 bound are

@@ -39,6 +39,8 @@ module txr_regs (
   logic        scope_step;
   logic [1:0]  target;
   logic [31:0] read_value;
+  logic        log_read;
+  logic        log_pop_held_q;
 
   txr_sync #(
     .WIDTH (1)
@@ -109,14 +111,20 @@ module txr_regs (
     end
   end
 
-  // log pop, held until the io clock runs
+  // log pop
+  // The pop reaches rate control in the cycle of the LOG_B read, so that an entry pushed in that
+  // cycle is neither popped unread from an empty log nor dropped from a full one. While the io
+  // clock is stopped the pop is held, and no entry can arrive meanwhile.
+  assign log_read = access && !write_q && addr_q == 8'h05 && log_valid;
+  assign log_pop = log_read || log_pop_held_q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      log_pop <= 1'b0;
-    end else if (access && !write_q && addr_q == 8'h05) begin
-      log_pop <= 1'b1;
+      log_pop_held_q <= 1'b0;
     end else if (io_clk_en) begin
-      log_pop <= 1'b0;
+      log_pop_held_q <= 1'b0;
+    end else if (log_read) begin
+      log_pop_held_q <= 1'b1;
     end
   end
 
