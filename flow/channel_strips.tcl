@@ -68,6 +68,7 @@ proc macros_wired {inst} {
 # The channels beside the outer CU macros keep those macros' own interface cells next to their
 # pins: left open, the west channel filled with rate control and the u_ram[0] clock buffer hung on
 # a leaf 45 um away (run r10).
-set keepout $::env(MACRO_ROWS_HALO_X)
-channel_region cub_west [lindex [find_macros_by fakeram_256x128] 0] west $keepout
-channel_region cub_east [lindex [find_macros_by fakeram_256x128] end] east $keepout
+set west_macro [lindex [find_macros_by fakeram_256x128] 0]
+channel_region cub_west $west_macro west [microns [[$west_macro getHalo] xMin]]
+set east_macro [lindex [find_macros_by fakeram_256x128] end]
+channel_region cub_east $east_macro east [microns [[$east_macro getHalo] xMax]]
