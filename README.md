@@ -75,32 +75,39 @@ picture, the KLayout Python module.
 
     make ci
 
-This runs the model's self-test, `signoff run --only
-lock,design,bench,mutants,coverage`, the decoder token bench and its bad
-case (`make unit-tokens unit-tokens-cases`), `make measure-cases` (the trunk
-report, the share script and the scan shift simulation fed their bad
-inputs, each of which must fail), the flow through detailed placement, the
-floorplan and scan check (`scripts/check_floorplan.py`) and `signoff run
+`.ci/run` calls it from a clean checkout. It runs two halves side by side.
+On cores 8 to 14: the model's self-test, `signoff run --only
+lock,design,bench,mutants,coverage`, the decoder token bench, the six
+self-checking unit benches, the STC tick bench and each one's bad case,
+and `make measure-cases` (the trunk report, the share script and the scan
+shift simulation fed their bad inputs, each of which must fail). On cores
+0 to 7: the flow through detailed placement in its CI variant, the
+floorplan and scan check (`scripts/check_floorplan.py`), `signoff run
 --early` on the placed database, which fails on an unconstrained endpoint,
 a constraint that matches nothing, an illegal macro or an unconnected
-supply. `.ci/run` calls it from a clean checkout. The whole CI run of
-commit f13d660 took 66 minutes on this 15-core machine (3,940 s), most of
-it synthesis and placement of the full netlist. The four-state reset's bad case (`make reset-x-cases`)
-needs the synthesized netlist and runs outside CI.
+supply, and the rtl pairing stand-in's bad case on the synthesized netlist.
+The CI variant places without the timing- and routability-driven passes of
+global placement, which took 20 of its 21 minutes in run r10. The CI run of
+commit f13d660, with everything in one sequence, took 66 minutes; the
+split run has not been timed yet. The four-state reset's bad case (`make
+reset-x-cases`) and the four unit benches that first run the reference
+model on every case (`make unit`, `make unit-cases-model`) run outside CI.
 
-`make signoff` builds the GDS, runs the whole `signoff run` and then the
-project's own measurements (`make measure`: scan shift through all 16
-chains, the four-state reset simulation, the trunk report at both corners
-in both modes, and the gated-flop, SLVT and outline shares). `make
-measure-cases` feeds each of those scripts its bad inputs, which must fail.
-In run r08 the route took 2 h 47 min and the final stage 14 minutes on
-twelve cores, and the whole sign-off run 3 h 28 min on seven, 3 h 21 min
-of it in the routing check. The flow now runs eight threads on cores 0 to
-7 (`FLOW_CPUS`, `FLOW_THREADS`), which leaves the other seven for a
-sign-off run beside it. `make pictures` reduces the
-final stage's routing and congestion images for a run record (ImageMagick),
-and `scripts/worst_paths.py` lists the worst setup and hold path of each
-mode and corner from the sign-off reports.
+`make signoff` builds the GDS through the ECO stage, runs the whole
+`signoff run`, the project's own measurements (`make measure`: scan shift
+through all 16 chains, the four-state reset simulation, the trunk report at
+both corners in both modes and clock-tree slew at TT, the gated-flop, SLVT
+and outline shares, and the rtl pairing stand-in) and then `make handoff`,
+which writes the GDS, a LEF abstract, Liberty models at SS and FF, the
+netlists, SPEF and SDC into `build/handoff/` and loads them around a small
+wrapper as an integrator would (doc/integration.rst). In run r08 the route
+took 2 h 47 min and the final stage 14 minutes, and the whole sign-off run
+3 h 28 min on seven cores, 3 h 21 min of it in the routing check. The flow
+runs eight threads on cores 0 to 7 (`FLOW_CPUS`, `FLOW_THREADS`), which
+leaves the other seven for a sign-off run beside it. `make pictures`
+reduces the final stage's routing and congestion images for a run record
+(ImageMagick), and `scripts/worst_paths.py` lists the worst setup and hold
+path of each mode and corner from the sign-off reports.
 
 ## Layout of the repository
 
