@@ -1,20 +1,22 @@
 Runs
 ====
 
-=========  ==============  ====================  ======  ======  =======  ========  ===  ======================
-run        commit          stage reached         WNS ps  TNS ns  hold ps  overflow  DRC  area um2
-=========  ==============  ====================  ======  ======  =======  ========  ===  ======================
-r01        before 3104aff  synthesis             n/a     n/a     n/a      n/a       n/a  33,894 (194,109 cells)
-r02 probe  before 3104aff  global place, repair  -1852   -1703   n/a      n/a       n/a  34,083 at floorplan
-r03        88bb9ed         bench and mutants     n/a     n/a     n/a      n/a       n/a  n/a
-r04        d3892c6         detailed placement    -2040   -5781   -10.3    0.193     n/a  32,973 (185,911 cells)
-r05        6c0745e         global route [2]_     -992    -1630   -64.3    92 [2]_   n/a  33,609 (191,873 cells)
-r06        e71677b         detailed route [3]_   -3111   n/a     -243.4   451       [3]_ as r05
-r07        dae7c2a         clock tree            -972    -1077   -67.4    n/a       n/a  33,726 (192,330 cells)
-r08        fa03df8 [4]_    GDS, whole sign-off   -3105   -4875   -281.3   3,947     [5]_ as r07
-r09        633c64a         detailed place [6]_   -1705   -946    n/a      n/a       n/a  33,857 (194,085 cells)
-r10        ec08a68         global route [7]_     -88     -9      -73.4    0         n/a  33,793 (193,405 cells)
-=========  ==============  ====================  ======  ======  =======  ========  ===  ======================
+=========  ==============  ====================  ======  ======  =======  ========  ====  ========================
+run        commit          stage reached         WNS ps  TNS ns  hold ps  overflow  DRC   area um2
+=========  ==============  ====================  ======  ======  =======  ========  ====  ========================
+r01        before 3104aff  synthesis             n/a     n/a     n/a      n/a       n/a   33,894 (194,109 cells)
+r02 probe  before 3104aff  global place, repair  -1852   -1703   n/a      n/a       n/a   34,083 at floorplan
+r03        88bb9ed         bench and mutants     n/a     n/a     n/a      n/a       n/a   n/a
+r04        d3892c6         detailed placement    -2040   -5781   -10.3    0.193     n/a   32,973 (185,911 cells)
+r05        6c0745e         global route [2]_     -992    -1630   -64.3    92 [2]_   n/a   33,609 (191,873 cells)
+r06        e71677b         detailed route [3]_   -3111   n/a     -243.4   451       [3]_  as r05
+r07        dae7c2a         clock tree            -972    -1077   -67.4    n/a       n/a   33,726 (192,330 cells)
+r08        fa03df8 [4]_    GDS, whole sign-off   -3105   -4875   -281.3   3,947     [5]_  as r07
+r09        633c64a         detailed place [6]_   -1705   -946    n/a      n/a       n/a   33,857 (194,085 cells)
+r10        ec08a68         global route [7]_     -88     -9      -73.4    0         n/a   33,793 (193,405 cells)
+r11        d6ace0a [8]_    detailed placement    -103    -22     n/a      n/a       n/a   as r10
+R12ROW
+=========  ==============  ====================  ======  ======  =======  ========  ====  ========================
 
 Timing is at SS in func mode with 5% derates and the clock uncertainty,
 before any clock tree (ideal clocks) up to r04 and with the built tree
@@ -28,8 +30,12 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_bench_and_mutants.rst``, ``r04_placement.rst``,
 ``r05_place_and_clock_tree.rst``, ``r06_routing.rst``,
 ``r07_rtl_paths_placement.rst``, ``r08_route_signoff.rst``,
-``r09_rtl_paths_placement.rst``, ``r10_floorplan_regions.rst``, and
-``rtl_check.rst`` for the rtl check on synthesized netlists.
+``r09_rtl_paths_placement.rst``, ``r10_floorplan_regions.rst``,
+``r11_outline_stream_regions.rst``, ``r12_rtl_changes_placement.rst``.
+Records that are not layout runs: ``coder_rate.rst`` (the workload's cycles
+by cause), ``rtl_check.rst`` (the sign-off rtl check on synthesized
+netlists) and ``clock_stage.rst`` (clock stage trials on the r10
+placement).
 ``signoff.csv`` holds the 16 figures that ``signoff run --record`` wrote
 in the whole sign-off run of r08 (commit fa03df8).
 
@@ -52,3 +58,6 @@ in the whole sign-off run of r08 (commit fa03df8).
    that stage; before them -332.1 ps setup and -94.8 ps hold, and placed
    WNS -93.4 ps. Detailed routing was stopped in its third iteration,
    with 12,145 violations after the second.
+
+.. [8] RTL of 633c64a with the outline at aspect 1.6 and the stream
+   regions; seven shared cores. Placement estimate, ideal clocks.

@@ -327,7 +327,8 @@ module txr_regs_tb;
     read_expect(8'h05, 32'h0000_0002);
     read_expect(8'h04, 32'h0);
     read_expect(8'h05, 32'h0);
-    check(pops == 4, $sformatf("expected 4 pops, saw %0d", pops));
+    // a LOG_B read of an empty log pops nothing
+    check(pops == 2, $sformatf("expected 2 pops, saw %0d", pops));
 
     // scope count: increments, a clear, and a clear meeting an increment
     repeat (5) begin
