@@ -189,7 +189,8 @@ def main():
     if "outline" in measures:
         synth_database = odb.dbDatabase.create()
         odb.read_db(synth_database, arguments.synth_odb)
-        check_outline(report, block, synth_database.getChip().getBlock())
+        # the die's aspect is the floorplan check's, here only the utilization counts
+        check_outline(report, block, synth_database.getChip().getBlock(), judge_aspect=False)
 
     if report.failures:
         print(f"cell_shares: {len(report.failures)} failures")

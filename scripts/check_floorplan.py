@@ -166,7 +166,7 @@ def loads_through_buffers(net):
     return found
 
 
-def check_outline(report, block, synth_block):
+def check_outline(report, block, synth_block, judge_aspect=True):
     core = box(block, block.getCoreArea())
     die = box(block, block.getDieArea())
     width = core[2] - core[0]
@@ -175,8 +175,9 @@ def check_outline(report, block, synth_block):
     die_height = die[3] - die[1]
     report.note(f"die {die_width:.3f} x {die_height:.3f} um = {die_width * die_height:.1f} um2, "
                 f"core {width:.3f} x {height:.3f} um = {width * height:.1f} um2")
-    report.check(abs(die_width / die_height - ASPECT) <= ASPECT_TOLERANCE * ASPECT,
-                 f"die aspect {die_width / die_height:.3f} (plan {ASPECT}, long edge south)")
+    if judge_aspect:
+        report.check(abs(die_width / die_height - ASPECT) <= ASPECT_TOLERANCE * ASPECT,
+                     f"die aspect {die_width / die_height:.3f} (plan {ASPECT}, long edge south)")
     if synth_block is not None:
         area = sum(master_area(inst.getMaster(), synth_block) for inst in synth_block.getInsts())
         utilization = 100.0 * area / (width * height)

@@ -43,7 +43,7 @@ unit-bad-io:
 
 # ticks are credited while the STC reset state is set
 unit-bad-stc-ticks:
-	$(call unit_bad,stc-ticks,txr_stc_ticks.sv,s/if (rst || stc_reset_sync) begin/if (rst) begin/)
+	$(call unit_bad,stc-ticks,txr_stc_ticks.sv,s/if (rst || stc_reset_sync || stc_state_sync) begin/if (rst) begin/)
 
 # a write is taken while the FIFO is full
 unit-bad-token-fifo:
