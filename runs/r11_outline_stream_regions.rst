@@ -14,7 +14,9 @@ The locked goal ``outline_aspect`` takes the die, not the core, and r10's
 die was 1.588. The die is now 323.1 um by 201.9 um (65,233.9 um2, aspect
 1.600) at the same area, with r10's core margins, so the core is 318.978
 um by 197.640 um. Macros, pins and regions follow from the outline by
-query, and the floorplan check now judges the die's aspect within 0.18%.
+query, and the floorplan check now judges the die's aspect within 0.18%;
+on r10's placement it fails with ``FAIL  die aspect 1.588 (plan 1.6, long
+edge south)``.
 
 Stream regions and channels
 ---------------------------
