@@ -81,6 +81,7 @@
       "+test=workload",
       "+test=budget",
       "+test=findings",
+      "+test=parser",
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_stc",

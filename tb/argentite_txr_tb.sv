@@ -1348,6 +1348,19 @@ module argentite_txr_tb;
     end
   endtask
 
+  // parser situations
+  task automatic test_parser();
+    string names [4] = '{"luma_inferred", "chroma_4x4", "merge_one", "last_origin"};
+    power_on_reset();
+    foreach (names[i]) begin
+      if (i > 0) begin
+        reset_domains(1'b1, 1'b1, 1'b1);
+      end
+      run_case(names[i]);
+      check_scope_count();
+    end
+  endtask
+
   // core reset alone
   task automatic test_reset_core();
     logic [31:0] value;
@@ -1685,6 +1698,7 @@ module argentite_txr_tb;
       "workload": test_workload();
       "budget": test_budget();
       "findings": test_findings();
+      "parser": test_parser();
       "reset_core": test_reset_core();
       "reset_reg": test_reset_reg();
       "reset_stc": test_reset_stc();
