@@ -2,11 +2,22 @@ Design review
 =============
 
 The plan was checked against the requirements by working concrete cases
-through it. Each fault below was shown with a failing case, and the plan was
-changed as listed before design work began. A second review of the changed
-plan found the five faults at the end of the table. Bench runs are named by
-their ``+test`` argument, and cases of ``+test=findings`` by their case
-name.
+through it. The faults numbered 1 to 20 were each shown with a failing
+case, and the plan was changed as listed before design work began. A second review of the
+changed plan found the five faults numbered 16 to 20. Bench runs are named
+by their ``+test`` argument, and cases of ``+test=findings`` and
+``+test=parser`` by their case name.
+
+Cases 21 to 29 come from a review of the changed parser plan
+(Microarchitecture, Decoder parsing steps), in which the step after a bin is
+formed for both values of the bin. Cases 21 to 25 are legal streams in which
+the element after a bin is not the one that the fire-path table names. Cases
+21, 22, 24 and 25 were each made into a case whose generator counts the
+situation in the model's decoding of the case, and each passed on the RTL of
+commit 991dd87, so none of them is a fault of the decoder. The table of that
+section names the usual next step, and the decoder issues it on the fire
+path only where the syntax conditions hold. A severity of none marks a case
+that was checked and found correct.
 
 .. list-table::
    :header-rows: 1
@@ -195,3 +206,98 @@ name.
        pending ticks sit on the ungated branch, and rate control takes the
        ticks when its clock runs.
      - ``budget``
+   * - 21
+     - An inter 2Nx2N CU at max_transform_hierarchy_depth_inter 0 has
+       rqt_root_cbf 1 and cbf_cb and cbf_cr 0. split_transform_flag is
+       absent, and cbf_luma at depth 0 of an inter CU with both chroma flags
+       0 is inferred 1, so cu_qp_delta_abs or last_sig_coeff_x_prefix
+       follows cbf_cr. A transform_skip_flag cannot follow, because the
+       luma block of such a CU is at least 8x8.
+     - none
+     - None needed. After cbf_cr the decoder issues cbf_luma only for an
+       intra CU, a depth above 0 or a chroma flag of 1, and otherwise takes
+       the next step in a cycle of its own.
+     - ``parser`` case ``luma_inferred``: 22 CUs with the QP delta after
+       cbf_cr, 16 with the last position, and 14 merge 2Nx2N CUs without
+       rqt_root_cbf
+   * - 22
+     - In 4:2:0 an 8x8 node with cbf_cb 1 is split into four 4x4 luma
+       blocks, and the QP delta is enabled and not yet coded. Block 0 has
+       cbf_luma 0, but its transform unit takes its chroma flags from the
+       node, so cu_qp_delta_abs follows block 0's cbf_luma and not block 1's.
+     - none
+     - None needed. After a luma flag of 0 the decoder goes on to the next
+       4x4 block's flag only when the QP delta is disabled or coded or the
+       node has no chroma flag set, and otherwise issues cu_qp_delta_abs.
+     - ``parser`` case ``chroma_4x4``: 330 such blocks, 95 of them in intra
+       NxN CUs and 84 under cbf_cr alone
+   * - 23
+     - pcm_flag after pred_mode_flag and part_mode.
+     - not applicable
+     - pcm_enabled_flag 0 is a condition of the stream scope
+       (Specification, Stream scope). The host passes a segment with PCM
+       enabled through, so pcm_flag never reaches the parser.
+     - pass-through in ``findings`` case ``passthru``
+   * - 24
+     - cu_skip_flag is 1 and MaxNumMergeCand is 1, so merge_idx is absent
+       and the CU ends after cu_skip_flag.
+     - none
+     - None needed. After cu_skip_flag 1 the decoder issues merge_idx only
+       when MaxNumMergeCand is above 1, and otherwise goes to the CU token.
+     - ``parser`` case ``merge_one``: 45 skip CUs, 4 of them last in their
+       CTB, and 20 merge PUs, in P and B slices and one WPP program
+   * - 25
+     - The last significant coefficient is at position 0 of its sub-block.
+       No sig_coeff_flag follows the last position, and the next bin is
+       coeff_abs_level_greater1_flag.
+     - none
+     - None needed. The decoder parses every such block bit-exactly.
+     - ``parser`` case ``last_origin``: 53 blocks with the DC level alone and
+       29 with the last level at the first position of a later sub-block,
+       which also have a last position suffix, 33 of them chroma
+   * - 26
+     - At some element boundaries the read-ahead would need two bins of
+       look-ahead, and the plan gives no slack for the new parser paths at
+       SS.
+     - serious
+     - Open. Where the parser's registers do not give the context of the bin
+       after next, the read misses and costs one cycle, so parsing stays
+       correct. The slack is judged by the next placed run. Its first path to
+       check is the one named in run coder_rate, from the residual scan
+       cursor through the group end to the decoder's start and flush
+       registers.
+     - next placed run, not yet run
+   * - 27
+     - The coder rate must be at least 0.8, and the changed plan reaches
+       0.658 with no route to closure.
+     - serious
+     - Open. Run coder_rate lists what remains: 5,520 parser cycles in steps
+       that need a bin's or a bypass result's value deep in their logic or
+       write more than one level a cycle, and 1,729 cycles of waits for the
+       encoder and the next CU buffer. Without any parser cycle the workload
+       would take about 19,000 cycles (0.86).
+     - ``workload`` (``FIGURE steps`` and ``FIGURE cycles``)
+   * - 28
+     - Rate feedback is limited to one CTB, where the requirement limits it
+       to one coding unit.
+     - none
+     - None needed. The specification defines the engine's unit of
+       buffering and rate control as the 64x64 region of one CTB, and
+       CtbLog2SizeY 6 is a condition of the scope (Specification, Stream
+       scope). The standard's coding units within a CTB are called HEVC
+       coding units there.
+     - reviewed only; ``budget`` checks the rate log against the control
+       law
+   * - 29
+     - After a program switch the next segment of a program needs its own
+       above-row depth and skip flags, left column and qPY_PREV.
+     - none
+     - None needed. The left column's depth, skip flags and luma intra
+       modes, SliceAddrRs, the CTB position and both QP predictors are held
+       per program in flops (cases 8 and 18). The above-row line of depth
+       and skip flags takes six words per program in the decoder's context
+       macro, which the decoder addresses by the segment's program
+       (Specification, Program switch and Memories).
+     - ``findings`` case ``switch`` for the left column and the QP
+       predictors, and ``wpp_switch``, whose second CTB row of program A is
+       decoded after program B's and reads A's above-row line
