@@ -81,7 +81,6 @@
       "+test=workload",
       "+test=budget",
       "+test=findings",
-      "+test=parser",
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_stc",

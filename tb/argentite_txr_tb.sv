@@ -1336,21 +1336,8 @@ module argentite_txr_tb;
 
   // findings cases
   task automatic test_findings();
-    string names [10] = '{"sdh", "infer", "parse", "switch", "passthru", "wpp_switch", "init_switch", "picparams", "small_cu",
-                           "run_ahead"};
-    power_on_reset();
-    foreach (names[i]) begin
-      if (i > 0) begin
-        reset_domains(1'b1, 1'b1, 1'b1);
-      end
-      run_case(names[i]);
-      check_scope_count();
-    end
-  endtask
-
-  // parser situations
-  task automatic test_parser();
-    string names [4] = '{"luma_inferred", "chroma_4x4", "merge_one", "last_origin"};
+    string names [14] = '{"sdh", "infer", "parse", "switch", "passthru", "wpp_switch", "init_switch", "picparams", "small_cu",
+                           "run_ahead", "luma_inferred", "chroma_4x4", "merge_one", "last_origin"};
     power_on_reset();
     foreach (names[i]) begin
       if (i > 0) begin
@@ -1698,7 +1685,6 @@ module argentite_txr_tb;
       "workload": test_workload();
       "budget": test_budget();
       "findings": test_findings();
-      "parser": test_parser();
       "reset_core": test_reset_core();
       "reset_reg": test_reset_reg();
       "reset_stc": test_reset_stc();
