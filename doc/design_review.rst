@@ -5,8 +5,8 @@ The plan was checked against the requirements by working concrete cases
 through it. The faults numbered 1 to 20 were each shown with a failing
 case, and the plan was changed as listed before design work began. A second review of the
 changed plan found the five faults numbered 16 to 20. Bench runs are named
-by their ``+test`` argument, and cases of ``+test=findings`` and
-``+test=parser`` by their case name.
+by their ``+test`` argument, and cases of ``+test=findings`` by their case
+name.
 
 Cases 21 to 29 come from a review of the changed parser plan
 (Microarchitecture, Decoder parsing steps), in which the step after a bin is
@@ -14,7 +14,7 @@ formed for both values of the bin. Cases 21 to 25 are legal streams in which
 the element after a bin is not the one that the fire-path table names. Cases
 21, 22, 24 and 25 were each made into a case whose generator counts the
 situation in the model's decoding of the case, and each passed on the RTL of
-commit 991dd87, so none of them is a fault of the decoder. The table of that
+commit 2f2a5a3, so none of them is a fault of the decoder. The table of that
 section names the usual next step, and the decoder issues it on the fire
 path only where the syntax conditions hold. A severity of none marks a case
 that was checked and found correct.
@@ -217,7 +217,7 @@ that was checked and found correct.
      - None needed. After cbf_cr the decoder issues cbf_luma only for an
        intra CU, a depth above 0 or a chroma flag of 1, and otherwise takes
        the next step in a cycle of its own.
-     - ``parser`` case ``luma_inferred``: 22 CUs with the QP delta after
+     - ``findings`` case ``luma_inferred``: 22 CUs with the QP delta after
        cbf_cr, 16 with the last position, and 14 merge 2Nx2N CUs without
        rqt_root_cbf
    * - 22
@@ -229,7 +229,7 @@ that was checked and found correct.
      - None needed. After a luma flag of 0 the decoder goes on to the next
        4x4 block's flag only when the QP delta is disabled or coded or the
        node has no chroma flag set, and otherwise issues cu_qp_delta_abs.
-     - ``parser`` case ``chroma_4x4``: 330 such blocks, 95 of them in intra
+     - ``findings`` case ``chroma_4x4``: 330 such blocks, 95 of them in intra
        NxN CUs and 84 under cbf_cr alone
    * - 23
      - pcm_flag after pred_mode_flag and part_mode.
@@ -244,7 +244,7 @@ that was checked and found correct.
      - none
      - None needed. After cu_skip_flag 1 the decoder issues merge_idx only
        when MaxNumMergeCand is above 1, and otherwise goes to the CU token.
-     - ``parser`` case ``merge_one``: 45 skip CUs, 4 of them last in their
+     - ``findings`` case ``merge_one``: 45 skip CUs, 4 of them last in their
        CTB, and 20 merge PUs, in P and B slices and one WPP program
    * - 25
      - The last significant coefficient is at position 0 of its sub-block.
@@ -252,7 +252,7 @@ that was checked and found correct.
        coeff_abs_level_greater1_flag.
      - none
      - None needed. The decoder parses every such block bit-exactly.
-     - ``parser`` case ``last_origin``: 53 blocks with the DC level alone and
+     - ``findings`` case ``last_origin``: 53 blocks with the DC level alone and
        29 with the last level at the first position of a later sub-block,
        which also have a last position suffix, 33 of them chroma
    * - 26

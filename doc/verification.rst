@@ -53,23 +53,21 @@ counts as failed.
      - rate control law, case 20
    * - ``findings``
      - The cases ``sdh``, ``infer``, ``parse``, ``switch``, ``passthru``,
-       ``wpp_switch``, ``init_switch``, ``picparams``, ``small_cu`` and
-       ``run_ahead``, each checked bit-exactly and against SCOPE_COUNT, with
-       all three resets at their minimum lengths between cases. In
+       ``wpp_switch``, ``init_switch``, ``picparams``, ``small_cu``,
+       ``run_ahead``, ``luma_inferred``, ``chroma_4x4``, ``merge_one`` and
+       ``last_origin``, each checked bit-exactly and against SCOPE_COUNT,
+       with all three resets at their minimum lengths between cases. In
        ``run_ahead`` a sparse CTB follows a dense one in each CU buffer, so
        the decoder writes the whole sparse CTB before the requantizer starts
        it, and the side information of its 8x8 cells is read only after
-       later cells of the same row and column have been written.
-     - findings 2, 3, 5, 8, 9, 13 and 14, cases 16 to 18
-   * - ``parser``
-     - The cases ``luma_inferred``, ``chroma_4x4``, ``merge_one`` and
-       ``last_origin``, run as in ``findings``. Each holds many instances of
-       one place where the element after a bin is not the one that the
-       decoder's fire-path table names. ``model/gen_cases.py`` prints how
-       often the place occurs in the model's decoding of the case and stops
-       when it does not occur. Counted on ``workload``, the places of
-       ``luma_inferred`` and ``merge_one`` occur 0 times.
-     - cases 21, 22, 24 and 25
+       later cells of the same row and column have been written. Each of the
+       last four cases holds many instances of one place where the element
+       after a bin is not the one that the decoder's fire-path table names.
+       ``model/gen_cases.py`` prints how often the place occurs in the
+       model's decoding of the case and stops when it does not occur.
+       Counted on ``workload``, the places of ``luma_inferred`` and
+       ``merge_one`` occur 0 times.
+     - findings 2, 3, 5, 8, 9, 13 and 14, cases 16 to 18, 21, 22, 24 and 25
    * - ``reset_core``
      - core_rst_n alone for 30 ns in mid-traffic at two points of the
        stream, with every region idle, and at each step of a register read.
@@ -396,8 +394,8 @@ Status
 ================================  ==========================================
 run or check                      status
 ================================  ==========================================
-bench runs on RTL                 all pass (17 items with ``parser``,
-                                  commit 991dd87; 16 items with
+bench runs on RTL                 all pass (16 items, ``findings`` with
+                                  14 cases, commit 2f2a5a3; 16 items with
                                   ``reset_stc_log``, commit 1c714c0; 15
                                   items on 633c64a and in the whole
                                   sign-off run r08 on dae7c2a)
@@ -405,22 +403,25 @@ bench on the Yosys reading        workload, findings and budget pass (run
                                   r03)
 mutants                           26 of 30, control 20 of 20, four
                                   survivors (seed 0, signoff 1.6d, commit
-                                  991dd87), the three below and the chroma
+                                  2f2a5a3), the three below and the chroma
                                   mode match of the context prediction
                                   (run coder_rate); 27 of 30 and 20 of 20
                                   on dae7c2a and 633c64a
 decoder token bench               passes all 12 cases on the RTL of
                                   633c64a, fails on the survivor of
                                   ``txr_dec_tokens`` line 62 applied by
-                                  hand; its case list lacks the four
-                                  ``parser`` cases, and a copy of the bench
-                                  with them added passes on 991dd87
+                                  hand; its case list lacks the cases
+                                  ``luma_inferred``, ``chroma_4x4``,
+                                  ``merge_one`` and ``last_origin``, and a
+                                  copy of the bench with them added passes
+                                  on the RTL of 2f2a5a3
 unit benches                      all 11 pass on every case (commit
                                   2a39627), and the six in CI fail on
                                   their bad cases; ``unit-decoder`` passes
-                                  the four ``parser`` cases too (991dd87)
+                                  the four cases of review cases 21, 22,
+                                  24 and 25 too (RTL of 2f2a5a3)
 coverage                          96.2% of lines, 95.3% of branches (commit
-                                  991dd87); 95.8% and 95.0% on 633c64a
+                                  2f2a5a3); 95.8% and 95.0% on 633c64a
 bench runs on netlists            ``gatesim`` passes 20 of 20 on the
                                   synthesized and final netlists of r08
 netlist against RTL               ``rtl`` fails in r08: 2,025 registers'
