@@ -1336,8 +1336,8 @@ module argentite_txr_tb;
 
   // findings cases
   task automatic test_findings();
-    string names [10] = '{"sdh", "infer", "parse", "switch", "passthru", "wpp_switch", "init_switch", "picparams", "small_cu",
-                           "run_ahead"};
+    string names [14] = '{"sdh", "infer", "parse", "switch", "passthru", "wpp_switch", "init_switch", "picparams", "small_cu",
+                           "run_ahead", "luma_inferred", "chroma_4x4", "merge_one", "last_origin"};
     power_on_reset();
     foreach (names[i]) begin
       if (i > 0) begin
