@@ -200,12 +200,40 @@ Iteration 1 took 39 min 12 s and left 12,145 violations (r08: 92,009 after
 the same iteration). The run was stopped early in iteration 2, so no
 routed database was written. Because the violations fell sixfold in one
 iteration, the router's bound of three iterations, which was set for the
-congested r08, should be raised for this layout.
+congested r08, was removed.
+
+A second detailed routing of the same global-route database, without the
+bound and with antenna repair, ran from commit 4deaaf8's scripts beside the
+r11 and r12 placements. Its first attempt was ended by the kernel when the
+machine ran out of memory in iteration 1 (the router at 30 GB beside
+other jobs). The second repeated iterations 0 and 1 exactly (73,050 and
+12,145 violations) and left 9,307 after iteration 2, which took 33 min:
+
+=============  =====  =====  ====  ====
+type           M2     M3     M4    M5-M6
+=============  =====  =====  ====  ====
+eolKeepOut     3,417  599    434   39
+EOL            782    183    97    10
+short          493    294    109   7
+recheck        453    431    60    0
+metal spacing  156    1,329  67    10
+=============  =====  =====  ====  ====
+
+with 199 cut spacing markers on V3 to V6, 97 metal spacing and 13 recheck
+markers on M1, 14 shorts on vias and 14 rectangle-only markers on M6. The
+violations fell by 23% in that iteration against 83% in the one before, so
+the router would need many more iterations at about half an hour each. The
+run was stopped in iteration 3 to free the cores, and no routed database
+was written. M2 end-of-line keep-out is the largest class in every
+iteration. Its markers were not located (the router writes its report
+every fifth iteration), so the cause (pin access in the densest rows,
+padding, the decoder core's 58.6%) is still to be found before the next
+full route.
 
 Not done
 --------
 
-Detailed routing was stopped before its end, and the final stage and a
-sign-off run of r10 were not run. The rtl check's pairing is still open (229 RTL
+Detailed routing was stopped before its end in both attempts, and the
+final stage, the ECO stage and a sign-off run of r10 were not run. The rtl check's pairing is still open (229 RTL
 registers unpaired on the synthesized netlist, 366 differing registers in
 a trial that listed them as moved, which was not adopted).
