@@ -56,8 +56,8 @@ in the whole sign-off run of r08 (commit fa03df8).
 
 .. [7] RTL of 633c64a, frozen. Global-route estimate after the repairs of
    that stage; before them -332.1 ps setup and -94.8 ps hold, and placed
-   WNS -93.4 ps. Detailed routing was stopped in its third iteration,
-   with 12,145 violations after the second.
+   WNS -93.4 ps. Detailed routing was stopped twice, the second time in
+   its fourth iteration with 9,307 violations after the third.
 
 .. [8] RTL of 633c64a with the outline at aspect 1.6 and the stream
    regions; seven shared cores. Placement estimate, ideal clocks.
