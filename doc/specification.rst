@@ -670,9 +670,20 @@ gates, derates and uncertainty, was no worse than -62 ps. Three RTL
 revisions missed that gate (placed WNS -1438 ps in run r05, -1321 ps in
 r07, -1705 ps in r09), so the RTL was frozen at commit 633c64a with the
 miss listed. The floorplan of run r10 brought the frozen RTL to -93.4 ps,
-with the encoder tree and the requantizer lanes worst, and the remaining
-setup work is physical. A later RTL change
-needs a reason from a report, a review or a failing test. Setup and hold are signed
+with the encoder tree and the requantizer lanes worst. A later RTL change
+needs a reason from a report, a review or a failing test.
+
+The RTL was changed and frozen again at commit d6ace0a, for these reasons:
+the coder rate (0.571 against 0.8, now 0.658, Coder rate), registers that
+held a constant or copied another (the rtl check), the encoder tree and
+residual paths of r10, review case 19 (the STC reset) and a rate log entry
+lost beside a LOG_B read (bench run log_collision). Run r12 placed it at
+-282.3 ps on the floorplan of run r11, where the frozen RTL of 633c64a
+placed at -102.7 ps. The changed paths improved or held (the decoder's
+parse paths at -100.0 ps, the encoder tree and residual no longer among the
+worst), and the worst paths are in the unchanged sign-hiding unit, whose
+cells the placer spread apart, so the -62 ps gate stays listed as missed
+and the next work is the floorplan. Setup and hold are signed
 off in both modes at the slow and fast corners with extracted parasitics.
 
 **Open.** Worst setup and hold slack per clock and mode at SS and FF are

@@ -15,7 +15,7 @@ r08        fa03df8 [4]_    GDS, whole sign-off   -3105   -4875   -281.3   3,947 
 r09        633c64a         detailed place [6]_   -1705   -946    n/a      n/a       n/a   33,857 (194,085 cells)
 r10        ec08a68         global route [7]_     -88     -9      -73.4    0         n/a   33,793 (193,405 cells)
 r11        d6ace0a [8]_    detailed placement    -103    -22     n/a      n/a       n/a   as r10
-R12ROW
+r12        d6ace0a [9]_    detailed placement    -282    -21     n/a      n/a       n/a   33,773 (192,635 cells)
 =========  ==============  ====================  ======  ======  =======  ========  ====  ========================
 
 Timing is at SS in func mode with 5% derates and the clock uncertainty,
@@ -61,3 +61,7 @@ in the whole sign-off run of r08 (commit fa03df8).
 
 .. [8] RTL of 633c64a with the outline at aspect 1.6 and the stream
    regions; seven shared cores. Placement estimate, ideal clocks.
+
+.. [9] RTL changes after the freeze (coder rate, rtl check, encoder paths,
+   STC reset, rate log) on r11's floorplan; the worst paths are in the
+   unchanged sign-hiding unit, whose cells are placed far apart.
