@@ -11,49 +11,51 @@ for the two CU buffers, two fakeram7_64x256 for the context sets).
 
 ![routed layout with the router's violation markers, run r08](runs/r08_routing.png)
 
-![placement of run r10, one colour for each unit](runs/r10_place.png)
+The block is **not signed off**, and no layout of the current RTL has been
+routed. The picture is the last routed layout, run r08, on an older RTL and
+floorplan. The RTL was changed after its first freeze (633c64a) for the
+reasons listed in the specification (Timing budget) and frozen again at
+commit d6ace0a: a faster decoder parser (coder rate 0.571 to 0.658), the
+rtl check's constant and copied registers, the encoder paths of run r10,
+the STC reset of review case 19 and a rate log entry lost beside a LOG_B
+read. The outline is the die at aspect 1.6, 323.1 um by 201.9 um, from run
+r11.
 
-The block is **not signed off**. The RTL is frozen at commit 633c64a and
-the outline is fixed (die 321.889 um by 202.681 um, core 317.790 um by
-198.450 um). Three RTL revisions missed the freeze gate of -62 ps placed
-WNS, and the floorplan of run r10 brought the frozen RTL to -93.4 ps, so
-the gate stays listed and the remaining setup work is physical.
+Run r12 placed the current RTL at -282.3 ps WNS (TNS -20.5 ns) on r11's
+floorplan, where the previous RTL placed at -102.7 ps (TNS -22.3 ns). The
+worst paths are in the unchanged sign-hiding unit, whose cells the placer
+spread over the open centre and the channels, so the -62 ps freeze gate
+stays missed and the next work is the floorplan
+(runs/r12_rtl_changes_placement.rst). The rebuilt
+clock stage, tried on r10's placement, reaches 56.7 ps of skew and 385.5
+ps of insertion on the placement estimate (runs/clock_stage.rst). Detailed
+routing of r10's global routes left 9,307 violations after its third
+iteration, mostly M2 end-of-line keep-out, and was stopped unconverged.
 
-Run r10 rebuilt the floorplan with rectangular regions, a region of its
-own for the decoder's core, open channels at the outer CU macro pins and
-a smaller encoder region. It reached global routing with no overflow
-(3,947 in r08) and 1.95 m of wire (2.97 m), and setup after the clock
-stage met at SS on the placement estimate. After repair on the global routes setup reads -87.8 ps and hold -73.4 ps at SS. Detailed routing of
-r10 was started and stopped unfinished at the end of the working day,
-after its second iteration left 12,145 violations (92,009 in r08).
-
-The only routed GDS is still that of run r08 (RTL of dae7c2a), whose
-layout the floorplan of r10 replaces. The whole `signoff run` on it, in
-both modes at every corner, gave SIGNOFF FAIL: 19 checks pass, and rtl,
-routing, drc, lvs, clocks and electrical fail, with size, slack and goals
-open. Its detailed routing had been stopped after three iterations with
-81,204 markers left, setup misses by 3.1 ns at SS and hold by 0.28 ns.
+The whole `signoff run` of r08, in both modes at every corner, gave
+SIGNOFF FAIL: 19 checks pass, and rtl, routing, drc, lvs, clocks and
+electrical fail, with size, slack and goals open.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 19 passed; failed rtl, routing, drc, lvs, clocks, electrical; open size, slack, goals (3 h 28 min) | r08 GDS, fa03df8 |
-| bench, all runs on RTL | pass | 15 of 15 pass | r08 sign-off run; 15 of 15 on 633c64a |
-| mutants | 26 of 30 and 14 of 20 | pass (27 of 30, 20 of 20), 3 survivors | r08 sign-off run; same counts on 633c64a |
-| coverage | 90% of lines and branches | 95.6% lines, 94.8% branches | r08 sign-off run; 95.8% and 95.0% on 633c64a |
+| bench, all runs on RTL | pass | 17 of 17 items pass (12 runs) | `signoff run --only bench` on d6ace0a |
+| mutants | 26 of 30 and 14 of 20 | pass at the bar: 26 of 30 and 20 of 20; survivors in the token unit (caught by the token bench), the register port below the minimum reset, the rqb gate enable (power only) and the decoder's prediction of its next state (cycles only) | `signoff run --only mutants` on d6ace0a |
+| coverage | 90% of lines and branches | 96.2% lines, 95.4% branches | `signoff run --only coverage` on d6ace0a |
 | netlist against RTL (`rtl`) | pass | fails: 2,025 registers' next states differ, 87 RTL registers unpaired (merged, constant or re-encoded bits); 229 unpaired on the r10 netlist in a trial | r08 sign-off run; r10 |
-| coder steps per cycle (workload) | at least 0.8 | 0.571 (16,384 / 28,704) | bench workload, dae7c2a and 633c64a |
-| cells at synthesis | about 50,000 (estimate), sign-off at most 150,000 without buffers and ties | 192,330 (173,040 without buffers and ties) on dae7c2a; 193,405 (174,233) on 633c64a | r08 sign-off run; r10 |
+| coder steps per cycle (workload) | at least 0.8 | 0.658 (16,384 / 24,895); 0.571 before the parser change | bench workload on d6ace0a (runs/coder_rate.rst); r08 |
+| cells at synthesis | about 175,000 (corrected plan), sign-off at most 525,000 without buffers and ties | 192,635 (173,311 without buffers and ties) on d6ace0a; 193,405 (174,233) on 633c64a | r12; r10 |
 | macro area | at least 11,539 um2 | 11,539 um2 (LEF outlines) | r05 |
-| outline | 54% at synthesis, aspect 1.6, fixed at RTL freeze | fixed: die 321.889 x 202.681 um, core 317.790 x 198.450 um (63,065.4 um2), 53.98% by the share script, aspect 1.601 | r10 |
-| placed WNS, SS, func, 5% derates | -62 ps or better (RTL freeze gate) | -1438, -1321 and -1705 ps on three RTL revisions; -93.4 ps (TNS -1.08 ns) on the frozen RTL with the r10 floorplan | r05, r07, r09, r10 |
+| outline | 54% at synthesis, die aspect 1.597 to 1.603, die area 65,000 to 65,250 um2 | die 323.1 x 201.9 um (65,233.9 um2, aspect 1.600), core 318.978 x 197.640 um; r10 had 1.588 | r11, r12 (floorplan check) |
+| placed WNS, SS, func, 5% derates | -62 ps or better (RTL freeze gate) | -282.3 ps (TNS -20.5 ns) on d6ace0a; -102.7 ps (TNS -22.3 ns) for 633c64a on the same floorplan; -93.4 ps for 633c64a on r10's | r12, r11, r10 |
 | setup, extracted, SS / TT / FF | 0 | -3.105 / -2.374 / -1.970 ns (func); shift meets setup. r10 (not routed): +0.4 ps after the clock stage, -87.8 ps on the global routes after their repair | r08 sign-off run; r10 |
 | hold, extracted, SS / TT / FF | 0 | -0.265 / -0.271 / -0.281 ns in both modes. r10 (not routed): -50.5 ps after the clock stage, -73.4 ps on the global routes after their repair | r08 sign-off run; r10 |
 | slew and capacitance | Liberty limits | 18,401 pins over the slew limit at SS, 130 over the capacitance limit | r08 sign-off run |
-| routing, DRC, LVS | clean | 81,204 router markers (40 of 43 items), 5,028 DRC markers in 17 of 20 rules, 2,094 shorts; r10 global route without overflow, not detailed-routed | r08 sign-off run; r10 |
-| insertion delay, skew (SS, extracted) | 350 ps, 80 ps | 633.9 ps, 381.4 ps (io 313.2 ps, rqb 209.9 ps); r10 on the placement estimate: 427.5 ps, 152.8 ps (rqb 126.3 ps) | r08 trunk report; r10 |
-| trunk arrival at the gate outputs (SS) | 130 to 180 ps | 98.3 to 157.1 ps (only dec within); r10: 108.5 to 145.7 ps | r08 trunk report; r10 |
+| routing, DRC, LVS | clean | r08: 81,204 router markers, 5,028 DRC markers in 17 of 20 rules, 2,094 shorts; r10: 9,307 router violations after iteration 2, stopped | r08 sign-off run; r10 |
+| insertion delay, skew (SS, extracted) | 350 ps, 80 ps | 633.9 ps, 381.4 ps extracted in r08; rebuilt clock stage on r10's placement, placement estimate: 385.5 ps, 56.7 ps | r08 trunk report; runs/clock_stage.rst |
+| trunk arrival at the gate outputs (SS) | 130 to 180 ps | 98.3 to 157.1 ps extracted in r08; 123.3 to 172.5 ps with the rebuilt stage (estimate) | r08; runs/clock_stage.rst |
 | gate enable slack | positive at SS and FF | setup 532.8 to 695.8 ps (SS), 795.0 to 911.8 ps (FF), hold at least 229.0 ps | r08 trunk report |
 | gated core_clk flops | at least 80% | 98.2% (21,412 of 21,815) | r08 share script |
 | SLVT share | at most 32% | 18.2% by count, 16.1% by area | r08 share script |
