@@ -90,8 +90,13 @@ a constraint that matches nothing, an illegal macro or an unconnected
 supply, and the rtl pairing stand-in's bad case on the synthesized netlist.
 The CI variant places without the timing- and routability-driven passes of
 global placement, which took 20 of its 21 minutes in run r10. The CI run of
-commit f13d660, with everything in one sequence, took 66 minutes; the
-split run has not been timed yet. The four-state reset's bad case (`make
+commit f13d660, with everything in one sequence, took 66 minutes. A
+rehearsal of the split run on a clean clone of commit 6d5bca7 took 13.8
+minutes for the checks (12.2 of them in the mutants) and 38.4 minutes for
+the flow half: synthesis 16.5 minutes (ABC maps the hierarchical modules
+one after another), floorplan and scan swap 5 minutes, global placement
+3.9 minutes, repair and detailed placement 6.8 minutes, the floorplan
+check and the early sign-off run 5 minutes. Synthesis now sets the time. The four-state reset's bad case (`make
 reset-x-cases`) and the four unit benches that first run the reference
 model on every case (`make unit`, `make unit-cases-model`) run outside CI.
 
