@@ -27,6 +27,9 @@ include flow/handoff.mk
 # placement, which took 20 of its 21 minutes in run r10 and change no check that CI makes.
 CI_CPUS ?= 8-14
 
+# Each half runs its own steps one after another (-j1), because the flow's stages are separate
+# make targets without prerequisites among them.
+
 .PHONY: ci-checks ci-flow
 
 ci:
@@ -35,13 +38,13 @@ ci:
 ci-checks: test-model
 	taskset -c $(CI_CPUS) $(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j 7 \
 		--out build/signoff-ci
-	taskset -c $(CI_CPUS) $(MAKE) unit-tokens unit-tokens-cases
-	taskset -c $(CI_CPUS) $(MAKE) $(UNIT_CI) unit-cases
-	taskset -c $(CI_CPUS) $(MAKE) unit-stc unit-stc-cases
-	taskset -c $(CI_CPUS) $(MAKE) measure-cases
+	taskset -c $(CI_CPUS) $(MAKE) -j1 unit-tokens unit-tokens-cases
+	taskset -c $(CI_CPUS) $(MAKE) -j1 $(UNIT_CI) unit-cases
+	taskset -c $(CI_CPUS) $(MAKE) -j1 unit-stc unit-stc-cases
+	taskset -c $(CI_CPUS) $(MAKE) -j1 measure-cases
 
 ci-flow:
-	$(MAKE) place check-floorplan early rtl-pair-cases FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+	$(MAKE) -j1 place check-floorplan early rtl-pair-cases FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 
 # decoder token bench on every case (tb/unit/txr_dec_token_tb.sv)
 UNIT_TOKENS := build/unit_tokens
