@@ -85,6 +85,17 @@ set core_top_edge [expr {$under_row - 6.0}]
 region dec_core [list [list [expr {$dec_east + $gutter}] $upper_bottom $core_east $core_top_edge]] \
   {u_dec/u_contexts/* u_dec/u_load/* u_dec/u_engine/* u_dec/u_tokens/*}
 
+# The requantizer reads the CU buffer under the macro row and feeds the encoder to its east. Left
+# open, the placer spread it over the centre, the channels and the north-west edge, and the
+# sign-hiding unit's stages lay about 100 um apart (run r12, -282.3 ps), so it gets the east of
+# the centre from under the macro row down, sized from its cell area.
+set rq_density 0.62
+set rq_left [expr {$core_east + 2 * $gutter}]
+set rq_right [expr {$row_right + $channel - 2 * $gutter}]
+set rq_height [expr {[unit_area u_rq/*] / ($rq_density * ($rq_right - $rq_left))}]
+set rq_bottom [expr {max($upper_bottom, $core_top_edge - $rq_height)}]
+region rq [list [list $rq_left $rq_bottom $rq_right $core_top_edge]] {u_rq/*}
+
 region dec [list [list [expr {$core_left + $edge}] [expr {$dec_top + $keepout}] $dec_east \
   [expr {$pocket_bottom - 2 * $gutter}]]] {u_dec/*}
 
