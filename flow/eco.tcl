@@ -97,13 +97,62 @@ foreach net [dict keys $dirty] {
 utl::info FLW 963 "[dict size $dirty] nets rerouted"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+proc eco_route {} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/eco_maze.log -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+}
+
+# Detailed routing of a patch can stop on a pin without an access point (DRT-1231) on a net that
+# was not touched, next to a moved cell. Then the wires of every net on the cells within 3 um of
+# a new or resized cell are taken up as well, and routing runs once more on the same guides.
+if {[catch {eco_route} message]} {
+  utl::warn FLW 964 "detailed routing of the patch stopped: $message"
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {3 * $dbu}]
+  set bin [expr {10 * $dbu}]
+  # changed cells' outlines grown by the reach, filed in 10 um bins
+  set bins [dict create]
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set grown [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    for {set bx [expr {[lindex $grown 0] / $bin}]} {$bx <= [lindex $grown 2] / $bin} {incr bx} {
+      for {set by [expr {[lindex $grown 1] / $bin}]} {$by <= [lindex $grown 3] / $bin} {incr by} {
+        dict lappend bins "$bx,$by" $grown
+      }
+    }
+  }
+  set near [dict create]
+  foreach other [$block getInsts] {
+    set obox [$other getBBox]
+    set key "[expr {[$obox xMin] / $bin}],[expr {[$obox yMin] / $bin}]"
+    if {![dict exists $bins $key]} {
+      continue
+    }
+    foreach grown [dict get $bins $key] {
+      lassign $grown x0 y0 x1 y1
+      if {[$obox xMax] >= $x0 && [$obox xMin] <= $x1 && [$obox yMax] >= $y0 && [$obox yMin] <= $y1} {
+        foreach pin [$other getITerms] {
+          set net [$pin getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            dict set near $net 1
+          }
+        }
+        break
+      }
+    }
+  }
+  foreach net [dict keys $near] {
+    odb::dbWire_destroy [$net getWire]
+  }
+  utl::info FLW 965 "[dict size $near] more nets rerouted"
+  eco_route
+}
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  eco_route
   incr rounds
 }
 filler_placement $::env(FILL_CELLS)
