@@ -177,3 +177,97 @@ netlist. Why the check pairs neither of ``u_enc.ctx_op_q`` and
 ``init_group_q`` with their netlist namesakes was not traced. The stand-in
 covers ``u_enc.u_tree`` alone and on random inputs, without the protocol of
 its neighbours.
+
+Synthesis of d6ace0a
+--------------------
+
+The check was run again on the synthesized database and netlist of run r12
+(RTL of d6ace0a, unchanged since), copied to the paths of a variant of its
+own::
+
+   taskset -c 8-14 signoff run signoff/argentite_txr.toml -D variant=h-rtl2 --only rtl -j 3 --out build/rtl-d6ace0a
+
+The command printed ``signoff 1.6d`` as in the earlier runs, and its
+installed files are older than those runs. The check took 1,418 s, and the
+run peaked at 8.9 GB of resident memory::
+
+   OPEN  rtl          4 of 6 items passed, 1418 s
+           fail registers: 6 of 22498 registers' next states differ from the RTL: u_enc.src_ctx_q[0], u_enc.src_ctx_q[1], u_enc.src_ctx_q[2], u_enc.src_ctx_q[3], u_enc.src_ctx_q[4] and 1 more
+           error macros: 2 of 1364 macro inputs are undecided, with differences elsewhere: u_dec.u_ctx_ram.u_macro/addr_in[3], u_dec.u_ctx_ram.u_macro/addr_in[4]
+           note: 8 registers of the RTL have no partner: u_dec.cur[1855], u_dec.cur[1854], u_dec.cur[1853], u_dec.cur[1852], u_dec.cur[1851] and 3 more
+           note: 4 registers of the final netlist have no partner: u_enc.u_residual._16991_, u_enc.u_residual._16992_, u_enc.u_residual._16993_, u_enc.u_residual._16994_
+           note: every difference comes through those registers: rebuild if the RTL changed; if synthesis moved or recoded them, keep their names or list them in [[retimed]] (signoff help logic)
+
+=======================================  =======  =======  ========
+figure                                   h1       h2       d6ace0a
+=======================================  =======  =======  ========
+registers compared                       22,442   22,446   22,498
+registers' next states differ            651      1,719    6
+of them proved different                 25       26       0
+registers left undecided                 138      150      252
+macro inputs differ                      278      278      0
+macro inputs left undecided              2        2        2
+RTL registers without a partner          132      145      8
+netlist registers without a partner      10       23       4
+time of the check                        2,149 s  1,843 s  1,418 s
+=======================================  =======  =======  ========
+
+The decoder multiples and encoder context steps that the earlier tables
+counted are gone from the RTL (commit ca7edfc), and with them the
+unmatched registers and context macro inputs that read them.
+
+No register of ``u_enc.u_tree`` is listed in ``points.txt``. All 64
+flip-flops of ``queue_q`` and both bits each of ``qp_phase_q`` and
+``qp_chunk_q`` keep their names in the netlist and are proved. The 25
+points of h1 and h2 came from the two constant bits of ``qp_pos_q``, which
+the RTL no longer has (commit b037eb8). Whether the check can now take two
+merged flip-flops in its start state was therefore not tested again,
+because this netlist no longer gives it that case.
+
+The six differing registers are bits 0 to 5 of ``u_enc.src_ctx_q``. The
+check calls them unmatched, because their next state reads the four
+netlist flip-flops without a partner. Those lie in ``u_enc.u_residual``,
+read the same 106 flip-flops as the next state of ``step_q``, and feed
+only ``op_ctx[5:0]``. A bench made by ``scripts/rtl_pair.py`` for
+``u_enc.u_residual`` was extended to log them beside the RTL's ``step_q``.
+In all 19,996 cycles from reset on random inputs they held
+``DIAG4[step_q]``, the diagonal scan position of coefficient ``step_q``,
+and ``step_q`` took all 16 values in the significance phase. Synthesis
+has evidently moved a copy of ``step_q`` past the table read in
+``sig_context``, which is what a memory pass does with a table whose
+address is a register. The flow's ``memory -nowiden -nordff`` runs before
+the first synthesis call only. ``rtl_pair.py --instance u_enc.u_residual``
+passes with seeds 1 and 2 (no output differs, ``op_ctx`` included). The
+netlist is right, and the check cannot pair a recoded copy with a private
+name.
+
+The eight RTL registers without a partner, ``u_dec.cur[1849]`` to
+``[1856]``, are bits 127 to 120 of the decoder's copy of the descriptor
+(``cur.desc``). The decoder forwards bits 0 to 119 in six ``TOK_DESC``
+tokens and reads no other bit above 114, so synthesis removed these
+flip-flops.
+
+The two macro inputs are bits 3 and 4 of the decoder context macro's
+address (bit 5 and the enable in h1 and h2). The proof left them
+undecided, and the check does not settle an undecided point while a
+difference stands elsewhere. A bench of the same
+kind for ``u_dec``, with its six submodules taken from the netlist, ran
+19,996 cycles from reset on random inputs. All 384 output bits agreed, the
+macro's enable agreed in every cycle, and its address agreed in all 861
+enabled cycles, which covered 48 of the 64 addresses and every value of
+bits 3 and 4. With seed 2 the address agreed in all 1,480 enabled cycles
+(37 addresses).
+
+``points.txt`` also lists 252 registers as undecided (decoder parse state,
+requantizer, packer, STC Gray count and others), which the registers item
+does not count as different.
+
+The ``tool:`` row for ``u_enc.u_tree`` is removed from ``signoff/pending``,
+and the six registers and two macro inputs stand under the plain ``rtl``
+row. ``make rtl-pair`` still runs the tree unit against its netlist.
+
+Not done: the check was not run with ``u_enc.u_residual.step_q`` under
+``[[retimed]]``, nor on a synthesis that keeps the scan table out of the
+memory pass, nor on a placed or routed netlist of d6ace0a. The benches of
+``u_enc.u_residual`` and ``u_dec`` are random and from reset, without the
+protocol of their neighbours, and are not part of the repository.
