@@ -84,8 +84,7 @@ unit-stc-cases:
 	! cmp -s rtl/txr_reset_sync.sv $(UNIT_STC_BAD)/txr_reset_sync.sv
 	scripts/stc_bench.sh $(UNIT_STC_BAD)/run $(UNIT_STC_BAD)/txr_reset_sync.sv; test $$? -eq 1
 
-# Stand-in for the points of the sign-off rtl check that it cannot judge (signoff/pending): the
-# encoder's syntax tree unit, RTL and synthesized netlist side by side on random inputs
+# encoder syntax tree unit against its synthesized netlist, on random inputs
 RTL_PAIR_NETLIST ?= $(FLOW_OUT)/synth.v
 RTL_PAIR = taskset -c $(FLOW_CPUS) $(PYTHON) scripts/rtl_pair.py --instance u_enc.u_tree --registers queue_q qp_phase_q
 

@@ -379,7 +379,7 @@ sign-off command does not measure them:
 * utilization, keep-outs, pin sides, macro orientation, chains and routing
   layers of the placed design, checked in CI against the floorplan
 * the encoder's syntax tree unit (``u_enc.u_tree``) against its synthesized
-  netlist, where the sign-off rtl check cannot judge it (below).
+  netlist (below).
 
 ``make rtl-pair`` runs the RTL of ``u_enc.u_tree`` and its module of the
 synthesized netlist side by side in Verilator for 20,000 cycles of random
@@ -387,11 +387,11 @@ inputs, with a reset at the start and about every 1,000 cycles. It fails
 when an output differs in any cycle after the first reset, or when a
 flip-flop named after ``queue_q`` or ``qp_phase_q`` differs from the RTL bit
 of that name. ``make rtl-pair-cases`` runs it on a copy of the netlist in
-which the input of ``queue_q[0]`` is tied low, which must fail. The
-sign-off check reports 25 registers of this unit different, all fed by
-``qp_pos_q``, whose bits 1 and 0 synthesis merges into one flip-flop. From
-start states that keep this merge, the unit's RTL and netlist give the
-same next states (run record ``rtl_check.rst``).
+which the input of ``queue_q[0]`` is tied low, which must fail. On
+earlier syntheses the sign-off check reported 25 registers of this unit
+different, where synthesis had merged two constant bits of the suffix
+position. The RTL now counts the suffix chunks without them, and the check
+proves the unit on the synthesis of d6ace0a (run record ``rtl_check.rst``).
 
 The floorplan check and placement of the first layout cover finding 11, and
 the trunk report of the first clock tree covers finding 12.
@@ -435,10 +435,11 @@ bench runs on netlists            ``gatesim`` passes 20 of 20 on the
 netlist against RTL               ``rtl`` fails in r08: 2,025 registers'
                                   next states differ, next to registers
                                   that synthesis re-encoded or merged; on
-                                  the synthesized netlist of the current
-                                  flow 651 or 1,719 differ, 25 of them
-                                  judged by ``make rtl-pair`` instead,
-                                  which passes
+                                  the synthesized netlist of r12 (RTL
+                                  d6ace0a) 6 differ, all reading a copy of
+                                  ``step_q`` that synthesis recoded, and 2
+                                  context macro address bits are left
+                                  undecided; simulation finds both right
 floorplan check and placement     floorplan check passes on the placements
                                   of r04, r05 and r07
 trunk report                      run on the routed database of r08 with

@@ -44,7 +44,7 @@ electrical fail, with size, slack and goals open.
 | bench, all runs on RTL | pass | 17 of 17 items pass (12 runs) | `signoff run --only bench` on d6ace0a |
 | mutants | 26 of 30 and 14 of 20 | pass at the bar: 26 of 30 and 20 of 20; survivors in the token unit (caught by the token bench), the register port below the minimum reset, the rqb gate enable (power only) and the decoder's prediction of its next state (cycles only) | `signoff run --only mutants` on d6ace0a |
 | coverage | 90% of lines and branches | 96.2% lines, 95.4% branches | `signoff run --only coverage` on d6ace0a |
-| netlist against RTL (`rtl`) | pass | fails: 2,025 registers' next states differ, 87 RTL registers unpaired (merged, constant or re-encoded bits); 229 unpaired on the r10 netlist in a trial | r08 sign-off run; r10 |
+| netlist against RTL (`rtl`) | pass | fails: 2,025 registers' next states differ, 87 RTL registers unpaired (merged, constant or re-encoded bits); on the r12 synthesis in a trial, 6 differ (a recoded copy of one register) and 2 macro inputs are undecided | r08 sign-off run; r12 |
 | coder steps per cycle (workload) | at least 0.8 | 0.658 (16,384 / 24,895); 0.571 before the parser change | bench workload on d6ace0a (runs/coder_rate.rst); r08 |
 | cells at synthesis | about 175,000 (corrected plan), sign-off at most 525,000 without buffers and ties | 192,635 (173,311 without buffers and ties) on d6ace0a; 193,405 (174,233) on 633c64a | r12; r10 |
 | macro area | at least 11,539 um2 | 11,539 um2 (LEF outlines) | r05 |
@@ -87,7 +87,7 @@ shift simulation fed their bad inputs, each of which must fail). On cores
 floorplan and scan check (`scripts/check_floorplan.py`), `signoff run
 --early` on the placed database, which fails on an unconstrained endpoint,
 a constraint that matches nothing, an illegal macro or an unconnected
-supply, and the rtl pairing stand-in's bad case on the synthesized netlist.
+supply, and the encoder tree pairing's bad case on the synthesized netlist.
 The CI variant places without the timing- and routability-driven passes of
 global placement, which took 20 of its 21 minutes in run r10. The CI run of
 commit f13d660, with everything in one sequence, took 66 minutes. A
@@ -104,7 +104,7 @@ model on every case (`make unit`, `make unit-cases-model`) run outside CI.
 `signoff run`, the project's own measurements (`make measure`: scan shift
 through all 16 chains, the four-state reset simulation, the trunk report at
 both corners in both modes and clock-tree slew at TT, the gated-flop, SLVT
-and outline shares, and the rtl pairing stand-in) and then `make handoff`,
+and outline shares, and the encoder tree pairing) and then `make handoff`,
 which writes the GDS, a LEF abstract, Liberty models at SS and FF, the
 netlists, SPEF and SDC into `build/handoff/` and loads them around a small
 wrapper as an integrator would (doc/integration.rst). In run r08 the route
