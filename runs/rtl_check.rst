@@ -264,7 +264,9 @@ does not count as different.
 
 The ``tool:`` row for ``u_enc.u_tree`` is removed from ``signoff/pending``,
 and the six registers and two macro inputs stand under the plain ``rtl``
-row. ``make rtl-pair`` still runs the tree unit against its netlist.
+row. ``make rtl-pair`` still runs the tree unit against its netlist, and
+on this one it passes (66 flip-flops, 19,996 cycles) while its bad case
+fails.
 
 Not done: the check was not run with ``u_enc.u_residual.step_q`` under
 ``[[retimed]]``, nor on a synthesis that keeps the scan table out of the
