@@ -6,6 +6,10 @@ FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
 # other seven cores take sign-off and simulation runs beside it.
 FLOW_CPUS ?= 0-7
 FLOW_THREADS ?= 8
+# Detailed routing is most of a run's time, so the route and ECO stages take twelve threads on
+# cores 0-11 and leave three for the rest.
+ROUTE_CPUS ?= 0-11
+ROUTE_THREADS ?= 12
 FLOW_WORK := $(CURDIR)/build/flow
 FLOW_OUT := build/flow/$(FLOW_VARIANT)
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/argentite_txr/$(FLOW_VARIANT)
@@ -13,9 +17,11 @@ FLOW_RESULTS := $(FLOW_WORK)/results/asap7/argentite_txr/$(FLOW_VARIANT)
 # the platform sets DONT_USE_CELLS after the design config, so it goes on the command line
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
-	NUM_CORES=$(FLOW_THREADS) VERILOG_FILES="$(abspath $(FLOW_RTL))" DONT_USE_CELLS="$(FLOW_DONT_USE)"
+ORFS_ARGS = --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) VERILOG_FILES="$(abspath $(FLOW_RTL))" \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+ORFS = taskset -c $(FLOW_CPUS) $(MAKE) $(ORFS_ARGS) NUM_CORES=$(FLOW_THREADS)
+ORFS_ROUTE = taskset -c $(ROUTE_CPUS) $(MAKE) $(ORFS_ARGS) NUM_CORES=$(ROUTE_THREADS)
 
 # A stamp holds the content hashes of a stage's inputs and is rewritten only when they change, so a
 # stage reruns on changed content and never on a touched file.
@@ -93,7 +99,7 @@ $(FLOW_OUT)/route.stamp: $(FLOW_OUT)/grt.odb flow-force
 	@$(call flow_stamp,$(FLOW_OUT)/grt.odb $(FLOW_SETTINGS))
 
 $(FLOW_OUT)/route.odb: $(FLOW_OUT)/route.stamp
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
 # The ECO stage repairs on extracted parasitics of both corners and both modes, reroutes what
@@ -104,7 +110,7 @@ $(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/route.odb $(FLOW_ECO_SCRIPTS) flow-force
 $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.stamp
 	cp $(FLOW_OUT)/route.odb $(FLOW_RESULTS)/5_route.odb
 	rm -f $(FLOW_RESULTS)/5_4_eco.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(FLOW_RESULTS)/5_4_eco.odb $@
 
 $(FLOW_OUT)/final.stamp: $(FLOW_OUT)/eco.odb $(FLOW_FINAL_SCRIPTS) flow-force
