@@ -104,12 +104,12 @@ proc eco_route {} {
 }
 
 # Detailed routing of a patch can stop on a pin without an access point (DRT-1231) on a net that
-# was not touched, next to a moved cell. Then the wires of every net on the cells within 3 um of
+# was not touched, next to a moved cell. Then the wires of every net on the cells within 1 um of
 # a new or resized cell are taken up as well, and routing runs once more on the same guides.
 if {[catch {eco_route} message]} {
   utl::warn FLW 964 "detailed routing of the patch stopped: $message"
   set dbu [$block getDbUnitsPerMicron]
-  set reach [expr {3 * $dbu}]
+  set reach [expr {1 * $dbu}]
   set bin [expr {10 * $dbu}]
   # changed cells' outlines grown by the reach, filed in 10 um bins
   set bins [dict create]
