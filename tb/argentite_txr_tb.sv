@@ -833,6 +833,50 @@ module argentite_txr_tb;
     end
   endtask
 
+  // cycle records
+  localparam real SCHEDULE_PERIOD_NS = 1.25;
+  localparam int SCHEDULE_MARGIN = 4;
+
+  // core_clk cycles from the first input beat to the last output beat, measured on the RTL of d6ace0a
+  function automatic int recorded_cycles(string name);
+    case (name)
+      "workload": return 24895;
+      "sdh": return 15672;
+      "infer": return 3916;
+      "parse": return 14688;
+      "switch": return 18509;
+      "passthru": return 8889;
+      "wpp_switch": return 18368;
+      "init_switch": return 5995;
+      "picparams": return 5732;
+      "small_cu": return 36918;
+      "run_ahead": return 16985;
+      "luma_inferred": return 10642;
+      "chroma_4x4": return 27415;
+      "merge_one": return 6901;
+      "last_origin": return 5232;
+      default: return 0;
+    endcase
+  endfunction
+
+  // only a stream with no input gaps and no output stalls keeps its recorded schedule
+  function automatic void check_schedule(string name, longint cycles);
+    int recorded;
+    if (gap_percent != 0 || stall_percent != 0 || pace_cycles != 0) begin
+      return;
+    end
+    recorded = recorded_cycles(name);
+    if (recorded == 0) begin
+      fail($sformatf("case %s has no cycle record", name));
+    end else if (core_period_ns != SCHEDULE_PERIOD_NS) begin
+      fail($sformatf("case %s: cycles are recorded at a core_clk period of %0.2f ns, not %0.4f ns",
+                     name, SCHEDULE_PERIOD_NS, core_period_ns));
+    end else if (cycles > longint'(recorded + SCHEDULE_MARGIN)) begin
+      fail($sformatf("case %s took %0d cycles from first input to last output, over its record of %0d by more than %0d",
+                     name, cycles, recorded, SCHEDULE_MARGIN));
+    end
+  endfunction
+
   // case runs
   task automatic run_case(string name);
     load_case(name);
@@ -841,6 +885,7 @@ module argentite_txr_tb;
     finish_stream();
     $display("case %s done, %0d cycles from first input to last output",
              name, last_out_cycle - first_in_cycle);
+    check_schedule(name, last_out_cycle - first_in_cycle);
   endtask
 
   function automatic int count_passthrough();
@@ -911,6 +956,7 @@ module argentite_txr_tb;
     $display("FIGURE cycles %0d", last_out_cycle - first_in_cycle);
     $display("steps per cycle %0.3f (at least 0.8 required)",
              real'(meta[3]) / real'(last_out_cycle - first_in_cycle));
+    check_schedule("workload", last_out_cycle - first_in_cycle);
   endtask
 
   // budget mode and the rate log
