@@ -874,6 +874,9 @@ module argentite_txr_tb;
     end else if (cycles > longint'(recorded + SCHEDULE_MARGIN)) begin
       fail($sformatf("case %s took %0d cycles from first input to last output, over its record of %0d by more than %0d",
                      name, cycles, recorded, SCHEDULE_MARGIN));
+    end else if (cycles < longint'(recorded - SCHEDULE_MARGIN)) begin
+      fail($sformatf("case %s took %0d cycles from first input to last output, under its record of %0d by more than %0d, so the record is out of date",
+                     name, cycles, recorded, SCHEDULE_MARGIN));
     end
   endfunction
 
