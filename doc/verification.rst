@@ -42,7 +42,8 @@ counts as failed.
        requantization in one buffer, and a CTB of 64 8x8 CUs. The run prints
        ``FIGURE steps N`` (the model's coder steps in the input) and
        ``FIGURE cycles N`` (core_clk cycles from the first input beat to the
-       last output beat). Their ratio must be at least 0.8.
+       last output beat). Their ratio must be at least 0.8. The cycle
+       count is held to its record (Cycle records).
      - findings 1, 4 and 15, the stated coder rate, activity for power
    * - ``budget``
      - Programs in budget mode while the rate log is polled. Every entry is
@@ -123,6 +124,49 @@ counts as failed.
        control in the cycle of the read.
      - Interface, Concurrent requests
 
+Cycle records
+-------------
+
+Every case that a run streams with no input gaps and no output stalls is
+held to the design's measured schedule: the core_clk cycles from its first
+input beat to its last output beat, which the bench prints for every case.
+This covers ``workload``, the cases of ``findings``, and the cases that
+follow the resets in ``reset_core`` and ``reset_all``. The records are in
+the bench, one per case. They were measured in the twelve runs of the
+sign-off bench list at a core_clk period of 1.25 ns, on the RTL of commit
+d6ace0a with the bench of 2f08c17, where the RTL is unchanged. The
+workload's record is its 24,895 cycles.
+
+The records are the schedule of that RTL, not a requirement. The
+specification's coder rate of 0.8 would bring the workload under 20,480
+cycles, and it stays open (Specification, Coder rate, and the pending
+list).
+
+A case fails when it takes more than four cycles over its record, which is
+the bench's performance regression bound. It also fails when it takes more
+than four cycles under its record. That side asks nothing of the design
+that a user relies on. It keeps the records, and the figures that cite the
+workload's count, true to the RTL, so that a change that speeds a case up
+is measured again and the records are renewed with its run and commit. A
+case with no record fails, and so does a recorded case at another core_clk
+period. The four cycles cover where the reg_clk and stc_clk edges fall
+against the stream. ``switch`` took 18,508 to 18,510 cycles in the runs
+that stream it, and every case varied by at most one cycle over nine seeds
+of ``workload``, ``findings`` and ``reset_core``.
+
+Each branch was seen to fail. The mutants 15, 27 and 29 of the sign-off
+draw were applied by hand to a copy of the RTL in the build folder, each
+switched on by a plusarg of its own: the bypass push condition of
+``txr_dec_tokens`` ORed with 1, the enable pin of the rqb clock gate ORed
+with 1, and the prediction of the next context cleared in
+``S_INTRA_CHROMA0_DONE``. The last is smaller than the draw's mutant (34
+cycles more on the workload against 137). With each of them ``workload``,
+``findings``, ``reset_core`` and ``reset_all`` fail, except that with the
+rqb gate held open only ``findings`` (``switch`` 18,502 cycles,
+``init_switch`` 5,990) and ``reset_core`` (``switch`` 18,500) fail. A run
+of ``reset_core`` with ``+short=budget`` fails on the missing record, and
+``workload`` at ``+period_ns=1.0`` on the period.
+
 The cycle counts of the program switch that findings 13 and 14 bound are
 not visible at the ports. The cases ``wpp_switch`` and ``init_switch`` make
 the worst switch occur, and its count is checked in the coders.
@@ -183,7 +227,8 @@ unit-tokens`` builds it with Verilator and runs it (``+seed=1``), and
 ``make unit-tokens-cases`` runs it on a copy of the token unit with that
 push condition held at 1, which must fail. CI runs both. It is not a
 sign-off bench, because the sign-off mutant draw mutates the flattened top,
-whose bench cannot see the tokens.
+whose bench cannot see the tokens. The top-level bench catches that mutant
+only through its cycle records (Mutant survivors).
 
 Unit benches
 ------------
@@ -402,24 +447,28 @@ Status
 ================================  ==========================================
 run or check                      status
 ================================  ==========================================
-bench runs on RTL                 all pass (16 items, ``findings`` with
+bench runs on RTL                 all pass with the cycle records (17
+                                  items, RTL of d6ace0a, commit 9e31171);
+                                  16 items, ``findings`` with
                                   14 cases, commit 2f2a5a3; 16 items with
                                   ``reset_stc_log``, commit 1c714c0; 15
                                   items on 633c64a and in the whole
                                   sign-off run r08 on dae7c2a)
 bench on the Yosys reading        workload, findings and budget pass (run
                                   r03)
-mutants                           26 of 30, control 20 of 20, four
-                                  survivors (seed 0, signoff 1.6d, commit
-                                  2f2a5a3), the three below and the chroma
-                                  mode match of the context prediction
-                                  (run coder_rate); 27 of 30 and 20 of 20
-                                  on dae7c2a and 633c64a
+mutants                           29 of 30, control 20 of 20, one
+                                  survivor (seed 0, signoff 1.6d, RTL of
+                                  d6ace0a, commit 9e31171); 26 of 30 and
+                                  20 of 20 on the same RTL before the
+                                  cycle records (2f08c17) and on 2f2a5a3;
+                                  27 of 30 and 20 of 20 on dae7c2a and
+                                  633c64a
 decoder token bench               passes all 12 cases on the RTL of
-                                  633c64a, fails on the survivor of
+                                  d6ace0a (commit 9e31171) and of
+                                  633c64a, and fails on the survivor of
                                   ``txr_dec_tokens`` line 62 applied by
-                                  hand; its case list lacks the cases
-                                  ``luma_inferred``, ``chroma_4x4``,
+                                  hand on both; its case list lacks the
+                                  cases ``luma_inferred``, ``chroma_4x4``,
                                   ``merge_one`` and ``last_origin``, and a
                                   copy of the bench with them added passes
                                   on the RTL of 2f2a5a3
@@ -428,8 +477,9 @@ unit benches                      all 11 pass on every case (commit
                                   their bad cases; ``unit-decoder`` passes
                                   the four cases of review cases 21, 22,
                                   24 and 25 too (RTL of 2f2a5a3)
-coverage                          96.2% of lines, 95.3% of branches (commit
-                                  2f2a5a3); 95.8% and 95.0% on 633c64a
+coverage                          96.2% of lines, 95.4% of branches (commit
+                                  9e31171); 96.2% and 95.3% on 2f2a5a3;
+                                  95.8% and 95.0% on 633c64a
 bench runs on netlists            ``gatesim`` passes 20 of 20 on the
                                   synthesized and final netlists of r08
 netlist against RTL               ``rtl`` fails in r08: 2,025 registers'
@@ -451,41 +501,75 @@ scan shift and four-state runs    pass (r08 final database and synthesized
 Mutant survivors
 ----------------
 
-Three mutants of the default draw survive on commit 633c64a. Each was run by hand against all ten bench
-runs, and none is reachable at the ports by a check that the specification
-supports. The first two also survived on dae7c2a.
+The default draw (seed 0) on the RTL of d6ace0a left four survivors with
+the bench of commit 2f08c17, 26 of 30 and 20 of 20 in control logic
+(``signoff run signoff/argentite_txr.toml --only mutants``). Three of them
+change only when beats leave, and the cycle records catch them. With the
+bench of commit 9e31171 the same draw gives 29 of 30 and 20 of 20.
 
-* ``txr_reg_port``, the RETRY branch of ``reset_seen_q`` held on. A core
-  reset of at least 30 ns keeps the synchronized reset state high for three
-  reg_clk cycles, so the second check sees it directly. The mutant returns 0
-  for a read only when the core reset is 4 to 11 ns long, below the stated
-  minimum, for which the specification promises nothing.
-* The enable of the rqb clock gate held at 1. It costs power only. The port
-  traces of all runs match except that some beats move by a cycle (the
-  workload takes 28,700 cycles instead of 28,704), and STATUS reads the
-  registered enables, which the mutant leaves alone.
-* ``txr_dec_tokens``, line 62: the push condition of the bypass accumulator
-  held at 1, so that a bypass token is pushed at every fire instead of once
-  four bins have gathered or the element has ended. Bypass bins code to the
-  same bits however they are grouped, so every output beat matches, and the
-  workload ends sooner (28,658 cycles instead of 28,704). The mutant shows
-  only in the token stream, where an element's bypass bins arrive in more
-  tokens than the coder step count allows. The decoder token bench fails on
-  it at token 1,760 of ``workload``, a BYP token of two bins where the model
-  has one of four. It still survives the draw, because the draw mutates
-  only the flattened top, in which no bench can see the tokens.
+The cycles below are the changes against the record, measured by repeating
+the runs of that draw that print cycle counts with each mutant selected.
 
-On dae7c2a the third survivor was ``num_units`` of a 2Nx2N CU, bit 0 held
-at 1 in the decoder's ``unit_next``. It feeds only the context prefetch
-prediction, whose miss costs a cycle; the workload took 28,714 cycles with
-equal output, and the specification gives no per-CU cycle bound that would
-catch it. The draw on 633c64a no longer picks it.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 30 18
 
-Two kills rest on narrow margins. The encoder busy mutant is caught only
-because the last slice of ``wpp_switch`` ends with bytes that do not fit the
-packer's buffering while its tail is paced, so a change to that case can
-lose the kill. The ``run_ahead`` case catches the CU buffer side-information
+   * - mutant
+     - change
+     - effect at the ports
+     - caught by
+   * - 15
+     - ``txr_dec_tokens`` line 62, the push condition of the bypass
+       accumulator held at 1, so that a BYP token is pushed at every fire
+       instead of once four bins have gathered or the element has ended
+     - every output beat matches, cases end up to 122 cycles sooner
+       (``workload`` 17, ``chroma_4x4`` 122, ``run_ahead`` 0)
+     - lower side of the records (``workload``)
+   * - 27
+     - enable pin of the rqb clock gate held at 1
+     - every output beat matches, some cases end up to 10 cycles sooner
+       because the CU buffer side writes no longer wait for the gate
+       (``switch`` 7 to 10, ``workload`` 3)
+     - lower side of the records (``reset_core``)
+   * - 29
+     - decoder, the match of the chroma mode states in the prediction of
+       the next context lost (a state bit held at 1)
+     - every output beat matches, every case takes 2 to 137 cycles more
+       (``workload`` 137, ``infer`` 15)
+     - upper side of the records (``workload``)
+   * - 16
+     - ``txr_reg_port``, the RETRY branch of ``reset_seen_q`` held on
+     - none at a core reset of the stated minimum length
+     - survives
+
+Mutants 15 and 27 are caught only by the lower side of the records, which
+holds the record and not a promise to the user. Each makes the block
+faster and leaves every output beat as it was. Bypass bins code to the
+same bits however they are grouped, and the rqb gate held open costs power
+only, since STATUS reads the registered enable that the mutant leaves
+alone. With the upper side alone (commit 1ad159f), the copies with
+mutants 15 and 27 applied by hand pass ``findings``, which fails both with
+the full records. The draw was not run on that commit. Mutant 15 is also
+caught by the decoder token bench at token 1,760 of ``workload``, a BYP
+token of two bins where the model has one of four (``make
+unit-tokens-cases`` on commit 9e31171).
+
+Mutant 16 holds the RETRY branch of ``reset_seen_q`` in ``txr_reg_port``
+on. A core reset of at least 30 ns keeps the synchronized reset state high
+for three reg_clk cycles, so the second check sees it directly. The mutant
+returns 0 for a read only when the core reset is 4 to 11 ns long, below
+the stated minimum, for which the specification promises nothing
+(Specification, Resets), so no check at the ports can be justified. This
+was found on commit 633c64a, and ``txr_reg_port`` has not changed since.
+
+Three kills rest on narrow margins. Mutant 27 is caught only in ``switch``
+and ``init_switch``, 5 to 10 cycles under their records against the margin
+of four, so a wider margin or a change to those cases can lose the kill.
+The encoder busy mutant is caught only because the last slice of
+``wpp_switch`` ends with bytes that do not fit the packer's buffering while
+its tail is paced, so a change to that case can lose the kill. The ``run_ahead`` case catches the CU buffer side-information
 mutants because its dense CTBs take longer to requantize than the sparse ones
 take to decode; at a quarter of the dense CTB density, one of them escapes.
 The bench prints the workload's step rate (0.658 since the parser change of
-run coder_rate) without failing on the specification's 0.8, which stands open in the pending list.
+run coder_rate) and holds its cycles to the record, but it does not fail on
+the specification's 0.8, which stands open in the pending list.
