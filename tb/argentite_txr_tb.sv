@@ -649,6 +649,12 @@ module argentite_txr_tb;
     end
   end
 
+  function automatic void check_rdata_clear(string what);
+    if (reg_rdata !== 32'h0) begin
+      fail($sformatf("reg_rdata %h %s, expected 0", reg_rdata, what));
+    end
+  endfunction
+
   task automatic reg_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit done);
     int wait_cycles;
@@ -686,6 +692,9 @@ module argentite_txr_tb;
     rdata = reg_rdata;
     if (!write && $isunknown(rdata)) begin
       fail($sformatf("unknown read data from %h", addr));
+    end
+    if (write) begin
+      check_rdata_clear($sformatf("with the acknowledge of a write to %h", addr));
     end
     @(negedge reg_clk);
     reg_req = 1'b0;
@@ -759,6 +768,7 @@ module argentite_txr_tb;
       begin
         #((REG_RESET_NS + random_fraction() * REG_PERIOD_NS) * 1ns);
         reg_rst_n = 1'b1;
+        check_rdata_clear("at the end of the register port reset");
       end
       begin
         #((STC_RESET_NS + random_fraction() * STC_PERIOD_NS) * 1ns);
@@ -806,6 +816,7 @@ module argentite_txr_tb;
           #(REG_RESET_NS * 1ns);
           reg_rst_n = 1'b1;
           reg_checks_on = 1'b1;
+          check_rdata_clear("at the end of the register port reset");
 
           // a request either waits through the release or is raised in the first cycle after rst
           if (random32()[0]) begin
