@@ -21,6 +21,13 @@ of Interface, Stream beats, Registers and Resets:
   around a reset
 * in_ready and out_valid are 0 during a core reset, and reg_ack during a
   register port or core reset, within the assertion delays given there
+* reg_rdata is 0 with the acknowledge of every write and at the end of
+  every register port reset
+
+The last rule was seen to fail on copies of ``txr_reg_port`` in the build
+folder, one in which reg_rdata resets to 2 and one in which it takes bit 0
+as 1 from a write. Both fail ``regs``, ``reset_reg``, ``reset_core`` and
+``findings``, and the first also fails ``reset_all``.
 
 Bench runs
 ----------
@@ -447,8 +454,9 @@ Status
 ================================  ==========================================
 run or check                      status
 ================================  ==========================================
-bench runs on RTL                 all pass with the cycle records (17
-                                  items, RTL of d6ace0a, commit 9e31171);
+bench runs on RTL                 all pass with the cycle records and the
+                                  reg_rdata rule (17 items, RTL of
+                                  d6ace0a, commit 2c8df41);
                                   16 items, ``findings`` with
                                   14 cases, commit 2f2a5a3; 16 items with
                                   ``reset_stc_log``, commit 1c714c0; 15
@@ -458,7 +466,9 @@ bench on the Yosys reading        workload, findings and budget pass (run
                                   r03)
 mutants                           29 of 30, control 20 of 20, one
                                   survivor (seed 0, signoff 1.6d, RTL of
-                                  d6ace0a, commit 9e31171); 26 of 30 and
+                                  d6ace0a, commits 9e31171 and 2c8df41);
+                                  28 of 30 and 18 of 20 in the review
+                                  draw of seed 1 (2c8df41); 26 of 30 and
                                   20 of 20 on the same RTL before the
                                   cycle records (2f08c17) and on 2f2a5a3;
                                   27 of 30 and 20 of 20 on dae7c2a and
@@ -477,8 +487,9 @@ unit benches                      all 11 pass on every case (commit
                                   their bad cases; ``unit-decoder`` passes
                                   the four cases of review cases 21, 22,
                                   24 and 25 too (RTL of 2f2a5a3)
-coverage                          96.2% of lines, 95.4% of branches (commit
-                                  9e31171); 96.2% and 95.3% on 2f2a5a3;
+coverage                          96.2% of lines, 95.4% of branches
+                                  (commits 9e31171 and 2c8df41); 96.2%
+                                  and 95.3% on 2f2a5a3;
                                   95.8% and 95.0% on 633c64a
 bench runs on netlists            ``gatesim`` passes 20 of 20 on the
                                   synthesized and final netlists of r08
@@ -505,7 +516,8 @@ The default draw (seed 0) on the RTL of d6ace0a left four survivors with
 the bench of commit 2f08c17, 26 of 30 and 20 of 20 in control logic
 (``signoff run signoff/argentite_txr.toml --only mutants``). Three of them
 change only when beats leave, and the cycle records catch them. With the
-bench of commit 9e31171 the same draw gives 29 of 30 and 20 of 20.
+bench of commit 9e31171 the same draw gives 29 of 30 and 20 of 20, and so
+does the bench of 2c8df41.
 
 The cycles below are the changes against the record, measured by repeating
 the runs of that draw that print cycle counts with each mutant selected.
@@ -562,14 +574,39 @@ the stated minimum, for which the specification promises nothing
 (Specification, Resets), so no check at the ports can be justified. This
 was found on commit 633c64a, and ``txr_reg_port`` has not changed since.
 
+The review draw of seed 1 (``--seed 1``) gave 27 of 30 and 18 of 20 on
+commit 9e31171. Its survivor in ``txr_reg_port``, the reset value of
+reg_rdata with bit 1 set, is caught on 2c8df41 by the rule that reg_rdata
+is 0 at the end of a register port reset, which gives 28 of 30 and 18 of
+20. Two mutants of its control draw were proved to change no output. Four
+survivors of that draw are not yet analysed and stay open:
+
+* ``txr_stc_ticks`` line 100, ``reference_valid_q`` held at 1 in its
+  reset branch
+* ``txr_sync`` line 27, the output of the register port's done
+  synchronizer taken from another stage (bit 0 of the index
+  ``STAGES-1`` inverted)
+* ``txr_enc_residual`` line 850, bit 2 of ``rem_pos_q`` held at 1 where an
+  operation is taken
+* ``txr_rate_ctrl`` line 125, the condition ``drain_active_q`` inverted in
+  the logic of ``addend_over_q``
+
+The bench does not check when reg_ack rises, although Interface, Registers
+states it (after the sixth rising edge of reg_clk at which reg_req is 1,
+or up to two later after a previous request). A synchronizer stage taken
+out of the done path would move that edge, so such a check may catch the
+``txr_sync`` survivor. It is a weakness of the bench and is not yet
+written.
+
 Three kills rest on narrow margins. Mutant 27 is caught only in ``switch``
 and ``init_switch``, 5 to 10 cycles under their records against the margin
 of four, so a wider margin or a change to those cases can lose the kill.
 The encoder busy mutant is caught only because the last slice of
 ``wpp_switch`` ends with bytes that do not fit the packer's buffering while
-its tail is paced, so a change to that case can lose the kill. The ``run_ahead`` case catches the CU buffer side-information
-mutants because its dense CTBs take longer to requantize than the sparse ones
-take to decode; at a quarter of the dense CTB density, one of them escapes.
+its tail is paced, so a change to that case can lose the kill. The
+``run_ahead`` case catches the CU buffer side-information mutants because
+its dense CTBs take longer to requantize than the sparse ones take to
+decode; at a quarter of the dense CTB density, one of them escapes.
 The bench prints the workload's step rate (0.658 since the parser change of
 run coder_rate) and holds its cycles to the record, but it does not fail on
 the specification's 0.8, which stands open in the pending list.
