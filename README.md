@@ -42,7 +42,7 @@ electrical fail, with size, slack and goals open.
 |---|---|---|---|
 | whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 19 passed; failed rtl, routing, drc, lvs, clocks, electrical; open size, slack, goals (3 h 28 min) | r08 GDS, fa03df8 |
 | bench, all runs on RTL | pass | 17 of 17 items pass (12 runs) | `signoff run --only bench` on d6ace0a |
-| mutants | 26 of 30 and 14 of 20 | pass at the bar: 26 of 30 and 20 of 20; survivors in the token unit (caught by the token bench), the register port below the minimum reset, the rqb gate enable (power only) and the decoder's prediction of its next state (cycles only) | `signoff run --only mutants` on d6ace0a |
+| mutants | 26 of 30 and 14 of 20 | pass with margin: 29 of 30 and 20 of 20 (seed 0); the survivor is the register port's reset_seen_q, which acts only below the minimum core reset; the bench holds each gap-free case to its recorded cycle count (doc/verification.rst) | `signoff run --only mutants` on 2c8df41 (RTL of d6ace0a) |
 | coverage | 90% of lines and branches | 96.2% lines, 95.4% branches | `signoff run --only coverage` on d6ace0a |
 | netlist against RTL (`rtl`) | pass | fails: 2,025 registers' next states differ, 87 RTL registers unpaired (merged, constant or re-encoded bits); on the r12 synthesis in a trial, 6 differ (a recoded copy of one register) and 2 macro inputs are undecided | r08 sign-off run; r12 |
 | coder steps per cycle (workload) | at least 0.8 | 0.658 (16,384 / 24,895); 0.571 before the parser change | bench workload on d6ace0a (runs/coder_rate.rst); r08 |
