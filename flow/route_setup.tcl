@@ -11,5 +11,10 @@ if {[dict get $trunk_nets trunk] != 2 || [dict get $trunk_nets tap] < 5} {
   utl::error FLW 950 "expected 2 trunk nets and at least 5 tap nets, found $trunk_nets"
 }
 
+# M6 is the only horizontal layer over the CU macros, and with the platform's 25% reserve
+# global routing of r13 ended with 441 overflows there and on M7 (27% and 12% used overall). The
+# upper layers carry no cell pins, so they keep a reserve of 10% only.
+set_global_routing_layer_adjustment M6-M7 0.10
+
 # non-leaf clock nets on the two upper layers, leaf nets with the signals
 set_routing_layers -clock M6-M7
