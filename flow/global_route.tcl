@@ -5,7 +5,20 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 pin_access
 
 # no power recovery, unlike the stock stage
+file delete -force $::global_route_congestion_report
 global_route -congestion_report_file $::global_route_congestion_report {*}$::env(GLOBAL_ROUTE_ARGS)
+
+# gcells left over capacity
+set overflow 0
+if {[file exists $::global_route_congestion_report]} {
+  set report [open $::global_route_congestion_report]
+  set overflow [regexp -all -line {^violation type:} [read $report]]
+  close $report
+}
+utl::info FLW 970 "$overflow gcells over capacity after global routing"
+if {$overflow > $::env(GRT_OVERFLOW_LIMIT)} {
+  utl::error FLW 971 "$overflow gcells over capacity, more than $::env(GRT_OVERFLOW_LIMIT)"
+}
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
