@@ -41,7 +41,7 @@ ci-checks: test-model
 	taskset -c $(CI_CPUS) $(MAKE) -j1 unit-tokens unit-tokens-cases
 	taskset -c $(CI_CPUS) $(MAKE) -j1 $(UNIT_CI) unit-cases
 	taskset -c $(CI_CPUS) $(MAKE) -j1 unit-stc unit-stc-cases
-	taskset -c $(CI_CPUS) $(MAKE) -j1 measure-cases
+	taskset -c $(CI_CPUS) $(MAKE) -j1 measure-cases FLOW_CPUS=$(CI_CPUS)
 
 ci-flow:
 	$(MAKE) -j1 place check-floorplan early rtl-pair-cases FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0

@@ -16,6 +16,7 @@ r09        633c64a         detailed place [6]_   -1705   -946    n/a      n/a   
 r10        ec08a68         global route [7]_     -88     -9      -73.4    0         n/a   33,793 (193,405 cells)
 r11        d6ace0a [8]_    detailed placement    -103    -22     n/a      n/a       n/a   as r10
 r12        d6ace0a [9]_    detailed placement    -282    -21     n/a      n/a       n/a   33,773 (192,635 cells)
+r13        2f08c17 [10]_   global route [10]_    -2      -0.003  -1.0     8         n/a   as r12
 =========  ==============  ====================  ======  ======  =======  ========  ====  ========================
 
 Timing is at SS in func mode with 5% derates and the clock uncertainty,
@@ -31,7 +32,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r05_place_and_clock_tree.rst``, ``r06_routing.rst``,
 ``r07_rtl_paths_placement.rst``, ``r08_route_signoff.rst``,
 ``r09_rtl_paths_placement.rst``, ``r10_floorplan_regions.rst``,
-``r11_outline_stream_regions.rst``, ``r12_rtl_changes_placement.rst``.
+``r11_outline_stream_regions.rst``, ``r12_rtl_changes_placement.rst``,
+``r13_clock_global_route.rst``.
 Records that are not layout runs: ``coder_rate.rst`` (the workload's cycles
 by cause), ``rtl_check.rst`` (the sign-off rtl check on synthesized
 netlists) and ``clock_stage.rst`` (clock stage trials on the r10
@@ -65,3 +67,8 @@ in the whole sign-off run of r08 (commit fa03df8).
 .. [9] RTL changes after the freeze (coder rate, rtl check, encoder paths,
    STC reset, rate log) on r11's floorplan; the worst paths are in the
    unchanged sign-hiding unit, whose cells are placed far apart.
+
+.. [10] Clock stage and global route on r12's placed database. Timing is
+   the clock stage's (placement estimate). Global routing stopped after 30
+   congestion iterations with 8 gcells over capacity, because congestion
+   was not accepted; no global-route database was written.
