@@ -427,7 +427,10 @@ decoder core                Context states, bin loader, engine and token
                             unit, in a region of their own below the macro
                             row, east of the decoder context macro.
 rqb region                  Centre, under the macro row and in its inner
-                            channels. The cells wired to the outer macros'
+                            channels. The requantizer has a region of its
+                            own in the east of the centre, from under the
+                            macro row down, sized from its cell area at
+                            62%. The cells wired to the outer macros'
                             pins and to no other macro stand in a strip
                             along each outer pin edge, and the rest of the
                             outer channels is open.
