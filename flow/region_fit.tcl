@@ -84,5 +84,45 @@ proc fit_units_in_regions {depth} {
     utl::info FLW 933 "region $name: $moved unit cells moved inside"
     incr total $moved
   }
+  incr total [clear_channel cub_west west $margin]
+  incr total [clear_channel cub_east east $margin]
   return $total
+}
+
+# Global placement fills the channel strips with other cells before the strips exist, and
+# legalisation then pushed strip members out of the CI variant's west strip (9 cells), so cells
+# not marked for a strip are moved out of it on the side away from its macro.
+proc clear_channel {name side margin} {
+  set block [ord::get_db_block]
+  set region [$block findRegion $name]
+  if {$region == "NULL"} {
+    utl::error FLW 936 "region $name is missing"
+  }
+  set box [lindex [$region getBoundaries] 0]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set property [odb::dbStringProperty_find $inst txr_region]
+    if {$property ne "NULL" && [$property getValue] eq $name} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set centre_x [expr {$x + $width / 2}]
+    set centre_y [expr {$y + [[$inst getMaster] getHeight] / 2}]
+    if {$centre_x < [$box xMin] || $centre_x > [$box xMax] || $centre_y < [$box yMin]
+        || $centre_y > [$box yMax]} {
+      continue
+    }
+    if {$side eq "west"} {
+      $inst setLocation [expr {[$box xMin] - $margin - $width}] $y
+    } else {
+      $inst setLocation [expr {[$box xMax] + $margin}] $y
+    }
+    incr moved
+  }
+  utl::info FLW 937 "channel $name: $moved other cells moved out"
+  return $moved
 }
