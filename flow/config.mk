@@ -78,6 +78,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
   -allow_congestion
 export GRT_OVERFLOW_LIMIT = 50
 
+# detailed route: the stock bound of 64 iterations, and a marker report after every iteration, so
+# that a route stopped early still shows where its violations lie (r10 was stopped with none)
+export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -drc_report_iter_step 1 -verbose 1
+
 # metrics reports at every stage cost minutes at 190,000 cells; sign-off reports the timing
 export SKIP_REPORT_METRICS = 1
 

@@ -21,15 +21,15 @@ the STC reset of review case 19 and a rate log entry lost beside a LOG_B
 read. The outline is the die at aspect 1.6, 323.1 um by 201.9 um, from run
 r11.
 
-Run r12 placed the current RTL at -282.3 ps WNS (TNS -20.5 ns) on r11's
-floorplan, where the previous RTL placed at -102.7 ps (TNS -22.3 ns). The
-worst paths are in the unchanged sign-hiding unit, whose cells the placer
-spread over the open centre and the channels, so the -62 ps freeze gate
-stays missed and the next work is the floorplan
-(runs/r12_rtl_changes_placement.rst). The rebuilt
-clock stage, tried on r10's placement, reaches 56.7 ps of skew and 385.5
-ps of insertion on the placement estimate (runs/clock_stage.rst). Detailed
-routing of r10's global routes left 9,307 violations after its third
+With the requantizer in a region of its own (run r14), the current RTL
+places at +32.0 ps WNS with no failing endpoint (placement estimate), where
+r12 placed it at -282.3 ps, and the clock stage ends at +0.5 ps setup and
+-12.0 ps hold. Global routing of r14 converged with no overflow once M6
+and M7 kept a 10% reserve (r13 stopped with 8 gcells over capacity above
+the CU macros), and its repair on the global routes ended at +0.4 ps setup
+(runs/r14_requantizer_region.rst, runs/r13_clock_global_route.rst).
+Detailed routing of r14 was started and is not complete. Detailed routing
+of r10's global routes had left 9,307 violations after its third
 iteration, mostly M2 end-of-line keep-out, and was stopped unconverged.
 
 The whole `signoff run` of r08, in both modes at every corner, gave
