@@ -49,11 +49,11 @@ electrical fail, with size, slack and goals open.
 | cells at synthesis | about 175,000 (corrected plan), sign-off at most 525,000 without buffers and ties | 192,635 (173,311 without buffers and ties) on d6ace0a; 193,405 (174,233) on 633c64a | r12; r10 |
 | macro area | at least 11,539 um2 | 11,539 um2 (LEF outlines) | r05 |
 | outline | 54% at synthesis, die aspect 1.597 to 1.603, die area 65,000 to 65,250 um2 | die 323.1 x 201.9 um (65,233.9 um2, aspect 1.600), core 318.978 x 197.640 um; r10 had 1.588 | r11, r12 (floorplan check) |
-| placed WNS, SS, func, 5% derates | -62 ps or better (RTL freeze gate) | -282.3 ps (TNS -20.5 ns) on d6ace0a; -102.7 ps (TNS -22.3 ns) for 633c64a on the same floorplan; -93.4 ps for 633c64a on r10's | r12, r11, r10 |
-| setup, extracted, SS / TT / FF | 0 | -3.105 / -2.374 / -1.970 ns (func); shift meets setup. r10 (not routed): +0.4 ps after the clock stage, -87.8 ps on the global routes after their repair | r08 sign-off run; r10 |
-| hold, extracted, SS / TT / FF | 0 | -0.265 / -0.271 / -0.281 ns in both modes. r10 (not routed): -50.5 ps after the clock stage, -73.4 ps on the global routes after their repair | r08 sign-off run; r10 |
+| placed WNS, SS, func, 5% derates | -62 ps or better (RTL freeze gate) | +32.0 ps (no failing endpoint) on d6ace0a with the requantizer region; -282.3 ps (TNS -20.5 ns) without it; -102.7 ps for 633c64a on that floorplan | r14, r12, r11 |
+| setup, extracted, SS / TT / FF | 0 | -3.105 / -2.374 / -1.970 ns (func); shift meets setup. r14 (not routed): +0.5 ps after the clock stage, +0.4 ps on the global routes after their repair | r08 sign-off run; r14 |
+| hold, extracted, SS / TT / FF | 0 | -0.265 / -0.271 / -0.281 ns in both modes. r14 (not routed): -12.0 ps after the clock stage, -137.2 ps on the global routes before their repair | r08 sign-off run; r14 |
 | slew and capacitance | Liberty limits | 18,401 pins over the slew limit at SS, 130 over the capacitance limit | r08 sign-off run |
-| routing, DRC, LVS | clean | r08: 81,204 router markers, 5,028 DRC markers in 17 of 20 rules, 2,094 shorts; r10: 9,307 router violations after iteration 2, stopped | r08 sign-off run; r10 |
+| routing, DRC, LVS | clean | r08: 81,204 router markers, 5,028 DRC markers in 17 of 20 rules, 2,094 shorts; r10: 9,307 router violations after iteration 2, stopped; r14: global routes with no overflow, detailed routing not complete | r08 sign-off run; r10; r14 |
 | insertion delay, skew (SS, extracted) | 350 ps, 80 ps | 633.9 ps, 381.4 ps extracted in r08; rebuilt clock stage on r10's placement, placement estimate: 385.5 ps, 56.7 ps | r08 trunk report; runs/clock_stage.rst |
 | trunk arrival at the gate outputs (SS) | 130 to 180 ps | 98.3 to 157.1 ps extracted in r08; 123.3 to 172.5 ps with the rebuilt stage (estimate) | r08; runs/clock_stage.rst |
 | gate enable slack | positive at SS and FF | setup 532.8 to 695.8 ps (SS), 795.0 to 911.8 ps (FF), hold at least 229.0 ps | r08 trunk report |
