@@ -62,3 +62,31 @@ sinks of the gated regions (ps)        374.8-420.9  352.8-417.1
 r13 is the same stage on r12's placement (``r13_clock_global_route.rst``).
 Insertion stays over the 350 ps target in both, and the rqb region sets
 the spread.
+
+Global route
+------------
+
+Variant r14b, flow of commit 424c39a (M6 and M7 at a 10% reserve, routes
+kept under a limit of 50 gcells over capacity), on the clock stage
+database of r14. Global routing converged with no overflow in 12 minutes
+of its own run time::
+
+   M2             1351090        650900           48.18%             0 /  0 /  0
+   M3             1859128        931572           50.11%             0 /  0 /  0
+   M6             1394418        403621           28.95%             0 /  0 /  0
+   M7             1396076        180322           12.92%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 2189149 um
+   [INFO FLW-0970] 0 gcells over capacity after global routing
+
+r13 had 2,372,613 um of routes and used 54.3% of M2 and 58.5% of M3. On
+the global routes, before their repair, setup read -391.9 ps and hold
+-137.2 ps. The repair buffered 170 nets for slew and capacitance and then
+met setup (+0.4 ps) with 32 buffers and 97 resized cells.
+
+Hold repair did not converge. It found 4,643 endpoints, and after 2,400
+passes and 3,424 buffers the worst stood unchanged at -88.4 ps on a scan
+input (``u_enc/src_bins_q[0]/SI``) while TNS fell only from -28.5 ns to
+-6.8 ns, most of it in the first 800 passes. The stage was stopped there,
+so no repaired global-route database exists. The clock stage had left
+-12.0 ps of hold on the placement estimate, so the clock arrivals move by
+up to about 125 ps between the estimate and the global routes.
