@@ -90,3 +90,16 @@ input (``u_enc/src_bins_q[0]/SI``) while TNS fell only from -28.5 ns to
 so no repaired global-route database exists. The clock stage had left
 -12.0 ps of hold on the placement estimate, so the clock arrivals move by
 up to about 125 ps between the estimate and the global routes.
+
+The worst hold paths on the unrepaired global routes (SS, func, read with
+``estimate_parasitics -global_routing`` on ``5_1_grt_first.odb``) are scan
+and data hops inside the encoder and into the token FIFO, at -81.3 ps and
+-81.0 ps. Their data paths are normal; the capture clock is late. In the
+worst one both flops hang on the enc gate, but the capturing flop's leaf
+pad ``clk_leafpad_458`` takes 180.9 ps after ``clkbuf_3_2_0_enc_clk``,
+whose net has 92.6 fF on the global routes, so that it is clocked 156 ps
+after its neighbour. The leaf pads that the clock stage adds to balance
+its regions are sized against placement estimates, and on the clock
+layers' routes some of them sit on long, loaded nets. The fix belongs in
+the clock stage (estimates for the layers and rule that the clock nets are
+routed with, pads beside their loads), ahead of any hold repair.
