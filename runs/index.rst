@@ -17,6 +17,7 @@ r10        ec08a68         global route [7]_     -88     -9      -73.4    0     
 r11        d6ace0a [8]_    detailed placement    -103    -22     n/a      n/a       n/a   as r10
 r12        d6ace0a [9]_    detailed placement    -282    -21     n/a      n/a       n/a   33,773 (192,635 cells)
 r13        2f08c17 [10]_   global route [10]_    -2      -0.003  -1.0     8         n/a   as r12
+r14        424c39a [11]_   global route [11]_    +0.4    0       -137.2   0         n/a   as r12
 =========  ==============  ====================  ======  ======  =======  ========  ====  ========================
 
 Timing is at SS in func mode with 5% derates and the clock uncertainty,
@@ -33,7 +34,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r07_rtl_paths_placement.rst``, ``r08_route_signoff.rst``,
 ``r09_rtl_paths_placement.rst``, ``r10_floorplan_regions.rst``,
 ``r11_outline_stream_regions.rst``, ``r12_rtl_changes_placement.rst``,
-``r13_clock_global_route.rst``.
+``r13_clock_global_route.rst``, ``r14_requantizer_region.rst``.
 Records that are not layout runs: ``coder_rate.rst`` (the workload's cycles
 by cause), ``rtl_check.rst`` (the sign-off rtl check on synthesized
 netlists) and ``clock_stage.rst`` (clock stage trials on the r10
@@ -72,3 +73,11 @@ in the whole sign-off run of r08 (commit fa03df8).
    the clock stage's (placement estimate). Global routing stopped after 30
    congestion iterations with 8 gcells over capacity, because congestion
    was not accepted; no global-route database was written.
+
+.. [11] Floorplan of 872407d (requantizer region) for placement and the
+   clock stage, flow of 424c39a for global routing (variant r14b). Setup
+   is after the repair on the global routes, hold before it: hold repair
+   was stopped unconverged, and no repaired global-route database exists.
+   Placed WNS +32.0 ps. A detailed route of the unrepaired global
+   routes, run to find where its violations lie, had 80,770 after
+   iteration 0.
