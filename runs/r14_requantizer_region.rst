@@ -103,3 +103,44 @@ its regions are sized against placement estimates, and on the clock
 layers' routes some of them sit on long, loaded nets. The fix belongs in
 the clock stage (estimates for the layers and rule that the clock nets are
 routed with, pads beside their loads), ahead of any hold repair.
+
+Detailed route, diagnostic
+--------------------------
+
+To see where detailed routing fails before the next full route, the
+unrepaired global routes (``5_1_grt_first.odb``) were detail-routed with a
+marker report after every iteration (``DETAILED_ROUTE_ARGS``), twelve
+threads on cores 3 to 14, up to 31.7 GB. Pin access took 10 minutes and
+each of the first two iterations 30 minutes::
+
+   [INFO DRT-0199]   Number of violations = 80770.
+   [INFO DRT-0199]   Number of violations = 14130.
+   eolKeepOut           0   5536      0    804      0    651      0     57      0      9      0      0
+
+r10 had 73,050 and 12,145 after the same iterations. M2 end-of-line
+keep-out is 39% of the markers after iteration 1. By area, from the
+report of iteration 1:
+
+================================================  =======  ==============
+area                                              markers  per 1,000 um2
+================================================  =======  ==============
+gap between the requantizer and encoder regions   402      1,085
+requantizer region (62% by design)                3,330    504
+decoder core region                               2,362    488
+under the macro row                               446      309
+decoder region                                    2,185    264
+encoder region                                    2,234    226
+stream regions                                    948      125 to 246
+channels between the CU macros                    1,209    80
+================================================  =======  ==============
+
+The markers follow the densest logic: the requantizer and decoder core
+regions have twice the density of markers of the decoder and encoder
+regions, the 10 um bins with the most markers (x 200 to 260 um and 80 to
+120 um, y 80 to 100 um) are those that the cell density map of the clock
+stage database puts at 70 to 76%, and the 4 um gap that carries the
+requantizer's nets into the encoder is the worst of all. The next
+floorplan sizes the requantizer region at a lower density, gives the
+decoder core more room, and widens the gap to the encoder region, and is
+judged by a detailed route's first iterations before a full one. The run
+was ended in its third iteration when the session's runs were stopped.
