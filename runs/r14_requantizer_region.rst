@@ -136,10 +136,11 @@ channels between the CU macros                    1,209    80
 
 The markers follow the densest logic: the requantizer and decoder core
 regions have twice the density of markers of the decoder and encoder
-regions, the 10 um bins with the most markers (x 200 to 260 um and 80 to
-120 um, y 80 to 100 um) are those that the cell density map of the clock
-stage database puts at 70 to 76%, and the 4 um gap that carries the
-requantizer's nets into the encoder is the worst of all. The next
+regions, the 20 um bins with the most markers lie at y 80 to 100 um (x
+200 to 260 um and 80 to 140 um), where the clock stage database has some
+of its densest 10 um bins (70 to 76% of the area in cells), and the 4 um
+gap that carries the requantizer's nets into the encoder is the worst of
+all. The next
 floorplan sizes the requantizer region at a lower density, gives the
 decoder core more room, and widens the gap to the encoder region, and is
 judged by a detailed route's first iterations before a full one. The run
