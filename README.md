@@ -28,9 +28,16 @@ r12 placed it at -282.3 ps, and the clock stage ends at +0.5 ps setup and
 and M7 kept a 10% reserve (r13 stopped with 8 gcells over capacity above
 the CU macros), and its repair on the global routes ended at +0.4 ps setup
 (runs/r14_requantizer_region.rst, runs/r13_clock_global_route.rst).
-Detailed routing of r14 was started and is not complete. Detailed routing
-of r10's global routes had left 9,307 violations after its third
-iteration, mostly M2 end-of-line keep-out, and was stopped unconverged.
+Hold repair on the global routes did not converge (-88.4 ps left after
+3,424 buffers): some leaf pads of the clock stage sit on long clock nets
+and clock their flops up to 156 ps late on the global routes. A
+diagnostic detailed route of r14's unrepaired global routes left 80,770
+and 14,130 violations after its first two iterations, mostly M2
+end-of-line keep-out, at twice the density in the requantizer and decoder
+core regions as elsewhere and densest in the gap between the requantizer
+and encoder regions. The next floorplan gives that logic more room, and the
+clock stage needs its estimates for the clock layers, before the next full
+route.
 
 The whole `signoff run` of r08, in both modes at every corner, gave
 SIGNOFF FAIL: 19 checks pass, and rtl, routing, drc, lvs, clocks and
