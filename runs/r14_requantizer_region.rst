@@ -134,14 +134,37 @@ stream regions                                    948      125 to 246
 channels between the CU macros                    1,209    80
 ================================================  =======  ==============
 
-The markers follow the densest logic: the requantizer and decoder core
-regions have twice the density of markers of the decoder and encoder
-regions, the 20 um bins with the most markers lie at y 80 to 100 um (x
-200 to 260 um and 80 to 140 um), where the clock stage database has some
-of its densest 10 um bins (70 to 76% of the area in cells), and the 4 um
-gap that carries the requantizer's nets into the encoder is the worst of
-all. The next
-floorplan sizes the requantizer region at a lower density, gives the
-decoder core more room, and widens the gap to the encoder region, and is
-judged by a detailed route's first iterations before a full one. The run
-was ended in its third iteration when the session's runs were stopped.
+``r14_markers.png`` (drawn by ``scripts/marker_picture.py`` from the
+report of iteration 1 over ``r14_place.png``) shows them in red.
+
+Two causes stand out. First, 3,865 markers (27%) lie within 0.6 um of the
+left edge of an M5 strap pair, a band of 11% of the width, where the grid
+drops stacked vias from the M2 rails to M5 in every row. There lie 1,706 of
+the 1,888 M3 spacing markers and 282 of the 468 M3 shorts, and 1,690 of
+the M3 spacing markers are between a signal wire and VDD or VSS, for
+example::
+
+   violation type: Metal Spacing
+     srcs: net:u_dec/_00903_ net:VSS
+     bbox = (7.7970, 152.2630) - (7.8120, 152.2640) on Layer M3
+
+The via stack's M3 shape begins 15 nm from the signal wire. The M3 tracks
+lie at 0.009 um plus multiples of 0.036 um, and the stacks follow the
+straps, which the grid places from the core's left edge (2.052 um). Where
+the stack's M3 shape falls against that track grid has not been measured
+yet. The grid's straps and vias, not the placement, cause these markers.
+
+Second, the M2 end-of-line keep-out markers, 4,717 of 5,536 of them away
+from the straps, follow the densest logic. The requantizer and decoder
+core regions have twice the markers per area of the decoder and encoder
+regions, the 20 um bins with the most markers lie at y 80 to 100 um (x 200
+to 260 um and 80 to 140 um), where the clock stage database has some of
+its densest 10 um bins (70 to 76% of the area in cells), and the 4 um gap
+that carries the requantizer's nets into the encoder is the worst of all.
+
+The next floorplan measures the via stacks against the M3 track grid and
+places them so that they leave whole tracks, sizes the requantizer region at
+a lower density, gives the decoder core more room and widens the gap to
+the encoder region. It is judged by a detailed route's first iterations
+before a full one. The diagnostic run was ended in its third iteration
+when the session's runs were stopped.
