@@ -148,11 +148,15 @@ example::
      srcs: net:u_dec/_00903_ net:VSS
      bbox = (7.7970, 152.2630) - (7.8120, 152.2640) on Layer M3
 
-The via stack's M3 shape begins 15 nm from the signal wire. The M3 tracks
-lie at 0.009 um plus multiples of 0.036 um, and the stacks follow the
-straps, which the grid places from the core's left edge (2.052 um). Where
-the stack's M3 shape falls against that track grid has not been measured
-yet. The grid's straps and vias, not the placement, cause these markers.
+The M3 tracks lie at 0.009 um plus multiples of 0.036 um. At this marker
+the VSS strap spans x 7.692 to 7.812 um, and its stack (``VIA23_1_3_36_36``
+under ``VIA34_1_2_58_52``) has M3 shapes from 7.707 to 7.797 um, centred 3
+nm off the track at 7.749 um. It covers three tracks, and a wire on the
+fourth (7.821 um) stands 15 nm from it. The VDD strap's stack beside it is
+centred 15 nm off its nearest track. The left edges of the straps lie on
+the M5 track grid (0.012 um plus multiples of 0.048 um), so with a width of
+0.12 um no strap's centre can fall on an M3 track. The grid's straps and
+vias, not the placement, cause these markers.
 
 Second, the M2 end-of-line keep-out markers, 4,717 of 5,536 of them away
 from the straps, follow the densest logic. The requantizer and decoder
@@ -162,8 +166,9 @@ to 260 um and 80 to 140 um), where the clock stage database has some of
 its densest 10 um bins (70 to 76% of the area in cells), and the 4 um gap
 that carries the requantizer's nets into the encoder is the worst of all.
 
-The next floorplan measures the via stacks against the M3 track grid and
-places them so that they leave whole tracks, sizes the requantizer region at
+The next floorplan chooses the M5 strap width, spacing and offset so that
+every via stack is centred on an M3 track (checked on the floorplan
+database before placement), sizes the requantizer region at
 a lower density, gives the decoder core more room and widens the gap to
 the encoder region. It is judged by a detailed route's first iterations
 before a full one. The diagnostic run was ended in its third iteration
