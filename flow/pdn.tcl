@@ -7,7 +7,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# Every M2 to M5 via stack is centred on an M3 track (0.009 um plus multiples of 0.036 um). At a
+# spacing of 0.072 um the stacks stood 3 and 15 nm off their tracks, a signal wire 15 nm from one,
+# and most M3 spacing markers of run r14's detailed route lay there.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.096 -pitch 5.4 -offset 0.297
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # pdngen builds no M6 to M8 stack without M7 shapes, so sparse M7 straps carry it. At a pitch of

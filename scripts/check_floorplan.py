@@ -395,6 +395,38 @@ def wire_layers(wire):
     return layers
 
 
+def check_supply_stacks(report, block):
+    # every M3 shape of the supply via stacks centred on an M3 track
+    grid = block.findTrackGrid(block.getDataBase().getTech().findLayer("M3"))
+    if grid is None or not grid.getGridX():
+        report.check(False, "supply via stacks: no M3 track grid")
+        return
+    tracks = sorted(grid.getGridX())
+    origin = tracks[0]
+    pitch = tracks[1] - tracks[0]
+    stacks = 0
+    off = []
+    for name in ("VDD", "VSS"):
+        net = block.findNet(name)
+        if net is None:
+            report.check(False, f"supply via stacks: no net {name}")
+            return
+        for swire in net.getSWires():
+            for sbox in swire.getWires():
+                if not sbox.isVia() or sbox.getBlockVia() is None:
+                    continue
+                x, _ = sbox.getViaXY()
+                for shape in sbox.getBlockVia().getBoxes():
+                    if shape.getTechLayer() is None or shape.getTechLayer().getName() != "M3":
+                        continue
+                    stacks += 1
+                    doubled = 2 * x + shape.xMin() + shape.xMax() - 2 * origin
+                    if doubled % (2 * pitch):
+                        off.append(f"{name} at {microns(block, x):.3f}")
+    report.check(stacks > 0 and not off,
+                 f"supply via stacks centred on M3 tracks: {len(off)} of {stacks} off {off[:3]}")
+
+
 def check_regions(report, block, synth_block):
     # the groups are dissolved before legalisation, so a unit's synthesized cells are found by name
     regions = {region.getName(): region for region in block.getRegions()}
@@ -540,6 +572,7 @@ def main():
     check_cells(report, block, macros)
     check_pins(report, block, die, macros)
     check_layers(report, block)
+    check_supply_stacks(report, block)
     check_regions(report, block, synth_block)
     if not arguments.no_scan:
         check_scan(report, block)
