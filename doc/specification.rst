@@ -429,8 +429,10 @@ decoder core                Context states, bin loader, engine and token
 rqb region                  Centre, under the macro row and in its inner
                             channels. The requantizer has a region of its
                             own in the east of the centre, from under the
-                            macro row down, sized from its cell area at
-                            62%. The cells wired to the outer macros'
+                            macro row down to the top of the rate control
+                            region, sized from its cell area at 55%
+                            (62% up to run r14). The cells wired to the
+                            outer macros'
                             pins and to no other macro stand in a strip
                             along each outer pin edge, and the rest of the
                             outer channels is open.
@@ -625,14 +627,34 @@ M9 straps, which are the block's supply pins and feed the analysis. The
 macros get M5 and M6 straps across their M4 pins. Signals route on M1 to
 M7.
 
+=====  =========  =============  ========  ==============================
+layer  width um   pair gap um    pitch um  placed
+=====  =========  =============  ========  ==============================
+M5     0.120      0.096          5.4       offset 0.297 um from the core
+M6     0.288      0.096          5.4       offset 0.513 um
+M7     0.544      0.4            10.8      offset 4.0 um
+M8     1.6        0.4            21.6      offset 4.0 um
+M9     1.6        0.4            21.6      offset 4.0 um
+=====  =========  =============  ========  ==============================
+
+The M5 straps drop a stack of vias to the M2 rail in every row. Each stack
+must be centred on an M3 track (0.009 um plus multiples of 0.036 um), which
+the gap and offset of the M5 pairs give. With a gap of 0.072 um (up to run
+r14) the stacks stood 3 and 15 nm off their tracks, and most M3 spacing
+markers of the detailed route lay beside them. ``scripts/check_floorplan.py``
+holds every stack to the track grid.
+
 Static drop must stay within 3% per rail, 18.9 mV at 0.63 V. The analysis
 takes 4 mW for each fakeram_256x128 and 3 mW for each fakeram7_64x256,
 30 mW for the eight macros. The block is estimated at 60 mW in all, about
 95 mA at 0.63 V. In the 0.0325 mm2 core of the planning estimate that is a
 density near 1.8 W/mm2.
 
-**Open.** The strap pitch of M5/M6 and M8/M9, and the worst static drop per
-rail with its run name, are entered here after the first drop analysis.
+The worst static drop of the whole sign-off run r08 was 1.89% on VDD and
+1.43% on VSS (estimate, with the SRAM power above).
+
+**Open.** The drop of the current grid is entered here after its first
+sign-off run.
 The 60 mW total is replaced by the figure from the workload run's activity.
 
 Timing budget

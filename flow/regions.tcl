@@ -85,17 +85,6 @@ set core_top_edge [expr {$under_row - 6.0}]
 region dec_core [list [list [expr {$dec_east + $gutter}] $upper_bottom $core_east $core_top_edge]] \
   {u_dec/u_contexts/* u_dec/u_load/* u_dec/u_engine/* u_dec/u_tokens/*}
 
-# The requantizer reads the CU buffer under the macro row and feeds the encoder to its east. Left
-# open, the placer spread it over the centre, the channels and the north-west edge, and the
-# sign-hiding unit's stages lay about 100 um apart (run r12, -282.3 ps), so it gets the east of
-# the centre from under the macro row down, sized from its cell area.
-set rq_density 0.62
-set rq_left [expr {$core_east + 2 * $gutter}]
-set rq_right [expr {$row_right + $channel - 2 * $gutter}]
-set rq_height [expr {[unit_area u_rq/*] / ($rq_density * ($rq_right - $rq_left))}]
-set rq_bottom [expr {max($upper_bottom, $core_top_edge - $rq_height)}]
-region rq [list [list $rq_left $rq_bottom $rq_right $core_top_edge]] {u_rq/*}
-
 region dec [list [list [expr {$core_left + $edge}] [expr {$dec_top + $keepout}] $dec_east \
   [expr {$pocket_bottom - 2 * $gutter}]]] {u_dec/*}
 
@@ -125,5 +114,18 @@ region pack [list [list $pack_left $core_bottom $pack_right $band_top]] {u_pack/
 set control_left [expr {$clock_x + $trunk_gap}]
 set control_right [expr {$pack_left - 2 * $gutter}]
 set control_height [expr {max($band_height, [unit_area u_rc/*] / ($stream_density * ($control_right - $control_left)))}]
-region rate [list [list $control_left $core_bottom $control_right [expr {$core_bottom + $control_height}]]] \
-  {u_rc/*}
+set control_top [expr {$core_bottom + $control_height}]
+region rate [list [list $control_left $core_bottom $control_right $control_top]] {u_rc/*}
+
+# The requantizer reads the CU buffer under the macro row and feeds the encoder to its east. Left
+# open, the placer spread it over the centre, the channels and the north-west edge, and the
+# sign-hiding unit's stages lay about 100 um apart (run r12, -282.3 ps), so it gets the east of
+# the centre from under the macro row down, sized from its cell area. At 62% (run r14) its router
+# markers were twice as dense as in the decoder and encoder regions, so it is sized at 55%, down
+# to the top of the rate control region.
+set rq_density 0.55
+set rq_left [expr {$core_east + 2 * $gutter}]
+set rq_right [expr {$row_right + $channel - 2 * $gutter}]
+set rq_height [expr {[unit_area u_rq/*] / ($rq_density * ($rq_right - $rq_left))}]
+set rq_bottom [expr {max($upper_bottom, $control_top + 2 * $gutter, $core_top_edge - $rq_height)}]
+region rq [list [list $rq_left $rq_bottom $rq_right $core_top_edge]] {u_rq/*}
