@@ -8,16 +8,18 @@ set arrays_mapped 0
 
 # Register arrays become flip-flops before the first synth call. Its memory pass would join an
 # array's words into wider words and name each flip-flop by its place in the wide word (in run
-# r10, the flip-flop named multiple_q[1][12] held multiple_q[9][3]). No register is merged into an
-# array's read port either, because a merged address register came back as a copy with a private
-# name.
+# r10, the flip-flop named multiple_q[1][12] held multiple_q[9][3]).
+# No register is merged into a read port in any synth call, because a merged address register
+# comes back as flip-flops with private names that hold the word it addresses. The memory pass of
+# each call also turns reads of constant tables into ROMs, and in r12 it merged u_enc.u_residual's
+# step_q into the read port of the DIAG4 scan table.
 proc synth {args} {
   if { !$::arrays_mapped } {
     yosys proc
     yosys memory -nowiden -nordff
     set ::arrays_mapped 1
   }
-  stock_synth -nofsm {*}$args
+  stock_synth -nofsm -nordff {*}$args
 }
 
 rename dfflibmap stock_dfflibmap
