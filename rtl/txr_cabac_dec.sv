@@ -199,7 +199,7 @@ module txr_cabac_dec
     parse_state_t state;
     logic [3:0]   step;
 
-    logic [127:0] desc;
+    logic [119:0] desc;
     logic [11:0]  slice_addr;
     logic         first_qg;
     logic [1:0]   save_program;
@@ -1383,7 +1383,7 @@ module txr_cabac_dec
           if (!cur.desc_taken) begin
             desc_accept = cur.flushed || engine_flush_done;
             if ((cur.flushed || engine_flush_done) && desc_valid && clk_en) begin
-              nxt.desc = desc_data;
+              nxt.desc = desc_data[119:0];
               nxt.desc_taken = 1'b1;
               nxt.token_step = 3'd0;
               nxt.step = 4'd0;
