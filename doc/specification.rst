@@ -689,5 +689,12 @@ cells the placer spread apart, so the -62 ps gate stays listed as missed
 and the next work is the floorplan. Setup and hold are signed
 off in both modes at the slow and fast corners with extracted parasitics.
 
+The RTL was changed once more for the rtl check. The decoder's copy of the
+descriptor holds bits 119:0, which its six DESC tokens carry, and no longer
+the reserved bits 127:120, which nothing read. The RTL is frozen again at
+commit 2fd5c3f, the commit that lands this change. Its synthesis (run
+r15-rtl) passes the rtl check, together with a flow change that keeps
+synthesis from merging registers into ROM read ports.
+
 **Open.** Worst setup and hold slack per clock and mode at SS and FF are
 entered here with the run name once the design is routed.

@@ -273,3 +273,116 @@ Not done: the check was not run with ``u_enc.u_residual.step_q`` under
 memory pass, nor on a placed or routed netlist of d6ace0a. The benches of
 ``u_enc.u_residual`` and ``u_dec`` are random and from reset, without the
 protocol of their neighbours, and are not part of the repository.
+
+Synthesis r15-rtl
+-----------------
+
+The h3 synthesis of commit 0219f6a (``make synth FLOW_VARIANT=h3``, RTL of
+d6ace0a, three threads on cores 12 to 14) repeated r12 exactly: 192,635
+cells and macros, the same flip-flop names, and the same four flip-flops
+``_16991_`` to ``_16994_`` in ``u_enc.u_residual``. The check on it, run
+from an export of that commit so that it read the RTL of d6ace0a, gave the
+figures of the r12 trial::
+
+   taskset -c 12-14 signoff run signoff/argentite_txr.toml -D variant=h3 --only rtl -j 3 --out build/rtl-h3
+
+   OPEN  rtl          4 of 6 items passed, 1154 s
+           fail registers: 6 of 22498 registers' next states differ from the RTL: u_enc.src_ctx_q[0], u_enc.src_ctx_q[1], u_enc.src_ctx_q[2], u_enc.src_ctx_q[3], u_enc.src_ctx_q[4] and 1 more
+           error macros: 2 of 1364 macro inputs are undecided, with differences elsewhere: u_dec.u_ctx_ram.u_macro/addr_in[3], u_dec.u_ctx_ram.u_macro/addr_in[4]
+           note: 8 registers of the RTL have no partner: u_dec.cur[1855], u_dec.cur[1854], u_dec.cur[1853], u_dec.cur[1852], u_dec.cur[1851] and 3 more
+           note: 4 registers of the final netlist have no partner: u_enc.u_residual._16991_, u_enc.u_residual._16992_, u_enc.u_residual._16993_, u_enc.u_residual._16994_
+
+Cause
+~~~~~
+
+The four flip-flops come from the memory pass inside each ``synth`` call of
+the stock script, not from the RTL. Its ``memory_bmux2rom`` step turns a
+read of a constant table at a variable index into a ROM, and its
+``memory_dff`` step then merges the register that drives the address into
+the ROM's read port. ``flow/synth.tcl`` gave ``-nordff`` only to the memory
+pass that it runs itself before the first call, and the coarse stage of the
+first two calls still merged. A synthesis of ``txr_enc_residual`` alone with
+the flow's commands logs the merge in the first ``synth`` call::
+
+   5.14.5. Executing MEMORY_DFF pass (merging $dff cells to $memrd).
+   Checking read port address `$auto$memory_bmux2rom.cc:63:execute$4150'[0] in module `\txr_enc_residual': merged address FF to cell.
+
+The ROM is ``DIAG4``, read by ``position_in_group`` in ``sig_context``, and
+the merged register is ``step_q``. ``step_q`` stayed, because the
+last-position phases, the end of the significance phase and
+``g_sig_q[step_q]`` read it, while ``memory_map`` built the sync read port
+as four new flip-flops loaded with ``DIAG4`` of ``step_q``'s next state.
+The netlist therefore held ``step_q`` twice, once re-encoded, where the RTL
+holds it once and derives the scan position combinationally, which is the
+form the unit needs.
+
+The eight unpaired RTL registers are bits 127 to 120 of ``cur.desc`` in
+``txr_cabac_dec``. The six ``TOK_DESC`` tokens carry bits 119 to 0, and the
+decoder itself reads no bit above 114.
+
+Fix
+~~~
+
+Every ``synth`` call now runs with ``-nordff`` (commit 6259b32), so no
+register is merged into a read port anywhere in the flow. The residual
+unit's RTL is unchanged. The decoder's copy of the descriptor is
+``[119:0]`` (commit 2fd5c3f), which is an RTL change after the freeze.
+Nothing was changed for the context macro's address bits.
+
+The synthesis of commit 2fd5c3f is run r15-rtl (``make synth
+FLOW_VARIANT=r15-rtl``, three threads on cores 12 to 14). Its flip-flops
+differ from h3's only by the four private ones and by the renumbered upper
+fields of ``u_dec.cur``. The check gives::
+
+   taskset -c 12-14 signoff run signoff/argentite_txr.toml -D variant=r15-rtl --only rtl -j 3 --out build/rtl-r15
+
+   FAIL  rtl          7 of 8 items passed, 2095 s
+           fail pending/*: nothing fails under the pending row argentite_txr:rtl: remove the row
+           note: not a full proof: 59 of 68741 compare points rest on 20000 random cycles (u_dec.cur[389], u_dec.cur[390], u_dec.cur[624] and 56 more)
+
+Its items: 179 of 179 outputs, 22,431 of 22,490 registers' next states,
+22,354 registers' clocks and resets and 1,364 of 1,364 macro inputs proved
+equal, and no difference in 64 random runs of 20,000 cycles. The only
+failing item asked for the pending row to go, and it was removed.
+
+==========================================  ===========  ===========
+figure                                      h3           r15-rtl
+==========================================  ===========  ===========
+RTL                                         d6ace0a      2fd5c3f
+cells and macros                            192,635      191,820
+cells without buffers and ties              173,311      172,591
+area in Yosys's report                      33,773.1     33,673.2 um2
+flip-flops                                  22,498       22,494
+registers compared                          22,498       22,490
+registers' next states differ               6            0
+registers left to random runs               252          59
+macro inputs undecided                      2            0
+RTL registers without a partner             8            0
+netlist registers without a partner         4            0
+time of the check                           1,154 s      2,095 s
+==========================================  ===========  ===========
+
+The decoder lost 817 cells and the residual unit 62, and the sign-hiding
+unit, whose RTL is unchanged, gained 64. The check's ABC call ran with a
+conflict limit of 100 on h3 and 3,000 on r15-rtl (``abc.log``), which
+proved the two address bits and most of the 252 registers that h3 left
+undecided. The 59 left to random runs lie in the requantizer
+(``group_gain``, ``levels_step``, the stage offsets, ``u_hide``), the
+decoder's parse state and row loader, one bit of the residual unit and
+one of the unpacker.
+
+Without the merged register, the context index path of the residual unit
+starts at ``step_q`` and goes through the scan table. An estimate with
+OpenSTA on the two synthesized databases (SS libraries, functional
+constraints, ideal clocks and no wires) puts the path to
+``u_enc.src_ctx_q`` at 678.2 ps against 604.3 ps from the private
+flip-flops, 523.7 ps of slack. The worst path from ``step_q`` leads to the
+requantizer's ``in_flight`` count in both, at 773.9 and 764.4 ps.
+
+``rtl_pair.py --instance u_enc.u_residual --registers step_q`` passes on
+the r15-rtl netlist (19,996 cycles, 32 output bits), and ``make rtl-pair``
+passes on it for the tree unit (66 flip-flops).
+
+Not done: r15-rtl was not placed, so the context index path has only the
+estimate above, and the check was not run on a placed or routed netlist.
+The 59 points rest on random runs of the check, not on a proof.
