@@ -9,10 +9,9 @@ set arrays_mapped 0
 # Register arrays become flip-flops before the first synth call. Its memory pass would join an
 # array's words into wider words and name each flip-flop by its place in the wide word (in run
 # r10, the flip-flop named multiple_q[1][12] held multiple_q[9][3]).
-# No register is merged into a read port in any synth call, because a merged address register
-# comes back as flip-flops with private names that hold the word it addresses. The memory pass of
-# each call also turns reads of constant tables into ROMs, and in r12 it merged u_enc.u_residual's
-# step_q into the read port of the DIAG4 scan table.
+# The memory pass of every call also turns constant tables into ROMs and would merge the register
+# that addresses one into its read port. In r12 that gave u_enc.u_residual's step_q a second copy,
+# four flip-flops with private names that held DIAG4[step_q], so no call merges read registers.
 proc synth {args} {
   if { !$::arrays_mapped } {
     yosys proc
