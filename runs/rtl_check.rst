@@ -343,7 +343,13 @@ fields of ``u_dec.cur``. The check gives::
 Its items: 179 of 179 outputs, 22,431 of 22,490 registers' next states,
 22,354 registers' clocks and resets and 1,364 of 1,364 macro inputs proved
 equal, and no difference in 64 random runs of 20,000 cycles. The only
-failing item asked for the pending row to go, and it was removed.
+failing item asked for the pending row to go. With the row removed
+(commit 965737b), the same command with ``--out build/rtl-r15b`` gives::
+
+   PASS  rtl          7 of 7 items passed, 2082 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+           note: not a full proof: 59 of 68741 compare points rest on 20000 random cycles (u_dec.cur[389], u_dec.cur[390], u_dec.cur[624] and 56 more)
 
 ==========================================  ===========  ===========
 figure                                      h3           r15-rtl
@@ -360,13 +366,14 @@ macro inputs undecided                      2            0
 RTL registers without a partner             8            0
 netlist registers without a partner         4            0
 time of the check                           1,154 s      2,095 s
+peak resident memory of the check           8.9 GB       12.1 GB
 ==========================================  ===========  ===========
 
 The decoder lost 817 cells and the residual unit 62, and the sign-hiding
 unit, whose RTL is unchanged, gained 64. The check's ABC call ran with a
-conflict limit of 100 on h3 and 3,000 on r15-rtl (``abc.log``), which
-proved the two address bits and most of the 252 registers that h3 left
-undecided. The 59 left to random runs lie in the requantizer
+conflict limit of 100 on h3 and of 3,000 on r15-rtl (``abc.log``). On
+r15-rtl it proved the two address bits and left 59 registers undecided,
+against 252 on h3. The 59 lie in the requantizer
 (``group_gain``, ``levels_step``, the stage offsets, ``u_hide``), the
 decoder's parse state and row loader, one bit of the residual unit and
 one of the unpacker.
@@ -377,11 +384,18 @@ OpenSTA on the two synthesized databases (SS libraries, functional
 constraints, ideal clocks and no wires) puts the path to
 ``u_enc.src_ctx_q`` at 678.2 ps against 604.3 ps from the private
 flip-flops, 523.7 ps of slack. The worst path from ``step_q`` leads to the
-requantizer's ``in_flight`` count in both, at 773.9 and 764.4 ps.
+requantizer's ``in_flight`` count in both, at 764.4 ps on h3 and 773.9 ps
+on r15-rtl.
 
 ``rtl_pair.py --instance u_enc.u_residual --registers step_q`` passes on
 the r15-rtl netlist (19,996 cycles, 32 output bits), and ``make rtl-pair``
 passes on it for the tree unit (66 flip-flops).
+
+On commit 2fd5c3f, ``signoff run signoff/argentite_txr.toml --only
+lock,design,bench,mutants,coverage -j 3`` passes every check: 17 of 17
+bench items, 96.2% of lines and 95.4% of branches, and 29 of 30 and 20 of
+20 mutants with the register port's ``reset_seen_q`` the one survivor, as
+on d6ace0a. The workload still takes 24,895 cycles for 16,384 steps.
 
 Not done: r15-rtl was not placed, so the context index path has only the
 estimate above, and the check was not run on a placed or routed netlist.

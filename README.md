@@ -18,8 +18,10 @@ reasons listed in the specification (Timing budget) and frozen again at
 commit d6ace0a: a faster decoder parser (coder rate 0.571 to 0.658), the
 rtl check's constant and copied registers, the encoder paths of run r10,
 the STC reset of review case 19 and a rate log entry lost beside a LOG_B
-read. The outline is the die at aspect 1.6, 323.1 um by 201.9 um, from run
-r11.
+read. For the rtl check, the decoder's copy of the descriptor then lost its
+eight unread reserved bits, and the RTL is frozen at 2fd5c3f, the commit
+that lands that change. The outline is the die at aspect 1.6, 323.1 um by
+201.9 um, from run r11.
 
 With the requantizer in a region of its own (run r14), the current RTL
 places at +32.0 ps WNS with no failing endpoint (placement estimate), where
@@ -48,12 +50,12 @@ electrical fail, with size, slack and goals open.
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 19 passed; failed rtl, routing, drc, lvs, clocks, electrical; open size, slack, goals (3 h 28 min) | r08 GDS, fa03df8 |
-| bench, all runs on RTL | pass | 17 of 17 items pass (12 runs) | `signoff run --only bench` on d6ace0a |
-| mutants | 26 of 30 and 14 of 20 | pass with margin: 29 of 30 and 20 of 20 (seed 0); the survivor is the register port's reset_seen_q, which acts only below the minimum core reset; the bench holds each gap-free case to its recorded cycle count (doc/verification.rst) | `signoff run --only mutants` on 2c8df41 (RTL of d6ace0a) |
-| coverage | 90% of lines and branches | 96.2% lines, 95.4% branches | `signoff run --only coverage` on d6ace0a |
-| netlist against RTL (`rtl`) | pass | fails: 2,025 registers' next states differ, 87 RTL registers unpaired (merged, constant or re-encoded bits); on the r12 synthesis in a trial, 6 differ (a recoded copy of one register) and 2 macro inputs are undecided | r08 sign-off run; r12 |
-| coder steps per cycle (workload) | at least 0.8 | 0.658 (16,384 / 24,895); 0.571 before the parser change | bench workload on d6ace0a (runs/coder_rate.rst); r08 |
-| cells at synthesis | about 175,000 (corrected plan), sign-off at most 525,000 without buffers and ties | 192,635 (173,311 without buffers and ties) on d6ace0a; 193,405 (174,233) on 633c64a | r12; r10 |
+| bench, all runs on RTL | pass | 17 of 17 items pass (12 runs) | `signoff run --only bench` on 2fd5c3f and d6ace0a |
+| mutants | 26 of 30 and 14 of 20 | pass with margin: 29 of 30 and 20 of 20 (seed 0); the survivor is the register port's reset_seen_q, which acts only below the minimum core reset; the bench holds each gap-free case to its recorded cycle count (doc/verification.rst) | `signoff run --only mutants` on 2fd5c3f, and on 2c8df41 (RTL of d6ace0a) |
+| coverage | 90% of lines and branches | 96.2% lines, 95.4% branches | `signoff run --only coverage` on 2fd5c3f and d6ace0a |
+| netlist against RTL (`rtl`) | pass | passes on the synthesized netlist (7 of 7 items): every output, register and macro input equal, 59 of 68,741 points by 64 random runs of 20,000 cycles (runs/rtl_check.rst); r08's layout, of an older RTL, failed with 2,025 registers' next states differing | r15-rtl, 2fd5c3f; r08 sign-off run |
+| coder steps per cycle (workload) | at least 0.8 | 0.658 (16,384 / 24,895); 0.571 before the parser change | bench workload on 2fd5c3f and d6ace0a (runs/coder_rate.rst); r08 |
+| cells at synthesis | about 175,000 (corrected plan), sign-off at most 525,000 without buffers and ties | 191,820 (172,591 without buffers and ties) on 2fd5c3f; 192,635 (173,311) on d6ace0a; 193,405 (174,233) on 633c64a | r15-rtl; r12; r10 |
 | macro area | at least 11,539 um2 | 11,539 um2 (LEF outlines) | r05 |
 | outline | 54% at synthesis, die aspect 1.597 to 1.603, die area 65,000 to 65,250 um2 | die 323.1 x 201.9 um (65,233.9 um2, aspect 1.600), core 318.978 x 197.640 um; r10 had 1.588 | r11, r12 (floorplan check) |
 | placed WNS, SS, func, 5% derates | -62 ps or better (RTL freeze gate) | +32.0 ps (no failing endpoint) on d6ace0a with the requantizer region; -282.3 ps (TNS -20.5 ns) without it; -102.7 ps for 633c64a on that floorplan | r14, r12, r11 |
