@@ -67,3 +67,61 @@ proc join_regions_by_location {} {
   }
   utl::info FLW 944 "$joined free cells joined the region they stand in"
 }
+
+# late arrival at a pin, empty where none is timed
+proc late {pin} {
+  if {[string match *dbITerm* $pin]} {
+    set pin [[$pin getInst] getName]/[[$pin getMTerm] getName]
+  }
+  set sta_pin [sta::find_pin $pin]
+  if {$sta_pin eq "NULL" || $sta_pin eq ""} {
+    return ""
+  }
+  set value [get_property $sta_pin arrival_max_rise]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    return ""
+  }
+  return $value
+}
+
+# clock pins below a root net, through repeaters, each with the net it hangs on and its depth
+proc tree_sinks {root} {
+  set sinks {}
+  set pending [list [list $root 0]]
+  while {[llength $pending]} {
+    set pending [lassign $pending item]
+    lassign $item net depth
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} {
+        continue
+      }
+      set inst [$pin getInst]
+      if {[is_clock_repeater $inst]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending [list $output [expr {$depth + 1}]]
+        }
+      } elseif {[[$inst getMaster] isSequential] || [[$inst getMaster] getType] eq "BLOCK"} {
+        lappend sinks [list $pin $net $depth]
+      }
+    }
+  }
+  return $sinks
+}
+
+# Only buffers that drive sinks alone count as clusters, because delay in front of a buffer that
+# also drives other buffers would reach the clusters below it twice.
+proc drives_repeater {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal] && [is_clock_repeater [$pin getInst]]
+        && [[[$pin getInst] findITerm Y] getNet] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc percentile {values share} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {int($share * ([llength $sorted] - 1))}]]
+}

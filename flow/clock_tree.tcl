@@ -179,6 +179,94 @@ foreach pin [$gate_input_net getITerms] {
 }
 odb::dbNet_destroy $gate_input_net
 
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend macro_boxes [box_microns [$inst getBBox]]
+  }
+}
+
+proc outside_macros {x y} {
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    set left [expr {$left - 3.0}]
+    set bottom [expr {$bottom - 3.0}]
+    set right [expr {$right + 3.0}]
+    set top [expr {$top + 3.0}]
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+                   [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] shift x y
+    }
+  }
+  return [list $x $y]
+}
+
+# far sinks
+# The enc gate also clocks 32 token FIFO registers that are placed beside the decoder, about 150 um
+# west of the encoder, and the tree builder centred the encoder's tree between them: on the global
+# routes of run r15 its clusters arrived at 366 to 488 ps. Sinks more than 30 um outside the box
+# that holds 94% of a region's sinks get a branch of their own from the gate, through repeaters at
+# most 70 um apart, and a leaf tree below it. The branch starts beside the gate, because a first
+# repeater 60 um away slowed the whole region by about 70 ps.
+set far_margin 30.0
+set far_step 70.0
+set far_nets {}
+foreach region {io dec rqb enc} {
+  set sinks {}
+  foreach pin [[[root_pin $region out] getNet] getITerms] {
+    if {[$pin isInputSignal]} {
+      lassign [[$pin getInst] getLocation] x y
+      lappend sinks [list $pin [microns $x] [microns $y]]
+    }
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set left [expr {[percentile $xs 0.03] - $far_margin}]
+  set right [expr {[percentile $xs 0.97] + $far_margin}]
+  set bottom [expr {[percentile $ys 0.03] - $far_margin}]
+  set top [expr {[percentile $ys 0.97] + $far_margin}]
+  set far {}
+  foreach sink $sinks {
+    lassign $sink pin x y
+    if {$x < $left || $x > $right || $y < $bottom || $y > $top} {
+      lappend far $sink
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+
+  set far_x [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]] / [llength $far]}]
+  set far_y [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink 2}]] / [llength $far]}]
+  lassign [[[root_pin $region out] getInst] getLocation] gate_x gate_y
+  set gate_x [microns $gate_x]
+  set gate_y [microns $gate_y]
+  set run_x [expr {abs($far_x - $gate_x)}]
+  set length [expr {$run_x + abs($far_y - $gate_y)}]
+  set count [expr {max(1, int(ceil($length / $far_step)))}]
+  set net [[root_pin $region out] getNet]
+  for {set index 0} {$index <= $count} {incr index} {
+    set along [expr {$length * $index / $count}]
+    if {$along <= $run_x} {
+      set x [expr {$gate_x + ($far_x > $gate_x ? $along : -$along)}]
+      set y $gate_y
+    } else {
+      set x $far_x
+      set y [expr {$gate_y + ($far_y > $gate_y ? 1 : -1) * ($along - $run_x)}]
+    }
+    lassign [outside_macros $x $y] x y
+    set net [clock_buffer clk_branch_far_${region}_$index $x $y $net]
+  }
+  foreach sink $far {
+    [lindex $sink 0] disconnect
+    [lindex $sink 0] connect $net
+  }
+  lappend far_nets [$net getName]
+  utl::info FLW 962 [format "region %s: %d far sinks around (%.1f, %.1f) on a branch of %d buffers" \
+                       $region [llength $far] $far_x $far_y [expr {$count + 1}]]
+}
+
 # leaf trees
 # Every leaf tree gets at most four H-tree levels between its root buffer and the cluster buffers,
 # so that six buffers of about 30 ps stay inside the 190 ps below the gate. The tree builder stops
@@ -216,51 +304,11 @@ set tree_names [list reg_clk stc_clk]
 foreach region $tree_regions {
   lappend tree_names [[[root_pin $region out] getNet] getName]
 }
+lappend tree_names {*}$far_nets
 utl::info FLW 942 "leaf trees on [join $tree_names {, }]"
 clock_tree_synthesis -clk_nets $tree_names -buf_list $trunk_cell -root_buf $trunk_cell \
   -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
   -repair_clock_nets -apply_ndr none {*}$::env(FLOW_CTS_ARGS)
-
-# timing of the built tree
-proc late {pin} {
-  if {[string match *dbITerm* $pin]} {
-    set pin [[$pin getInst] getName]/[[$pin getMTerm] getName]
-  }
-  set sta_pin [sta::find_pin $pin]
-  if {$sta_pin eq "NULL" || $sta_pin eq ""} {
-    return ""
-  }
-  set value [get_property $sta_pin arrival_max_rise]
-  if {![string is double -strict $value] || abs($value) > 1e6} {
-    return ""
-  }
-  return $value
-}
-
-# clock pins below a root net, through repeaters, each with the net it hangs on and its depth
-proc tree_sinks {root} {
-  set sinks {}
-  set pending [list [list $root 0]]
-  while {[llength $pending]} {
-    set pending [lassign $pending item]
-    lassign $item net depth
-    foreach pin [$net getITerms] {
-      if {![$pin isInputSignal]} {
-        continue
-      }
-      set inst [$pin getInst]
-      if {[is_clock_repeater $inst]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend pending [list $output [expr {$depth + 1}]]
-        }
-      } elseif {[[$inst getMaster] isSequential] || [[$inst getMaster] getType] eq "BLOCK"} {
-        lappend sinks [list $pin $net $depth]
-      }
-    }
-  }
-  return $sinks
-}
 
 # late arrival of every sink of a region, less that of its root output
 proc leaf_latency {region} {
@@ -387,18 +435,6 @@ foreach {name region} $sram_regions {
 set pad_master [$db findMaster BUFx4f_ASAP7_75t_SL]
 set leaf_pads 0
 
-# Only buffers that drive sinks alone count as clusters, because delay in front of a buffer that
-# also drives other buffers would reach the clusters below it twice.
-proc drives_repeater {net} {
-  foreach pin [$net getITerms] {
-    if {[$pin isInputSignal] && [is_clock_repeater [$pin getInst]]
-        && [[[$pin getInst] findITerm Y] getNet] ne "NULL"} {
-      return 1
-    }
-  }
-  return 0
-}
-
 # A sink that the tree builder left on a net that also drives buffers gets a leaf buffer of its
 # own, so that it can be balanced like a cluster.
 set lone_sinks 0
@@ -449,11 +485,6 @@ proc cluster_arrivals {region} {
     dict set result $name [expr {[tcl::mathop::+ {*}$list] / double([llength $list])}]
   }
   return $result
-}
-
-proc percentile {values share} {
-  set sorted [lsort -real $values]
-  return [lindex $sorted [expr {int($share * ([llength $sorted] - 1))}]]
 }
 
 proc pad_cluster {inst count} {
@@ -548,29 +579,6 @@ foreach region $regions {
 # Each region's branch runs from the branch point to its root through repeaters at most 70 um
 # apart, and is routed round the macros. Its delay is then set from the measured leaf latency, so
 # that the sinks of every region arrive around one time.
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
-    lappend macro_boxes [box_microns [$inst getBBox]]
-  }
-}
-
-proc outside_macros {x y} {
-  foreach box $::macro_boxes {
-    lassign $box left bottom right top
-    set left [expr {$left - 3.0}]
-    set bottom [expr {$bottom - 3.0}]
-    set right [expr {$right + 3.0}]
-    set top [expr {$top + 3.0}]
-    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
-      set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
-                   [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
-      lassign [lindex [lsort -real -index 0 $moves] 0] shift x y
-    }
-  }
-  return [list $x $y]
-}
-
 set segment 70.0
 set heads [dict create]
 set offset -9.0

@@ -44,12 +44,14 @@ estimate_parasitics -global_routing
 # left (run r10), so every failing endpoint is worked on, setup ahead of hold.
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 20 -verbose
 # The constraints are in ps, so the margin is 10 ps, against what detailed routing and extraction
-# move (r10 was written with 0.020, which is 0.02 ps).
-repair_timing -hold -hold_margin 10 -allow_setup_violations -verbose
+# move (r10 was written with 0.020, which is 0.02 ps). Hold repair of run r14 made no progress on
+# its worst endpoint in 2,400 passes, so the passes are bounded and what is left goes to the ECO
+# stage. The clock stage of r15 needed 1,960 passes for 1,357 endpoints.
+repair_timing -hold -hold_margin 10 -allow_setup_violations -max_passes 3000 -verbose
 read_sdc $::env(SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 10 -allow_setup_violations -verbose
+repair_timing -hold -hold_margin 10 -allow_setup_violations -max_passes 1500 -verbose
 read_sdc $::env(FUNC_SDC_FILE)
 set_propagated_clock [all_clocks]
 global_route -start_incremental
