@@ -495,14 +495,14 @@ bench runs on netlists            ``gatesim`` passes 20 of 20 on the
                                   synthesized and final netlists of r08
 netlist against RTL               ``rtl`` fails in r08: 2,025 registers'
                                   next states differ, next to registers
-                                  that synthesis re-encoded or merged; on
-                                  the synthesized netlist of r12 (RTL
-                                  d6ace0a) 6 differ, all reading a copy of
-                                  ``step_q`` that synthesis recoded, and 2
-                                  context macro address bits are left
-                                  undecided; simulation finds both right
+                                  that synthesis re-encoded or merged;
+                                  passes 7 of 7 items on the synthesized
+                                  netlist r15-rtl (RTL 2fd5c3f), 59 of
+                                  68,741 points by random runs; not yet
+                                  run on a routed netlist of that RTL
 floorplan check and placement     floorplan check passes on the placements
-                                  of r04, r05 and r07
+                                  of r04, r05, r07, r15 and r16, with the
+                                  supply via stacks on the M3 tracks
 trunk report                      run on the routed database of r08 with
                                   extracted parasitics; insertion, skew and
                                   gate output arrival miss at SS

@@ -1,24 +1,27 @@
 Runs
 ====
 
-=========  ==============  ====================  ======  ======  =======  ========  ====  ========================
-run        commit          stage reached         WNS ps  TNS ns  hold ps  overflow  DRC   area um2
-=========  ==============  ====================  ======  ======  =======  ========  ====  ========================
-r01        before 3104aff  synthesis             n/a     n/a     n/a      n/a       n/a   33,894 (194,109 cells)
-r02 probe  before 3104aff  global place, repair  -1852   -1703   n/a      n/a       n/a   34,083 at floorplan
-r03        88bb9ed         bench and mutants     n/a     n/a     n/a      n/a       n/a   n/a
-r04        d3892c6         detailed placement    -2040   -5781   -10.3    0.193     n/a   32,973 (185,911 cells)
-r05        6c0745e         global route [2]_     -992    -1630   -64.3    92 [2]_   n/a   33,609 (191,873 cells)
-r06        e71677b         detailed route [3]_   -3111   n/a     -243.4   451       [3]_  as r05
-r07        dae7c2a         clock tree            -972    -1077   -67.4    n/a       n/a   33,726 (192,330 cells)
-r08        fa03df8 [4]_    GDS, whole sign-off   -3105   -4875   -281.3   3,947     [5]_  as r07
-r09        633c64a         detailed place [6]_   -1705   -946    n/a      n/a       n/a   33,857 (194,085 cells)
-r10        ec08a68         global route [7]_     -88     -9      -73.4    0         n/a   33,793 (193,405 cells)
-r11        d6ace0a [8]_    detailed placement    -103    -22     n/a      n/a       n/a   as r10
-r12        d6ace0a [9]_    detailed placement    -282    -21     n/a      n/a       n/a   33,773 (192,635 cells)
-r13        2f08c17 [10]_   global route [10]_    -2      -0.003  -1.0     8         n/a   as r12
-r14        424c39a [11]_   global route [11]_    +0.4    0       -137.2   0         n/a   as r12
-=========  ==============  ====================  ======  ======  =======  ========  ====  ========================
+=========  ==============  ====================  ======  ======  =======  ========  ======  ========================
+run        commit          stage reached         WNS ps  TNS ns  hold ps  overflow  DRC     area um2
+=========  ==============  ====================  ======  ======  =======  ========  ======  ========================
+r01        before 3104aff  synthesis             n/a     n/a     n/a      n/a       n/a     33,894 (194,109 cells)
+r02 probe  before 3104aff  global place, repair  -1852   -1703   n/a      n/a       n/a     34,083 at floorplan
+r03        88bb9ed         bench and mutants     n/a     n/a     n/a      n/a       n/a     n/a
+r04        d3892c6         detailed placement    -2040   -5781   -10.3    0.193     n/a     32,973 (185,911 cells)
+r05        6c0745e         global route [2]_     -992    -1630   -64.3    92 [2]_   n/a     33,609 (191,873 cells)
+r06        e71677b         detailed route [3]_   -3111   n/a     -243.4   451       [3]_    as r05
+r07        dae7c2a         clock tree            -972    -1077   -67.4    n/a       n/a     33,726 (192,330 cells)
+r08        fa03df8 [4]_    GDS, whole sign-off   -3105   -4875   -281.3   3,947     [5]_    as r07
+r09        633c64a         detailed place [6]_   -1705   -946    n/a      n/a       n/a     33,857 (194,085 cells)
+r10        ec08a68         global route [7]_     -88     -9      -73.4    0         n/a     33,793 (193,405 cells)
+r11        d6ace0a [8]_    detailed placement    -103    -22     n/a      n/a       n/a     as r10
+r12        d6ace0a [9]_    detailed placement    -282    -21     n/a      n/a       n/a     33,773 (192,635 cells)
+r13        2f08c17 [10]_   global route [10]_    -2      -0.003  -1.0     8         n/a     as r12
+r14        424c39a [11]_   global route [11]_    +0.4    0       -137.2   0         n/a     as r12
+r15        99b74b7 [12]_   global route [12]_    -453    n/a     -55.7    0         [12]_   as r12
+r15-rtl    2fd5c3f         synthesis, rtl check  n/a     n/a     n/a      n/a       n/a     33,673 (191,820 cells)
+r16        b9ea422 [13]_   detailed placement    +4.0    0       n/a      n/a       n/a     as r15-rtl
+=========  ==============  ====================  ======  ======  =======  ========  ======  ========================
 
 Timing is at SS in func mode with 5% derates and the clock uncertainty,
 before any clock tree (ideal clocks) up to r04 and with the built tree
@@ -34,7 +37,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r07_rtl_paths_placement.rst``, ``r08_route_signoff.rst``,
 ``r09_rtl_paths_placement.rst``, ``r10_floorplan_regions.rst``,
 ``r11_outline_stream_regions.rst``, ``r12_rtl_changes_placement.rst``,
-``r13_clock_global_route.rst``, ``r14_requantizer_region.rst``.
+``r13_clock_global_route.rst``, ``r14_requantizer_region.rst``,
+``r15_grid_clock_branches.rst``.
 Records that are not layout runs: ``coder_rate.rst`` (the workload's cycles
 by cause), ``rtl_check.rst`` (the sign-off rtl check on synthesized
 netlists) and ``clock_stage.rst`` (clock stage trials on the r10
@@ -81,3 +85,16 @@ in the whole sign-off run of r08 (commit fa03df8).
    Placed WNS +32.0 ps. A detailed route of the unrepaired global
    routes, run to find where its violations lie, had 80,770 after
    iteration 0.
+
+.. [12] RTL of d6ace0a. Floorplan of 87e6cff and ac62686 (via stacks on the
+   M3 tracks, requantizer region at 55%), placed WNS +6.1 ps; clock stage
+   of 99b74b7 (variant r15b, far sinks on their own branches). Timing is
+   on the global routes before their repair; setup repair reached +0.3 ps
+   and hold repair stalled at -39.7 ps, so no repaired global-route
+   database exists. A diagnostic detailed route of the unrepaired global
+   routes had 85,256 violations after iteration 0 and 15,046 after
+   iteration 1.
+
+.. [13] RTL of 2fd5c3f (the rtl check passes on its synthesis r15-rtl),
+   floorplan of r15; three threads on cores 12 to 14. Placement estimate,
+   ideal clocks.

@@ -23,23 +23,22 @@ eight unread reserved bits, and the RTL is frozen at 2fd5c3f, the commit
 that lands that change. The outline is the die at aspect 1.6, 323.1 um by
 201.9 um, from run r11.
 
-With the requantizer in a region of its own (run r14), the current RTL
-places at +32.0 ps WNS with no failing endpoint (placement estimate), where
-r12 placed it at -282.3 ps, and the clock stage ends at +0.5 ps setup and
--12.0 ps hold. Global routing of r14 converged with no overflow once M6
-and M7 kept a 10% reserve (r13 stopped with 8 gcells over capacity above
-the CU macros), and its repair on the global routes ended at +0.4 ps setup
-(runs/r14_requantizer_region.rst, runs/r13_clock_global_route.rst).
-Hold repair on the global routes did not converge (-88.4 ps left after
-3,424 buffers): some leaf pads of the clock stage sit on long clock nets
-and clock their flops up to 156 ps late on the global routes. A
-diagnostic detailed route of r14's unrepaired global routes left 80,770
-and 14,130 violations after its first two iterations, mostly M2
-end-of-line keep-out, at twice the density in the requantizer and decoder
-core regions as elsewhere and densest in the gap between the requantizer
-and encoder regions. The next floorplan gives that logic more room, and the
-clock stage needs its estimates for the clock layers, before the next full
-route.
+Run r15 (RTL of d6ace0a, flow of this release's floorplan and clock
+stage) moved the M5 straps so that every via stack to the M2 rails is
+centred on an M3 track and sized the requantizer region at 55%. It places
+at +6.1 ps WNS with no failing endpoint, and its global routes have no
+overflow. The clock stage now gives far sinks a branch of their own, after
+32 token FIFO registers had drawn the encoder's tree 90 um away from the
+encoder. Hold repair on the global routes stalled at -39.7 ps on sinks at
+the end of a leaf net that reaches across a CU macro (185.7 ps of clock
+slew), so no repaired global-route database exists. A diagnostic detailed
+route of the unrepaired global routes left 85,256 and 15,046 violations
+after its first two iterations (r14: 80,770 and 14,130). M3 spacing
+markers fell from 1,888 to 457, but the east channel of the macro row,
+filled to 68% by the CU buffer's strip and repair buffers, and the decoder
+core region now hold the most (runs/r15_grid_clock_branches.rst). The
+current RTL (2fd5c3f) places at +4.0 ps on the same floorplan (run r16).
+No layout of the current RTL has been detail-routed to the end.
 
 The whole `signoff run` of r08, in both modes at every corner, gave
 SIGNOFF FAIL: 19 checks pass, and rtl, routing, drc, lvs, clocks and
@@ -58,11 +57,11 @@ electrical fail, with size, slack and goals open.
 | cells at synthesis | about 175,000 (corrected plan), sign-off at most 525,000 without buffers and ties | 191,820 (172,591 without buffers and ties) on 2fd5c3f; 192,635 (173,311) on d6ace0a; 193,405 (174,233) on 633c64a | r15-rtl; r12; r10 |
 | macro area | at least 11,539 um2 | 11,539 um2 (LEF outlines) | r05 |
 | outline | 54% at synthesis, die aspect 1.597 to 1.603, die area 65,000 to 65,250 um2 | die 323.1 x 201.9 um (65,233.9 um2, aspect 1.600), core 318.978 x 197.640 um; r10 had 1.588 | r11, r12 (floorplan check) |
-| placed WNS, SS, func, 5% derates | -62 ps or better (RTL freeze gate) | +32.0 ps (no failing endpoint) on d6ace0a with the requantizer region; -282.3 ps (TNS -20.5 ns) without it; -102.7 ps for 633c64a on that floorplan | r14, r12, r11 |
-| setup, extracted, SS / TT / FF | 0 | -3.105 / -2.374 / -1.970 ns (func); shift meets setup. r14 (not routed): +0.5 ps after the clock stage, +0.4 ps on the global routes after their repair | r08 sign-off run; r14 |
-| hold, extracted, SS / TT / FF | 0 | -0.265 / -0.271 / -0.281 ns in both modes. r14 (not routed): -12.0 ps after the clock stage, -137.2 ps on the global routes before their repair | r08 sign-off run; r14 |
+| placed WNS, SS, func, 5% derates | -62 ps or better (RTL freeze gate) | +4.0 ps (no failing endpoint) on 2fd5c3f; +6.1 ps on d6ace0a with the requantizer region at 55%, +32.0 ps at 62%; -282.3 ps (TNS -20.5 ns) without it | r16 (b9ea422), r15, r14, r12 |
+| setup, extracted, SS / TT / FF | 0 | -3.105 / -2.374 / -1.970 ns (func); shift meets setup. r15b (not routed): +8.7 ps after the clock stage, -453.1 ps on the global routes before their repair and +0.3 ps after setup repair | r08 sign-off run; r15 |
+| hold, extracted, SS / TT / FF | 0 | -0.265 / -0.271 / -0.281 ns in both modes. r15b (not routed): -6.5 ps after the clock stage, -55.7 ps on the global routes before their repair; hold repair stalled at -39.7 ps | r08 sign-off run; r15 |
 | slew and capacitance | Liberty limits | 18,401 pins over the slew limit at SS, 130 over the capacitance limit | r08 sign-off run |
-| routing, DRC, LVS | clean | r08: 81,204 router markers, 5,028 DRC markers in 17 of 20 rules, 2,094 shorts; r10: 9,307 router violations after iteration 2, stopped; r14: global routes with no overflow, detailed routing not complete | r08 sign-off run; r10; r14 |
+| routing, DRC, LVS | clean | r08: 81,204 router markers, 5,028 DRC markers in 17 of 20 rules, 2,094 shorts; r10: 9,307 router violations after iteration 2, stopped; r15: global routes with no overflow; a diagnostic detailed route of the unrepaired global routes left 15,046 violations after iteration 1 (r14: 14,130) | r08 sign-off run; r10; r15 |
 | insertion delay, skew (SS, extracted) | 350 ps, 80 ps | 633.9 ps, 381.4 ps extracted in r08; rebuilt clock stage on r10's placement, placement estimate: 385.5 ps, 56.7 ps | r08 trunk report; runs/clock_stage.rst |
 | trunk arrival at the gate outputs (SS) | 130 to 180 ps | 98.3 to 157.1 ps extracted in r08; 123.3 to 172.5 ps with the rebuilt stage (estimate) | r08; runs/clock_stage.rst |
 | gate enable slack | positive at SS and FF | setup 532.8 to 695.8 ps (SS), 795.0 to 911.8 ps (FF), hold at least 229.0 ps | r08 trunk report |
