@@ -46,7 +46,9 @@ legalized HPWL (um)            1,475,626   1,473,550
 =============================  ==========  ==========
 
 The worst paths are the decoder's ``op_ready`` and ``context_index``
-(+6.1 to +22.3 ps). The floorplan check passes (utilization 53.97% at
+(+6.1 to +22.3 ps). ``r15_place.png`` (``scripts/unit_picture.py``) shows
+the placement, with the requantizer in light green and the CU buffer's
+strips in dark green beside the outer macros. The floorplan check passes (utilization 53.97% at
 synthesis, 55.99% as placed) and ``signoff run --early`` passes 5 of 5
 groups.
 
@@ -160,6 +162,22 @@ decoder core region, per 1,000 um2           488      540
 gap between requantizer and encoder regions  1,085    1,762
 ===========================================  =======  =======
 
+The route was left to run, and converged with no violation after nine
+iterations and 59 minutes of detailed routing (1 h 7 min with pin access),
+the first clean detailed route of this design. Antenna checking found no
+violation::
+
+   iteration    0       1       2       3     4     5     6    7    8    9
+   violations   85,256  15,046  12,086  865   324   159   52   3    3    0
+
+   [INFO DRT-0198] Complete detail routing.
+   [INFO ANT-0002] Found 0 net violations.
+   Design area 36110 um^2 57% utilization.
+
+These routes are those of the unrepaired global routes: they carry none of
+the repairs of the global-route stage (slew, setup, hold), so their timing
+is that of the clock stage's netlist.
+
 The centred via stacks took the M3 spacing markers down by three quarters,
 and the requantizer at 55% has a third fewer markers per area, but the
 total did not fall. The 20 um bins with the most markers now lie in the
@@ -169,5 +187,48 @@ CU buffer's registers of the east strip (2,280 cells in the two worst
 bins) and about 400 buffers that placement's repair put there. The decoder
 core region, unchanged at 50% of synthesized area, has the highest density
 of any region. The M3 and M4 end-of-line keep-out markers rose by 362 and
-549. The east channel and the decoder core need room, and the channel's
-strip a lower fill, before the next full route.
+549. Run r10 had 9,307 violations after iteration 2 and was stopped in
+iteration 3, so earlier routes were judged too early: here iteration 3 took
+the count from 12,086 to 865.
+
+Extracted timing of the clean route
+-----------------------------------
+
+The final stage of the flow (fill, extraction, GDS) ran on the clean
+route. With the flow's own extraction (``6_final.spef``) and both corners
+loaded, func mode reads::
+
+   worst slack max -618.5
+   worst slack min -54.6
+   tns max -49664.9
+   u_enc/u_residual/slot_data_q[187]$_SDFFCE_PN0P_/D (SDFHx1_ASAP7_75t_L) 1519.6 2138.1 -618.5 (VIOLATED)
+   u_tok/store_q[9][6]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)  298.1  243.4  -54.6 (VIOLATED)
+
+This is the netlist of the clock stage without the repairs of the
+global-route stage, so it shows what those repairs, and the ECO stage after
+them, have to recover on this floorplan. It is not a sign-off figure.
+``r15_routing.png`` is the flow's routing picture of this database.
+
+A smaller cluster diameter, tried
+---------------------------------
+
+To keep leaf nets from reaching across a CU macro, the clock stage was run
+on r16's placement (RTL 2fd5c3f, three threads) with the cluster diameter
+capped at 20 um, under the 20.7 um between the channels on either side of
+a macro. It gave 298 requantizer clusters instead of 270, setup +1.0 ps
+and hold -0.9 ps after 3,396 hold buffers on the placement estimate. On
+its global routes (no overflow, 2,257,498 um) hold read -49.1 ps before
+repair, again on CU buffer scan inputs, and the requantizer's sinks spread
+from 357.8 to 454.9 ps against 383.3 to 451.8 ps for its clusters in
+r15b::
+
+   judge rqb: 8116 sinks 357.8 to 454.9, 1% 381.9 99% 451.0
+   u_cub/side_scan_luma[419]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)  324.0  274.9  -49.1 (VIOLATED)
+
+The cap did not remove the cause, so it was not kept. The CU buffer's
+registers lie in the centre, the channels and both outer strips under one
+gate, and the spread of that one tree over the whole width sets the hold
+misses at its scan hops. The global-route stage also runs its repairs
+before it starts incremental routing, so the nets that the repairs create
+may be timed without routes; that is the next thing to check where hold
+repair stalls.

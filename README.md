@@ -9,11 +9,12 @@ All other syntax passes through bit for bit. The block is one flat level on
 ASAP7 with core_clk at 800 MHz and eight SRAM macros (six fakeram_256x128
 for the two CU buffers, two fakeram7_64x256 for the context sets).
 
-![routed layout with the router's violation markers, run r08](runs/r08_routing.png)
+![routed layout of run r15, detailed routing with no violation](runs/r15_routing.png)
 
 The block is **not signed off**, and no layout of the current RTL has been
-routed. The picture is the last routed layout, run r08, on an older RTL and
-floorplan. The RTL was changed after its first freeze (633c64a) for the
+routed. The picture is the last routed layout, run r15 on the RTL of
+d6ace0a, whose detailed route converged with no violation but carries none
+of the timing repairs after the clock stage. The RTL was changed after its first freeze (633c64a) for the
 reasons listed in the specification (Timing budget) and frozen again at
 commit d6ace0a: a faster decoder parser (coder rate 0.571 to 0.658), the
 rtl check's constant and copied registers, the encoder paths of run r10,
@@ -33,12 +34,12 @@ encoder. Hold repair on the global routes stalled at -39.7 ps on sinks at
 the end of a leaf net that reaches across a CU macro (185.7 ps of clock
 slew), so no repaired global-route database exists. A diagnostic detailed
 route of the unrepaired global routes left 85,256 and 15,046 violations
-after its first two iterations (r14: 80,770 and 14,130). M3 spacing
-markers fell from 1,888 to 457, but the east channel of the macro row,
-filled to 68% by the CU buffer's strip and repair buffers, and the decoder
-core region now hold the most (runs/r15_grid_clock_branches.rst). The
-current RTL (2fd5c3f) places at +4.0 ps on the same floorplan (run r16).
-No layout of the current RTL has been detail-routed to the end.
+after its first two iterations (r14: 80,770 and 14,130), with M3 spacing
+markers down from 1,888 to 457, and then converged: no violation after
+nine iterations and 59 minutes, and no antenna violation. Being the
+unrepaired routes, they read -618.5 ps setup and -54.6 ps hold with the
+flow's extraction (runs/r15_grid_clock_branches.rst). The current RTL
+(2fd5c3f) places at +4.0 ps on the same floorplan (run r16).
 
 The whole `signoff run` of r08, in both modes at every corner, gave
 SIGNOFF FAIL: 19 checks pass, and rtl, routing, drc, lvs, clocks and
@@ -61,7 +62,7 @@ electrical fail, with size, slack and goals open.
 | setup, extracted, SS / TT / FF | 0 | -3.105 / -2.374 / -1.970 ns (func); shift meets setup. r15b (not routed): +8.7 ps after the clock stage, -453.1 ps on the global routes before their repair and +0.3 ps after setup repair | r08 sign-off run; r15 |
 | hold, extracted, SS / TT / FF | 0 | -0.265 / -0.271 / -0.281 ns in both modes. r15b (not routed): -6.5 ps after the clock stage, -55.7 ps on the global routes before their repair; hold repair stalled at -39.7 ps | r08 sign-off run; r15 |
 | slew and capacitance | Liberty limits | 18,401 pins over the slew limit at SS, 130 over the capacitance limit | r08 sign-off run |
-| routing, DRC, LVS | clean | r08: 81,204 router markers, 5,028 DRC markers in 17 of 20 rules, 2,094 shorts; r10: 9,307 router violations after iteration 2, stopped; r15: global routes with no overflow; a diagnostic detailed route of the unrepaired global routes left 15,046 violations after iteration 1 (r14: 14,130) | r08 sign-off run; r10; r15 |
+| routing, DRC, LVS | clean | r08: 81,204 router markers, 5,028 DRC markers in 17 of 20 rules, 2,094 shorts; r10: 9,307 router violations after iteration 2, stopped; r15: detailed route of the unrepaired global routes with no violation after 9 iterations (85,256 and 15,046 after iterations 0 and 1), no antenna violation by the router's check; not yet judged by sign-off | r08 sign-off run; r10; r15 |
 | insertion delay, skew (SS, extracted) | 350 ps, 80 ps | 633.9 ps, 381.4 ps extracted in r08; rebuilt clock stage on r10's placement, placement estimate: 385.5 ps, 56.7 ps | r08 trunk report; runs/clock_stage.rst |
 | trunk arrival at the gate outputs (SS) | 130 to 180 ps | 98.3 to 157.1 ps extracted in r08; 123.3 to 172.5 ps with the rebuilt stage (estimate) | r08; runs/clock_stage.rst |
 | gate enable slack | positive at SS and FF | setup 532.8 to 695.8 ps (SS), 795.0 to 911.8 ps (FF), hold at least 229.0 ps | r08 trunk report |
