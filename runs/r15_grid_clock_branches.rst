@@ -228,7 +228,6 @@ r15b::
 The cap did not remove the cause, so it was not kept. The CU buffer's
 registers lie in the centre, the channels and both outer strips under one
 gate, and the spread of that one tree over the whole width sets the hold
-misses at its scan hops. The global-route stage also runs its repairs
-before it starts incremental routing, so the nets that the repairs create
-may be timed without routes; that is the next thing to check where hold
-repair stalls.
+misses at its scan hops. Why hold repair then adds a buffer a pass without
+changing WNS or TNS is not yet known: the endpoint went from -53.8 ps to
+-39.7 ps in the first passes and no further.
