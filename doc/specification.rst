@@ -561,6 +561,16 @@ the gates hang on their root buffers directly. The gated regions stay
 whole, because an ICG driving group buffers far apart was found to add 60
 to 80 ps to its sinks.
 
+A gated region's sinks that lie more than 30 um outside the box holding
+94% of its sinks are taken off its tree and get a branch of their own from
+the gate, starting beside it, with repeaters at most 70 um apart and a leaf
+tree below. The tree builder spans a tree over the bounding box of all its
+sinks, and 32 token FIFO registers clocked by the encoder's gate but
+placed beside the decoder had put the root of the encoder's tree 90 um
+from the encoder (run r15). In r15 this applied to 181 sinks of rqb and the
+32 of enc. Their branch arrives later than the rest of the region, by about
+90 ps for enc on the placement estimate, which is still open.
+
 Within a tree, the clusters whose sinks arrive early get delay buffers of
 about 12 to 15 ps in front of them, up to the tree's 80th percentile,
 and those that arrive more than one step later hang one level higher. A
