@@ -231,3 +231,19 @@ gate, and the spread of that one tree over the whole width sets the hold
 misses at its scan hops. Why hold repair then adds a buffer a pass without
 changing WNS or TNS is not yet known: the endpoint went from -53.8 ps to
 -39.7 ps in the first passes and no further.
+
+Sign-off checks on the clean route
+----------------------------------
+
+The GDS of the clean route was given to sign-off under its own variant,
+``signoff run signoff/argentite_txr.toml -D variant=r15diag --only
+drc,lvs,antenna,routing -j 4`` on cores 8 to 11. lvs passed its checks on
+the layout; its one failed item asks for the pending row, which r08's
+shorts had left, to be removed::
+
+   N/A   antenna      the kit has no antenna rules
+   FAIL  lvs          7 of 8 items passed, 386 s
+           fail pending/*: nothing fails under the pending row argentite_txr:lvs: remove the row
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+
+The row was removed.
