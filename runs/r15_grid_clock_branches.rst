@@ -209,6 +209,18 @@ global-route stage, so it shows what those repairs, and the ECO stage after
 them, have to recover on this floorplan. It is not a sign-off figure.
 ``r15_routing.png`` is the flow's routing picture of this database.
 
+Clock stage of the current RTL, r16
+-----------------------------------
+
+The committed clock stage (far sinks on their own branches, clusters of
+34 sinks within 41 um) on r16's placement (RTL 2fd5c3f, eight threads on
+cores 0 to 7) met setup at +1.5 ps and left -0.4 ps of hold after 2,769
+hold buffers, SLVT 16.2%, on the placement estimate. The gated regions'
+sinks arrive at 382.5 to 470.3 ps, the encoder's far branch again last::
+
+   [INFO FLW-0953] legalized, region rqb: root output 162.3 ps, sinks 382.5 to 426.3 ps
+   [INFO FLW-0953] legalized, region enc: root output 206.8 ps, sinks 388.9 to 470.3 ps
+
 A smaller cluster diameter, tried
 ---------------------------------
 
