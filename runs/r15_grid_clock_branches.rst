@@ -258,4 +258,11 @@ shorts had left, to be removed::
            fail pending/*: nothing fails under the pending row argentite_txr:lvs: remove the row
            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
 
-The row was removed.
+routing passed too, after 1,916 s::
+
+   FAIL  routing      5 of 6 items passed, 1916 s
+           fail pending/*: nothing fails under the pending row argentite_txr:routing: remove the row
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+Both rows were removed. These checks judge this layout only, whose netlist
+lacks the global-route repairs, and the RTL is not the current one.
