@@ -36,7 +36,8 @@ slew), so no repaired global-route database exists. A diagnostic detailed
 route of the unrepaired global routes left 85,256 and 15,046 violations
 after its first two iterations (r14: 80,770 and 14,130), with M3 spacing
 markers down from 1,888 to 457, and then converged: no violation after
-nine iterations and 59 minutes, and no antenna violation. Being the
+nine iterations and 59 minutes, and no antenna violation. Sign-off's
+routing and lvs checks pass on its GDS. Being the
 unrepaired routes, they read -618.5 ps setup and -54.6 ps hold with the
 flow's extraction (runs/r15_grid_clock_branches.rst). The current RTL
 (2fd5c3f) places at +4.0 ps on the same floorplan (run r16).
