@@ -264,5 +264,18 @@ routing passed too, after 1,916 s::
            fail pending/*: nothing fails under the pending row argentite_txr:routing: remove the row
            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
 
-Both rows were removed. These checks judge this layout only, whose netlist
-lacks the global-route repairs, and the RTL is not the current one.
+Both rows were removed. drc stays open with two rules, where r08 failed 17
+of 20::
+
+   OPEN  drc          3 of 5 items passed, 2637 s
+           fail rule/M6.W.3: 22 of 'M6 vertical width may not be an even integer multiple of its minimum width' at (87.69, 114.64) ...
+           fail rule/M7.W.3: 4 of 'M7 horizontal width may not be an even integer multiple of its minimum width' at (240.02, 129.33) ...
+           note: the deck ran on 139 of the die's 693 windows; --seed draws others
+
+The markers lie on the clock trunk and branch nets, which
+``flow/route_setup.tcl`` routes on M6 and M7 with a rule of twice the
+minimum width, an even multiple that these rules forbid, wherever a wire
+runs against the layer's direction. The next run gives that rule an odd
+multiple or the minimum width with the double spacing. These checks judge
+this layout only, whose netlist lacks the global-route repairs, on the RTL
+before the current one.
