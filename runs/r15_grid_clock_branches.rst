@@ -272,10 +272,12 @@ of 20::
            fail rule/M7.W.3: 4 of 'M7 horizontal width may not be an even integer multiple of its minimum width' at (240.02, 129.33) ...
            note: the deck ran on 139 of the die's 693 windows; --seed draws others
 
-The markers lie on the clock trunk and branch nets, which
-``flow/route_setup.tcl`` routes on M6 and M7 with a rule of twice the
-minimum width, an even multiple that these rules forbid, wherever a wire
-runs against the layer's direction. The next run gives that rule an odd
+The six markers that the check lists by place all lie on M6 and M7 wires
+of the encoder's far branch (``clk_branch_far_enc_0_net``, ``_1_net`` and
+``_4_net``), which take the clock rule of ``flow/route_setup.tcl`` like
+every ``clk_branch`` net: twice the minimum width on M6 and M7, an even
+multiple that these rules forbid wherever a wire runs against the layer's
+direction. The other 20 markers were not traced. The next run gives that rule an odd
 multiple or the minimum width with the double spacing. These checks judge
 this layout only, whose netlist lacks the global-route repairs, on the RTL
 before the current one.

@@ -38,7 +38,7 @@ after its first two iterations (r14: 80,770 and 14,130), with M3 spacing
 markers down from 1,888 to 457, and then converged: no violation after
 nine iterations and 59 minutes, and no antenna violation. Sign-off's
 routing and lvs checks pass on its GDS, and its drc fails only two width
-rules on the clock trunk's double-width wires (26 markers). Being the
+rules (26 markers), where traced on double-width clock branch wires. Being the
 unrepaired routes, they read -618.5 ps setup and -54.6 ps hold with the
 flow's extraction (runs/r15_grid_clock_branches.rst). The current RTL
 (2fd5c3f) places at +4.0 ps on the same floorplan (run r16).
@@ -64,7 +64,7 @@ electrical fail, with size, slack and goals open.
 | setup, extracted, SS / TT / FF | 0 | -3.105 / -2.374 / -1.970 ns (func); shift meets setup. r15b (not routed): +8.7 ps after the clock stage, -453.1 ps on the global routes before their repair and +0.3 ps after setup repair | r08 sign-off run; r15 |
 | hold, extracted, SS / TT / FF | 0 | -0.265 / -0.271 / -0.281 ns in both modes. r15b (not routed): -6.5 ps after the clock stage, -55.7 ps on the global routes before their repair; hold repair stalled at -39.7 ps | r08 sign-off run; r15 |
 | slew and capacitance | Liberty limits | 18,401 pins over the slew limit at SS, 130 over the capacitance limit | r08 sign-off run |
-| routing, DRC, LVS | clean | r08: 81,204 router markers, 5,028 DRC markers in 17 of 20 rules, 2,094 shorts; r10: 9,307 router violations after iteration 2, stopped; r15: detailed route of the unrepaired global routes with no violation after 9 iterations (85,256 and 15,046 after iterations 0 and 1); sign-off's routing and lvs pass on its GDS (5 of 6 and 7 of 8 items, the last asking for the stale pending rows' removal), drc fails 2 rules (M6.W.3 and M7.W.3, 26 markers on the clock trunk's double-width wires) | r08 sign-off run; r10; r15 (`signoff run --only drc,lvs,antenna,routing`) |
+| routing, DRC, LVS | clean | r08: 81,204 router markers, 5,028 DRC markers in 17 of 20 rules, 2,094 shorts; r10: 9,307 router violations after iteration 2, stopped; r15: detailed route of the unrepaired global routes with no violation after 9 iterations (85,256 and 15,046 after iterations 0 and 1); sign-off's routing and lvs pass on its GDS (5 of 6 and 7 of 8 items, the last asking for the stale pending rows' removal), drc fails 2 rules (M6.W.3 and M7.W.3, 26 markers; those traced lie on double-width clock branch wires) | r08 sign-off run; r10; r15 (`signoff run --only drc,lvs,antenna,routing`) |
 | insertion delay, skew (SS, extracted) | 350 ps, 80 ps | 633.9 ps, 381.4 ps extracted in r08; rebuilt clock stage on r10's placement, placement estimate: 385.5 ps, 56.7 ps | r08 trunk report; runs/clock_stage.rst |
 | trunk arrival at the gate outputs (SS) | 130 to 180 ps | 98.3 to 157.1 ps extracted in r08; 123.3 to 172.5 ps with the rebuilt stage (estimate) | r08; runs/clock_stage.rst |
 | gate enable slack | positive at SS and FF | setup 532.8 to 695.8 ps (SS), 795.0 to 911.8 ps (FF), hold at least 229.0 ps | r08 trunk report |
