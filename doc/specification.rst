@@ -515,7 +515,9 @@ pending encoder read, because the CU macros are behind that gate. At least
 Every branch is a chain of clock buffers from the branch point to its gate,
 or on the ungated branch to a group's root buffer, placed at most 70 um
 apart and kept clear of the macros. The trunk and the branches are routed on M6 and M7
-at double width and spacing. A leaf tree is built below each gate output
+at the minimum width and double spacing, because the deck forbids widths at
+an even multiple of the minimum against a layer's direction (M6.W.3 and
+M7.W.3, 26 markers on the double-width branches of run r15). A leaf tree is built below each gate output
 and below the ungated root, with the SRAM clock pins on the trees of their
 regions. Its latency is measured once it is built, and delay buffers at the
 head of each branch then bring every region's sinks to one common arrival.

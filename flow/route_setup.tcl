@@ -1,5 +1,8 @@
-# trunk, taps and branches at double width and spacing on M6 and M7
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# trunk, taps and branches at double spacing on M6 and M7
+# The deck forbids wires whose width is an even multiple of the minimum against the layer's
+# direction (M6.W.3, M7.W.3), and the double-width rule of run r15 left 26 such markers on the
+# clock branches, so the rule keeps the minimum width.
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
 set trunk_nets [dict create trunk 0 tap 0 pad 0 branch 0]
 foreach net [[ord::get_db_block] getNets] {
   if {[regexp {^clk_(trunk|tap|pad|branch)_.*_net$} [$net getName]  -> kind]} {

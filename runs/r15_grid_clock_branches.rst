@@ -277,7 +277,8 @@ of the encoder's far branch (``clk_branch_far_enc_0_net``, ``_1_net`` and
 ``_4_net``), which take the clock rule of ``flow/route_setup.tcl`` like
 every ``clk_branch`` net: twice the minimum width on M6 and M7, an even
 multiple that these rules forbid wherever a wire runs against the layer's
-direction. The other 20 markers were not traced. The next run gives that rule an odd
-multiple or the minimum width with the double spacing. These checks judge
+direction. The other 20 markers were not traced. The rule now keeps the minimum width
+(32 nm on M6 and M7) with double spacing (64 nm), read back from a trial on
+the floorplan database; no route has used it yet. These checks judge
 this layout only, whose netlist lacks the global-route repairs, on the RTL
 before the current one.
