@@ -73,6 +73,9 @@ bits     field       meaning
 15:9     reserved    0
 =======  ==========  =====================================================
 
+The engine ignores the reserved sideband bits of an input beat and drives
+them 0 on every output beat.
+
 Each coded slice segment NAL unit (types 0 to 9 and 16 to 21) is preceded
 by one descriptor beat of the same program. Every other NAL unit has no
 descriptor and is passed through. The descriptor is consumed and does not

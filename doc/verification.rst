@@ -74,8 +74,14 @@ counts as failed.
        ``model/gen_cases.py`` prints how often the place occurs in the
        model's decoding of the case and stops when it does not occur.
        Counted on ``workload``, the places of ``luma_inferred`` and
-       ``merge_one`` occur 0 times.
-     - findings 2, 3, 5, 8, 9, 13 and 14, cases 16 to 18, 21, 22, 24 and 25
+       ``merge_one`` occur 0 times. ``passthru`` then runs twice more after
+       a core reset, with every program in budget mode at its fixed QP and
+       stc_clk stopped, first with every reserved input bit at 0 and then at
+       1 (sideband bits 15:9 of every beat, descriptor bits 59 and 127:115).
+       Both runs must give the model's output, and they must leave the same
+       value at every register address and the same rate log.
+     - findings 2, 3, 5, 8, 9, 13 and 14, cases 16 to 18, 21, 22, 24 and 25,
+       reserved bits (Interface, Stream beats and Descriptor)
    * - ``reset_core``
      - core_rst_n alone for 30 ns in mid-traffic at two points of the
        stream, with every region idle, and at each step of a register read.
@@ -130,6 +136,13 @@ counts as failed.
        collision cycle in both cases until the pop was made to reach rate
        control in the cycle of the read.
      - Interface, Concurrent requests
+
+The reserved-bit runs were seen to fail on three copies of the RTL of
+2fd5c3f in the build folder: one whose encoder takes its transform skip
+enable from descriptor bit 115, one whose program number takes sideband
+bit 9, and one whose SCOPE_COUNT also counts descriptors with bit 127 set.
+The first two fail on the output and the third only on SCOPE_COUNT.
+Everything else in the twelve runs passes on each copy.
 
 Cycle records
 -------------

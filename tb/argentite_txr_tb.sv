@@ -1408,6 +1408,114 @@ module argentite_txr_tb;
     end
   endtask
 
+  // reserved input bits
+  localparam logic [15:0] SIDE_RESERVED = 16'hfe00;
+  localparam logic [127:0] DESC_RESERVED = {13'h1fff, 55'd0, 1'b1, 59'd0};
+  localparam string RESERVED_CASE = "passthru";
+  localparam int MAX_LOG_READS = 64;
+
+  logic [31:0] reserved_regs [2][256];
+  logic [31:0] reserved_log [2][$];
+  longint reserved_cycles [2];
+
+  // entries read at LOG_B in the sweep of every address and after it
+  function automatic int reserved_entries(int pass);
+    return reserved_log[pass].size() / 2 + int'(reserved_regs[pass][ADDR_LOG_A][31]);
+  endfunction
+
+  function automatic void set_reserved_bits();
+    for (int i = 0; i < in_count; i++) begin
+      in_beats[i] = in_beats[i] | {SIDE_RESERVED, in_beats[i][134] ? DESC_RESERVED : 128'd0};
+    end
+  endfunction
+
+  // Every program of the case is put in budget mode with qp_min and qp_max at its fixed QP, so that
+  // the output stays bit-exact while RC_FULL and the rate log fill.
+  task automatic reserved_pass(int pass);
+    logic [31:0] log_a;
+    logic [31:0] log_b;
+    logic [5:0] qp;
+    reset_domains(1'b1, 1'b0, 1'b0);
+    load_case(RESERVED_CASE);
+    if (pass == 1) begin
+      set_reserved_bits();
+      case_name = {RESERVED_CASE, " with reserved bits set"};
+    end
+    apply_writes();
+    for (int p = 0; p < 4; p++) begin
+      if (meta[6][p]) begin
+        qp = shadow[rc_address(ADDR_RC_MODE, p)][13:8];
+        reg_write_value(rc_address(ADDR_RC_MODE, p), shadow[rc_address(ADDR_RC_MODE, p)] | 32'h1);
+        reg_write_value(rc_address(ADDR_RC_RANGE, p), {10'd0, qp, 10'd0, qp});
+      end
+    end
+    start_stream();
+    finish_stream();
+    reserved_cycles[pass] = last_out_cycle - first_in_cycle;
+    check_schedule(RESERVED_CASE, reserved_cycles[pass]);
+
+    // every address in turn, which pops one log entry at LOG_B, then the rest of the log
+    for (int a = 0; a < 256; a++) begin
+      reg_read_value(8'(a), reserved_regs[pass][a]);
+    end
+    reserved_log[pass].delete();
+    forever begin
+      reg_read_value(ADDR_LOG_A, log_a);
+      if (!log_a[31]) begin
+        break;
+      end
+      reg_read_value(ADDR_LOG_B, log_b);
+      reserved_log[pass].push_back(log_a);
+      reserved_log[pass].push_back(log_b);
+      if (reserved_log[pass].size() > MAX_LOG_READS) begin
+        fail("rate log does not empty");
+        break;
+      end
+    end
+  endtask
+
+  // The case runs with every reserved input bit at 0 and then at 1, and both runs must leave the
+  // same output and registers. stc_clk is stopped, so that no drain moves the fullness and no tick
+  // opens a clock enable.
+  task automatic test_reserved();
+    int programs;
+    stc_running = 1'b0;
+    reserved_pass(0);
+    reserved_pass(1);
+    stc_running = 1'b1;
+
+    programs = 0;
+    for (int p = 0; p < 4; p++) begin
+      if (meta[6][p] && reserved_regs[0][ADDR_RC_FULL + 8'(p)] != 0) begin
+        programs++;
+      end
+    end
+    if (programs == 0 || reserved_log[0].size() == 0 || reserved_regs[0][ADDR_SCOPE] == 0) begin
+      fatal($sformatf("case %s leaves RC_FULL, the rate log or SCOPE_COUNT at 0", RESERVED_CASE));
+    end
+
+    for (int a = 0; a < 256; a++) begin
+      if (reserved_regs[1][a] !== reserved_regs[0][a]) begin
+        fail($sformatf("register %h reads %h with reserved bits set, %h with them at 0", a, reserved_regs[1][a],
+                       reserved_regs[0][a]));
+      end
+    end
+    if (reserved_log[1].size() != reserved_log[0].size()) begin
+      fail($sformatf("rate log holds %0d entries with reserved bits set, %0d with them at 0", reserved_entries(1),
+                     reserved_entries(0)));
+    end else begin
+      foreach (reserved_log[0][i]) begin
+        if (reserved_log[1][i] !== reserved_log[0][i]) begin
+          fail($sformatf("%s of log entry %0d after the sweep reads %h with reserved bits set, %h with them at 0",
+                         i % 2 ? "LOG_B" : "LOG_A", i / 2 + 1, reserved_log[1][i], reserved_log[0][i]));
+        end
+      end
+    end
+    $display("reserved bits: case %s in %0d and %0d cycles, SCOPE_COUNT %0d, %0d programs with fullness, %0d log entries",
+             RESERVED_CASE, reserved_cycles[0], reserved_cycles[1], reserved_regs[0][ADDR_SCOPE], programs,
+             reserved_entries(0));
+  endtask
+
   // core reset alone
   task automatic test_reset_core();
     logic [31:0] value;
@@ -2083,7 +2191,10 @@ module argentite_txr_tb;
     case (test)
       "workload": test_workload();
       "budget": test_budget();
-      "findings": test_findings();
+      "findings": begin
+        test_findings();
+        test_reserved();
+      end
       "reset_core": test_reset_core();
       "reset_reg": test_reset_reg();
       "reset_stc": test_reset_stc();
