@@ -102,8 +102,7 @@ set group_gap 30.0
 set group_span 180.0
 set group_least 10
 
-proc split_sinks {sinks} {
-  global group_gap group_span group_least
+proc split_sinks {sinks gap_limit span_limit least} {
   set span {}
   foreach axis {1 2} {
     set values [lmap sink $sinks {lindex $sink $axis}]
@@ -120,13 +119,15 @@ proc split_sinks {sinks} {
       set cut $index
     }
   }
-  if {$gap <= $group_gap} {
-    if {[tcl::mathfunc::max {*}$span] <= $group_span || [llength $sinks] < 2 * $group_least} {
+  if {$gap <= $gap_limit} {
+    if {[tcl::mathfunc::max {*}$span] <= $span_limit || [llength $sinks] < 2 * $least} {
       return [list $sinks]
     }
     set cut [expr {[llength $sorted] / 2}]
   }
-  return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]]] [split_sinks [lrange $sorted $cut end]]]
+  set limits [list $gap_limit $span_limit $least]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] {*}$limits] \
+            [split_sinks [lrange $sorted $cut end] {*}$limits]]
 }
 
 set sinks {}
@@ -136,7 +137,7 @@ foreach pin [$free_net getITerms] {
 }
 set tree_groups {}
 set index 0
-foreach group [split_sinks $sinks] {
+foreach group [split_sinks $sinks $group_gap $group_span $group_least] {
   set x 0.0
   set y 0.0
   foreach sink $group {
@@ -209,6 +210,10 @@ proc outside_macros {x y} {
 # that holds 94% of a region's sinks get a branch of their own from the gate, through repeaters at
 # most 70 um apart, and a leaf tree below it. The branch starts beside the gate, because a first
 # repeater 60 um away slowed the whole region by about 70 ps.
+# Far sinks on opposite sides of a region get a branch each. One branch to their common centre
+# (rqb in run r15, with the CU buffer's strips at both outer edges) ended 80 um from either, and
+# the tree builder then cloned its last buffer for the west strip without building a tree below
+# the clone: 48 sinks over 109 um on one net, with 244 ps of slew on the global routes.
 set far_margin 30.0
 set far_step 70.0
 set far_nets {}
@@ -237,34 +242,38 @@ foreach region {io dec rqb enc} {
     continue
   }
 
-  set far_x [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]] / [llength $far]}]
-  set far_y [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink 2}]] / [llength $far]}]
   lassign [[[root_pin $region out] getInst] getLocation] gate_x gate_y
   set gate_x [microns $gate_x]
   set gate_y [microns $gate_y]
-  set run_x [expr {abs($far_x - $gate_x)}]
-  set length [expr {$run_x + abs($far_y - $gate_y)}]
-  set count [expr {max(1, int(ceil($length / $far_step)))}]
-  set net [[root_pin $region out] getNet]
-  for {set index 0} {$index <= $count} {incr index} {
-    set along [expr {$length * $index / $count}]
-    if {$along <= $run_x} {
-      set x [expr {$gate_x + ($far_x > $gate_x ? $along : -$along)}]
-      set y $gate_y
-    } else {
-      set x $far_x
-      set y [expr {$gate_y + ($far_y > $gate_y ? 1 : -1) * ($along - $run_x)}]
+  set group_index 0
+  foreach group [split_sinks $far $far_margin $group_span $group_least] {
+    set far_x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+    set far_y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+    set run_x [expr {abs($far_x - $gate_x)}]
+    set length [expr {$run_x + abs($far_y - $gate_y)}]
+    set count [expr {max(1, int(ceil($length / $far_step)))}]
+    set net [[root_pin $region out] getNet]
+    for {set index 0} {$index <= $count} {incr index} {
+      set along [expr {$length * $index / $count}]
+      if {$along <= $run_x} {
+        set x [expr {$gate_x + ($far_x > $gate_x ? $along : -$along)}]
+        set y $gate_y
+      } else {
+        set x $far_x
+        set y [expr {$gate_y + ($far_y > $gate_y ? 1 : -1) * ($along - $run_x)}]
+      }
+      lassign [outside_macros $x $y] x y
+      set net [clock_buffer clk_branch_far_${region}_${group_index}_$index $x $y $net]
     }
-    lassign [outside_macros $x $y] x y
-    set net [clock_buffer clk_branch_far_${region}_$index $x $y $net]
+    foreach sink $group {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $net
+    }
+    lappend far_nets [$net getName]
+    utl::info FLW 962 [format "region %s: %d far sinks around (%.1f, %.1f) on a branch of %d buffers" \
+                         $region [llength $group] $far_x $far_y [expr {$count + 1}]]
+    incr group_index
   }
-  foreach sink $far {
-    [lindex $sink 0] disconnect
-    [lindex $sink 0] connect $net
-  }
-  lappend far_nets [$net getName]
-  utl::info FLW 962 [format "region %s: %d far sinks around (%.1f, %.1f) on a branch of %d buffers" \
-                       $region [llength $far] $far_x $far_y [expr {$count + 1}]]
 }
 
 # leaf trees
@@ -309,6 +318,86 @@ utl::info FLW 942 "leaf trees on [join $tree_names {, }]"
 clock_tree_synthesis -clk_nets $tree_names -buf_list $trunk_cell -root_buf $trunk_cell \
   -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
   -repair_clock_nets -apply_ndr none {*}$::env(FLOW_CTS_ARGS)
+
+# compact leaves
+# The tree builder clusters without regard to macros. In run r15 one leaf net joined seven sinks
+# with six across a CU macro 45 um away, and on the global routes those arrived 57 ps after the
+# others with 188 ps of slew. Hold repair stalled on their scan inputs. A leaf net whose sinks
+# part at a gap wider than 15 um (a macro, channel or other region between them, since sinks in
+# a cluster stand about 2 um apart) or span more than 40 um keeps the part nearest its driver, and
+# each other part gets a copy of the driver at its centre, fed from the driver's input.
+set split_leaves 0
+set split_parts 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![is_clock_repeater [$driver getInst]]} {
+    continue
+  }
+  set sinks {}
+  set leaf 1
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} {
+      continue
+    }
+    set inst [$pin getInst]
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] getType] eq "BLOCK"} {
+      lassign [$inst getLocation] x y
+      lappend sinks [list $pin [microns $x] [microns $y]]
+    } elseif {[is_clock_repeater $inst] && [[$inst findITerm Y] getNet] ne "NULL"} {
+      set leaf 0
+      break
+    }
+  }
+  if {!$leaf || [llength $sinks] < 2} {
+    continue
+  }
+  set parts [split_sinks $sinks 15.0 40.0 4]
+  if {[llength $parts] < 2} {
+    continue
+  }
+  set source [$driver getInst]
+  lassign [$source getLocation] driver_x driver_y
+  set driver_x [microns $driver_x]
+  set driver_y [microns $driver_y]
+  set keep 0
+  set nearest 1e18
+  set centres {}
+  foreach part $parts {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / [llength $part]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 2}]] / [llength $part]}]
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set keep [llength $centres]
+    }
+    lappend centres [list $x $y]
+  }
+  set input [[$source findITerm A] getNet]
+  for {set index 0} {$index < [llength $parts]} {incr index} {
+    if {$index == $keep} {
+      continue
+    }
+    lassign [outside_macros {*}[lindex $centres $index]] x y
+    set name clk_split_$split_parts
+    set copy [odb::dbInst_create $block [$source getMaster] $name]
+    $copy setLocation [dbu $x] [dbu $y]
+    $copy setPlacementStatus PLACED
+    set part_net [odb::dbNet_create $block ${name}_net]
+    $part_net setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $part_net
+    foreach sink [lindex $parts $index] {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $part_net
+    }
+    incr split_parts
+  }
+  incr split_leaves
+}
+utl::info FLW 963 "$split_leaves leaf nets split, $split_parts driver copies added"
 
 # late arrival of every sink of a region, less that of its root output
 proc leaf_latency {region} {

@@ -3,9 +3,13 @@
 # direction (M6.W.3, M7.W.3), and the double-width rule of run r15 left 26 such markers on the
 # clock branches, so the rule keeps the minimum width.
 create_ndr -name clock_trunk -spacing {M6:M7 *2}
-set trunk_nets [dict create trunk 0 tap 0 pad 0 branch 0]
+# The pads that delay a branch stand 1.5 um apart in a chain, and each of their stubs climbs to
+# M6. With the rule on them, global routing of run r17 counted about 200 tracks in the gcells of
+# the chain (21 there), kept them over capacity for 29 iterations, and then took the rule off a
+# far branch instead. The stubs keep the default rule.
+set trunk_nets [dict create trunk 0 tap 0 branch 0]
 foreach net [[ord::get_db_block] getNets] {
-  if {[regexp {^clk_(trunk|tap|pad|branch)_.*_net$} [$net getName]  -> kind]} {
+  if {[regexp {^clk_(trunk|tap|branch)_.*_net$} [$net getName]  -> kind]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
     dict incr trunk_nets $kind
   }
