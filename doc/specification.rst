@@ -564,14 +564,29 @@ whole, because an ICG driving group buffers far apart was found to add 60
 to 80 ps to its sinks.
 
 A gated region's sinks that lie more than 30 um outside the box holding
-94% of its sinks are taken off its tree and get a branch of their own from
-the gate, starting beside it, with repeaters at most 70 um apart and a leaf
+94% of its sinks are taken off its tree. They are split into groups at
+gaps wider than 30 um, and each group gets a branch of its own from the
+gate, starting beside it, with repeaters at most 70 um apart and a leaf
 tree below. The tree builder spans a tree over the bounding box of all its
 sinks, and 32 token FIFO registers clocked by the encoder's gate but
 placed beside the decoder had put the root of the encoder's tree 90 um
-from the encoder (run r15). In r15 this applied to 181 sinks of rqb and the
-32 of enc. Their branch arrives later than the rest of the region, by about
-90 ps for enc on the placement estimate, which is still open.
+from the encoder (run r15). One branch to the centre of far sinks on both
+sides of a region ends far from both, and the tree builder then clones its
+last buffer for one side without building a tree below the copy (run r15,
+48 sinks over 109 um on one net). In run r17 the far groups are the CU
+buffer's west and east strips (56 and 125 sinks) and two groups of the
+token FIFO's read side (8 and 23). The FIFO's branches arrive about 50 ps
+after the rest of the encoder's sinks on the placement estimate, which is
+still open.
+
+Once the trees are built, a net that drives only sinks is split where its
+sinks part by more than 15 um or span more than 40 um. Sinks within one
+cluster stand about 2 um apart, so such a gap holds a macro, a channel or
+another region. Each part other than the one nearest the driver gets a
+copy of the driver at its centre, fed from the driver's input. Leaf nets
+are routed with the signals on M2 and M3, at about twice the resistance of
+the M5 estimate, and one leaf across a CU macro had 188 ps of slew on the
+global routes of r15 against 38 ps on the estimate.
 
 Within a tree, the clusters whose sinks arrive early get delay buffers of
 about 12 to 15 ps in front of them, up to the tree's 80th percentile,
@@ -584,8 +599,12 @@ Each SRAM clock pin has a clock buffer of its own 3 um beyond the macro's
 pin edge, because a leaf net of the tree ends up to 45 um from the pins of
 the outer macros. It is fed from the tree net of its region whose arrival
 plus one buffer stage comes nearest to the region's mean sink arrival,
-within 30 um of the buffer where such a net exists, and is then balanced
-like a cluster.
+among the nets whose driver stands within 30 um of the buffer where such a
+net exists, and is then balanced like a cluster. A net chosen by its
+nearest load instead had its driver 106 um away, and on the global routes
+of run r17a that wire delayed the SRAM and the net's other leaves by about
+78 ps. Near the CU macros only leaf nets qualify, so the CU SRAMs arrive
+about 40 to 55 ps after their region's mean before the leaf balance.
 
 The registers of the stream ports and of the CU macros' side ports are
 ordinary sinks of their leaf trees. With the skew under 80 ps they stay

@@ -419,8 +419,11 @@ estimate_parasitics -placement
 
 # SRAM clock pins
 # Each SRAM clock pin gets a buffer beside its pin edge, fed from the tree net of its region whose
-# arrival plus one buffer stage comes nearest to the region's mean flop arrival. A net farther
-# than 30 um from the buffer is taken only when no nearer one exists.
+# arrival plus one buffer stage comes nearest to the region's mean flop arrival. A net whose
+# driver stands farther than 30 um from the buffer is taken only when no nearer one exists. The
+# distance is the driver's, because in run r17 u_ram[0] was hung on a net with one load 16 um
+# away and its driver 106 um away, and on the global routes that wire delayed the SRAM clock by
+# 78 ps and the net's other leaves by about 80, which left 3,411 hold misses.
 proc stage_delay {region} {
   set delays {}
   foreach sink [tree_sinks [[root_pin $region out] getNet]] {
@@ -486,11 +489,8 @@ foreach {name region} $sram_regions {
     if {$driver eq "NULL" || [string match clkbuf_sram* [[$driver getInst] getName]]} {
       continue
     }
-    set distance 1e18
-    foreach load [$net getITerms] {
-      lassign [[$load getInst] getLocation] x y
-      set distance [expr {min($distance, abs($x - $buffer_x) + abs($y - $buffer_y))}]
-    }
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
     set arrival [late $driver]
     if {$arrival eq ""} {
       continue
