@@ -50,11 +50,11 @@ global_route -start_incremental
 # slew and capacitance, then setup, then hold in both modes
 repair_design -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 20 -verbose
-# bounded like the global-route stage, whose hold repair stalled on one endpoint for 800 passes
-repair_timing -hold -hold_margin 5 -allow_setup_violations -max_passes 2000 -verbose
+# bounded like the global-route stage, whose hold repair stalls on a few endpoints
+repair_timing -hold -hold_margin 5 -allow_setup_violations -max_iterations 600 -verbose
 read_sdc $::env(SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin 5 -allow_setup_violations -max_passes 1000 -verbose
+repair_timing -hold -hold_margin 5 -allow_setup_violations -max_iterations 400 -verbose
 read_sdc $::env(FUNC_SDC_FILE)
 set_propagated_clock [all_clocks]
 

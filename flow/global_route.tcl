@@ -45,14 +45,15 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 20 -verbose
 # The constraints are in ps, so the margin is 10 ps, against what detailed routing and extraction
 # move (r10 was written with 0.020, which is 0.02 ps). Hold repair stalls on a few endpoints and
-# then adds one buffer a pass that changes nothing: run r17 took TNS from -1,821 to -122 ps in
-# 350 passes and none after, as r14 and r15 did. So the passes are bounded and what is left goes
-# to the ECO stage, on extracted parasitics.
-repair_timing -hold -hold_margin 10 -allow_setup_violations -max_passes 400 -verbose
+# then adds one buffer an iteration that changes nothing: run r17 took TNS from -1,821 to -122 ps
+# in 350 iterations and then added 650 buffers for 9 ps, as r14 and r15 did. The iterations are
+# bounded (-max_passes counts whole passes over the endpoints and did not stop it), and what is
+# left goes to the ECO stage, on extracted parasitics.
+repair_timing -hold -hold_margin 10 -allow_setup_violations -max_iterations 400 -verbose
 read_sdc $::env(SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 10 -allow_setup_violations -max_passes 300 -verbose
+repair_timing -hold -hold_margin 10 -allow_setup_violations -max_iterations 300 -verbose
 read_sdc $::env(FUNC_SDC_FILE)
 set_propagated_clock [all_clocks]
 global_route -start_incremental
