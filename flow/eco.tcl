@@ -50,11 +50,21 @@ global_route -start_incremental
 # slew and capacitance, then setup, then hold in both modes
 repair_design -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 20 -verbose
-# bounded like the global-route stage, whose hold repair stalls on a few endpoints
-repair_timing -hold -hold_margin 5 -allow_setup_violations -max_iterations 600 -verbose
+# Bounded like the global-route stage, whose hold repair stalls on a few endpoints. The bound ends
+# repair with an error (RSZ-0060), which is taken as a warning.
+proc bounded_hold_repair {percent} {
+  if {[catch {repair_timing -hold -hold_margin 5 -allow_setup_violations \
+                -max_buffer_percent $percent -verbose} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    utl::warn FLW 966 "hold repair stopped at its bound: $message"
+  }
+}
+bounded_hold_repair 0.3
 read_sdc $::env(SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin 5 -allow_setup_violations -max_iterations 400 -verbose
+bounded_hold_repair 0.2
 read_sdc $::env(FUNC_SDC_FILE)
 set_propagated_clock [all_clocks]
 

@@ -46,14 +46,24 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 20 -verbose
 # The constraints are in ps, so the margin is 10 ps, against what detailed routing and extraction
 # move (r10 was written with 0.020, which is 0.02 ps). Hold repair stalls on a few endpoints and
 # then adds one buffer an iteration that changes nothing: run r17 took TNS from -1,821 to -122 ps
-# in 350 iterations and then added 650 buffers for 9 ps, as r14 and r15 did. The iterations are
-# bounded (-max_passes counts whole passes over the endpoints and did not stop it), and what is
-# left goes to the ECO stage, on extracted parasitics.
-repair_timing -hold -hold_margin 10 -allow_setup_violations -max_iterations 400 -verbose
+# in 350 iterations with 550 buffers, and then added 370 more for 9 ps, as r14 and r15 did.
+# Neither -max_passes nor -max_iterations stopped it, so the buffers are bounded, at 0.5% of the
+# instances (about 970) in func and 0.3% in shift, and what is left goes to the ECO stage. The
+# bound ends repair with an error (RSZ-0060) once the buffers are in, which is taken as a warning.
+proc bounded_hold_repair {percent} {
+  if {[catch {repair_timing -hold -hold_margin 10 -allow_setup_violations \
+                -max_buffer_percent $percent -verbose} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    utl::warn FLW 972 "hold repair stopped at its bound: $message"
+  }
+}
+bounded_hold_repair 0.5
 read_sdc $::env(SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 10 -allow_setup_violations -max_iterations 300 -verbose
+bounded_hold_repair 0.3
 read_sdc $::env(FUNC_SDC_FILE)
 set_propagated_clock [all_clocks]
 global_route -start_incremental
