@@ -24,24 +24,29 @@ eight unread reserved bits, and the RTL is frozen at 2fd5c3f, the commit
 that lands that change. The outline is the die at aspect 1.6, 323.1 um by
 201.9 um, from run r11.
 
-Run r15 (RTL of d6ace0a, flow of this release's floorplan and clock
-stage) moved the M5 straps so that every via stack to the M2 rails is
-centred on an M3 track and sized the requantizer region at 55%. It places
-at +6.1 ps WNS with no failing endpoint, and its global routes have no
-overflow. The clock stage now gives far sinks a branch of their own, after
-32 token FIFO registers had drawn the encoder's tree 90 um away from the
-encoder. Hold repair on the global routes stalled at -39.7 ps on sinks at
-the end of a leaf net that reaches across a CU macro (185.7 ps of clock
-slew), so no repaired global-route database exists. A diagnostic detailed
-route of the unrepaired global routes left 85,256 and 15,046 violations
-after its first two iterations (r14: 80,770 and 14,130), with M3 spacing
-markers down from 1,888 to 457, and then converged: no violation after
-nine iterations and 59 minutes, and no antenna violation. Sign-off's
-routing and lvs checks pass on its GDS, and its drc fails only two width
-rules (26 markers), where traced on double-width clock branch wires. Being the
-unrepaired routes, they read -618.5 ps setup and -54.6 ps hold with the
-flow's extraction (runs/r15_grid_clock_branches.rst). The current RTL
-(2fd5c3f) places at +4.0 ps on the same floorplan (run r16).
+Run r15 (RTL of d6ace0a) moved the M5 straps so that every via stack to
+the M2 rails is centred on an M3 track and sized the requantizer region at
+55%. A diagnostic detailed route of its unrepaired global routes converged
+with no violation after nine iterations and 59 minutes, and sign-off's
+routing and lvs checks pass on its GDS, while drc fails only two width
+rules (26 markers) on double-width clock branch wires. The clock rule now
+keeps the minimum width (runs/r15_grid_clock_branches.rst).
+
+Run r17 (RTL 2fd5c3f on r16's placement, +4.0 ps placed WNS) took the
+clock stage's defects off the global routes (runs/r17_leaf_split_sram_hookup.rst).
+Far sinks on both sides of a region get a branch each, every leaf net is
+split where its sinks part by more than 15 um, and each SRAM clock buffer
+hangs on a net whose driver stands within 30 um. No leaf net but the two
+of the STC clock then has more than 55 ps of slew on the global routes
+(r15: 244 ps), and before repair hold reads -36.7 ps with TNS -1,821 ps
+(r17a: -43.6 ps and -7,374 ps). Global routing converges with no overflow
+once the chained pad stubs of the trunk lose the double-spacing rule.
+Setup repair on the global routes reaches +0.2 ps. Hold repair stalls after
+taking TNS to -122 ps, on the dec gate's enable register, and is now bounded
+by the buffers it may add. The token FIFO's read side, clocked by the
+encoder's gate but placed by the decoder, still arrives about 50 ps after
+the encoder's other sinks. Its registers join the encoder region in run
+r18.
 
 The whole `signoff run` of r08, in both modes at every corner, gave
 SIGNOFF FAIL: 19 checks pass, and rtl, routing, drc, lvs, clocks and
@@ -52,7 +57,7 @@ electrical fail, with size, slack and goals open.
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 19 passed; failed rtl, routing, drc, lvs, clocks, electrical; open size, slack, goals (3 h 28 min) | r08 GDS, fa03df8 |
-| bench, all runs on RTL | pass | 17 of 17 items pass (12 runs) | `signoff run --only bench` on 2fd5c3f and d6ace0a |
+| bench, all runs on RTL | pass | 17 of 17 items pass (12 runs, the findings run now with every reserved input bit set) | `signoff run --only bench,mutants,coverage` on 3bf9056 (RTL of 2fd5c3f), and on 2fd5c3f and d6ace0a |
 | mutants | 26 of 30 and 14 of 20 | pass with margin: 29 of 30 and 20 of 20 (seed 0); the survivor is the register port's reset_seen_q, which acts only below the minimum core reset; the bench holds each gap-free case to its recorded cycle count (doc/verification.rst) | `signoff run --only mutants` on 2fd5c3f, and on 2c8df41 (RTL of d6ace0a) |
 | coverage | 90% of lines and branches | 96.2% lines, 95.4% branches | `signoff run --only coverage` on 2fd5c3f and d6ace0a |
 | netlist against RTL (`rtl`) | pass | passes on the synthesized netlist (7 of 7 items): every output, register and macro input equal, 59 of 68,741 points by 64 random runs of 20,000 cycles (runs/rtl_check.rst); r08's layout, of an older RTL, failed with 2,025 registers' next states differing | r15-rtl, 2fd5c3f; r08 sign-off run |
@@ -61,12 +66,12 @@ electrical fail, with size, slack and goals open.
 | macro area | at least 11,539 um2 | 11,539 um2 (LEF outlines) | r05 |
 | outline | 54% at synthesis, die aspect 1.597 to 1.603, die area 65,000 to 65,250 um2 | die 323.1 x 201.9 um (65,233.9 um2, aspect 1.600), core 318.978 x 197.640 um; r10 had 1.588 | r11, r12 (floorplan check) |
 | placed WNS, SS, func, 5% derates | -62 ps or better (RTL freeze gate) | +4.0 ps (no failing endpoint) on 2fd5c3f; +6.1 ps on d6ace0a with the requantizer region at 55%, +32.0 ps at 62%; -282.3 ps (TNS -20.5 ns) without it | r16 (b9ea422), r15, r14, r12 |
-| setup, extracted, SS / TT / FF | 0 | -3.105 / -2.374 / -1.970 ns (func); shift meets setup. r15b (not routed): +8.7 ps after the clock stage, -453.1 ps on the global routes before their repair and +0.3 ps after setup repair | r08 sign-off run; r15 |
-| hold, extracted, SS / TT / FF | 0 | -0.265 / -0.271 / -0.281 ns in both modes. r15b (not routed): -6.5 ps after the clock stage, -55.7 ps on the global routes before their repair; hold repair stalled at -39.7 ps | r08 sign-off run; r15 |
+| setup, extracted, SS / TT / FF | 0 | -3.105 / -2.374 / -1.970 ns (func); shift meets setup. r15b (not routed): +8.7 ps after the clock stage, -453.1 ps on the global routes before their repair and +0.3 ps after setup repair; r17b (not routed): +6.9 ps after the clock stage, -460.7 ps on the global routes before repair, +0.2 ps after setup repair | r08 sign-off run; r15; r17 |
+| hold, extracted, SS / TT / FF | 0 | -0.265 / -0.271 / -0.281 ns in both modes. r15b (not routed): -6.5 ps after the clock stage, -55.7 ps on the global routes before their repair; hold repair stalled at -39.7 ps; r17b (not routed): -2.6 ps after the clock stage, -36.7 ps (TNS -1,821 ps) on the global routes before repair, repair stalled at -18.7 ps (TNS -122 ps) | r08 sign-off run; r15; r17 |
 | slew and capacitance | Liberty limits | 18,401 pins over the slew limit at SS, 130 over the capacitance limit | r08 sign-off run |
 | routing, DRC, LVS | clean | r08: 81,204 router markers, 5,028 DRC markers in 17 of 20 rules, 2,094 shorts; r10: 9,307 router violations after iteration 2, stopped; r15: detailed route of the unrepaired global routes with no violation after 9 iterations (85,256 and 15,046 after iterations 0 and 1); sign-off's routing and lvs pass on its GDS (5 of 6 and 7 of 8 items, the last asking for the stale pending rows' removal), drc fails 2 rules (M6.W.3 and M7.W.3, 26 markers; those traced lie on double-width clock branch wires) | r08 sign-off run; r10; r15 (`signoff run --only drc,lvs,antenna,routing`) |
-| insertion delay, skew (SS, extracted) | 350 ps, 80 ps | 633.9 ps, 381.4 ps extracted in r08; rebuilt clock stage on r10's placement, placement estimate: 385.5 ps, 56.7 ps | r08 trunk report; runs/clock_stage.rst |
-| trunk arrival at the gate outputs (SS) | 130 to 180 ps | 98.3 to 157.1 ps extracted in r08; 123.3 to 172.5 ps with the rebuilt stage (estimate) | r08; runs/clock_stage.rst |
+| insertion delay, skew (SS, extracted) | 350 ps, 80 ps | 633.9 ps, 381.4 ps extracted in r08; rebuilt clock stage on r10's placement, placement estimate: 385.5 ps, 56.7 ps; r17b after the clock stage, placement estimate: gated sinks at 401.1 to 474.4 ps (the token FIFO's read side last) | r08 trunk report; runs/clock_stage.rst; r17 (stage log) |
+| trunk arrival at the gate outputs (SS) | 130 to 180 ps | 98.3 to 157.1 ps extracted in r08; 123.3 to 172.5 ps with the rebuilt stage (estimate); 161.9 to 206.3 ps in r17b (estimate, enc over) | r08; runs/clock_stage.rst; r17 |
 | gate enable slack | positive at SS and FF | setup 532.8 to 695.8 ps (SS), 795.0 to 911.8 ps (FF), hold at least 229.0 ps | r08 trunk report |
 | gated core_clk flops | at least 80% | 98.2% (21,412 of 21,815) | r08 share script |
 | SLVT share | at most 32% | 18.2% by count, 16.1% by area | r08 share script |
