@@ -438,7 +438,8 @@ rqb region                  Centre, under the macro row and in its inner
                             outer channels is open.
 enc region                  East strip above its context macro, with a 20 um
                             channel left open beside the east pin edge of
-                            the row.
+                            the row. The token FIFO's read side, which the
+                            encoder's gate clocks, is placed here too.
 register block              North-west pocket, under the register port pins.
 ==========================  ================================================
 
@@ -575,9 +576,10 @@ sides of a region ends far from both, and the tree builder then clones its
 last buffer for one side without building a tree below the copy (run r15,
 48 sinks over 109 um on one net). In run r17 the far groups are the CU
 buffer's west and east strips (56 and 125 sinks) and two groups of the
-token FIFO's read side (8 and 23). The FIFO's branches arrive about 50 ps
-after the rest of the encoder's sinks on the placement estimate, which is
-still open.
+token FIFO's read side (8 and 23). The FIFO's branches arrived about 50 ps
+after the rest of the encoder's sinks on the placement estimate, and its
+read side was then placed in the encoder region (run r18), which left the
+encoder with no far sinks.
 
 Once the trees are built, a net that drives only sinks is split where its
 sinks part by more than 15 um or span more than 40 um. Sinks within one

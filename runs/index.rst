@@ -21,7 +21,8 @@ r14        424c39a [11]_   global route [11]_    +0.4    0       -137.2   0     
 r15        99b74b7 [12]_   global route [12]_    -453    n/a     -55.7    0         [12]_   as r12
 r15-rtl    2fd5c3f         synthesis, rtl check  n/a     n/a     n/a      n/a       n/a     33,673 (191,820 cells)
 r16        b9ea422 [13]_   detailed placement    +4.0    0       n/a      n/a       n/a     as r15-rtl
-r17        f3f91fa [14]_   global route [14]_    -461    n/a     -36.7    0         n/a     as r15-rtl
+r17        f3f91fa [14]_   global route [14]_    +0.1    0       -18.6    0         n/a     as r15-rtl
+r18        b3c3c71 [15]_   clock tree            +6.3    0       -10.9    n/a       n/a     as r15-rtl
 =========  ==============  ====================  ======  ======  =======  ========  ======  ========================
 
 Timing is at SS in func mode with 5% derates and the clock uncertainty,
@@ -39,7 +40,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r09_rtl_paths_placement.rst``, ``r10_floorplan_regions.rst``,
 ``r11_outline_stream_regions.rst``, ``r12_rtl_changes_placement.rst``,
 ``r13_clock_global_route.rst``, ``r14_requantizer_region.rst``,
-``r15_grid_clock_branches.rst``, ``r17_leaf_split_sram_hookup.rst``.
+``r15_grid_clock_branches.rst``, ``r17_leaf_split_sram_hookup.rst``,
+``r18_token_fifo_region.rst``.
 Records that are not layout runs: ``coder_rate.rst`` (the workload's cycles
 by cause), ``rtl_check.rst`` (the sign-off rtl check on synthesized
 netlists) and ``clock_stage.rst`` (clock stage trials on the r10
@@ -103,5 +105,9 @@ in the whole sign-off run of r08 (commit fa03df8).
 .. [14] RTL of 2fd5c3f on r16's placement; clock stage and global route of
    901902c (variant r17b: far-sink groups, compact leaves, SRAM clock
    buffers by driver distance) with the hold bound of f3f91fa. Timing is
-   on the global routes before their repair; setup repair reached +0.2 ps,
-   and hold repair took TNS from -1,821 to -122 ps before it stalled.
+   the global-route stage's after its repairs; before them -460.7 ps setup
+   and -36.7 ps hold. Not detail-routed.
+
+.. [15] Floorplan of b3c3c71 (token FIFO read side in the encoder region),
+   eight threads on cores 8 to 14; placed WNS -16.4 ps on one endpoint.
+   Timing is the clock stage's (placement estimate).

@@ -132,3 +132,25 @@ routes (FF), so it arrives at 351.7 ps against 226.7 ps at the launching
 
 Why each buffer that repair adds on its data path leaves the slack
 unchanged was not found.
+
+With the bound, the stage ran to its end in 74 minutes: 991 hold buffers
+in func (TNS -1,821 to -113.6 ps), 17 more for 17 shift endpoints, and
+after the last incremental route and legalization (19 um at most)::
+
+   worst slack max 0.1
+   worst slack min -18.6
+   tns max 0.00
+
+==============================  ==============  ==============
+global routes                   before repair   after repair
+==============================  ==============  ==============
+setup WNS (ps)                  -460.7          +0.1
+hold WNS (ps)                   -36.7           -18.6
+hold endpoints (10 ps margin)   4,160           not counted
+buffers added                   n/a             1,010 slew, 26 setup, 1,008 hold
+==============================  ==============  ==============
+
+This is the first repaired global-route database of the current RTL. It
+was not detail-routed in this session, because detailed routing takes
+about an hour and the stage ended too late for it, and run r18 changes the
+floorplan under it.

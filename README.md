@@ -41,12 +41,19 @@ of the STC clock then has more than 55 ps of slew on the global routes
 (r15: 244 ps), and before repair hold reads -36.7 ps with TNS -1,821 ps
 (r17a: -43.6 ps and -7,374 ps). Global routing converges with no overflow
 once the chained pad stubs of the trunk lose the double-spacing rule.
-Setup repair on the global routes reaches +0.2 ps. Hold repair stalls after
-taking TNS to -122 ps, on the dec gate's enable register, and is now bounded
-by the buffers it may add. The token FIFO's read side, clocked by the
-encoder's gate but placed by the decoder, still arrives about 50 ps after
-the encoder's other sinks. Its registers join the encoder region in run
-r18.
+Hold repair stalls after taking TNS to -114 ps, on the dec gate's enable
+register, and is now bounded by the buffers it may add. After its repairs
+the global-route stage reads +0.1 ps setup and -18.6 ps hold, the first
+repaired global-route database of the current RTL. It was not
+detail-routed.
+
+Run r18 places the token FIFO's read side, clocked by the encoder's gate,
+in the encoder region instead of by the decoder
+(runs/r18_token_fifo_region.rst). It places at -16.4 ps WNS on one
+encoder endpoint, and after its clock stage the gated sinks arrive at
+376.8 to 418.4 ps (r17b: 401.1 to 474.4 ps) with the gate outputs at
+152.1 to 182.5 ps, on the placement estimate. Its global route is the next
+step.
 
 The whole `signoff run` of r08, in both modes at every corner, gave
 SIGNOFF FAIL: 19 checks pass, and rtl, routing, drc, lvs, clocks and
@@ -65,13 +72,13 @@ electrical fail, with size, slack and goals open.
 | cells at synthesis | about 175,000 (corrected plan), sign-off at most 525,000 without buffers and ties | 191,820 (172,591 without buffers and ties) on 2fd5c3f; 192,635 (173,311) on d6ace0a; 193,405 (174,233) on 633c64a | r15-rtl; r12; r10 |
 | macro area | at least 11,539 um2 | 11,539 um2 (LEF outlines) | r05 |
 | outline | 54% at synthesis, die aspect 1.597 to 1.603, die area 65,000 to 65,250 um2 | die 323.1 x 201.9 um (65,233.9 um2, aspect 1.600), core 318.978 x 197.640 um; r10 had 1.588 | r11, r12 (floorplan check) |
-| placed WNS, SS, func, 5% derates | -62 ps or better (RTL freeze gate) | +4.0 ps (no failing endpoint) on 2fd5c3f; +6.1 ps on d6ace0a with the requantizer region at 55%, +32.0 ps at 62%; -282.3 ps (TNS -20.5 ns) without it | r16 (b9ea422), r15, r14, r12 |
-| setup, extracted, SS / TT / FF | 0 | -3.105 / -2.374 / -1.970 ns (func); shift meets setup. r15b (not routed): +8.7 ps after the clock stage, -453.1 ps on the global routes before their repair and +0.3 ps after setup repair; r17b (not routed): +6.9 ps after the clock stage, -460.7 ps on the global routes before repair, +0.2 ps after setup repair | r08 sign-off run; r15; r17 |
-| hold, extracted, SS / TT / FF | 0 | -0.265 / -0.271 / -0.281 ns in both modes. r15b (not routed): -6.5 ps after the clock stage, -55.7 ps on the global routes before their repair; hold repair stalled at -39.7 ps; r17b (not routed): -2.6 ps after the clock stage, -36.7 ps (TNS -1,821 ps) on the global routes before repair, repair stalled at -18.7 ps (TNS -122 ps) | r08 sign-off run; r15; r17 |
+| placed WNS, SS, func, 5% derates | -62 ps or better (RTL freeze gate) | -16.4 ps (one failing endpoint) on 2fd5c3f with the token FIFO's read side in the encoder region; +4.0 ps (no failing endpoint) without it; +6.1 ps on d6ace0a with the requantizer region at 55%, +32.0 ps at 62%; -282.3 ps (TNS -20.5 ns) without it | r18 (b3c3c71), r16 (b9ea422), r15, r14, r12 |
+| setup, extracted, SS / TT / FF | 0 | -3.105 / -2.374 / -1.970 ns (func); shift meets setup. r15b (not routed): +8.7 ps after the clock stage, -453.1 ps on the global routes before their repair and +0.3 ps after setup repair; r17b (not routed): +6.9 ps after the clock stage, -460.7 ps on the global routes before repair, +0.1 ps after the stage's repairs | r08 sign-off run; r15; r17 |
+| hold, extracted, SS / TT / FF | 0 | -0.265 / -0.271 / -0.281 ns in both modes. r15b (not routed): -6.5 ps after the clock stage, -55.7 ps on the global routes before their repair; hold repair stalled at -39.7 ps; r17b (not routed): -2.6 ps after the clock stage, -36.7 ps (TNS -1,821 ps) on the global routes before repair, bounded repair leaves -18.6 ps | r08 sign-off run; r15; r17 |
 | slew and capacitance | Liberty limits | 18,401 pins over the slew limit at SS, 130 over the capacitance limit | r08 sign-off run |
 | routing, DRC, LVS | clean | r08: 81,204 router markers, 5,028 DRC markers in 17 of 20 rules, 2,094 shorts; r10: 9,307 router violations after iteration 2, stopped; r15: detailed route of the unrepaired global routes with no violation after 9 iterations (85,256 and 15,046 after iterations 0 and 1); sign-off's routing and lvs pass on its GDS (5 of 6 and 7 of 8 items, the last asking for the stale pending rows' removal), drc fails 2 rules (M6.W.3 and M7.W.3, 26 markers; those traced lie on double-width clock branch wires) | r08 sign-off run; r10; r15 (`signoff run --only drc,lvs,antenna,routing`) |
-| insertion delay, skew (SS, extracted) | 350 ps, 80 ps | 633.9 ps, 381.4 ps extracted in r08; rebuilt clock stage on r10's placement, placement estimate: 385.5 ps, 56.7 ps; r17b after the clock stage, placement estimate: gated sinks at 401.1 to 474.4 ps (the token FIFO's read side last) | r08 trunk report; runs/clock_stage.rst; r17 (stage log) |
-| trunk arrival at the gate outputs (SS) | 130 to 180 ps | 98.3 to 157.1 ps extracted in r08; 123.3 to 172.5 ps with the rebuilt stage (estimate); 161.9 to 206.3 ps in r17b (estimate, enc over) | r08; runs/clock_stage.rst; r17 |
+| insertion delay, skew (SS, extracted) | 350 ps, 80 ps | 633.9 ps, 381.4 ps extracted in r08; rebuilt clock stage on r10's placement, placement estimate: 385.5 ps, 56.7 ps; r17b after the clock stage, placement estimate: gated sinks at 401.1 to 474.4 ps (the token FIFO's read side last); r18: 376.8 to 418.4 ps | r08 trunk report; runs/clock_stage.rst; r17, r18 (stage logs) |
+| trunk arrival at the gate outputs (SS) | 130 to 180 ps | 98.3 to 157.1 ps extracted in r08; 123.3 to 172.5 ps with the rebuilt stage (estimate); 161.9 to 206.3 ps in r17b (estimate, enc over); 152.1 to 182.5 ps in r18 (estimate, enc over) | r08; runs/clock_stage.rst; r17; r18 |
 | gate enable slack | positive at SS and FF | setup 532.8 to 695.8 ps (SS), 795.0 to 911.8 ps (FF), hold at least 229.0 ps | r08 trunk report |
 | gated core_clk flops | at least 80% | 98.2% (21,412 of 21,815) | r08 share script |
 | SLVT share | at most 32% | 18.2% by count, 16.1% by area | r08 share script |
