@@ -13,7 +13,7 @@ proc fit_units_in_regions {depth} {
   foreach {name unit_patterns} {
     cub_west {} cub_east {}
     dec_core {u_dec/u_contexts/* u_dec/u_load/* u_dec/u_engine/* u_dec/u_tokens/*}
-    dec {u_dec/*} rq {u_rq/*} enc {u_enc/* u_tok/rd_*} regs {u_regs/* u_reg_port/*}
+    dec {u_dec/*} rq {u_rq/*} enc {u_enc/*} regs {u_regs/* u_reg_port/*}
     unpack {u_unpack/*} pack {u_pack/*} rate {u_rc/*}
   } {
     set region [$block findRegion $name]

@@ -90,12 +90,8 @@ region dec [list [list [expr {$core_left + $edge}] [expr {$dec_top + $keepout}] 
 
 # The encoder filled 28% of its region while the open centre was placed at 67 to 74% (runs r08
 # and r10), so the encoder keeps only the east strip above its context macro.
-# The token FIFO's read side (pointer, valid and output register) is clocked by the encoder's
-# gate. Left free, those 30 registers were placed beside the FIFO's storage by the decoder, 150 to
-# 220 um west of the gate, and their branch from the gate arrived about 70 ps after the encoder's
-# other sinks (run r17), so they join the encoder.
 region enc [list [list $enc_west [expr {$enc_top + $keepout}] [expr {$core_right - $edge}] $core_top]] \
-  {u_enc/* u_tok/rd_*}
+  {u_enc/*}
 
 # register block in the north-west pocket under its pins
 region regs [list [list $core_left $pocket_bottom $dec_east [expr {$core_top - $edge}]]] \

@@ -33,7 +33,7 @@ REGIONS = {
     "dec_core": (["dec_core"], ["u_dec/u_contexts/", "u_dec/u_load/", "u_dec/u_engine/", "u_dec/u_tokens/"]),
     "dec": (["dec", "dec_core"], ["u_dec/"]),
     "rq": (["rq"], ["u_rq/"]),
-    "enc": (["enc"], ["u_enc/", "u_tok/rd_"]),
+    "enc": (["enc"], ["u_enc/"]),
     "regs": (["regs"], ["u_regs/", "u_reg_port/"]),
     "unpack": (["unpack"], ["u_unpack/"]),
     "pack": (["pack"], ["u_pack/"]),
