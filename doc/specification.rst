@@ -438,8 +438,7 @@ rqb region                  Centre, under the macro row and in its inner
                             outer channels is open.
 enc region                  East strip above its context macro, with a 20 um
                             channel left open beside the east pin edge of
-                            the row. The token FIFO's read side, which the
-                            encoder's gate clocks, is placed here too.
+                            the row.
 register block              North-west pocket, under the register port pins.
 ==========================  ================================================
 
@@ -577,9 +576,11 @@ last buffer for one side without building a tree below the copy (run r15,
 48 sinks over 109 um on one net). In run r17 the far groups are the CU
 buffer's west and east strips (56 and 125 sinks) and two groups of the
 token FIFO's read side (8 and 23). The FIFO's branches arrived about 50 ps
-after the rest of the encoder's sinks on the placement estimate, and its
-read side was then placed in the encoder region (run r18), which left the
-encoder with no far sinks.
+after the rest of the encoder's sinks on the placement estimate. Run r18
+placed the read side in the encoder region, which left the encoder with no
+far sinks, but its global routing did not converge (530 gcells over
+capacity after 15 iterations, in the CU buffer beside the encoder region),
+so the read side is placed freely again and keeps its far branches.
 
 Once the trees are built, a net that drives only sinks is split where its
 sinks part by more than 15 um or span more than 40 um. Sinks within one

@@ -61,32 +61,80 @@ proc bounded_hold_repair {percent} {
     utl::warn FLW 966 "hold repair stopped at its bound: $message"
   }
 }
+# new and resized cells are legalised around the locked rest
+proc legalize_changed {} {
+  global standing changed
+  set block [ord::get_db_block]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $standing $name] && [dict get $standing $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  utl::info FLW 962 "[llength $changed] new or resized cells"
+  detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+# Hold repair gives up on a few endpoints while it mends the rest (run r17b: u_clk/dec_clk_en at
+# -18.7 ps through 220 iterations), so each endpoint it leaves gets up to four buffers in front of
+# its pin, as long as setup keeps 40 ps.
+proc mend_hold {mode} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set index 0
+  # the path ends are freed by the first edit, so only the names are kept
+  set names {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+    lappend names [get_full_name [get_property $end endpoint]]
+  }
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      utl::warn FLW 968 "$mode $name: hold miss at a port, not mended"
+      continue
+    }
+    set db_pin [sta::sta_to_db_pin $pin]
+    lassign [$db_pin getAvgXY] found x y
+    if {!$found} {
+      lassign [[$db_pin getInst] getLocation] x y
+    }
+    set before [get_property $pin slack_min]
+    set step 0
+    while {$step < 4 && [get_property $pin slack_min] < 0 && [get_property $pin slack_max] > 40} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $name \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name hold_mend_${mode}_${index}_$step -net_name hold_mend_${mode}_${index}_$step
+      incr step
+    }
+    utl::info FLW 967 "$mode $name: hold [format %.1f $before] to\
+      [format %.1f [get_property $pin slack_min]] ps with $step buffers,\
+      setup [format %.1f [get_property $pin slack_max]] ps"
+    incr index
+  }
+}
 bounded_hold_repair 0.3
+
+# insert_buffer places its buffer with the detailed placer, which stops on a database it has not
+# legalised yet (SIGFPE in pointOffMacro)
+legalize_changed
+mend_hold func
 read_sdc $::env(SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
 bounded_hold_repair 0.2
+mend_hold shift
 read_sdc $::env(FUNC_SDC_FILE)
 set_propagated_clock [all_clocks]
-
-# new and resized cells are legalised around the locked rest
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $standing $name] && [dict get $standing $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
-    lappend changed $inst
-  }
-}
-utl::info FLW 962 "[llength $changed] new or resized cells"
-detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
+legalize_changed
 check_placement
 
 # The detailed router keeps existing wires, so every net on a new or resized cell is rerouted.

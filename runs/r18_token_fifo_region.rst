@@ -50,5 +50,30 @@ The spread of the gated sinks fell from 73 to 42 ps and their latest
 arrival by 56 ps. The encoder's gate output is still 2.5 ps over 180 ps,
 and insertion is still about 60 ps over 350 ps. The CU buffer now has six
 far groups, among them single registers in the south band that each get a
-branch of three to five buffers. Global routing of r18 was not run in
-this session.
+branch of three to five buffers.
+
+Global route
+------------
+
+Global routing of r18 (eight threads on cores 0 to 7) did not converge.
+Its congestion iterations took about three minutes each from the tenth on,
+and the gcells over capacity fell only slowly (``congestion-N.rpt`` of the
+stage, counted by a short script):
+
+=========  =============  =============
+iteration  r17b           r18
+=========  =============  =============
+5          466            9,358
+10         17             779
+15         2              530
+=========  =============  =============
+
+At iteration 15, 434 of the 530 are horizontal, and they lie between x = 80
+and 220 um and y = 120 and 200 um, in the CU buffer's east half beside the
+encoder region (85 in the 20 um square at x = 180, y = 120 alone). Most of
+the nets named in them are the CU buffer's (2,966 mentions), then the
+encoder's (378) and the encoder's read data (``er_rdata``, 375). The run was
+stopped after 55 minutes at iteration 18, and the read side went back to
+free placement (commit 91f1a25), so that the flow again gives r17b's
+placement, clock stage and global routes. Why the 30 registers move so much
+of the encoder's traffic into the CU buffer was not analysed.
