@@ -156,16 +156,19 @@ foreach net [dict keys $dirty] {
 utl::info FLW 963 "[dict size $dirty] nets rerouted"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+# the routing layers come with the database, as in the route stage
 proc eco_route {} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/eco_maze.log -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    -output_maze $::env(RESULTS_DIR)/eco_maze.log {*}$::env(DETAILED_ROUTE_ARGS)
 }
 
 # Detailed routing of a patch can stop on a pin without an access point (DRT-1231) on a net that
 # was not touched, next to a moved cell. Then the wires of every net on the cells within 1 um of
 # a new or resized cell are taken up as well, and routing runs once more on the same guides.
 if {[catch {eco_route} message]} {
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
   utl::warn FLW 964 "detailed routing of the patch stopped: $message"
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr {1 * $dbu}]

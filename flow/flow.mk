@@ -105,12 +105,22 @@ $(FLOW_OUT)/route.odb: $(FLOW_OUT)/route.stamp
 # The ECO stage repairs on extracted parasitics of both corners and both modes, reroutes what
 # it changed, and hands its database to the final stage in place of the route's.
 $(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/route.odb $(FLOW_ECO_SCRIPTS) flow-force
-	@$(call flow_stamp,$(FLOW_OUT)/route.odb $(FLOW_ECO_SCRIPTS) $(FLOW_SDC) $(FLOW_SETTINGS))
+	@echo "FLOW_ECO=$(FLOW_ECO)" > $(FLOW_OUT)/eco.setting
+	@$(call flow_stamp,$(FLOW_OUT)/route.odb $(FLOW_ECO_SCRIPTS) $(FLOW_SDC) $(FLOW_SETTINGS) $(FLOW_OUT)/eco.setting)
+
+# FLOW_ECO=0 hands the routed database to the final stage unchanged (run r19, whose ECO routing
+# did not converge).
+FLOW_ECO ?= 1
 
 $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.stamp
 	cp $(FLOW_OUT)/route.odb $(FLOW_RESULTS)/5_route.odb
 	rm -f $(FLOW_RESULTS)/5_4_eco.odb
+ifeq ($(FLOW_ECO),1)
 	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+else
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_eco.odb
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_4_eco.sdc
+endif
 	cp $(FLOW_RESULTS)/5_4_eco.odb $@
 
 $(FLOW_OUT)/final.stamp: $(FLOW_OUT)/eco.odb $(FLOW_FINAL_SCRIPTS) flow-force
