@@ -1,0 +1,29 @@
+# extracted parasitics, read for each corner on its own
+define_process_corner -ext_model_index 0 X
+proc extract_corners {name} {
+  set spef $::env(RESULTS_DIR)/$name.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc report_mode {mode sdc} {
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  foreach corner {slow fast} {
+    utl::info FLW 960 "$mode $corner setup [format %.1f [sta::worst_slack -max -corner $corner]] ps,\
+      hold [format %.1f [sta::worst_slack -min -corner $corner]] ps"
+  }
+  report_tns -digits 1
+}
+
+proc report_figures {stage} {
+  utl::info FLW 961 "figures $stage"
+  report_mode func $::env(FUNC_SDC_FILE)
+  report_mode shift $::env(SHIFT_SDC_FILE)
+  read_sdc $::env(FUNC_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
