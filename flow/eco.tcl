@@ -16,6 +16,37 @@ foreach inst [$block getInsts] {
   dict set standing [$inst getName] [[$inst getMaster] getName]
 }
 
+# Run r17b's clock stage left the first buffer of two far branches (rqb and enc, second group)
+# with no input, once the tree builder had split the gate's net into its macro and register
+# trees, and 148 registers had no clock (constrained check of run r19). Such a head joins the net
+# of its region's first far head, which is the gate's output, and is rerouted with the patch.
+set rejoined 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^clk_branch_far_([a-z]+)_([0-9]+)_0$} $name -> region group]} {
+    continue
+  }
+  set input [$inst findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    continue
+  }
+  set first [$block findInst clk_branch_far_${region}_0_0]
+  if {$first eq "NULL" || [[$first findITerm A] getNet] eq "NULL"} {
+    utl::error FLW 975 "$name has no input, and no far head of $region has one"
+  }
+  set net [[$first findITerm A] getNet]
+  $input connect $net
+  dict unset standing $name
+  utl::info FLW 976 "$name joins [$net getName]"
+  incr rejoined
+}
+foreach inst [$block getInsts] {
+  set input [$inst findITerm A]
+  if {[string match clk* [$inst getName]] && $input ne "NULL" && [$input getNet] eq "NULL"} {
+    utl::error FLW 977 "clock buffer [$inst getName] has no input"
+  }
+}
+
 remove_fillers
 global_route -start_incremental
 
@@ -94,11 +125,49 @@ proc mend_hold {mode} {
     incr index
   }
 }
+# The scan stitch hangs the chains' first flops straight on their scan_in ports, which the
+# electrical check of run r19 took as ports without a buffer (22 ports), so every signal port
+# that meets anything but a buffer gets one beside its pin.
+proc buffer_bare_ports {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set name [$bterm getName]
+    if {[$bterm getIoType] eq "INPUT"} {
+      insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -location $location \
+        -buffer_name port_buffer_$count -net_name port_buffer_$count
+    } else {
+      insert_buffer -load_pins [get_ports $name] -buffer_cell BUFx4_ASAP7_75t_R -location $location \
+        -buffer_name port_buffer_$count -net_name port_buffer_$count
+    }
+    utl::info FLW 973 "port $name buffered"
+    incr count
+  }
+  utl::info FLW 974 "$count ports buffered"
+}
+
 bounded_hold_repair 0.3
 
 # insert_buffer places its buffer with the detailed placer, which stops on a database it has not
 # legalised yet (SIGFPE in pointOffMacro)
 legalize_changed
+buffer_bare_ports
 mend_hold func
 read_sdc $::env(SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
