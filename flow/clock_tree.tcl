@@ -319,6 +319,27 @@ clock_tree_synthesis -clk_nets $tree_names -buf_list $trunk_cell -root_buf $trun
   -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
   -repair_clock_nets -apply_ndr none {*}$::env(FLOW_CTS_ARGS)
 
+# Where the tree builder splits a gate's net into its macro and register trees, it keeps only the
+# first far branch on the gate's output and leaves the next branch's head with no input (run r17b:
+# 125 CU buffer and 23 token FIFO registers without a clock). Such a head joins its region's first.
+foreach inst [$block getInsts] {
+  if {![regexp {^clk_branch_far_([a-z]+)_([0-9]+)_0$} [$inst getName] -> region group]} {
+    continue
+  }
+  set input [$inst findITerm A]
+  if {[$input getNet] eq "NULL"} {
+    set net [[[$block findInst clk_branch_far_${region}_0_0] findITerm A] getNet]
+    $input connect $net
+    utl::info FLW 976 "[$inst getName] joins [$net getName]"
+  }
+}
+foreach inst [$block getInsts] {
+  set input [$inst findITerm A]
+  if {[string match clk* [$inst getName]] && $input ne "NULL" && [$input getNet] eq "NULL"} {
+    utl::error FLW 977 "clock buffer [$inst getName] has no input"
+  }
+}
+
 # compact leaves
 # The tree builder clusters without regard to macros. In run r15 one leaf net joined seven sinks
 # with six across a CU macro 45 um away, and on the global routes those arrived 57 ps after the
