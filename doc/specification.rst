@@ -581,6 +581,11 @@ placed the read side in the encoder region, which left the encoder with no
 far sinks, but its global routing did not converge (530 gcells over
 capacity after 15 iterations, in the CU buffer beside the encoder region),
 so the read side is placed freely again and keeps its far branches.
+The tree builder takes the first far branch of a region whose gate drives a
+macro for a sink of its leaf tree, and in run r17b it left the second
+branch's head with no input, so 148 registers had no clock in run r19.
+Such a head now joins the net of its region's first head, and a clock
+buffer left without an input stops the clock stage.
 
 Once the trees are built, a net that drives only sinks is split where its
 sinks part by more than 15 um or span more than 40 um. Sinks within one

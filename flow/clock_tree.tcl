@@ -319,9 +319,9 @@ clock_tree_synthesis -clk_nets $tree_names -buf_list $trunk_cell -root_buf $trun
   -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
   -repair_clock_nets -apply_ndr none {*}$::env(FLOW_CTS_ARGS)
 
-# Where the tree builder splits a gate's net into its macro and register trees, it keeps only the
-# first far branch on the gate's output and leaves the next branch's head with no input (run r17b:
-# 125 CU buffer and 23 token FIFO registers without a clock). Such a head joins its region's first.
+# Where the tree builder splits a gate's net into its macro and register trees, it takes the first
+# far branch's head for a sink of a leaf and leaves the next head with no input (run r17b: 125 CU
+# buffer and 23 token FIFO registers without a clock). Such a head joins its region's first.
 foreach inst [$block getInsts] {
   if {![regexp {^clk_branch_far_([a-z]+)_([0-9]+)_0$} [$inst getName] -> region group]} {
     continue

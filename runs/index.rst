@@ -22,7 +22,8 @@ r15        99b74b7 [12]_   global route [12]_    -453    n/a     -55.7    0     
 r15-rtl    2fd5c3f         synthesis, rtl check  n/a     n/a     n/a      n/a       n/a     33,673 (191,820 cells)
 r16        b9ea422 [13]_   detailed placement    +4.0    0       n/a      n/a       n/a     as r15-rtl
 r17        f3f91fa [14]_   global route [14]_    +0.1    0       -18.6    0         n/a     as r15-rtl
-r18        b3c3c71 [15]_   clock tree            +6.3    0       -10.9    n/a       n/a     as r15-rtl
+r18        b3c3c71 [15]_   global route [15]_    +6.3    0       -10.9    530       n/a     as r15-rtl
+r19        0276a84 [16]_   GDS, sign-off [16]_   -88.9   -3.602  -22.8    0         pass    as r15-rtl
 =========  ==============  ====================  ======  ======  =======  ========  ======  ========================
 
 Timing is at SS in func mode with 5% derates and the clock uncertainty,
@@ -41,7 +42,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r11_outline_stream_regions.rst``, ``r12_rtl_changes_placement.rst``,
 ``r13_clock_global_route.rst``, ``r14_requantizer_region.rst``,
 ``r15_grid_clock_branches.rst``, ``r17_leaf_split_sram_hookup.rst``,
-``r18_token_fifo_region.rst``.
+``r18_token_fifo_region.rst``, ``r19_route_eco.rst``.
 Records that are not layout runs: ``coder_rate.rst`` (the workload's cycles
 by cause), ``rtl_check.rst`` (the sign-off rtl check on synthesized
 netlists) and ``clock_stage.rst`` (clock stage trials on the r10
@@ -110,4 +111,12 @@ in the whole sign-off run of r08 (commit fa03df8).
 
 .. [15] Floorplan of b3c3c71 (token FIFO read side in the encoder region),
    eight threads on cores 8 to 14; placed WNS -16.4 ps on one endpoint.
-   Timing is the clock stage's (placement estimate).
+   Timing is the clock stage's (placement estimate). Global routing was
+   stopped at its 18th congestion iteration, with 530 gcells over capacity
+   at the 15th.
+
+.. [16] r17b's global routes (flow of aec547c, equal to that of 91f1a25
+   up to the global route) detail-routed with twelve threads on cores 3 to
+   14, final stage without the ECO stage (``FLOW_ECO=0``). Timing is
+   sign-off's, extracted (setup at SS, hold at FF), and DRC is sign-off's
+   drc check on its GDS.

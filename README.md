@@ -9,12 +9,25 @@ All other syntax passes through bit for bit. The block is one flat level on
 ASAP7 with core_clk at 800 MHz and eight SRAM macros (six fakeram_256x128
 for the two CU buffers, two fakeram7_64x256 for the context sets).
 
-![routed layout of run r15, detailed routing with no violation](runs/r15_routing.png)
+![routed layout of run r19, detailed routing with no violation](runs/r19_routing.png)
 
-The block is **not signed off**, and no layout of the current RTL has been
-routed. The picture is the last routed layout, run r15 on the RTL of
-d6ace0a, whose detailed route converged with no violation but carries none
-of the timing repairs after the clock stage. The RTL was changed after its first freeze (633c64a) for the
+The block is **not signed off**. The picture is run r19, the first routed
+layout of the current RTL (2fd5c3f): r16's floorplan and placement, r17b's
+clock stage and repaired global routes, a detailed route that converged
+with no violation in 17 iterations, and the final stage, without the ECO
+stage (runs/r19_route_eco.rst). Sign-off's checks by class on its GDS:
+placement, macros, grid, routing, lvs, drc, corners, parasitics, sdc and
+exceptions pass (drc on the 139 windows it draws, with no marker in a
+judged rule), and slack, clocks, electrical and constrained fail. Setup
+misses by 88.9 ps at SS on 183 endpoints and hold by 22.8 ps at FF on 212,
+390 pins exceed the slew limit at SS, the STC clock's two leaves have 97.1
+ps of clock slew at TT, and 148 registers have no clock, because the clock
+stage left the heads of two far branches without an input. The ECO stage,
+which repairs these on the routed database, had not run before; its patch
+route is now separated from its repairs and clears the guides of routed
+nets. Its first complete run, on r19 (r19c), is not yet recorded.
+
+The RTL was changed after its first freeze (633c64a) for the
 reasons listed in the specification (Timing budget) and frozen again at
 commit d6ace0a: a faster decoder parser (coder rate 0.571 to 0.658), the
 rtl check's constant and copied registers, the encoder paths of run r10,
@@ -24,36 +37,20 @@ eight unread reserved bits, and the RTL is frozen at 2fd5c3f, the commit
 that lands that change. The outline is the die at aspect 1.6, 323.1 um by
 201.9 um, from run r11.
 
-Run r15 (RTL of d6ace0a) moved the M5 straps so that every via stack to
-the M2 rails is centred on an M3 track and sized the requantizer region at
-55%. A diagnostic detailed route of its unrepaired global routes converged
-with no violation after nine iterations and 59 minutes, and sign-off's
-routing and lvs checks pass on its GDS, while drc fails only two width
-rules (26 markers) on double-width clock branch wires. The clock rule now
-keeps the minimum width (runs/r15_grid_clock_branches.rst).
-
 Run r17 (RTL 2fd5c3f on r16's placement, +4.0 ps placed WNS) took the
 clock stage's defects off the global routes (runs/r17_leaf_split_sram_hookup.rst).
 Far sinks on both sides of a region get a branch each, every leaf net is
 split where its sinks part by more than 15 um, and each SRAM clock buffer
-hangs on a net whose driver stands within 30 um. No leaf net but the two
-of the STC clock then has more than 55 ps of slew on the global routes
-(r15: 244 ps), and before repair hold reads -36.7 ps with TNS -1,821 ps
-(r17a: -43.6 ps and -7,374 ps). Global routing converges with no overflow
-once the chained pad stubs of the trunk lose the double-spacing rule.
-Hold repair stalls after taking TNS to -114 ps, on the dec gate's enable
-register, and is now bounded by the buffers it may add. After its repairs
-the global-route stage reads +0.1 ps setup and -18.6 ps hold, the first
-repaired global-route database of the current RTL. It was not
-detail-routed.
+hangs on a net whose driver stands within 30 um. Global routing converges
+with no overflow once the chained pad stubs of the trunk lose the
+double-spacing rule, and hold repair on the global routes is bounded by the
+buffers it may add. After its repairs the global-route stage of r17b reads
++0.1 ps setup and -18.6 ps hold.
 
-Run r18 places the token FIFO's read side, clocked by the encoder's gate,
-in the encoder region instead of by the decoder
-(runs/r18_token_fifo_region.rst). It places at -16.4 ps WNS on one
-encoder endpoint, and after its clock stage the gated sinks arrive at
-376.8 to 418.4 ps (r17b: 401.1 to 474.4 ps) with the gate outputs at
-152.1 to 182.5 ps, on the placement estimate. Its global route is the next
-step.
+Run r18 placed the token FIFO's read side in the encoder region. Its
+global routing did not converge (530 gcells over capacity after 15
+iterations, in the CU buffer beside the encoder region) and was stopped,
+and the read side is placed freely again (runs/r18_token_fifo_region.rst).
 
 The whole `signoff run` of r08, in both modes at every corner, gave
 SIGNOFF FAIL: 19 checks pass, and rtl, routing, drc, lvs, clocks and
@@ -63,7 +60,7 @@ electrical fail, with size, slack and goals open.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 19 passed; failed rtl, routing, drc, lvs, clocks, electrical; open size, slack, goals (3 h 28 min) | r08 GDS, fa03df8 |
+| whole sign-off run | SIGNOFF PASS | not run on the current RTL; by class on r19: placement, macros, grid, routing, lvs, drc, corners, parasitics, sdc, exceptions pass, slack, clocks, electrical open, constrained fails. r08 (older RTL): SIGNOFF FAIL, 19 passed; failed rtl, routing, drc, lvs, clocks, electrical; open size, slack, goals (3 h 28 min) | r19 (`--only` layout and timing groups), 0276a84; r08 GDS, fa03df8 |
 | bench, all runs on RTL | pass | 17 of 17 items pass (12 runs, the findings run now with every reserved input bit set) | `signoff run --only bench,mutants,coverage` on 3bf9056 (RTL of 2fd5c3f), and on 2fd5c3f and d6ace0a |
 | mutants | 26 of 30 and 14 of 20 | pass with margin: 29 of 30 and 20 of 20 (seed 0); the survivor is the register port's reset_seen_q, which acts only below the minimum core reset; the bench holds each gap-free case to its recorded cycle count (doc/verification.rst) | `signoff run --only mutants` on 2fd5c3f, and on 2c8df41 (RTL of d6ace0a) |
 | coverage | 90% of lines and branches | 96.2% lines, 95.4% branches | `signoff run --only coverage` on 2fd5c3f and d6ace0a |
@@ -73,12 +70,14 @@ electrical fail, with size, slack and goals open.
 | macro area | at least 11,539 um2 | 11,539 um2 (LEF outlines) | r05 |
 | outline | 54% at synthesis, die aspect 1.597 to 1.603, die area 65,000 to 65,250 um2 | die 323.1 x 201.9 um (65,233.9 um2, aspect 1.600), core 318.978 x 197.640 um; r10 had 1.588 | r11, r12 (floorplan check) |
 | placed WNS, SS, func, 5% derates | -62 ps or better (RTL freeze gate) | -16.4 ps (one failing endpoint) on 2fd5c3f with the token FIFO's read side in the encoder region; +4.0 ps (no failing endpoint) without it; +6.1 ps on d6ace0a with the requantizer region at 55%, +32.0 ps at 62%; -282.3 ps (TNS -20.5 ns) without it | r18 (b3c3c71), r16 (b9ea422), r15, r14, r12 |
-| setup, extracted, SS / TT / FF | 0 | -3.105 / -2.374 / -1.970 ns (func); shift meets setup. r15b (not routed): +8.7 ps after the clock stage, -453.1 ps on the global routes before their repair and +0.3 ps after setup repair; r17b (not routed): +6.9 ps after the clock stage, -460.7 ps on the global routes before repair, +0.1 ps after the stage's repairs | r08 sign-off run; r15; r17 |
-| hold, extracted, SS / TT / FF | 0 | -0.265 / -0.271 / -0.281 ns in both modes. r15b (not routed): -6.5 ps after the clock stage, -55.7 ps on the global routes before their repair; hold repair stalled at -39.7 ps; r17b (not routed): -2.6 ps after the clock stage, -36.7 ps (TNS -1,821 ps) on the global routes before repair, bounded repair leaves -18.6 ps | r08 sign-off run; r15; r17 |
-| slew and capacitance | Liberty limits | 18,401 pins over the slew limit at SS, 130 over the capacitance limit | r08 sign-off run |
-| routing, DRC, LVS | clean | r08: 81,204 router markers, 5,028 DRC markers in 17 of 20 rules, 2,094 shorts; r10: 9,307 router violations after iteration 2, stopped; r15: detailed route of the unrepaired global routes with no violation after 9 iterations (85,256 and 15,046 after iterations 0 and 1); sign-off's routing and lvs pass on its GDS (5 of 6 and 7 of 8 items, the last asking for the stale pending rows' removal), drc fails 2 rules (M6.W.3 and M7.W.3, 26 markers; those traced lie on double-width clock branch wires) | r08 sign-off run; r10; r15 (`signoff run --only drc,lvs,antenna,routing`) |
+| setup, extracted, SS / TT / FF | 0 | r19: -88.9 ps at SS in func (183 endpoints, TNS -3.6 ns), met at TT and FF, and in shift. r08: -3.105 / -2.374 / -1.970 ns | r19 sign-off `slack`; r08 sign-off run |
+| hold, extracted, SS / TT / FF | 0 | r19: -2.1 / -9.5 / -22.8 ps in both modes (2, 17 and 212 endpoints, token FIFO scan inputs). r08: -0.265 / -0.271 / -0.281 ns | r19 sign-off `slack`; r08 sign-off run |
+| slew, capacitance, port buffers | Liberty limits, a buffer at every port | r19: 390 pins over the slew limit at SS (worst 425.1 ps against 320), no capacitance miss, 22 ports with no buffer. r08: 18,401 pins over the slew limit, 130 over the capacitance limit | r19 sign-off `electrical`; r08 sign-off run |
+| routing, DRC, LVS | clean | r19: detailed route with no violation after 17 iterations (1 h 40 min), and sign-off's routing (5 of 5), lvs (7 of 7) and drc pass on its GDS (drc on 139 of 693 windows, no marker in a judged rule; 3 of 4 items, the fourth asking for the stale drc pending row's removal). r15 (older RTL): drc failed 2 width rules on double-width clock wires. r08: 81,204 router markers, 5,028 DRC markers | r19 (`signoff run --only placement,macros,grid,routing,antenna,drc,lvs`), 0276a84; r15; r08 |
 | insertion delay, skew (SS, extracted) | 350 ps, 80 ps | 633.9 ps, 381.4 ps extracted in r08; rebuilt clock stage on r10's placement, placement estimate: 385.5 ps, 56.7 ps; r17b after the clock stage, placement estimate: gated sinks at 401.1 to 474.4 ps (the token FIFO's read side last); r18: 376.8 to 418.4 ps | r08 trunk report; runs/clock_stage.rst; r17, r18 (stage logs) |
 | trunk arrival at the gate outputs (SS) | 130 to 180 ps | 98.3 to 157.1 ps extracted in r08; 123.3 to 172.5 ps with the rebuilt stage (estimate); 161.9 to 206.3 ps in r17b (estimate, enc over); 152.1 to 182.5 ps in r18 (estimate, enc over) | r08; runs/clock_stage.rst; r17; r18 |
+| clock slew at TT | 60 ps | r19: 97.1 ps on 18 of 22,170 clock pins (the STC clock's two leaf nets); r08: 102.4 ps on 5 sink pins | r19 sign-off `clocks`; r08 |
+| every register clocked (`constrained`) | pass | r19: 148 registers without a clock (two far branch heads left without an input by the clock stage) | r19 sign-off `constrained` |
 | gate enable slack | positive at SS and FF | setup 532.8 to 695.8 ps (SS), 795.0 to 911.8 ps (FF), hold at least 229.0 ps | r08 trunk report |
 | gated core_clk flops | at least 80% | 98.2% (21,412 of 21,815) | r08 share script |
 | SLVT share | at most 32% | 18.2% by count, 16.1% by area | r08 share script |
