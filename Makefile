@@ -238,6 +238,7 @@ clock-report-cases: $(MEASURE_TOY)/gated_tree_cts.odb $(MEASURE_TOY)/gated_tree.
 cell-shares-cases: $(MEASURE_TOY)/gated_tree_cts.odb
 	$(call expect_pass,$(CELL_SHARES) --odb $(MEASURE_TOY)/gated_tree_cts.odb --synth-odb $(TOY_SYNTH),shares)
 	$(call expect_miss,$(CELL_SHARES) --odb $(MEASURE_TOY)/gated_tree_ungated.odb --synth-odb $(TOY_SYNTH),ungated,gated flops)
+	$(call expect_miss,$(CELL_SHARES) --odb $(MEASURE_TOY)/gated_tree_unclocked.odb --synth-odb $(TOY_SYNTH),unclocked,flops on no clock port)
 	$(call expect_miss,$(CELL_SHARES) --odb $(MEASURE_TOY)/gated_tree_slvt.odb --synth-odb $(TOY_SYNTH),slvt,SLVT cells)
 	$(call expect_miss,$(CELL_SHARES) --odb $(MEASURE_TOY)/gated_tree_tight.odb --synth-odb $(TOY_SYNTH),tight,utilization at synthesis)
 	$(call expect_stop,$(CELL_SHARES) --odb $(MEASURE_TOY)/gated_tree_cts.odb --synth-odb $(MEASURE_TOY)/missing.odb,no_synth)

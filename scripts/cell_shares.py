@@ -96,6 +96,7 @@ def measure_gated(report, block):
     unclocked = len(flops) - len(registers) - sum(others.values())
     report.note("flops on other ports: " + "".join(f"{name} {count}, " for name, count in sorted(others.items()))
                 + f"on no port {unclocked}")
+    report.check(unclocked == 0, f"flops on no clock port: {unclocked}")
     total = len(registers)
     if total == 0:
         report.check(False, f"no flops on {CLOCK_PORT}")

@@ -107,6 +107,13 @@ foreach inst $swapped {
   $inst swapMaster [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R]
 }
 
+# one flop without a clock
+set clock_pin [[$block findInst u_io/u_reg0] findITerm CLK]
+set clock_net [$clock_pin getNet]
+$clock_pin disconnect
+write_db $out/gated_tree_unclocked.odb
+$clock_pin connect $clock_net
+
 # rqb and enc flops moved onto the free branch
 set free_leaf [net_below [$block findNet u_clk/free_clk]]
 set moved {}
