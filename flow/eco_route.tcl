@@ -12,17 +12,20 @@ foreach name [split [string trim [read $names]] "\n"] {
 }
 close $names
 
-# The router routes every net that has guides, over its standing wires: with the global route's
-# guides left on all nets, the patch of run r19 went to 9.0 million violations. Only the nets
-# without wires keep theirs.
+# The router routes every net that has guides, over any standing wires. With the global route's
+# guides left on all nets, run r19's patch went to 9.0 million violations in the first iteration.
+# With the guides cleared on every routed net (r19c), the first iteration stood at 5.7 million
+# violations at 60%, probably because the 1,834 rerouted nets could not move neighbours that had no
+# guides. So every signal wire is taken up and the design is routed again on its guides, as in
+# the route stage.
 set cleared 0
 foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL" && [llength [$net getGuides]] > 0} {
-    $net clearGuides
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
     incr cleared
   }
 }
-utl::info FLW 969 "guides cleared on $cleared routed nets"
+utl::info FLW 969 "wires taken up on $cleared nets"
 
 # the routing layers come with the database, as in the route stage
 proc eco_route {} {
