@@ -145,3 +145,65 @@ flops. On this database the ECO stage's port step finds 30 ports whose net
 meets anything but a buffer (scan inputs and outputs and eight out_side
 bits) and buffers all of them. The clock slew lies on the STC clock's two leaf nets, which hang
 about 97 um from their driver.
+
+Project measurements
+--------------------
+
+The trunk report (``make clock-report`` on sign-off's parasitics of this
+run, ``MEASURE_PARASITICS=build/so-timing/parasitics``) at SS in func:
+
+======  =====  =========  ======  ===========================
+region  sinks  insertion  skew    gate output (early to late)
+======  =====  =========  ======  ===========================
+io      3846   402.0 ps   26.9    137.9 to 162.8 ps
+dec     6827   449.8 ps   75.4    137.1 to 161.9 ps
+rqb     7991   450.6 ps   49.2    125.5 to 148.5 ps
+enc     3010   459.8 ps   59.5    167.5 to 196.5 ps
+ungated 405    469.9 ps   56.8
+all     22079  469.9 ps   95.6
+======  =====  =========  ======  ===========================
+
+Insertion misses 350 ps in every region and overall skew misses 80 ps,
+the rqb gate's early output arrives before 130 ps and the enc gate's late
+output after 180 ps, and enable slack is positive at every gate (at least
+224.4 ps for setup at SS). At TT the core_clk clock path slew reaches
+147.2 ps against 60 (207 pins, most of them leaf pads and the free
+branches' wires) and stc_clk 98.6 ps. The report also names six clock nets
+that it finds no parasitics for in the sign-off SPEF (``max_length31874``,
+``wire31873``, ``wire31872``, ``clkbuf_1_0__f_rqb_clk`` and
+``clkbuf_1_0__f_enc_clk`` among them); sign-off's parasitics check passes,
+and the cause was not looked into. The report counts only sinks that its
+tree walk reaches, so it did not see the 148 unclocked registers.
+
+The share script passes on this database: 98.2% of 22,071 core_clk flops
+behind a regional gate, SLVT 16.6% by count and 14.4% by area, utilization
+at synthesis 53.81% of the core. It had noted "on no port 148" without
+failing. It now fails on flops that no clock port reaches, and does so on
+this database (``FAIL  flops on no clock port: 148``) and on a toy tree
+with one flop's clock pin cut.
+
+ECO stage on r19 (r19c)
+-----------------------
+
+With the far heads rejoined and the ports buffered, the ECO stage's repairs
+on this database (commit 148da11) gave, by its own figures: repair_design
+114 buffers on 208 nets; setup +0.1 ps at SS with 144 resized cells (115 of
+them a threshold change) and 2 buffers; 1,041 hold endpoints, of which the
+bounded repair left 41 to the mending step, the worst of them the token
+FIFO's read registers (``u_tok/rd_data``, now clocked, -45.5 ps), and it
+took all but two to positive slack with one to four buffers each (``rd_data[2]`` and
+``[23]`` stayed at -0.8 ps after four); 23 ports buffered; 965 new or
+resized cells and 1,834 nets to reroute. With the guides cleared on the
+192,826 nets that kept their wires, the patch route's first iteration
+stood at 3.5 million violations at 30% and 5.7 million at 60%, at 30 GB,
+and it was stopped. The trial of three buffers had stood at one violation
+at the same point. The likely cause is that the rerouted nets could not
+move neighbours that had no guides. The patch route now takes up every
+signal wire and routes the design again on its guides (commit 0b9e2e4),
+which is the route stage's work again (about 1 h 40 min at twelve threads);
+it has not been run.
+
+Not run on this database: the logic and function groups of sign-off
+(size, equiv, rtl, structure, crossings, frozen, gatesim), power, ir,
+goals, the four-state reset and the scan shift; a run of the first groups
+and the scan shift was started at the end of the session.

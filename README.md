@@ -25,7 +25,11 @@ ps of clock slew at TT, and 148 registers have no clock, because the clock
 stage left the heads of two far branches without an input. The ECO stage,
 which repairs these on the routed database, had not run before; its patch
 route is now separated from its repairs and clears the guides of routed
-nets. Its first complete run, on r19 (r19c), is not yet recorded.
+nets. Its run on r19 (r19c) repaired setup to +0.1 ps and all but two
+hold endpoints on its own figures, but the patch route stood at 5.7
+million violations partway through its first iteration and was stopped.
+The patch route now takes up every signal wire and routes again on the
+guides, which has not been run yet.
 
 The RTL was changed after its first freeze (633c64a) for the
 reasons listed in the specification (Timing budget) and frozen again at
