@@ -203,7 +203,6 @@ signal wire and routes the design again on its guides (commit 0b9e2e4),
 which is the route stage's work again (about 1 h 40 min at twelve threads);
 it has not been run.
 
-Not run on this database: the logic and function groups of sign-off
-(size, equiv, rtl, structure, crossings, frozen, gatesim), power, ir,
-goals, the four-state reset and the scan shift; a run of the first groups
-and the scan shift was started at the end of the session.
+Not yet judged on this database: the logic and function groups of
+sign-off (size, equiv, rtl, structure, crossings, frozen, gatesim), power,
+ir, goals, the four-state reset and the scan shift.
