@@ -203,6 +203,11 @@ signal wire and routes the design again on its guides (commit 0b9e2e4),
 which is the route stage's work again (about 1 h 40 min at twelve threads);
 it has not been run.
 
-Not yet judged on this database: the logic and function groups of
-sign-off (size, equiv, rtl, structure, crossings, frozen, gatesim), power,
-ir, goals, the four-state reset and the scan shift.
+A third group (``--only size,equiv,rtl,structure,crossings,frozen,gatesim,power,ir,goals
+-j 6 --out build/so-logic``) gave: size passes (172,583 cells against the
+limit of 350,000; its only failing item asks for the stale size pending row
+to be removed, now removed), frozen is not applicable, structure fails on
+two undriven pins (``clk_branch_far_enc_1_0.A`` and
+``clk_branch_far_rqb_1_0.A``) and crossings on the same 148 registers
+without a clock. Not yet judged on this database: equiv, rtl, gatesim,
+power, ir, goals, the four-state reset and the scan shift.
