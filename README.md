@@ -16,9 +16,10 @@ layout of the current RTL (2fd5c3f): r16's floorplan and placement, r17b's
 clock stage and repaired global routes, a detailed route that converged
 with no violation in 17 iterations, and the final stage, without the ECO
 stage (runs/r19_route_eco.rst). Sign-off's checks by class on its GDS:
-placement, macros, grid, routing, lvs, drc, corners, parasitics, sdc and
-exceptions pass (drc on the 139 windows it draws, with no marker in a
-judged rule), and slack, clocks, electrical and constrained fail. Setup
+placement, macros, grid, routing, lvs, drc, corners, parasitics, sdc,
+exceptions and size pass (drc on the 139 windows it draws, with no marker
+in a judged rule), and slack, clocks, electrical, constrained, structure
+and crossings fail. Setup
 misses by 88.9 ps at SS on 183 endpoints and hold by 22.8 ps at FF on 212,
 390 pins exceed the slew limit at SS, the STC clock's two leaves have 97.1
 ps of clock slew at TT, and 148 registers have no clock, because the clock
@@ -64,7 +65,7 @@ electrical fail, with size, slack and goals open.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| whole sign-off run | SIGNOFF PASS | not run on the current RTL; by class on r19: placement, macros, grid, routing, lvs, drc, corners, parasitics, sdc, exceptions pass, slack, clocks, electrical open, constrained fails. r08 (older RTL): SIGNOFF FAIL, 19 passed; failed rtl, routing, drc, lvs, clocks, electrical; open size, slack, goals (3 h 28 min) | r19 (`--only` layout and timing groups), 0276a84; r08 GDS, fa03df8 |
+| whole sign-off run | SIGNOFF PASS | not run on the current RTL; by class on r19: placement, macros, grid, routing, lvs, drc, corners, parasitics, sdc, exceptions and size pass, slack, clocks and electrical fail, constrained, structure and crossings fail on two far clock branch heads without an input. r08 (older RTL): SIGNOFF FAIL, 19 passed; failed rtl, routing, drc, lvs, clocks, electrical; open size, slack, goals (3 h 28 min) | r19 (`--only` layout and timing groups), 0276a84; r08 GDS, fa03df8 |
 | bench, all runs on RTL | pass | 17 of 17 items pass (12 runs, the findings run now with every reserved input bit set) | `signoff run --only bench,mutants,coverage` on 3bf9056 (RTL of 2fd5c3f), and on 2fd5c3f and d6ace0a |
 | mutants | 26 of 30 and 14 of 20 | pass with margin: 29 of 30 and 20 of 20 (seed 0); the survivor is the register port's reset_seen_q, which acts only below the minimum core reset; the bench holds each gap-free case to its recorded cycle count (doc/verification.rst) | `signoff run --only mutants` on 2fd5c3f, and on 2c8df41 (RTL of d6ace0a) |
 | coverage | 90% of lines and branches | 96.2% lines, 95.4% branches | `signoff run --only coverage` on 2fd5c3f and d6ace0a |
