@@ -209,5 +209,18 @@ limit of 350,000; its only failing item asks for the stale size pending row
 to be removed, now removed), frozen is not applicable, structure fails on
 two undriven pins (``clk_branch_far_enc_1_0.A`` and
 ``clk_branch_far_rqb_1_0.A``) and crossings on the same 148 registers
-without a clock. Not yet judged on this database: equiv, rtl, gatesim,
-power, ir, goals, the four-state reset and the scan shift.
+without a clock. The same defect fails equiv (148 of 22,321 registers'
+next states and clocks differ from the synthesized netlist) and gatesim on
+the final netlist (every run stops after 5 output beats, from every
+start), and power and ir cannot run, since their workload fails on the
+final netlist. The scan shift through the 16 chains (``make scan-shift``)
+fails as well (``SCAN FAIL``, first mismatches at u_cub/side_scan_luma
+registers in chains 0 and 6). The rtl check finds the same 148 registers'
+next states and clocks differing from the RTL, and leaves 5 inputs of the
+decoder's context macro (``addr_in[2:5]``, ``ce_in``) undecided, with
+differences elsewhere; 4 RTL registers have no partner
+(``u_dec.cur[1846]``, ``u_dec.cur[1786]``, ``desc_data[117]``,
+``desc_data[57]``). Whether the undecided macro inputs follow from the 148
+registers was not examined. Goals could not judge, because its figures
+come from checks outside this group. The four-state reset was not rerun
+(the RTL and synthesized netlist are unchanged since it last passed).
