@@ -65,7 +65,7 @@ electrical fail, with size, slack and goals open.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| whole sign-off run | SIGNOFF PASS | not run on the current RTL; by class on r19: placement, macros, grid, routing, lvs, drc, corners, parasitics, sdc, exceptions and size pass, slack, clocks and electrical fail, constrained, structure and crossings fail on two far clock branch heads without an input. r08 (older RTL): SIGNOFF FAIL, 19 passed; failed rtl, routing, drc, lvs, clocks, electrical; open size, slack, goals (3 h 28 min) | r19 (`--only` layout and timing groups), 0276a84; r08 GDS, fa03df8 |
+| whole sign-off run | SIGNOFF PASS | not run on the current RTL; by class on r19: placement, macros, grid, routing, lvs, drc, corners, parasitics, sdc, exceptions and size pass, slack, clocks and electrical fail, constrained, structure, crossings, equiv, rtl and gatesim fail on two far clock branch heads without an input, and power and ir cannot run their workload on the final netlist. r08 (older RTL): SIGNOFF FAIL, 19 passed; failed rtl, routing, drc, lvs, clocks, electrical; open size, slack, goals (3 h 28 min) | r19 (`--only` layout and timing groups), 0276a84; r08 GDS, fa03df8 |
 | bench, all runs on RTL | pass | 17 of 17 items pass (12 runs, the findings run now with every reserved input bit set) | `signoff run --only bench,mutants,coverage` on 3bf9056 (RTL of 2fd5c3f), and on 2fd5c3f and d6ace0a |
 | mutants | 26 of 30 and 14 of 20 | pass with margin: 29 of 30 and 20 of 20 (seed 0); the survivor is the register port's reset_seen_q, which acts only below the minimum core reset; the bench holds each gap-free case to its recorded cycle count (doc/verification.rst) | `signoff run --only mutants` on 2fd5c3f, and on 2c8df41 (RTL of d6ace0a) |
 | coverage | 90% of lines and branches | 96.2% lines, 95.4% branches | `signoff run --only coverage` on 2fd5c3f and d6ace0a |
@@ -86,7 +86,7 @@ electrical fail, with size, slack and goals open.
 | gate enable slack | positive at SS and FF | setup 532.8 to 695.8 ps (SS), 795.0 to 911.8 ps (FF), hold at least 229.0 ps | r08 trunk report |
 | gated core_clk flops | at least 80% | 98.2% (21,412 of 21,815) | r08 share script |
 | SLVT share | at most 32% | 18.2% by count, 16.1% by area | r08 share script |
-| scan shift through 16 chains, four-state reset | pass | both pass (scan shift on the final database, reset on the synthesized netlist) | r08, `scripts/scan_shift.py`, `scripts/reset_x.py` |
+| scan shift through 16 chains, four-state reset | pass | r19: scan shift fails (the 148 unclocked registers break chains 0 and 6 first); reset passes on the synthesized netlist of 2fd5c3f. r08: both pass | r19 `make scan-shift`; r08, `scripts/reset_x.py` |
 | static IR drop | at most 3% per rail | VDD 1.89%, VSS 1.43% (estimate: SRAM power from the specification) | r08 sign-off run |
 
 Each run has a record in [runs/](runs/index.rst). Open items stand in
