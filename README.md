@@ -18,8 +18,8 @@ with no violation in 17 iterations, and the final stage, without the ECO
 stage (runs/r19_route_eco.rst). Sign-off's checks by class on its GDS:
 placement, macros, grid, routing, lvs, drc, corners, parasitics, sdc,
 exceptions and size pass (drc on the 139 windows it draws, with no marker
-in a judged rule), and slack, clocks, electrical, constrained, structure
-and crossings fail. Setup
+in a judged rule), and slack, clocks, electrical, constrained, structure,
+crossings, equiv, rtl and gatesim fail, most of them on one defect. Setup
 misses by 88.9 ps at SS on 183 endpoints and hold by 22.8 ps at FF on 212,
 390 pins exceed the slew limit at SS, the STC clock's two leaves have 97.1
 ps of clock slew at TT, and 148 registers have no clock, because the clock
