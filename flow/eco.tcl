@@ -47,12 +47,65 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The stc_clk tree builder put its two leaf drivers 60 to 73 um west of their registers (the
+# Gray counter), and the leaf wires gave 97.1 ps of clock slew at TT against 60 (run r19, clocks
+# check, 18 pins). A stc_clk leaf driver more than 20 um from the centre of its sinks moves
+# there, and is legalised and rerouted with the patch.
+set dbu [$block getDbUnitsPerMicron]
+foreach net [$block getNets] {
+  if {![string match clknet_*_stc_clk [$net getName]]} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver [$pin getInst]
+    } else {
+      lappend sinks [$pin getInst]
+    }
+  }
+  if {$driver eq "" || [llength $sinks] == 0} {
+    continue
+  }
+  set leaf 1
+  set sx 0
+  set sy 0
+  foreach sink $sinks {
+    if {[string match BUF* [[$sink getMaster] getName]]} {
+      set leaf 0
+    }
+    set box [$sink getBBox]
+    set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  if {!$leaf} {
+    continue
+  }
+  set cx [expr {$sx / [llength $sinks]}]
+  set cy [expr {$sy / [llength $sinks]}]
+  set box [$driver getBBox]
+  set dx [expr {$cx - ([$box xMin] + [$box xMax]) / 2.0}]
+  set dy [expr {$cy - ([$box yMin] + [$box yMax]) / 2.0}]
+  set distance [expr {hypot($dx, $dy) / $dbu}]
+  if {$distance <= 20} {
+    continue
+  }
+  lassign [$driver getLocation] x y
+  $driver setLocation [expr {round($x + $dx)}] [expr {round($y + $dy)}]
+  dict unset standing [$driver getName]
+  utl::info FLW 978 "[$driver getName] moves [format %.1f $distance] um to the centre of its\
+    [llength $sinks] sinks on [$net getName]"
+}
+
 remove_fillers
 global_route -start_incremental
 
 # slew and capacitance, then setup, then hold in both modes
 repair_design -verbose
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 20 -verbose
+# The patch route takes up every wire and routes the design again, which moved slack by up to 7 ps
+# either way on smaller blocks, so setup is repaired to 10 ps.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 20 -verbose
 # Bounded like the global-route stage, whose hold repair stalls on a few endpoints. The bound ends
 # repair with an error (RSZ-0060), which is taken as a warning.
 proc bounded_hold_repair {percent} {
@@ -89,15 +142,16 @@ proc legalize_changed {} {
 }
 
 # Hold repair gives up on a few endpoints while it mends the rest (run r17b: u_clk/dec_clk_en at
-# -18.7 ps through 220 iterations), so each endpoint it leaves gets up to four buffers in front of
-# its pin, as long as setup keeps 40 ps.
+# -18.7 ps through 220 iterations), so each endpoint it leaves under the 5 ps hold margin gets up to
+# eight buffers in front of its pin, as long as setup keeps 40 ps (run r19c: four left the token
+# FIFO's rd_data[2] and [23] at -0.8 ps).
 proc mend_hold {mode} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set index 0
   # the path ends are freed by the first edit, so only the names are kept
   set names {}
-  foreach end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+  foreach end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 5] {
     lappend names [get_full_name [get_property $end endpoint]]
   }
   foreach name $names {
@@ -113,7 +167,7 @@ proc mend_hold {mode} {
     }
     set before [get_property $pin slack_min]
     set step 0
-    while {$step < 4 && [get_property $pin slack_min] < 0 && [get_property $pin slack_max] > 40} {
+    while {$step < 8 && [get_property $pin slack_min] < 5 && [get_property $pin slack_max] > 40} {
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $name \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name hold_mend_${mode}_${index}_$step -net_name hold_mend_${mode}_${index}_$step
