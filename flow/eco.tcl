@@ -99,6 +99,11 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
+# The edits above leave nets that the estimator holds for stale, and the resizer then refuses to
+# start (EST-0104, run r20b). So every net is estimated again and the extraction read once more;
+# the five nets of the far heads and the stc_clk leaf drivers keep the extraction of their old
+# wires until the patch route.
+read_extraction 5_4_eco_before
 global_route -start_incremental
 
 # slew and capacitance, then setup, then hold in both modes

@@ -7,12 +7,14 @@
 # net that it changes from placement.
 define_process_corner -ext_model_index 0 X
 proc extract_corners {name} {
-  set spef $::env(RESULTS_DIR)/$name.spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  read_extraction $name
+}
+proc read_extraction {name} {
   estimate_parasitics -placement
   foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
   }
 }
 
