@@ -111,6 +111,12 @@ repair_design -verbose
 # The patch route takes up every wire and routes the design again, which moved slack by up to 7 ps
 # either way on smaller blocks, so setup is repaired to 10 ps.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 20 -verbose
+# repair_design does not come back to the nets that its own buffers drive, whose estimates then
+# show the slews of the wires they were put on: in run r20a a BUFx2 wire buffer drove 68.7 fF of CU
+# buffer wire, and its load saw 1,032.6 ps of slew once routed. A second pass takes those nets, and
+# setup is repaired again.
+repair_design -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 20 -verbose
 # Bounded like the global-route stage, whose hold repair stalls on a few endpoints. The bound ends
 # repair with an error (RSZ-0060), which is taken as a warning.
 proc bounded_hold_repair {percent} {
