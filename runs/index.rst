@@ -24,6 +24,7 @@ r16        b9ea422 [13]_   detailed placement    +4.0    0       n/a      n/a   
 r17        f3f91fa [14]_   global route [14]_    +0.1    0       -18.6    0         n/a     as r15-rtl
 r18        b3c3c71 [15]_   global route [15]_    +6.3    0       -10.9    530       n/a     as r15-rtl
 r19        0276a84 [16]_   GDS, sign-off [16]_   -88.9   -3.602  -22.8    0         pass    as r15-rtl
+r21        4c36a52 [17]_   global route [17]_    +0.6    0       -1.4     0         n/a     as r15-rtl
 =========  ==============  ====================  ======  ======  =======  ========  ======  ========================
 
 Timing is at SS in func mode with 5% derates and the clock uncertainty,
@@ -42,7 +43,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r11_outline_stream_regions.rst``, ``r12_rtl_changes_placement.rst``,
 ``r13_clock_global_route.rst``, ``r14_requantizer_region.rst``,
 ``r15_grid_clock_branches.rst``, ``r17_leaf_split_sram_hookup.rst``,
-``r18_token_fifo_region.rst``, ``r19_route_eco.rst``.
+``r18_token_fifo_region.rst``, ``r19_route_eco.rst``,
+``r21_clock_global_route.rst``.
 Records that are not layout runs: ``coder_rate.rst`` (the workload's cycles
 by cause), ``rtl_check.rst`` (the sign-off rtl check on synthesized
 netlists) and ``clock_stage.rst`` (clock stage trials on the r10
@@ -120,3 +122,8 @@ in the whole sign-off run of r08 (commit fa03df8).
    14, final stage without the ECO stage (``FLOW_ECO=0``). Timing is
    sign-off's, extracted (setup at SS, hold at FF), and DRC is sign-off's
    drc check on its GDS.
+
+.. [17] RTL of 2fd5c3f on r16's placement; clock stage of 854bd2f (far
+   branch heads rejoined), global route as r17b, eight threads on cores 12
+   to 14. Timing is the global-route stage's after its repairs. Not
+   detail-routed.
