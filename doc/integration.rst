@@ -313,11 +313,22 @@ argentite_txr_FF.spef          final database with the kit's rules and via
                                resistances. The kit has one set of rules,
                                so both corners hold the same extraction.
 sdc/argentite_txr_func.sdc,    the constraints of each mode as the sign-off
-argentite_txr_shift.sdc        run reads them, copied from
-                               ``constraints/``. Both source
-                               ``/opt/signoff/sdc.tcl`` for the mean clock
-                               arrival of the port budgets.
-sdc/argentite_txr_model.sdc    the func constraints without
+argentite_txr_shift.sdc        run reads them, written by
+                               ``flow/handoff_sdc.tcl``: the port budgets
+                               in ``constraints/`` count from the register
+                               nearest the mean clock arrival, which the
+                               sign-off tool's ``sdc.tcl`` finds on the
+                               built tree; this session evaluates them on
+                               the final database with its SS extraction
+                               and writes the register's clock pin out
+                               (``-reference_pin``), so that the files
+                               read without that helper.
+                               ``scripts/handoff_sdc_check.tcl`` reads
+                               each one on the hand-off netlist in OpenSTA
+                               alone. Sign-off picks the register nearest
+                               the mean at all three corners, so the pin
+                               it uses can differ from the SS one here.
+sdc/argentite_txr_model.sdc    the func constraints above without
                                set_driving_cell, from
                                ``scripts/handoff_sdc.py``
 scan_chains.txt                the order of every scan chain, from the flow
@@ -348,8 +359,9 @@ layout timed with the same port delays. The test fails when a view cannot
 be read, when the two tools disagree, or when a port that is timed in the
 flat layout has no arc in the model. ``make handoff-cases`` feeds it a
 truncated Liberty view, one without the arcs of in_valid and an abstract
-without VDD, and ``scripts/handoff_sdc.py`` an SDC without a driving cell,
-each of which must fail.
+without VDD, ``scripts/handoff_sdc.py`` an SDC without a driving cell, and
+``scripts/handoff_sdc_check.tcl`` a func SDC whose reference register does
+not exist and one that still sources ``sdc.tcl``, each of which must fail.
 
 The models differ from the timing that sign-off checks in three ways, which
 the chip must allow for:

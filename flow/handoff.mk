@@ -56,11 +56,19 @@ $(HANDOFF_VIEWS) &: $(HANDOFF)/source.stamp flow/handoff_views.tcl
 		FLOW_HOME=$(FLOW_HOME) $(HANDOFF_OPENROAD) flow/handoff_views.tcl > $(HANDOFF)/views.log 2>&1 \
 		|| { tail -20 $(HANDOFF)/views.log; exit 1; }
 
-$(HANDOFF)/sdc/argentite_txr_%.sdc: constraints/argentite_txr_%.sdc
+# Each mode's constraints as sign-off reads them, with the port budgets' reference registers written
+# out at SS, so that they read without the sign-off tool's sdc.tcl; the written file is then read on
+# the hand-off netlist in OpenSTA alone.
+$(HANDOFF)/sdc/argentite_txr_%.sdc: constraints/argentite_txr_%.sdc $(HANDOFF)/spef/argentite_txr_SS.spef 		$(HANDOFF)/argentite_txr.v flow/handoff_sdc.tcl scripts/handoff_sdc_check.tcl
 	@mkdir -p $(@D)
-	cp $< $@
+	$(call handoff_session,SS) HANDOFF_MODE_SDC=$(abspath $<) HANDOFF_OUT_SDC=$(abspath $@).tmp \
+		$(HANDOFF_OPENROAD) flow/handoff_sdc.tcl > $(@D)/$*.log 2>&1 || { grep FAIL $(@D)/$*.log; tail -3 $(@D)/$*.log; exit 1; }
+	CHECK_LIBS="$(call handoff_libs,SS)" CHECK_NETLIST=$(HANDOFF)/argentite_txr.v CHECK_SDC=$@.tmp \
+		$(HANDOFF_STA) scripts/handoff_sdc_check.tcl > $(@D)/$*_check.log 2>&1 || { grep FAIL $(@D)/$*_check.log; exit 1; }
+	grep ^PASS $(@D)/$*_check.log
+	mv $@.tmp $@
 
-$(HANDOFF)/sdc/argentite_txr_model.sdc: constraints/argentite_txr_func.sdc scripts/handoff_sdc.py
+$(HANDOFF)/sdc/argentite_txr_model.sdc: $(HANDOFF)/sdc/argentite_txr_func.sdc scripts/handoff_sdc.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/handoff_sdc.py $< $@
 
@@ -106,11 +114,12 @@ $(HANDOFF)/load_test_%.txt: $(HANDOFF)/liberty/argentite_txr_%.lib $(HANDOFF)/li
 	mv $@.next $@
 
 # The load test must fail on a truncated Liberty view, on one that lacks a port's arcs and on an
-# abstract without its supply pins, and the model's constraints on an SDC without a driving cell.
+# abstract without its supply pins, the model's constraints on an SDC without a driving cell, and
+# the SDC check on a mode SDC whose reference register does not exist or that still sources a file.
 HANDOFF_BAD := build/handoff_cases
 
 handoff-cases: $(HANDOFF)/liberty/argentite_txr_SS.lib $(HANDOFF)/load/flat_SS.txt $(HANDOFF)/argentite_txr.lef \
-		$(HANDOFF)/sdc/argentite_txr_model.sdc
+		$(HANDOFF)/sdc/argentite_txr_model.sdc $(HANDOFF)/sdc/argentite_txr_func.sdc
 	@mkdir -p $(HANDOFF_BAD)
 	head -c 20000 $(HANDOFF)/liberty/argentite_txr_SS.lib > $(HANDOFF_BAD)/truncated.lib
 	$(call handoff_load,$(HANDOFF)/argentite_txr.lef,$(HANDOFF_BAD)/truncated.lib) LOAD_OUT=$(HANDOFF_BAD)/truncated.txt \
@@ -127,6 +136,16 @@ handoff-cases: $(HANDOFF)/liberty/argentite_txr_SS.lib $(HANDOFF)/load/flat_SS.t
 		test $$? -eq 1 && grep "^FAIL  missing arc" $(HANDOFF_BAD)/no_arc_report.txt
 	$(PYTHON) scripts/handoff_sdc.py $(HANDOFF)/sdc/argentite_txr_model.sdc $(HANDOFF_BAD)/model.sdc \
 		> $(HANDOFF_BAD)/sdc.log 2>&1; test $$? -eq 1 && grep "^FAIL" $(HANDOFF_BAD)/sdc.log
+	sed 's#-reference_pin {[^}]*}#-reference_pin {no_such_register/CLK}#' $(HANDOFF)/sdc/argentite_txr_func.sdc \
+		> $(HANDOFF_BAD)/no_reference.sdc
+	! cmp -s $(HANDOFF)/sdc/argentite_txr_func.sdc $(HANDOFF_BAD)/no_reference.sdc
+	CHECK_LIBS="$(call handoff_libs,SS)" CHECK_NETLIST=$(HANDOFF)/argentite_txr.v CHECK_SDC=$(HANDOFF_BAD)/no_reference.sdc \
+		$(HANDOFF_STA) scripts/handoff_sdc_check.tcl > $(HANDOFF_BAD)/no_reference.log 2>&1; \
+		test $$? -eq 1 && grep "^FAIL" $(HANDOFF_BAD)/no_reference.log
+	(echo "source /opt/signoff/sdc.tcl"; cat $(HANDOFF)/sdc/argentite_txr_func.sdc) > $(HANDOFF_BAD)/sourcing.sdc
+	CHECK_LIBS="$(call handoff_libs,SS)" CHECK_NETLIST=$(HANDOFF)/argentite_txr.v CHECK_SDC=$(HANDOFF_BAD)/sourcing.sdc \
+		$(HANDOFF_STA) scripts/handoff_sdc_check.tcl > $(HANDOFF_BAD)/sourcing.log 2>&1; \
+		test $$? -eq 1 && grep "^FAIL" $(HANDOFF_BAD)/sourcing.log
 	sed '/^  PIN VDD/,/^  END VDD/d' $(HANDOFF)/argentite_txr.lef > $(HANDOFF_BAD)/no_supply.lef
 	$(call handoff_load,$(HANDOFF_BAD)/no_supply.lef,$(HANDOFF)/liberty/argentite_txr_SS.lib) \
 		LOAD_OUT=$(HANDOFF_BAD)/no_supply.txt $(HANDOFF_OPENROAD) scripts/handoff_load.tcl \

@@ -26,7 +26,11 @@ report_parasitic_annotation
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${cell_name}_[string tolower $corner] -cell_name $cell_name $::env(HANDOFF_LIBERTY)
 
-# mean clock arrival at the registers, which the port budgets count from
+# mean clock arrival at the registers, which the port budgets count from, measured by the sign-off
+# tool's helper; the hand-off SDC itself names its reference registers and no longer loads it
+if {[info commands mean_clock_arrival] eq ""} {
+  source /opt/signoff/sdc.tcl
+}
 set handle [open $::env(HANDOFF_ARRIVAL).next w]
 foreach clock {core_clk reg_clk stc_clk} {
   puts $handle [format "%s %.1f" $clock [mean_clock_arrival $clock]]
