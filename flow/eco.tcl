@@ -116,6 +116,7 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 20 -verbose
 # buffer wire, and its load saw 1,032.6 ps of slew once routed. A second pass takes those nets, and
 # setup is repaired again.
 repair_design -verbose
+size_slew_drivers $::env(REPORTS_DIR)/5_4_eco_slew.rpt
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 20 -verbose
 # Bounded like the global-route stage, whose hold repair stalls on a few endpoints. The bound ends
 # repair with an error (RSZ-0060), which is taken as a warning.

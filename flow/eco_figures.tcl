@@ -36,3 +36,57 @@ proc report_figures {stage} {
   set_propagated_clock [all_clocks]
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
+
+# Drivers of nets over the slew limit that repair_design leaves. It does not come back to the nets
+# of its own wire buffers: in run r20a, 132 of the 214 nets over the limit after routing were driven
+# by BUFx2 wire buffers that repair_design had put on long CU buffer wires (up to 68.7 fF), and its
+# second pass in run r20c found 88 such nets and changed nothing. A buffer or inverter driving such a
+# net steps up its drive, for up to three rounds while any net still misses; other drivers are
+# counted and left to setup repair. On r20a's routed database with its extraction, the three rounds
+# took the pins over the limit from 404 to 162 and setup at SS from -516.1 to -329.6 ps: the rest
+# are long wires whose own resistance sets the slew (u_cub/_26665_/B at 848.6 ps behind a BUFx16f),
+# which only repeaters along the wire or a shorter wire can mend.
+proc size_slew_drivers {report} {
+  set step {BUFx2 BUFx6f BUFx3 BUFx6f BUFx4 BUFx6f BUFx4f BUFx6f BUFx5 BUFx8 BUFx6f BUFx12f
+    BUFx8 BUFx12f BUFx10 BUFx16f BUFx12 BUFx16f BUFx12f BUFx16f BUFx16f BUFx24
+    INVx1 INVx3 INVx2 INVx4 INVx3 INVx6 INVx4 INVx8 INVx5 INVx8 INVx6 INVx11 INVx8 INVx13}
+  for {set round 0} {$round < 3} {incr round} {
+    report_check_types -max_slew -violators > $report
+    set handle [open $report]
+    set drivers [dict create]
+    set others 0
+    set pins 0
+    while {[gets $handle line] >= 0} {
+      if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
+        continue
+      }
+      incr pins
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      foreach net [get_nets -quiet -of_objects $pin] {
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+          dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+      }
+    }
+    close $handle
+    set sized 0
+    foreach name [dict keys $drivers] {
+      set cell [get_cells $name]
+      set master [get_property $cell ref_name]
+      if {![regexp {^((?:BUF|INV)x[0-9a-z]+)_ASAP7_75t_(\w+)$} $master -> base vt] || ![dict exists $step $base]} {
+        incr others
+        continue
+      }
+      replace_cell $cell [dict get $step $base]_ASAP7_75t_$vt
+      incr sized
+    }
+    utl::info FLW 979 "slew round $round: $pins pins over the limit, $sized buffer and inverter drivers\
+      stepped up, $others other drivers left"
+    if {!$sized} {
+      break
+    }
+  }
+}
