@@ -33,7 +33,11 @@ orfs_write_db $::env(RESULTS_DIR)/5_1_grt_first.odb
 set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-repair_design -verbose
+# The extraction of the detailed routes reads slower wires than these estimates: run r19 had 208
+# nets (390 pins) over the slew limit once extracted, by up to a third (425.1 ps against 320 ps, the
+# CU buffer's read-select nets), where this stage's estimate had left none. So slew is repaired to
+# 70% of the limit and capacitance to 80%.
+repair_design -slew_margin 30 -cap_margin 20 -verbose
 global_route -start_incremental
 detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
 global_route -end_incremental \
@@ -41,8 +45,10 @@ global_route -end_incremental \
 
 estimate_parasitics -global_routing
 # With -repair_tns 0 only the worst endpoint was repaired, and 243 of 581 failing endpoints were
-# left (run r10), so every failing endpoint is worked on, setup ahead of hold.
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 20 -verbose
+# left (run r10), so every failing endpoint is worked on, setup ahead of hold. Setup read +0.1 ps
+# here and -88.9 ps on run r19's extraction, most of it behind the slow wires above, so setup is
+# repaired to a 20 ps margin.
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 20 -verbose
 # The constraints are in ps, so the margin is 10 ps, against what detailed routing and extraction
 # move (r10 was written with 0.020, which is 0.02 ps). Hold repair stalls on a few endpoints and
 # then adds one buffer an iteration that changes nothing: run r17 took TNS from -1,821 to -122 ps
