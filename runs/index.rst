@@ -24,6 +24,7 @@ r16        b9ea422 [13]_   detailed placement    +4.0    0       n/a      n/a   
 r17        f3f91fa [14]_   global route [14]_    +0.1    0       -18.6    0         n/a     as r15-rtl
 r18        b3c3c71 [15]_   global route [15]_    +6.3    0       -10.9    530       n/a     as r15-rtl
 r19        0276a84 [16]_   GDS, sign-off [16]_   -88.9   -3.602  -22.8    0         pass    as r15-rtl
+r20c       5a7070b [18]_   ECO, routed [18]_     -267.8  -20.27  -7.3     0         n/a     as r15-rtl
 r21        4c36a52 [17]_   global route [17]_    +0.6    0       -1.4     0         n/a     as r15-rtl
 =========  ==============  ====================  ======  ======  =======  ========  ======  ========================
 
@@ -44,7 +45,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r13_clock_global_route.rst``, ``r14_requantizer_region.rst``,
 ``r15_grid_clock_branches.rst``, ``r17_leaf_split_sram_hookup.rst``,
 ``r18_token_fifo_region.rst``, ``r19_route_eco.rst``,
-``r21_clock_global_route.rst``.
+``r20_eco_routed.rst``, ``r21_clock_global_route.rst``.
 Records that are not layout runs: ``coder_rate.rst`` (the workload's cycles
 by cause), ``rtl_check.rst`` (the sign-off rtl check on synthesized
 netlists) and ``clock_stage.rst`` (clock stage trials on the r10
@@ -127,3 +128,9 @@ in the whole sign-off run of r08 (commit fa03df8).
    branch heads rejoined), global route as r17b, eight threads on cores 12
    to 14. Timing is the global-route stage's after its repairs. Not
    detail-routed.
+
+.. [18] r19's routed database (stage stamps refreshed by hand, since the
+   clock stage has changed since) through the ECO stage of 5a7070b, twelve
+   threads on cores 0 to 11. Timing is the ECO stage's own, on the
+   extraction of its patch route (setup at SS, hold at FF). r20a and r20b
+   are in the same record.

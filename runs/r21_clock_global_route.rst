@@ -39,6 +39,18 @@ repairs on the global routes::
    hold            4,212 endpoints: 992 buffers to the bound, then 17 endpoints with 17 buffers
    worst slack     setup +0.6 ps, hold -1.4 ps, TNS 0 (r17b: +0.1 ps, -18.6 ps)
 
-The database (``5_1_grt.odb``) is kept for the next detailed route, which
-needs about 32 GB and 1 h 40 min on twelve threads and was not started in
-this session, because the ECO runs of r20 held the memory.
+This first global route is r21a. Run r20 then showed that the routes'
+extraction reads the CU buffer's wires slower than this stage's estimate
+(r19: 208 nets over the slew limit extracted, none here), so the stage now
+repairs slew to 70% of the limit, capacitance to 80% and setup to a 20 ps
+margin (commit of this record), and the global route was run again from the
+same clock stage as r21b. r21a's database is kept outside the build folder.
+
+r21b
+----
+
+(results)
+
+The database is kept for the next detailed route, which needs about 32 GB
+and 1 h 40 min on twelve threads and was not started in this session,
+because the ECO runs of r20 held the memory.

@@ -1,0 +1,126 @@
+Run r20: ECO stage on r19's routed database
+===========================================
+
+The ECO stage of the repository (``make eco``) on run r19's routed
+database (RTL 2fd5c3f, r16's placement, r17b's clock stage and global
+routes, r19's detailed route). r19 was built before the clock stage
+rejoined far heads (854bd2f), so its stage stamps were refreshed by hand
+in a separate build folder to let the ECO stage start from its route; a
+rebuild from the repository instead redoes the clock stage (run r21). The
+ECO stage ran with the flow's twelve threads on cores 0 to 11. Three runs:
+
+* r20a (commit 3dafb05): the stage as it stood, with the stc_clk leaf
+  drivers moved to their registers, setup repaired to a 10 ps margin and
+  hold mended to 5 ps;
+* r20b (bf127b3): stopped at its first repair (EST-0104);
+* r20c (5a7070b): as r20b's fix, with a second repair_design pass after
+  setup repair; the result below.
+
+r20a: repairs on nets without parasitics
+----------------------------------------
+
+The stage read r19's extraction for both corners and repaired on it. Its
+figures before and after (the stage's own, FLW-0960, extracted)::
+
+                         before (r19)        after r20a's patch route
+   func SS  setup/hold   -88.9 / -2.1 ps     -516.1 / +4.2 ps
+   func FF  setup/hold   +394.5 / -22.8 ps   -14.0 / -9.0 ps
+   shift SS setup/hold   +4789.5 / +32.2     +4807.6 / +32.3
+   shift FF setup/hold   +4865.4 / +7.7      +4877.3 / +7.7
+
+Between them, the repairs had read +10.7 ps of setup at SS. The worst path
+after routing runs from ``u_cub/u_ram[2]`` through ``u_cub/wire37236``, a
+BUFx2 that repair_design had put on a CU buffer wire, which drove 68.7 fF
+of wire and left 1,032.6 ps of slew at ``u_cub/_26665_/B``. The log says
+why the repairs did not see it::
+
+   [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+With only the extraction read, every net that a repair made or changed had
+no parasitics, and the kit's wire load is empty, so the new buffers' nets
+looked free. The stage now estimates every net from placement before it
+reads the extraction, so that the extraction stands on every net it holds
+and the resizer estimates the nets it changes (bf127b3).
+
+The patch route itself worked: with every signal wire taken up and the
+design routed again on its guides, detailed routing converged with no
+violation in 17 iterations (86,640 after the first; r19: 85,570) in 1 h 33
+min at a peak of 31.4 GB, with no antenna violation.
+
+r20b: EST-0104
+--------------
+
+With the estimate in place, repair_design stopped at once::
+
+   [ERROR EST-0104] inconsistent parasitics state
+
+The stage's own edits before its repairs (rejoining the far heads, moving
+the stc_clk leaf drivers, removing the fillers) had left nets that the
+estimator held for stale. The stage now estimates every net again and
+reads the extraction once more after those edits (10c4d04).
+
+r20c
+----
+
+The stage's repairs, by its own figures, with every net it changed
+estimated from placement::
+
+   repair_design     208 nets over the slew limit, 114 buffers, 1 resized
+   setup repair      -174.2 ps after repair_design (its buffers' nets now
+                     estimated) to +10.7 ps, 15 buffers and 53 resized
+                     cells (47 by threshold voltage)
+   repair_design     88 nets over the slew limit, none changed
+   hold (func)       1,042 endpoints, 598 buffers to the bound
+   far heads, ports  2 heads rejoined, 2 stc_clk leaf drivers moved
+                     62.8 and 75.4 um, 23 ports buffered
+   hold mending      100 endpoints under 5 ps, 174 buffers; the token
+                     FIFO's rd_data scan inputs from -43.5 ps to at least
+                     +12.6 ps with five buffers each
+   shift             no hold miss
+   patch             982 new or resized cells, 1,870 nets rerouted,
+                     wires taken up on 192,889 nets
+
+The patch route converged with no violation after 20 iterations in 1 h 51
+min at a peak of 31.7 GB, with no antenna violation::
+
+   iteration    0       1       2       3      4    5    6    7    8    9    10  11  12  13  14  15  16  17  18  19
+   violations   86,540  16,347  13,118  1,558  699  504  383  351  163  145  55  45  24  14  14  14  1   1   1   0
+
+and the stage's figures on the extraction of its routes::
+
+                         before (r19)        after r20c
+   func SS  setup/hold   -88.9 / -2.1 ps     -267.8 / +5.8 ps
+   func FF  setup/hold   +394.5 / -22.8 ps   +237.1 / -7.3 ps
+   shift SS setup/hold   +4789.5 / +32.2     +4806.4 / +31.9
+   shift FF setup/hold   +4865.4 / +7.7      +4876.3 / +7.5
+
+Setup is worse than before the stage, though the repairs read +10.7 ps on
+their estimates: the placement estimate of the nets that the repairs made
+is faster than their routes, as r20a's analysis shows for the nets that
+repair_design buffered. On r20a's routed database the 214 nets over the
+slew limit were the CU buffer's read-select and read-data nets: 132 were
+driven by the BUFx2 wire buffers that repair_design had put at the
+driver's end of 90 um wires (``u_cub/wire37236`` at x 142 um driving
+``u_cub/_26665_`` at x 234 um), and a read-select net of 105 mux inputs,
+driven by ``u_cub/place28946``, had been split with a BUFx16f whose 37
+loads span 50 um. Stepping up the drivers of such nets in three rounds
+(``size_slew_drivers``, tried on r20a's database) took the pins over the
+limit from 404 to 162 and setup from -516.1 to -329.6 ps; the rest is the
+wires' own resistance (848.6 ps at ``u_cub/_26665_/B`` behind a BUFx16f).
+The stage now runs those rounds after its second repair_design (0b3d5f8,
+not yet run in the stage).
+
+Conclusions
+-----------
+
+* Repairing slew and setup on a routed database and then routing the
+  design again does not converge on this block: each pass moves the CU
+  buffer's long wires, and the estimate of the changed nets misses their
+  routes by hundreds of picoseconds. The slew of those wires must be
+  repaired before detailed routing, with a margin for the extraction, as
+  the global-route stage now does (run r21b).
+* The stage's other repairs work on the routed database: the far heads,
+  the bare ports, the stc_clk leaf drivers and hold (every mended endpoint
+  reaches its margin; -7.3 ps is left at FF after the patch route).
+* The patch route that takes up every wire converges like the route stage
+  (20 iterations, 1 h 51 min, 31.7 GB).
