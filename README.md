@@ -30,7 +30,19 @@ nets. Its run on r19 (r19c) repaired setup to +0.1 ps and all but two
 hold endpoints on its own figures, but the patch route stood at 5.7
 million violations partway through its first iteration and was stopped.
 The patch route now takes up every signal wire and routes again on the
-guides, which has not been run yet.
+guides.
+
+Run r20 ran that ECO stage on r19's routed database (runs/r20_eco_routed.rst).
+The patch route converged with no violation in 20 iterations (1 h 51 min),
+and the stage rejoined the far heads, buffered the bare ports, moved the
+STC clock's leaf drivers to their registers and mended hold (-7.3 ps left
+at FF), but setup on the extraction of its routes read -267.8 ps at SS,
+against +10.7 ps on its repairs' estimates: the CU buffer's long read
+wires that it buffered route far slower than estimated. So the slew of
+those wires is now repaired before detailed routing, with margins for the
+extraction, in the global-route stage. Run r21 rebuilt the clock stage,
+which now joins the far heads itself, and its global route
+(runs/r21_clock_global_route.rst); its detailed route is next.
 
 The RTL was changed after its first freeze (633c64a) for the
 reasons listed in the specification (Timing budget) and frozen again at
