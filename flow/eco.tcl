@@ -107,17 +107,16 @@ read_extraction 5_4_eco_before
 global_route -start_incremental
 
 # slew and capacitance, then setup, then hold in both modes
-repair_design -verbose
-# The patch route takes up every wire and routes the design again, which moved slack by up to 7 ps
-# either way on smaller blocks, so setup is repaired to 10 ps.
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 20 -verbose
-# repair_design does not come back to the nets that its own buffers drive, whose estimates then
-# show the slews of the wires they were put on: in run r20a a BUFx2 wire buffer drove 68.7 fF of CU
-# buffer wire, and its load saw 1,032.6 ps of slew once routed. A second pass takes those nets, and
-# setup is repaired again.
-repair_design -verbose
+# On a routed database the stage only sizes cells for slew and setup. Run r20 buffered the CU
+# buffer's long wires here (repair_design, twice) and repaired setup to +10.7 ps on the estimates of
+# the nets it made, and the extraction of the routes then read -267.8 ps (r20a, with no estimate on
+# the new nets: -516.1 ps), since those nets route far slower than their estimate. Long wires are
+# buffered in the global-route stage instead, with margins for the extraction. Drivers of nets over
+# the slew limit step up their drive, and setup is repaired by sizing and threshold voltage alone,
+# to a 10 ps margin for the patch route, which takes up every wire and routes the design again.
 size_slew_drivers $::env(REPORTS_DIR)/5_4_eco_slew.rpt
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 20 -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 20 -skip_buffering \
+  -skip_gate_cloning -skip_buffer_removal -verbose
 # Bounded like the global-route stage, whose hold repair stalls on a few endpoints. The bound ends
 # repair with an error (RSZ-0060), which is taken as a warning.
 proc bounded_hold_repair {percent} {
