@@ -25,7 +25,8 @@ r17        f3f91fa [14]_   global route [14]_    +0.1    0       -18.6    0     
 r18        b3c3c71 [15]_   global route [15]_    +6.3    0       -10.9    530       n/a     as r15-rtl
 r19        0276a84 [16]_   GDS, sign-off [16]_   -88.9   -3.602  -22.8    0         pass    as r15-rtl
 r20c       5a7070b [18]_   ECO, routed [18]_     -267.8  -20.27  -7.3     0         n/a     as r15-rtl
-r21        4c36a52 [17]_   global route [17]_    +0.6    0       -1.4     0         n/a     as r15-rtl
+r21a       4c36a52 [17]_   global route [17]_    +0.6    0       -1.4     0         n/a     as r15-rtl
+r21b       3a1c6cd [17]_   global route [17]_    +20.1   0       -2.3     0         n/a     as r15-rtl
 =========  ==============  ====================  ======  ======  =======  ========  ======  ========================
 
 Timing is at SS in func mode with 5% derates and the clock uncertainty,
@@ -125,8 +126,9 @@ in the whole sign-off run of r08 (commit fa03df8).
    drc check on its GDS.
 
 .. [17] RTL of 2fd5c3f on r16's placement; clock stage of 854bd2f (far
-   branch heads rejoined), global route as r17b, eight threads on cores 12
-   to 14. Timing is the global-route stage's after its repairs. Not
+   branch heads rejoined), global route as r17b (r21a) and with the
+   repair margins of 3a1c6cd (r21b), eight threads on cores 12 to 14.
+   Timing is the global-route stage's after its repairs. Not
    detail-routed.
 
 .. [18] r19's routed database (stage stamps refreshed by hand, since the

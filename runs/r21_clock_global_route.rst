@@ -49,7 +49,19 @@ same clock stage as r21b. r21a's database is kept outside the build folder.
 r21b
 ----
 
-(results)
+The same clock stage and global route, with the stage's repairs now at
+70% of the slew limit, 80% of the capacitance limit and a 20 ps setup
+margin (commit 3a1c6cd), on cores 12 to 14 in 2 h 10 min. Congestion
+again ended with no gcell over capacity. Its repairs::
+
+                   r21a                            r21b
+   repair_design   582 slew, 5 cap violations;     1,316 slew, 10 cap violations;
+                   1,126 buffers in 582 nets,      2,407 buffers in 1,227 nets,
+                   66 resized                      318 resized
+   setup           33 buffers, 47 resized          52 buffers, 144 resized (129 VT)
+   hold            4,212 endpoints, 992 + 17       4,228 endpoints, 999 + 18
+                   buffers                         buffers
+   worst slack     +0.6 ps setup, -1.4 ps hold     +20.1 ps setup, -2.3 ps hold, TNS 0
 
 The database is kept for the next detailed route, which needs about 32 GB
 and 1 h 40 min on twelve threads and was not started in this session,
