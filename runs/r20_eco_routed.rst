@@ -124,3 +124,57 @@ Conclusions
   reaches its margin; -7.3 ps is left at FF after the patch route).
 * The patch route that takes up every wire converges like the route stage
   (20 iterations, 1 h 51 min, 31.7 GB).
+
+Sign-off by class on r20c
+-------------------------
+
+The final stage (14 minutes) wrote r20c's GDS, and sign-off ran in groups
+with their own output folders: the logic group on cores 0 to 3, the timing
+group on cores 4 to 7 and, once the cores were free, the layout group on
+cores 8 to 14::
+
+   signoff run signoff/argentite_txr.toml --only size,equiv,rtl,structure,crossings,frozen,gatesim,power,ir -j 4 --out build/so-logic
+   signoff run signoff/argentite_txr.toml --only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions -j 4 --out build/so-timing
+   signoff run signoff/argentite_txr.toml --only placement,macros,grid,routing,antenna,drc,lvs -j 6 --out build/so-layout
+
+=============  ======  ==============================================
+check          result  figures
+=============  ======  ==============================================
+size           pass    2 of 2
+structure      pass    7 of 8; the eighth asks for the stale pending
+                       row's removal
+equiv          pass    6 of 7, as structure
+crossings      pass    9 of 10, as structure
+gatesim        pass    24 of 25, as structure (every run on the final
+                       netlist)
+power          pass    5 of 6, as structure; 75.4 mW on the workload
+ir             pass    2 of 3, as structure; VDD 0.87%, VSS 0.95%
+rtl            pass    7 of 8, as structure; 58 of 68,729 points rest
+                       on 20,000 random cycles
+corners        pass    11 of 11
+parasitics     pass    3 of 3
+slack          open    39 of 42
+electrical     open    7 of 13 (every port buffered)
+placement      pass    4 of 4
+grid           pass    7 of 7
+macros         pass    11 of 11
+lvs            fail    6 of 7
+=============  ======  ==============================================
+
+Their failing lines::
+
+   fail setup/func/SS: -0.26777 ns (at least 0), u_cub/return_buf$_DFF_P_/QN to u_enc/u_residual/slot_data_q[105]$_SDFFCE_PN0P_/D; 209 of 45951 endpoints miss, by 20.27 ns in all
+   fail hold/func/FF: -0.007307 ns (at least 0), u_cub/access_data[253]$_DFFE_PP_/QN to u_cub/u_ram[0]/u_macro/wd_in[125]; 4 of 45935 endpoints miss, by 0.01914 ns in all
+   fail slew/func/SS: 295 pins over; worst u_cub/_25393_/B 0.6831 ns (at most 0.32), u_enc/u_residual/_14520_/A 0.6734 ns (at most 0.32)
+   fail slew/func/TT: 160 pins over; worst u_cub/_25393_/B 0.6677 ns (at most 0.32)
+   fail slew/func/FF: 145 pins over; worst u_enc/u_residual/_14520_/A 0.6639 ns (at most 0.32)
+   fail gds/wires: 40 wires, vias or pins of the database are missing from the GDS: on M2 at 214.314 12.843 um, on M2 at 118.554 14.463 um, on M2 at 80.934 17.163 um, on M2 at 70.674 23.877 um, on M2 at 204.636 24.255 um and 35 more
+
+The shift mode gives the same hold and slew lines. With the far heads
+joined, every check of the netlist passes on the final netlist, which r19's
+148 unclocked registers had failed, and their pending rows are removed.
+Sign-off's setup and hold equal the stage's own figures. The 40 missing
+shapes lie in the south band, where the STC clock's nets run from their
+root to the leaf drivers that the stage moved, but which nets they belong
+to and why the final stage's GDS lacks them was not examined; r19's GDS
+had passed lvs.

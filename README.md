@@ -40,7 +40,13 @@ at FF), but setup on the extraction of its routes read -267.8 ps at SS,
 against +10.7 ps on its repairs' estimates: the CU buffer's long read
 wires that it buffered route far slower than estimated. So the slew of
 those wires is now repaired before detailed routing, with margins for the
-extraction, in the global-route stage. Run r21 rebuilt the clock stage,
+extraction, in the global-route stage. Sign-off by class on r20c's GDS
+confirms those figures (setup -267.8 ps at SS, hold -7.3 ps at FF, 295
+slew pins) and shows the rest of the ECO stage at work: with the far heads
+joined, structure, equiv, rtl, crossings, gatesim, power (75.4 mW) and ir
+(VDD 0.87%, VSS 0.95%) pass on the final netlist, and every port is
+buffered; lvs finds 40 M2 shapes of the database missing from the GDS,
+whose cause was not examined. Run r21 rebuilt the clock stage,
 which now joins the far heads itself, and its global route
 (runs/r21_clock_global_route.rst); its detailed route is next.
 
@@ -77,19 +83,19 @@ electrical fail, with size, slack and goals open.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| whole sign-off run | SIGNOFF PASS | not run on the current RTL; by class on r19: placement, macros, grid, routing, lvs, drc, corners, parasitics, sdc, exceptions and size pass, slack, clocks and electrical fail, constrained, structure, crossings, equiv, rtl and gatesim fail on two far clock branch heads without an input, and power and ir cannot run their workload on the final netlist. r08 (older RTL): SIGNOFF FAIL, 19 passed; failed rtl, routing, drc, lvs, clocks, electrical; open size, slack, goals (3 h 28 min) | r19 (`--only` layout and timing groups), 0276a84; r08 GDS, fa03df8 |
+| whole sign-off run | SIGNOFF PASS | not run on the current RTL. By class on r20c (r19 through the ECO stage): placement, macros, grid, size, structure, equiv, rtl, crossings, gatesim, power (75.4 mW) and ir pass (each fails only on its stale pending row, now removed), parasitics and corners pass; slack, electrical and lvs fail (40 M2 shapes of the database missing from the GDS). r19: routing, drc and lvs passed. r08 (older RTL): SIGNOFF FAIL, 19 passed (3 h 28 min) | r20c (`--only` groups), 5a7070b; r19, 0276a84; r08, fa03df8 |
 | bench, all runs on RTL | pass | 17 of 17 items pass (12 runs, the findings run now with every reserved input bit set) | `signoff run --only bench,mutants,coverage` on 3bf9056 (RTL of 2fd5c3f), and on 2fd5c3f and d6ace0a |
 | mutants | 26 of 30 and 14 of 20 | pass with margin: 29 of 30 and 20 of 20 (seed 0); the survivor is the register port's reset_seen_q, which acts only below the minimum core reset; the bench holds each gap-free case to its recorded cycle count (doc/verification.rst) | `signoff run --only mutants` on 2fd5c3f, and on 2c8df41 (RTL of d6ace0a) |
 | coverage | 90% of lines and branches | 96.2% lines, 95.4% branches | `signoff run --only coverage` on 2fd5c3f and d6ace0a |
-| netlist against RTL (`rtl`) | pass | passes on the synthesized netlist (7 of 7 items): every output, register and macro input equal, 59 of 68,741 points by 64 random runs of 20,000 cycles (runs/rtl_check.rst); r08's layout, of an older RTL, failed with 2,025 registers' next states differing | r15-rtl, 2fd5c3f; r08 sign-off run |
+| netlist against RTL (`rtl`) | pass | passes on r20c's final netlist (7 of 8 items, the eighth asking for the stale pending row's removal; 58 of 68,729 points by 20,000 random cycles) and on the synthesized netlist (runs/rtl_check.rst); r19's final netlist failed on its 148 unclocked registers | r20c; r15-rtl, 2fd5c3f |
 | coder steps per cycle (workload) | at least 0.8 | 0.658 (16,384 / 24,895); 0.571 before the parser change | bench workload on 2fd5c3f and d6ace0a (runs/coder_rate.rst); r08 |
 | cells at synthesis | about 175,000 (corrected plan), sign-off at most 525,000 without buffers and ties | 191,820 (172,591 without buffers and ties) on 2fd5c3f; 192,635 (173,311) on d6ace0a; 193,405 (174,233) on 633c64a | r15-rtl; r12; r10 |
 | macro area | at least 11,539 um2 | 11,539 um2 (LEF outlines) | r05 |
 | outline | 54% at synthesis, die aspect 1.597 to 1.603, die area 65,000 to 65,250 um2 | die 323.1 x 201.9 um (65,233.9 um2, aspect 1.600), core 318.978 x 197.640 um; r10 had 1.588 | r11, r12 (floorplan check) |
 | placed WNS, SS, func, 5% derates | -62 ps or better (RTL freeze gate) | -16.4 ps (one failing endpoint) on 2fd5c3f with the token FIFO's read side in the encoder region; +4.0 ps (no failing endpoint) without it; +6.1 ps on d6ace0a with the requantizer region at 55%, +32.0 ps at 62%; -282.3 ps (TNS -20.5 ns) without it | r18 (b3c3c71), r16 (b9ea422), r15, r14, r12 |
-| setup, extracted, SS / TT / FF | 0 | r19: -88.9 ps at SS in func (183 endpoints, TNS -3.6 ns), met at TT and FF, and in shift. r08: -3.105 / -2.374 / -1.970 ns | r19 sign-off `slack`; r08 sign-off run |
-| hold, extracted, SS / TT / FF | 0 | r19: -2.1 / -9.5 / -22.8 ps in both modes (2, 17 and 212 endpoints, token FIFO scan inputs). r08: -0.265 / -0.271 / -0.281 ns | r19 sign-off `slack`; r08 sign-off run |
-| slew, capacitance, port buffers | Liberty limits, a buffer at every port | r19: 390 pins over the slew limit at SS (worst 425.1 ps against 320), no capacitance miss, 22 ports with no buffer. r08: 18,401 pins over the slew limit, 130 over the capacitance limit | r19 sign-off `electrical`; r08 sign-off run |
+| setup, extracted, SS / TT / FF | 0 | r20c: -267.8 ps at SS in func (209 endpoints, TNS -20.3 ns), met at TT and FF and in shift; r19: -88.9 ps at SS (183 endpoints). r08: -3.105 / -2.374 / -1.970 ns | r20c and r19 sign-off `slack`; r08 |
+| hold, extracted, SS / TT / FF | 0 | r20c: met at SS and TT, -7.3 ps at FF (4 endpoints, CU buffer SRAM write data); r19: -2.1 / -9.5 / -22.8 ps. r08: -0.265 / -0.271 / -0.281 ns | r20c and r19 sign-off `slack`; r08 |
+| slew, capacitance, port buffers | Liberty limits, a buffer at every port | r20c: 295 pins over the slew limit at SS (worst 683.1 ps against 320), no capacitance miss, every port buffered; r19: 390 pins (worst 425.1 ps), 22 bare ports. r08: 18,401 pins over the slew limit | r20c and r19 sign-off `electrical`; r08 |
 | routing, DRC, LVS | clean | r19: detailed route with no violation after 17 iterations (1 h 40 min), and sign-off's routing (5 of 5), lvs (7 of 7) and drc pass on its GDS (drc on 139 of 693 windows, no marker in a judged rule; 3 of 4 items, the fourth asking for the stale drc pending row's removal). r15 (older RTL): drc failed 2 width rules on double-width clock wires. r08: 81,204 router markers, 5,028 DRC markers | r19 (`signoff run --only placement,macros,grid,routing,antenna,drc,lvs`), 0276a84; r15; r08 |
 | insertion delay, skew (SS, extracted) | 350 ps, 80 ps | 633.9 ps, 381.4 ps extracted in r08; rebuilt clock stage on r10's placement, placement estimate: 385.5 ps, 56.7 ps; r17b after the clock stage, placement estimate: gated sinks at 401.1 to 474.4 ps (the token FIFO's read side last); r18: 376.8 to 418.4 ps | r08 trunk report; runs/clock_stage.rst; r17, r18 (stage logs) |
 | trunk arrival at the gate outputs (SS) | 130 to 180 ps | 98.3 to 157.1 ps extracted in r08; 123.3 to 172.5 ps with the rebuilt stage (estimate); 161.9 to 206.3 ps in r17b (estimate, enc over); 152.1 to 182.5 ps in r18 (estimate, enc over) | r08; runs/clock_stage.rst; r17; r18 |
@@ -99,7 +105,7 @@ electrical fail, with size, slack and goals open.
 | gated core_clk flops | at least 80% | 98.2% (21,412 of 21,815) | r08 share script |
 | SLVT share | at most 32% | 18.2% by count, 16.1% by area | r08 share script |
 | scan shift through 16 chains, four-state reset | pass | r19: scan shift fails (the 148 unclocked registers break chains 0 and 6 first); reset passes on the synthesized netlist of 2fd5c3f. r08: both pass | r19 `make scan-shift`; r08, `scripts/reset_x.py` |
-| static IR drop | at most 3% per rail | VDD 1.89%, VSS 1.43% (estimate: SRAM power from the specification) | r08 sign-off run |
+| static IR drop | at most 3% per rail | VDD 0.87%, VSS 0.95% on the workload (power 75.4 mW; SRAM power from the specification, an estimate); r08: VDD 1.89%, VSS 1.43% | r20c sign-off `ir` and `power`; r08 |
 
 Each run has a record in [runs/](runs/index.rst). Open items stand in
 `signoff/pending` with their figures.
