@@ -159,6 +159,7 @@ placement      pass    4 of 4
 grid           pass    7 of 7
 macros         pass    11 of 11
 lvs            fail    6 of 7
+drc            fail    2 of 10
 =============  ======  ==============================================
 
 Their failing lines::
@@ -169,6 +170,13 @@ Their failing lines::
    fail slew/func/TT: 160 pins over; worst u_cub/_25393_/B 0.6677 ns (at most 0.32)
    fail slew/func/FF: 145 pins over; worst u_enc/u_residual/_14520_/A 0.6639 ns (at most 0.32)
    fail gds/wires: 40 wires, vias or pins of the database are missing from the GDS: on M2 at 214.314 12.843 um, on M2 at 118.554 14.463 um, on M2 at 80.934 17.163 um, on M2 at 70.674 23.877 um, on M2 at 204.636 24.255 um and 35 more
+   fail rule/M2.S.6: 966 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (243.31, 145.39) in argentite_txr, ...
+   fail rule/M3.S.6: 4558 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (241.80, 151.37) in argentite_txr, ...
+   fail rule/V1.M2.EN.2: 39471 of 'enclosure of V1 by M2 on one side : 5nm' at (243.62, 153.51) in argentite_txr, ...
+   fail rule/V1.S.3: 26 of 'Min. corner-to-corner spacing between two V1 instances—both without a 5 nm M2 end-cap : 30nm' at (244.47, 148.83) in argentite_txr, ...
+
+and drc's further lines name 2 markers of M2.S.2, 1 of M3.S.2 and 4 of
+M4.S.2, on the 139 windows that the deck ran.
 
 The shift mode gives the same hold and slew lines. With the far heads
 joined, every check of the netlist passes on the final netlist, which r19's
@@ -177,4 +185,9 @@ Sign-off's setup and hold equal the stage's own figures. The 40 missing
 shapes lie in the south band, where the STC clock's nets run from their
 root to the leaf drivers that the stage moved, but which nets they belong
 to and why the final stage's GDS lacks them was not examined; r19's GDS
-had passed lvs.
+had passed lvs. The drc markers are new as well: r19's route, with the
+same router arguments, had none in a judged rule. The patch route differs
+from the route stage in that it runs on a database that had been routed
+and whose cells the repairs had moved and resized; whether the router's
+stored pin access or something else causes the V1 enclosure markers was
+not examined.
