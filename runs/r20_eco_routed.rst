@@ -158,8 +158,14 @@ electrical     open    7 of 13 (every port buffered)
 placement      pass    4 of 4
 grid           pass    7 of 7
 macros         pass    11 of 11
+clocks         pass    22 of 23, as structure (clock slew at TT met:
+                       the STC leaf drivers stand at their registers)
+constrained    pass    19 of 20, as structure (every register clocked)
+sdc            pass    22 of 22
+exceptions     pass    3 of 3
 lvs            fail    6 of 7
 drc            fail    2 of 10
+routing        fail    4 of 21
 =============  ======  ==============================================
 
 Their failing lines::
@@ -178,6 +184,34 @@ Their failing lines::
 and drc's further lines name 2 markers of M2.S.2, 1 of M3.S.2 and 4 of
 M4.S.2, on the 139 windows that the deck ran.
 
+The routing check's lines (its own rule check of the router's rules on
+the database)::
+
+   fail rules/Corner_Spacing/M2: 3455 ...: clk_leafpad_1176_net and u_tok/_07370_ at 39.483 41.751 um, ...
+   fail rules/Corner_Spacing/M3: 22751 ...: VDD and clk_free_root_1_net at 2.619 132.546 um, ...
+   fail rules/Corner_Spacing/M4: 6216 ...: VDD and side_scan_luma[887] at 240.235 94.257 um, ...
+   fail rules/Corner_Spacing/M5: 772 ...
+   fail rules/Corner_Spacing/M6: 33 ...
+   fail rules/Corner_Spacing/M7: 10 ...
+   fail rules/Lef58EolKeepOut/M3: 27 ..., rules/Lef58EolKeepOut/M4: 24 ...
+
+The group times were 69 minutes for timing, 72 for logic (rtl 3,396 s)
+and 46 for layout on seven cores.
+
+Trunk report and shares
+-----------------------
+
+``make clock-report MEASURE_PARASITICS=build/so-timing/parasitics`` at SS
+in func: insertion 401.2 (io) to 471.9 ps (ungated) against 350, overall
+skew 97.5 ps against 80 with every region within 80 (26.8 to 74.0 ps), gate
+outputs io 137.8 to 162.7, dec 137.3 to 162.0, rqb 126.1 to 149.2 and enc
+168.9 to 198.2 ps against 130 to 180. These are r19's figures within 2 ps:
+the ECO stage changes no clock buffer but the two far heads and the STC
+leaves. The report again names six clock nets that it finds no parasitics
+for in sign-off's SPEF. The share script passes: SLVT 16.5% by count and
+14.4% by area, utilization at synthesis 53.81% of the core, 58.10% as
+placed. The scan shift was not run on r20c.
+
 The shift mode gives the same hold and slew lines. With the far heads
 joined, every check of the netlist passes on the final netlist, which r19's
 148 unclocked registers had failed, and their pending rows are removed.
@@ -185,7 +219,7 @@ Sign-off's setup and hold equal the stage's own figures. The 40 missing
 shapes lie in the south band, where the STC clock's nets run from their
 root to the leaf drivers that the stage moved, but which nets they belong
 to and why the final stage's GDS lacks them was not examined; r19's GDS
-had passed lvs. The drc markers are new as well: r19's route, with the
+had passed lvs. The routing and drc markers are new as well: r19's route, with the
 same router arguments, had none in a judged rule. The patch route differs
 from the route stage in that it runs on a database that had been routed
 and whose cells the repairs had moved and resized; whether the router's

@@ -45,9 +45,11 @@ confirms those figures (setup -267.8 ps at SS, hold -7.3 ps at FF, 295
 slew pins) and shows the rest of the ECO stage at work: with the far heads
 joined, structure, equiv, rtl, crossings, gatesim, power (75.4 mW) and ir
 (VDD 0.87%, VSS 0.95%) pass on the final netlist, and every port is
-buffered. drc and lvs fail on the patch route's GDS (V1 enclosure and
-corner-spacing markers, 40 M2 shapes missing from the GDS), where r19's
-route passed both; their cause was not examined. Run r21 rebuilt the clock stage,
+buffered, and clocks (the STC clock's leaves now beside their registers)
+and constrained pass. routing, drc and lvs fail on the patch route's GDS
+(corner-spacing violations on M2 to M7, V1 enclosure markers, 40 M2 shapes
+missing from the GDS), where r19's route passed all three; their cause
+was not examined. Run r21 rebuilt the clock stage,
 which now joins the far heads itself, and its global route
 (runs/r21_clock_global_route.rst); its detailed route is next.
 
@@ -84,7 +86,7 @@ electrical fail, with size, slack and goals open.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| whole sign-off run | SIGNOFF PASS | not run on the current RTL. By class on r20c (r19 through the ECO stage): placement, macros, grid, size, structure, equiv, rtl, crossings, gatesim, power (75.4 mW) and ir pass (each fails only on its stale pending row, now removed), parasitics and corners pass; slack and electrical are open, and drc (V1 enclosure and corner spacing on M2 and M3) and lvs (40 M2 shapes of the database missing from the GDS) fail. r19: routing, drc and lvs passed. r08 (older RTL): SIGNOFF FAIL, 19 passed (3 h 28 min) | r20c (`--only` groups), 5a7070b; r19, 0276a84; r08, fa03df8 |
+| whole sign-off run | SIGNOFF PASS | not run on the current RTL. By class on r20c (r19 through the ECO stage): placement, macros, grid, sdc, exceptions, size, structure, equiv, rtl, crossings, gatesim, power (75.4 mW) and ir pass (each fails only on its stale pending row, now removed), parasitics and corners pass; clocks and constrained pass; slack and electrical are open, and routing (corner spacing on M2 to M7), drc (V1 enclosure and corner spacing) and lvs (40 M2 shapes of the database missing from the GDS) fail. r19: routing, drc and lvs passed. r08 (older RTL): SIGNOFF FAIL, 19 passed (3 h 28 min) | r20c (`--only` groups), 5a7070b; r19, 0276a84; r08, fa03df8 |
 | bench, all runs on RTL | pass | 17 of 17 items pass (12 runs, the findings run now with every reserved input bit set) | `signoff run --only bench,mutants,coverage` on 3bf9056 (RTL of 2fd5c3f), and on 2fd5c3f and d6ace0a |
 | mutants | 26 of 30 and 14 of 20 | pass with margin: 29 of 30 and 20 of 20 (seed 0); the survivor is the register port's reset_seen_q, which acts only below the minimum core reset; the bench holds each gap-free case to its recorded cycle count (doc/verification.rst) | `signoff run --only mutants` on 2fd5c3f, and on 2c8df41 (RTL of d6ace0a) |
 | coverage | 90% of lines and branches | 96.2% lines, 95.4% branches | `signoff run --only coverage` on 2fd5c3f and d6ace0a |
@@ -98,10 +100,10 @@ electrical fail, with size, slack and goals open.
 | hold, extracted, SS / TT / FF | 0 | r20c: met at SS and TT, -7.3 ps at FF (4 endpoints, CU buffer SRAM write data); r19: -2.1 / -9.5 / -22.8 ps. r08: -0.265 / -0.271 / -0.281 ns | r20c and r19 sign-off `slack`; r08 |
 | slew, capacitance, port buffers | Liberty limits, a buffer at every port | r20c: 295 pins over the slew limit at SS (worst 683.1 ps against 320), no capacitance miss, every port buffered; r19: 390 pins (worst 425.1 ps), 22 bare ports. r08: 18,401 pins over the slew limit | r20c and r19 sign-off `electrical`; r08 |
 | routing, DRC, LVS | clean | r20c: the ECO stage's patch route converged with no router violation in 20 iterations, but drc fails (2 of 10 items: 39,471 V1 enclosure markers and 5,524 corner-spacing markers on M2 and M3, cause not examined) and lvs fails (40 M2 shapes missing from the GDS). r19: detailed route with no violation after 17 iterations (1 h 40 min), and sign-off's routing (5 of 5), lvs (7 of 7) and drc pass on its GDS (drc on 139 of 693 windows, no marker in a judged rule; 3 of 4 items, the fourth asking for the stale drc pending row's removal). r15 (older RTL): drc failed 2 width rules on double-width clock wires. r08: 81,204 router markers, 5,028 DRC markers | r20c, 5a7070b; r19 (`signoff run --only placement,macros,grid,routing,antenna,drc,lvs`), 0276a84; r15; r08 |
-| insertion delay, skew (SS, extracted) | 350 ps, 80 ps | 633.9 ps, 381.4 ps extracted in r08; rebuilt clock stage on r10's placement, placement estimate: 385.5 ps, 56.7 ps; r17b after the clock stage, placement estimate: gated sinks at 401.1 to 474.4 ps (the token FIFO's read side last); r18: 376.8 to 418.4 ps | r08 trunk report; runs/clock_stage.rst; r17, r18 (stage logs) |
-| trunk arrival at the gate outputs (SS) | 130 to 180 ps | 98.3 to 157.1 ps extracted in r08; 123.3 to 172.5 ps with the rebuilt stage (estimate); 161.9 to 206.3 ps in r17b (estimate, enc over); 152.1 to 182.5 ps in r18 (estimate, enc over) | r08; runs/clock_stage.rst; r17; r18 |
-| clock slew at TT | 60 ps | r19: 97.1 ps on 18 of 22,170 clock pins (the STC clock's two leaf nets); r08: 102.4 ps on 5 sink pins | r19 sign-off `clocks`; r08 |
-| every register clocked (`constrained`) | pass | r19: 148 registers without a clock (two far branch heads left without an input by the clock stage) | r19 sign-off `constrained` |
+| insertion delay, skew (SS, extracted) | 350 ps, 80 ps | r20c: 401.2 to 471.9 ps, skew 97.5 ps (regions 26.8 to 74.0 ps); r19: 402.0 to 469.9 ps, 95.6 ps; r08: 633.9 ps, 381.4 ps | trunk report on r20c's and r19's sign-off parasitics; r08 |
+| trunk arrival at the gate outputs (SS) | 130 to 180 ps | r20c: io 137.8 to 162.7, dec 137.3 to 162.0, rqb 126.1 to 149.2, enc 168.9 to 198.2 ps (extracted); r08: 98.3 to 157.1 ps | trunk report on r20c; r08 |
+| clock slew at TT | 60 ps | r20c: sign-off's clocks check passes (the STC clock's leaf drivers moved to their registers by the ECO stage); r19: 97.1 ps on 18 of 22,170 clock pins; r08: 102.4 ps on 5 sink pins | r20c and r19 sign-off `clocks`; r08 |
+| every register clocked (`constrained`) | pass | r20c: passes (far heads joined); r19: 148 registers without a clock | r20c and r19 sign-off `constrained` |
 | gate enable slack | positive at SS and FF | setup 532.8 to 695.8 ps (SS), 795.0 to 911.8 ps (FF), hold at least 229.0 ps | r08 trunk report |
 | gated core_clk flops | at least 80% | 98.2% (21,412 of 21,815) | r08 share script |
 | SLVT share | at most 32% | 18.2% by count, 16.1% by area | r08 share script |
