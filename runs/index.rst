@@ -24,7 +24,7 @@ r16        b9ea422 [13]_   detailed placement    +4.0    0       n/a      n/a   
 r17        f3f91fa [14]_   global route [14]_    +0.1    0       -18.6    0         n/a     as r15-rtl
 r18        b3c3c71 [15]_   global route [15]_    +6.3    0       -10.9    530       n/a     as r15-rtl
 r19        0276a84 [16]_   GDS, sign-off [16]_   -88.9   -3.602  -22.8    0         pass    as r15-rtl
-r20c       5a7070b [18]_   ECO, routed [18]_     -267.8  -20.27  -7.3     0         n/a     as r15-rtl
+r20c       5a7070b [18]_   GDS, sign-off [18]_   -267.8  -20.27  -7.3     0         fail    as r15-rtl
 r21a       4c36a52 [17]_   global route [17]_    +0.6    0       -1.4     0         n/a     as r15-rtl
 r21b       3a1c6cd [17]_   global route [17]_    +20.1   0       -2.3     0         n/a     as r15-rtl
 =========  ==============  ====================  ======  ======  =======  ========  ======  ========================
@@ -133,6 +133,6 @@ in the whole sign-off run of r08 (commit fa03df8).
 
 .. [18] r19's routed database (stage stamps refreshed by hand, since the
    clock stage has changed since) through the ECO stage of 5a7070b, twelve
-   threads on cores 0 to 11. Timing is the ECO stage's own, on the
-   extraction of its patch route (setup at SS, hold at FF). r20a and r20b
-   are in the same record.
+   threads on cores 0 to 11. Timing is sign-off's, extracted (setup at
+   SS, hold at FF), equal to the ECO stage's own; DRC is sign-off's drc
+   check on its GDS. r20a and r20b are in the same record.
