@@ -44,9 +44,9 @@ extraction, in the global-route stage. Sign-off by class on r20c's GDS
 confirms those figures (setup -267.8 ps at SS, hold -7.3 ps at FF, 295
 slew pins) and shows the rest of the ECO stage at work: with the far heads
 joined, structure, equiv, rtl, crossings, gatesim, power (75.4 mW) and ir
-(VDD 0.87%, VSS 0.95%) pass on the final netlist, and every port is
-buffered, and clocks (the STC clock's leaves now beside their registers)
-and constrained pass. routing, drc and lvs fail on the patch route's GDS
+(VDD 0.87%, VSS 0.95%) pass on the final netlist, clocks (the STC
+clock's leaves now beside their registers) and constrained pass, and every
+port is buffered. Routing, drc and lvs fail on the patch route's GDS
 (corner-spacing violations on M2 to M7, V1 enclosure markers, 40 M2 shapes
 missing from the GDS), where r19's route passed all three; their cause
 was not examined. Run r21 rebuilt the clock stage,
