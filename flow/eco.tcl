@@ -6,7 +6,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 source $::env(PROJECT_DIR)/flow/eco_figures.tcl
 
-extract_corners 5_4_eco_before
+read_extraction 5_4_eco_before
 report_figures before
 
 # record what stands, so that only new and resized cells move
@@ -113,8 +113,10 @@ global_route -start_incremental
 # the new nets: -516.1 ps), since those nets route far slower than their estimate. Long wires are
 # buffered in the global-route stage instead, with margins for the extraction. Drivers of nets over
 # the slew limit step up their drive, and setup is repaired by sizing and threshold voltage alone,
-# to a 10 ps margin for the patch route, which takes up every wire and routes the design again.
+# to a 10 ps margin for the patch route.
 size_slew_drivers $::env(REPORTS_DIR)/5_4_eco_slew.rpt
+# replace_cell leaves the estimator stale as well (EST-0104 in the setup repair)
+read_extraction 5_4_eco_before
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 20 -skip_buffering \
   -skip_gate_cloning -skip_buffer_removal -verbose
 # Bounded like the global-route stage, whose hold repair stalls on a few endpoints. The bound ends

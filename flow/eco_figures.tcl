@@ -5,6 +5,8 @@
 # after it (1,032.6 ps of slew on u_cub/_26665_/B). So every net is first estimated from placement,
 # the extraction then replaces the estimate on every net it holds, and the resizer estimates each
 # net that it changes from placement.
+# Extraction rewrites the wires in memory without the router's min-area patches, so its caller
+# writes the database first.
 define_process_corner -ext_model_index 0 X
 proc extract_corners {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)

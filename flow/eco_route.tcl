@@ -12,22 +12,11 @@ foreach name [split [string trim [read $names]] "\n"] {
 }
 close $names
 
-# The router routes every net that has guides, over any standing wires. With the global route's
-# guides left on all nets, run r19's patch went to 9.0 million violations in the first iteration.
-# With the guides cleared on every routed net (r19c), the first iteration stood at 5.7 million
-# violations at 60%, probably because the 1,834 rerouted nets could not move neighbours that had no
-# guides. So every signal wire is taken up and the design is routed again on its guides, as in
-# the route stage.
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-}
-utl::info FLW 969 "wires taken up on $cleared nets"
-
-# the routing layers come with the database, as in the route stage
+# Only the nets on new, resized or moved cells lost their wires in the ECO stage. Runs r19b, r19c
+# and r20 took up every wire instead, since the standing wires had lost their min-area patches to
+# the stage's own extraction and the router's first iteration then stood at 5.7 to 9.0 million
+# violations. The extraction now runs in a session of its own (eco_extract.tcl).
+# The routing layers come with the database, as in the route stage.
 proc eco_route {} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/eco_maze.log {*}$::env(DETAILED_ROUTE_ARGS)
@@ -91,9 +80,8 @@ while {[check_antennas] && $rounds < 3} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
 
 extract_corners 5_4_eco_after
 report_figures after
-
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc

@@ -36,7 +36,7 @@ FLOW_PLACE_SCRIPTS := flow/query.tcl flow/scan_stitch.tcl flow/channel_strips.tc
 	flow/region_settle.tcl
 FLOW_CTS_SCRIPTS := flow/query.tcl flow/clock_query.tcl flow/clock_tree.tcl
 FLOW_ROUTE_SCRIPTS := flow/route_setup.tcl flow/global_route.tcl
-FLOW_ECO_SCRIPTS := flow/eco.tcl flow/eco_route.tcl flow/eco_figures.tcl flow/layer_rc.tcl
+FLOW_ECO_SCRIPTS := flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_figures.tcl flow/layer_rc.tcl
 FLOW_FINAL_SCRIPTS := flow/layer_rc.tcl
 
 .PHONY: synth floorplan place cts grt route eco final check-floorplan early flow-force
@@ -115,7 +115,8 @@ $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.stamp
 	cp $(FLOW_OUT)/route.odb $(FLOW_RESULTS)/5_route.odb
 	rm -f $(FLOW_RESULTS)/5_4_eco.odb
 ifeq ($(FLOW_ECO),1)
-	rm -f $(FLOW_RESULTS)/5_4_eco_placed.odb
+	rm -f $(FLOW_RESULTS)/5_4_eco_placed.odb $(FLOW_RESULTS)/5_4_eco_before.spef
+	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 else
