@@ -43,8 +43,10 @@ proc report_figures {stage} {
 # of its own wire buffers: in run r20a, 132 of the 214 nets over the limit after routing were driven
 # by BUFx2 wire buffers that repair_design had put on long CU buffer wires (up to 68.7 fF), and its
 # second pass in run r20c found 88 such nets and changed nothing. A buffer or inverter driving such a
-# net steps up its drive, for up to three rounds while any net still misses; other drivers are
-# counted and left to setup repair. On r20a's routed database with its extraction, the three rounds
+# net steps up its drive, for up to three rounds while any net still misses. Any other driver moves
+# to the next faster threshold voltage (RVT to LVT to SLVT), since some of them have no larger size
+# that the flow may use: run r22a left u_cub/wire36147/A at 328.6 ps against 320 behind an AOI21x1.
+# On r20a's routed database with its extraction, the three rounds
 # took the pins over the limit from 404 to 162 and setup at SS from -516.1 to -329.6 ps: the rest
 # are long wires whose own resistance sets the slew (u_cub/_26665_/B at 848.6 ps behind a BUFx16f),
 # which only repeaters along the wire or a shorter wire can mend.
@@ -57,6 +59,7 @@ proc size_slew_drivers {report} {
     set handle [open $report]
     set drivers [dict create]
     set others 0
+    set swapped 0
     set pins 0
     while {[gets $handle line] >= 0} {
       if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
@@ -79,6 +82,14 @@ proc size_slew_drivers {report} {
       set cell [get_cells $name]
       set master [get_property $cell ref_name]
       if {![regexp {^((?:BUF|INV)x[0-9a-z]+)_ASAP7_75t_(\w+)$} $master -> base vt] || ![dict exists $step $base]} {
+        if {[regexp {^(\w+)_ASAP7_75t_(R|L)$} $master -> base vt]} {
+          set faster ${base}_ASAP7_75t_[dict get {R L L SL} $vt]
+          if {[get_lib_cells -quiet */$faster] ne ""} {
+            replace_cell $cell $faster
+            incr swapped
+            continue
+          }
+        }
         incr others
         continue
       }
@@ -86,8 +97,8 @@ proc size_slew_drivers {report} {
       incr sized
     }
     utl::info FLW 979 "slew round $round: $pins pins over the limit, $sized buffer and inverter drivers\
-      stepped up, $others other drivers left"
-    if {!$sized} {
+      stepped up, $swapped other drivers swapped to a faster threshold voltage, $others left"
+    if {!$sized && !$swapped} {
       break
     }
   }
