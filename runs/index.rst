@@ -27,6 +27,7 @@ r19        0276a84 [16]_   GDS, sign-off [16]_   -88.9   -3.602  -22.8    0     
 r20c       5a7070b [18]_   GDS, sign-off [18]_   -267.8  -20.27  -7.3     0         fail    as r15-rtl
 r21a       4c36a52 [17]_   global route [17]_    +0.6    0       -1.4     0         n/a     as r15-rtl
 r21b       3a1c6cd [17]_   global route [17]_    +20.1   0       -2.3     0         n/a     as r15-rtl
+r22a       05ec20f [19]_   GDS, sign-off [19]_   +10.2   0       +2.6     0         pass    as r15-rtl
 =========  ==============  ====================  ======  ======  =======  ========  ======  ========================
 
 Timing is at SS in func mode with 5% derates and the clock uncertainty,
@@ -46,7 +47,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r13_clock_global_route.rst``, ``r14_requantizer_region.rst``,
 ``r15_grid_clock_branches.rst``, ``r17_leaf_split_sram_hookup.rst``,
 ``r18_token_fifo_region.rst``, ``r19_route_eco.rst``,
-``r20_eco_routed.rst``, ``r21_clock_global_route.rst``.
+``r20_eco_routed.rst``, ``r21_clock_global_route.rst``,
+``r22_route_eco.rst``.
 Records that are not layout runs: ``coder_rate.rst`` (the workload's cycles
 by cause), ``rtl_check.rst`` (the sign-off rtl check on synthesized
 netlists) and ``clock_stage.rst`` (clock stage trials on the r10
@@ -128,11 +130,18 @@ in the whole sign-off run of r08 (commit fa03df8).
 .. [17] RTL of 2fd5c3f on r16's placement; clock stage of 854bd2f (far
    branch heads rejoined), global route as r17b (r21a) and with the
    repair margins of 3a1c6cd (r21b), eight threads on cores 12 to 14.
-   Timing is the global-route stage's after its repairs. Not
-   detail-routed.
+   Timing is the global-route stage's after its repairs. r21b is
+   detail-routed in run r22.
 
 .. [18] r19's routed database (stage stamps refreshed by hand, since the
    clock stage has changed since) through the ECO stage of 5a7070b, twelve
    threads on cores 0 to 11. Timing is sign-off's, extracted (setup at
    SS, hold at FF), equal to the ECO stage's own; DRC is sign-off's drc
    check on its GDS. r20a and r20b are in the same record.
+
+.. [19] r21b's global routes detail-routed (route stage, twelve threads
+   on cores 0 to 11), then the ECO stage of 05ec20f, which extracts in a
+   session of its own and reroutes only the nets it changed, and the final
+   stage. Timing is sign-off's, extracted (setup at SS, hold at FF), equal
+   to the ECO stage's own; DRC is sign-off's drc check on its GDS. Signed
+   off by class: every check passes but electrical (one slew pin).
