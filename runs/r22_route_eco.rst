@@ -139,9 +139,9 @@ parasitics:
   to 161.8, rqb 126.6 to 149.8 and enc 168.5 to 197.5 ps against 130 to
   180, enable slack positive at every gate at SS and FF (at least 263.0
   ps). At TT, 185 pins of the core_clk tree are over the 60 ps clock slew
-  (worst 113.9 ps at the input of ``clkbuf_leaf_44_rqb_clk_regs``), all of
-  them inside the tree, since sign-off's clocks check passes on the sink
-  pins. Seven clock nets have no
+  (worst 113.9 ps at the input of ``clkbuf_leaf_44_rqb_clk_regs``), while
+  sign-off's clocks check passes with 52.2 ps; which pins that check
+  takes was not examined. Seven clock nets have no
   parasitics in sign-off's SPEF, among them those driven by
   ``max_length31874``, ``wire31873`` and ``wire31872``; the cause was not
   examined.
@@ -155,3 +155,14 @@ faster threshold voltage (71d87d0). On r22a's final database with
 sign-off's parasitics, that swap took the pins over the limit to none
 and left setup at +10.2 ps. Run r22b is the ECO stage of 71d87d0 from the
 same routed database.
+
+The seven clock nets without parasitics have no load and no wire. Their
+drivers are three buffers that repair_design put on the trunk net
+``clk_trunk_1_net`` (``max_length31874``, BUFx10; ``wire31873``,
+BUFx12f; ``wire31872``, BUFx24) and four BUFx12f of the tree builder
+(``clkbuf_0_clk_branch_far_enc_0_5_net``,
+``clkbuf_0_clk_branch_far_enc_1_4_net``, ``clkbuf_1_0__f_rqb_clk``,
+``clkbuf_1_0__f_enc_clk``). How they lost their loads was not examined.
+Each still loads its input net, three of them the trunk. The
+other 64 buffers and inverters without a load are the tree builder's
+dummy loads (``clkload*``). Neither was changed in r22.
