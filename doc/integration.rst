@@ -7,9 +7,10 @@ program clock, one descriptor beat ahead of every coded slice segment, and
 its rate-control registers written per program. The rest of the stream
 passes through it.
 
-The block is not signed off. The only routed database is that of run r08,
-whose floorplan the later runs replace, so every physical and timing figure
-below is from r08 and will change with the release run. The hand-off views
+The block is not signed off. Every physical and timing figure below is
+from run r22a, the routed database of the current RTL and floorplan
+(runs/r22_route_eco.rst), which passes every sign-off check by class but
+electrical, and will change with the release run. The hand-off views
 are built by ``make handoff`` from whichever final database it is given
 (Hand-off views).
 
@@ -35,8 +36,8 @@ east   above the encoder context    scan_en, scan_in[15:0], scan_out[15:0]
        macro, south to north
 =====  ===========================  ===============================================
 
-In r08 the 293 south pins run from x = 41.292 um to 279.564 um at a pitch of
-0.816 um, with core_clk at x = 160.428 um. The 77 north pins run from
+In r22a the 293 south pins run from x = 42.396 um to 280.668 um at a pitch
+of 0.816 um, with core_clk at x = 161.532 um. The 77 north pins run from
 x = 1.980 um to 85.884 um at 1.104 um. The west pins are at y = 52.956,
 54.972 and 56.988 um, and the east pins from y = 52.956 um at 1.008 um.
 Every pin with its edge, layer and position is listed in Pin order, a page
@@ -51,14 +52,14 @@ Clocks
 ==========  ==========================  ============  ============  ========  ========
 clock       pin                         latency SS    latency FF    mean SS   mean FF
 ==========  ==========================  ============  ============  ========  ========
-core_clk    south edge, x = 160.428 um  221 to 593    150 to 484    311       210
-reg_clk     north edge, x = 1.980 um    43 to 52      29 to 36      47        33
-stc_clk     west edge, y = 52.956 um    142 to 160    124 to 138    148       128
+core_clk    south edge, x = 161.532 um  325 to 445    214 to 301    367       240
+reg_clk     north edge, x = 1.980 um    42 to 51      29 to 36      45        32
+stc_clk     west edge, y = 52.956 um    88 to 104     68 to 82      93        71
 ==========  ==========================  ============  ============  ========  ========
 
 The latencies, in ps, are the earliest and latest clock arrival at a
 register or macro clock pin from the clock pin of the block, as the Liberty
-models of r08 give them (min_clock_tree_path and max_clock_tree_path,
+models of r22a give them (min_clock_tree_path and max_clock_tree_path,
 without derates). The means, in ps, are the mean arrival at the registers
 that the port budgets count from, each register taken midway between its
 early and late arrival with the sign-off derates.
@@ -146,29 +147,29 @@ For an input, the external delay plus the model's setup figure must fit in
 the period, and the model's hold figure is the time after the clock edge at
 the pin for which the input must stay. For an output, the model gives the
 delay from the clock edge at the pin to the port. These are the worst
-figures of each interface in the SS and FF models of r08, in ps, against
+figures of each interface in the SS and FF models of r22a, in ps, against
 the flat layout timed with the same parasitics (``make handoff``, from
 ``build/handoff/load_test_SS.txt`` and ``load_test_FF.txt``):
 
 =================  =========  ========  =========  ========  =========
 ports              figure     SS model  SS flat    FF model  FF flat
 =================  =========  ========  =========  ========  =========
-stream inputs      setup      201       242        59        83
-stream inputs      hold       249       270        181       195
-stream outputs     latest     737       775        447       470
-stream outputs     earliest   628       415        363       258
-register inputs    setup      84        92         37        41
-register inputs    hold       16        20         18        21
-register outputs   latest     277       291        141       148
-register outputs   earliest   162       145        91        82
+stream inputs      setup      170       212        75        101
+stream inputs      hold       299       320        202       216
+stream outputs     latest     796       836        503       529
+stream outputs     earliest   631       446        369       278
+register inputs    setup      138       148        64        69
+register inputs    hold       -3        2          10        13
+register outputs   latest     254       267        137       144
+register outputs   earliest   171       153        95        86
 =================  =========  ========  =========  ========  =========
 
 The flat columns include the sign-off derates. Timed without derates, the
 flat layout gives the models' input figures to within 0.1 ps and their
-latest outputs to within 4 ps, so each model holds its own corner's
+latest outputs to within 2.3 ps, so each model holds its own corner's
 layout. At the pin the budgets move by the mean arrival. At SS a stream
-input may arrive up to 450 + 311 = 761 ps after the core_clk edge at the
-pin, and a stream output must be valid 1,250 + 311 - 500 = 1,061 ps after
+input may arrive up to 450 + 367 = 817 ps after the core_clk edge at the
+pin, and a stream output must be valid 1,250 + 367 - 500 = 1,117 ps after
 the edge that launched it.
 
 Scan
@@ -181,9 +182,9 @@ chain 14 is on reg_clk and chain 15 on stc_clk, and no chain mixes clocks.
 The scan flops have only an inverted output, so each chain inverts the data
 at every flop that it passes.
 
-In r08 chains 0 to 13 hold 1,556 or 1,557 flops each (21,794 in all), chain
-14 holds 78 and chain 15 holds 31. A full load therefore takes 1,557 shift
-cycles, 15.6 us at 100 MHz. The order of every chain is in
+In r22a chains 0 to 13 hold 1,585 or 1,586 flops each (22,198 in all),
+chain 14 holds 75 and chain 15 holds 18. A full load therefore takes 1,586
+shift cycles, 15.9 us at 100 MHz. The order of every chain is in
 ``build/handoff/scan_chains.txt``, the flow's own list, and
 ``scripts/scan_shift.py`` shifts through every chain of the final netlist.
 
@@ -203,12 +204,13 @@ with its own vias, so the chip connects to them on M9.
 
 The block is analysed for a static drop of 3% per rail from its M9 pin
 shapes, with 4 mW for each fakeram_256x128 and 3 mW for each
-fakeram7_64x256. The sign-off run of r08 read 1.89% on VDD (13.3 mV) and
-1.43% on VSS. These are estimates, because the macro power comes from the
-specification and not from a model. The block therefore takes 63% of a 3%
-budget on VDD and 48% on VSS. The drops of the chip grid and the block add,
-so with a limit of 3% per rail for the whole chip the grid up to the
-block's pins keeps 1.11% on VDD and 1.57% on VSS.
+fakeram7_64x256. Sign-off's ir check on r22a read 0.87% on VDD (6.1 mV)
+and 0.95% on VSS (6.6 mV), with 75.4 mW on the workload at TT. These are
+estimates, because the macro power comes from the specification and not
+from a model. The block therefore takes 29% of a 3% budget on VDD and 32%
+on VSS. The drops of the chip grid and the block add, so with a limit of
+3% per rail for the whole chip the grid up to the block's pins keeps 2.13%
+on VDD and 2.05% on VSS.
 
 Keep-outs and routing layers
 ----------------------------
@@ -280,7 +282,7 @@ Hand-off views
 Another database is named on the command line, with the run name that the
 pin order records::
 
-   make handoff HANDOFF_ODB=.../results/asap7/argentite_txr/base/6_final.odb HANDOFF_RUN="run r08"
+   make handoff HANDOFF_ODB=.../results/asap7/argentite_txr/base/6_final.odb HANDOFF_RUN="run r22a"
 
 The GDS and the scan chain list are taken from beside the database.
 ``make signoff`` ends with ``make handoff`` on the flow's own result. None of
@@ -333,7 +335,7 @@ sdc/argentite_txr_model.sdc    the func constraints above without
                                ``scripts/handoff_sdc.py``
 scan_chains.txt                the order of every scan chain, from the flow
 pin_order.rst                  the pin order of the database, committed for
-                               r08 as the page Pin order
+                               r22a as the page Pin order
 load_test_SS.txt,              the load test and its figures
 load_test_FF.txt
 clock_report_*.txt             the trunk report (``make clock-report``),
@@ -368,22 +370,22 @@ the chip must allow for:
 
 * ``write_timing_model`` applies no timing derate, so every figure is
   nominal. Against the flat layout with the 5% derates, the SS model is up
-  to 41 ps short on the setup of the stream inputs, 25 ps on their hold and
-  38 ps on the latest stream output, and the FF model 24, 16 and 24 ps. The
-  register port's figures are short by 14 ps at most. The chip adds these
+  to 42 ps short on the setup of the stream inputs, 29 ps on their hold and
+  40 ps on the latest stream output, and the FF model 26, 18 and 26 ps. The
+  register port's figures are short by 13 ps at most. The chip adds these
   margins to the models, or times the block's ports with the final netlist
   and parasitics.
 * Each output has one arc, with its latest delay, so the models have no
-  earliest output. At FF the earliest stream output changes 258 ps after
-  the clock edge at the pin, where the model gives 363 ps, and a register
-  output 82 ps where it gives 91 ps. Hold at the chip on paths from the
+  earliest output. At FF the earliest stream output changes 278 ps after
+  the clock edge at the pin, where the model gives 369 ps, and a register
+  output 86 ps where it gives 95 ps. Hold at the chip on paths from the
   block's outputs is timed with the final netlist and parasitics, or with
   the earliest figures of the load test.
 * The arcs through the SRAM macros rest on their typical-only views, so
   they are estimates in both models.
 
-The figures are those of the load test on the r08 database, which is not
-the release run. With ``make handoff -j2`` on r08 the netlists, abstract and
-extraction took 9.5 minutes, the two model sessions side by side 10, the two
-flat sessions side by side 11 and the load tests a few seconds, about 31
-minutes in all. Each session runs two threads and took at most about 3.6 GB.
+The figures are those of the load test on the r22a database, which is not
+the release run. With ``make handoff`` on r22a, one step after another on
+three cores, the netlists, abstract and extraction took 2.5 minutes, the
+two model sessions 9, the two flat sessions 4.5 and the load tests a few
+seconds, about 16 minutes in all. Each session runs two threads; in run r08 none took more than about 3.6 GB.
