@@ -162,7 +162,10 @@ drivers are three buffers that repair_design put on the trunk net
 BUFx12f; ``wire31872``, BUFx24) and four BUFx12f of the tree builder
 (``clkbuf_0_clk_branch_far_enc_0_5_net``,
 ``clkbuf_0_clk_branch_far_enc_1_4_net``, ``clkbuf_1_0__f_rqb_clk``,
-``clkbuf_1_0__f_enc_clk``). How they lost their loads was not examined.
+``clkbuf_1_0__f_enc_clk``). All seven stand without a load in the clock
+stage's database already (cts.odb) and are absent after placement; how
+they lost their loads (the tree builder runs with -repair_clock_nets) was
+not examined.
 Each still loads its input net, three of them the trunk. The
 other 64 buffers and inverters without a load are the tree builder's
 dummy loads (``clkload*``). Neither was changed in r22.
