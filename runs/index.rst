@@ -28,6 +28,7 @@ r20c       5a7070b [18]_   GDS, sign-off [18]_   -267.8  -20.27  -7.3     0     
 r21a       4c36a52 [17]_   global route [17]_    +0.6    0       -1.4     0         n/a     as r15-rtl
 r21b       3a1c6cd [17]_   global route [17]_    +20.1   0       -2.3     0         n/a     as r15-rtl
 r22a       05ec20f [19]_   GDS, sign-off [19]_   +10.2   0       +2.6     0         pass    as r15-rtl
+r22b       71d87d0 [19]_   GDS, sign-off [19]_   +9.6    0       +2.6     0         pass    as r15-rtl
 =========  ==============  ====================  ======  ======  =======  ========  ======  ========================
 
 Timing is at SS in func mode with 5% derates and the clock uncertainty,
@@ -144,4 +145,7 @@ in the whole sign-off run of r08 (commit fa03df8).
    session of its own and reroutes only the nets it changed, and the final
    stage. Timing is sign-off's, extracted (setup at SS, hold at FF), equal
    to the ECO stage's own; DRC is sign-off's drc check on its GDS. Signed
-   off by class: every check passes but electrical (one slew pin).
+   off by class: every check passes but electrical (one slew pin). r22b
+   is the ECO stage of 71d87d0 (slew drivers swapped to a faster
+   threshold voltage) on the same routed database, and every check
+   passes by class.

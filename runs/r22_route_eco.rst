@@ -138,8 +138,9 @@ parasitics:
   within 80, 22.5 to 66.1 ps), gate outputs io 138.2 to 163.1, dec 137.0
   to 161.8, rqb 126.6 to 149.8 and enc 168.5 to 197.5 ps against 130 to
   180, enable slack positive at every gate at SS and FF (at least 263.0
-  ps). At TT, 185 pins of the core_clk tree are over the 60 ps clock slew
-  (worst 113.9 ps at the input of ``clkbuf_leaf_44_rqb_clk_regs``), while
+  ps). At TT, 185 pins of the core_clk tree and 10 of the stc_clk tree
+  are over the 60 ps clock slew (worst 113.9 ps at the input of
+  ``clkbuf_leaf_44_rqb_clk_regs``, 91.7 ps at ``clkbuf_0_stc_clk``), while
   sign-off's clocks check passes with 52.2 ps; which pins that check
   takes was not examined. Seven clock nets have no
   parasitics in sign-off's SPEF, among them those driven by
@@ -149,12 +150,66 @@ parasitics:
 Run r22b
 --------
 
-The one slew miss is driven by an AOI21x1, which has no larger size that
-the flow may use. The ECO stage now swaps such a driver to the next
-faster threshold voltage (71d87d0). On r22a's final database with
-sign-off's parasitics, that swap took the pins over the limit to none
-and left setup at +10.2 ps. Run r22b is the ECO stage of 71d87d0 from the
-same routed database.
+The one slew miss of r22a is driven by an AOI21x1, which has no larger
+size that the flow may use. The ECO stage now swaps such a driver to the
+next faster threshold voltage (71d87d0). On r22a's final database with
+sign-off's parasitics, that swap took the pins over the limit to none and
+left setup at +10.2 ps. Run r22b is the ECO stage of 71d87d0 on the same
+routed database, then the final stage, in a second build folder whose
+route stage was copied from r22a's.
+
+The stage ran 51 min: six slew drivers stepped up and one swapped to LVT
+(7 pins over the limit before, none after), 39 cells sized for setup,
+603 hold buffers, 15 ports buffered, 758 cells new or resized and 1,542
+nets rerouted. The patch route converged in 9 iterations (3,046
+violations after the first, then 340, 269, 64, 39, 39, 7, 7 and 0) in 20
+min at a peak of 31.5 GB. Its own figures after the patch route: setup
++9.6 ps at SS and hold +2.6 ps at FF in func, shift met, no pin over the
+slew or capacitance limit.
+
+Sign-off by class on r22b's GDS, in the same three groups as r22a:
+
+=============  ========================================================
+check          result
+=============  ========================================================
+slack          pass: setup +9.6 ps at SS, +259.3 ps at TT, +394.6 ps
+               at FF in func; hold +5.8, +7.1 and +2.6 ps; shift met
+electrical     pass: no pin over the slew or capacitance limit at any
+               corner in either mode (worst slew 318.5 ps at SS against
+               320, at ``u_rq/_20760_/A2``), every port buffered
+clocks,        pass (clock slew 52.2 ps)
+constrained,
+sdc,
+exceptions,
+corners,
+parasitics
+routing, lvs   pass
+drc            pass: no marker in a judged rule on the 139 windows
+placement,     pass
+macros, grid
+size,          pass
+structure,
+equiv,
+crossings,
+gatesim,
+power, ir
+rtl            pass (7 items)
+antenna,       not applicable
+frozen
+=============  ========================================================
+
+So every check that sign-off makes passes on r22b by class; antenna and
+frozen do not apply, and goals are judged only by the whole run, which has
+not been made. Slack, electrical, routing, drc and lvs each failed only on
+its pending row, since r22b ran on the list of 71d87d0, and the
+electrical row is now removed as well.
+
+The project's own measurements on r22b: scan shift through all 16 chains
+passes (446 s), the shares are r22a's (gated flops 98.2%, SLVT 16.5%),
+and the trunk report at SS is within 0.1 ps of r22a's (insertion 459.9 ps,
+skew 87.2 ps, the same gate windows), with 186 core_clk pins and 10
+stc_clk pins over 60 ps of clock slew at TT (worst 113.9 and 91.7 ps).
+The picture ``r22_routing.png`` is r22b's final routing.
 
 The seven clock nets without parasitics have no load and no wire. Their
 drivers are three buffers that repair_design put on the trunk net

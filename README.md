@@ -9,24 +9,25 @@ All other syntax passes through bit for bit. The block is one flat level on
 ASAP7 with core_clk at 800 MHz and eight SRAM macros (six fakeram_256x128
 for the two CU buffers, two fakeram7_64x256 for the context sets).
 
-![routed layout of run r22a](runs/r22_routing.png)
+![routed layout of run r22b](runs/r22_routing.png)
 
-The block is **not signed off**. The picture is run r22a
-(runs/r22_route_eco.rst): r16's floorplan and placement, the clock stage
-of 854bd2f, r21b's global routes with repair margins for the extraction,
-a detailed route that converged with no violation, and the ECO stage of
-05ec20f, which sized 39 cells for setup, added 603 hold buffers and
-buffered 15 ports, and rerouted the 1,538 nets it changed in 27 minutes.
-Signed off by class on its GDS, every check passes but electrical: setup
-+10.2 ps at SS and hold +2.6 ps at FF (extracted, both modes), routing,
-drc and lvs clean, rtl, equiv, gatesim, crossings and the rest clean, and
-one pin over the slew limit at SS (u_cub/wire36147/A, 328.6 ps against
-320). The ECO stage now swaps such a driver to a faster threshold voltage
-(71d87d0), and run r22b repeats the stage with it. The whole `signoff
-run` has not been made on this design, and the clock tree misses its own
-targets (insertion 459.8 ps against 350, skew 87.1 ps against 80, two
-regional gates outside their arrival window), which the project's trunk
-report measures.
+The block is **not signed off**: the whole `signoff run` has not been made
+on this design. Run r22b (runs/r22_route_eco.rst) passes every check that
+sign-off makes, run by class on its GDS. It is r16's floorplan and
+placement, the clock stage of 854bd2f, r21b's global routes with repair
+margins for the extraction, a detailed route that converged with no
+violation (1 h 53 min), and the ECO stage of 71d87d0, which swapped one
+slew driver to LVT and stepped up six, sized 39 cells for setup, added
+603 hold buffers, buffered 15 ports and rerouted the 1,542 nets it
+changed in 20 minutes. Extracted, setup is +9.6 ps at SS and hold +2.6 ps
+at FF in both modes, no pin exceeds the slew or capacitance limit, and
+routing, drc, lvs, rtl, equiv, gatesim, crossings, power and ir pass.
+Still open: the coder rate goal (0.658 against 0.8), which only the whole
+run judges, and the clock tree's own targets, which the project's trunk
+report measures (insertion 459.9 ps against 350, skew 87.2 ps against 80,
+two regional gates outside their arrival window). Run r22a, the same flow
+before the threshold-voltage swap, left one pin 8.6 ps over the slew
+limit.
 
 The routing, drc and lvs failures of the earlier ECO run r20c had one
 cause: OpenROAD's extraction drops the router's 353,200 min-area patches
@@ -52,29 +53,29 @@ electrical fail, with size, slack and goals open.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| whole sign-off run | SIGNOFF PASS | not run on the current RTL. By class on r22a: every check passes but electrical (one slew pin); antenna and frozen do not apply; goals are judged only by the whole run | r22a sign-off by class, 05ec20f |
+| whole sign-off run | SIGNOFF PASS | not run on the current RTL. By class on r22b every check passes; antenna and frozen do not apply; goals are judged only by the whole run | r22b sign-off by class, 71d87d0 |
 | bench, all runs on RTL | pass | 17 of 17 items pass (12 runs, the findings run now with every reserved input bit set) | `signoff run --only bench,mutants,coverage` on 3bf9056 (RTL of 2fd5c3f), and on 2fd5c3f and d6ace0a |
 | mutants | 26 of 30 and 14 of 20 | pass with margin: 29 of 30 and 20 of 20 (seed 0); the survivor is the register port's reset_seen_q, which acts only below the minimum core reset; the bench holds each gap-free case to its recorded cycle count (doc/verification.rst) | `signoff run --only mutants` on 2fd5c3f, and on 2c8df41 (RTL of d6ace0a) |
 | coverage | 90% of lines and branches | 96.2% lines, 95.4% branches | `signoff run --only coverage` on 2fd5c3f and d6ace0a |
-| netlist against RTL (`rtl`) | pass | passes on r22a's final netlist (7 of 7 items) and on the synthesized netlist (runs/rtl_check.rst) | r22a; r15-rtl, 2fd5c3f |
+| netlist against RTL (`rtl`) | pass | passes on r22b's and r22a's final netlists (7 of 7 items) and on the synthesized netlist (runs/rtl_check.rst) | r22b, r22a; r15-rtl, 2fd5c3f |
 | coder steps per cycle (workload) | at least 0.8 | 0.658 (16,384 / 24,895); 0.571 before the parser change | bench workload on 2fd5c3f and d6ace0a (runs/coder_rate.rst); r08 |
 | cells at synthesis | about 175,000 (corrected plan), sign-off at most 525,000 without buffers and ties | 191,820 (172,591 without buffers and ties) on 2fd5c3f; 192,635 (173,311) on d6ace0a; 193,405 (174,233) on 633c64a | r15-rtl; r12; r10 |
 | macro area | at least 11,539 um2 | 11,539 um2 (LEF outlines) | r05 |
 | outline | 54% at synthesis, die aspect 1.597 to 1.603, die area 65,000 to 65,250 um2 | die 323.1 x 201.9 um (65,233.9 um2, aspect 1.600), core 318.978 x 197.640 um; r10 had 1.588 | r11, r12 (floorplan check) |
 | placed WNS, SS, func, 5% derates | -62 ps or better (RTL freeze gate) | -16.4 ps (one failing endpoint) on 2fd5c3f with the token FIFO's read side in the encoder region; +4.0 ps (no failing endpoint) without it; +6.1 ps on d6ace0a with the requantizer region at 55%, +32.0 ps at 62%; -282.3 ps (TNS -20.5 ns) without it | r18 (b3c3c71), r16 (b9ea422), r15, r14, r12 |
-| setup, extracted, SS / TT / FF | 0 | r22a: +10.2 / +259.3 / +394.6 ps in func, shift met; r20c: -267.8 ps at SS; r08: -3.105 / -2.374 / -1.970 ns | r22a sign-off `slack`; r20c; r08 |
-| hold, extracted, SS / TT / FF | 0 | r22a: +5.8 / +7.1 / +2.6 ps in both modes; r20c: -7.3 ps at FF; r08: -0.265 / -0.271 / -0.281 ns | r22a sign-off `slack`; r20c; r08 |
-| slew, capacitance, port buffers | Liberty limits, a buffer at every port | r22a: 1 pin over the slew limit at SS (u_cub/wire36147/A, 328.6 ps against 320), none at TT or FF, no capacitance miss, every port buffered; r20c: 295 pins; r08: 18,401 pins | r22a sign-off `electrical`; r20c; r08 |
-| routing, DRC, LVS | clean | r22a: the route converged with no violation (1 h 53 min) and the ECO stage's patch route in 9 iterations (27 min); sign-off's routing (no open, short or rule violation on 196,207 nets), drc (no marker in a judged rule on the 139 windows it draws) and lvs pass on its GDS; r20c failed all three on the patches that extraction had dropped | r22a sign-off `routing`, `drc`, `lvs` |
-| insertion delay, skew (SS, extracted) | 350 ps, 80 ps | r22a: 403.1 to 459.8 ps, skew 87.1 ps (regions 22.5 to 66.1 ps); r20c: 471.9 ps, 97.5 ps; r08: 633.9 ps, 381.4 ps | trunk report on r22a's sign-off parasitics; r20c; r08 |
-| trunk arrival at the gate outputs (SS) | 130 to 180 ps | r22a: io 138.2 to 163.1, dec 137.0 to 161.8, rqb 126.6 to 149.8, enc 168.5 to 197.5 ps (extracted); r08: 98.3 to 157.1 ps | trunk report on r22a; r08 |
-| clock slew at TT | 60 ps | r22a: sign-off's clocks check passes (52.2 ps); the trunk report, which takes every pin of the tree, finds 185 core_clk pins over 60 ps at TT (worst 113.9 ps at the input of clkbuf_leaf_44_rqb_clk_regs); r19: 97.1 ps on 18 clock pins; r08: 102.4 ps | r22a sign-off `clocks`, trunk report; r19; r08 |
-| every register clocked (`constrained`) | pass | r22a: passes; r19: 148 registers without a clock | r22a sign-off `constrained`; r19 |
-| gate enable slack | positive at SS and FF | r22a: setup 288.1 to 657.2 ps at SS and 656.7 to 868.0 ps at FF, hold at least 263.0 ps | r22a trunk report |
-| gated core_clk flops | at least 80% | 98.2% (21,814 of 22,219) | r22a share script |
-| SLVT share | at most 32% | 16.5% by count, 14.4% by area | r22a share script |
-| scan shift through 16 chains, four-state reset | pass | r22a: scan shift passes on all 16 chains; reset passes on the synthesized netlist of 2fd5c3f. r19: scan shift failed on its unclocked registers | r22a `make scan-shift`; `scripts/reset_x.py` |
-| static IR drop | at most 3% per rail | 0.95% (6.6 mV) on the workload, power 75.4 mW (SRAM power from the specification, an estimate); r08: VDD 1.89%, VSS 1.43% | r22a sign-off `ir` and `power`; r08 |
+| setup, extracted, SS / TT / FF | 0 | r22b: +9.6 / +259.3 / +394.6 ps in func, shift met; r22a: +10.2 ps at SS; r20c: -267.8 ps at SS; r08: -3.105 / -2.374 / -1.970 ns | r22b sign-off `slack`; r22a; r20c; r08 |
+| hold, extracted, SS / TT / FF | 0 | r22b: +5.8 / +7.1 / +2.6 ps in both modes; r20c: -7.3 ps at FF; r08: -0.265 / -0.271 / -0.281 ns | r22b sign-off `slack`; r20c; r08 |
+| slew, capacitance, port buffers | Liberty limits, a buffer at every port | r22b: no pin over the slew or capacitance limit at any corner (worst slew 318.5 ps against 320), every port buffered; r22a: 1 pin at 328.6 ps; r20c: 295 pins; r08: 18,401 pins | r22b sign-off `electrical`; r22a; r20c; r08 |
+| routing, DRC, LVS | clean | r22b and r22a: the route converged with no violation (1 h 53 min) and each ECO stage's patch route in 9 iterations (20 and 27 min); sign-off's routing (no open, short or rule violation), drc (no marker in a judged rule on the 139 windows it draws) and lvs pass on both GDS; r20c failed all three on the patches that extraction had dropped | r22b, r22a sign-off `routing`, `drc`, `lvs` |
+| insertion delay, skew (SS, extracted) | 350 ps, 80 ps | r22b: 403.1 to 459.9 ps, skew 87.2 ps (regions 22.5 to 66.1 ps); r20c: 471.9 ps, 97.5 ps; r08: 633.9 ps, 381.4 ps | trunk report on r22b's sign-off parasitics; r20c; r08 |
+| trunk arrival at the gate outputs (SS) | 130 to 180 ps | r22b: io 138.2 to 163.1, dec 137.0 to 161.8, rqb 126.6 to 149.8, enc 168.5 to 197.5 ps (extracted); r08: 98.3 to 157.1 ps | trunk report on r22b; r08 |
+| clock slew at TT | 60 ps | r22b: sign-off's clocks check passes (52.2 ps); the trunk report, which takes every pin of the tree, finds 186 core_clk and 10 stc_clk pins over 60 ps at TT (worst 113.9 ps at the input of clkbuf_leaf_44_rqb_clk_regs, 91.7 ps at clkbuf_0_stc_clk); r19: 97.1 ps on 18 clock pins; r08: 102.4 ps | r22b sign-off `clocks`, trunk report; r19; r08 |
+| every register clocked (`constrained`) | pass | r22b: passes; r19: 148 registers without a clock | r22b sign-off `constrained`; r19 |
+| gate enable slack | positive at SS and FF | r22b: setup 288.1 to 657.2 ps at SS; r22a: 656.7 to 868.0 ps at FF, hold at least 263.0 ps | r22b, r22a trunk reports |
+| gated core_clk flops | at least 80% | 98.2% (21,814 of 22,219) | r22b share script |
+| SLVT share | at most 32% | 16.5% by count, 14.4% by area | r22b share script |
+| scan shift through 16 chains, four-state reset | pass | r22b and r22a: scan shift passes on all 16 chains; reset passes on the synthesized netlist of 2fd5c3f. r19: scan shift failed on its unclocked registers | r22b, r22a `make scan-shift`; `scripts/reset_x.py` |
+| static IR drop | at most 3% per rail | r22a: VDD 0.87%, VSS 0.95% on the workload, power 75.4 mW (SRAM power from the specification, an estimate); r08: VDD 1.89%, VSS 1.43% | r22a sign-off `ir` and `power` (r22b passes both); r08 |
 
 Each run has a record in [runs/](runs/index.rst). Open items stand in
 `signoff/pending` with their figures.
