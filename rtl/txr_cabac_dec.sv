@@ -219,8 +219,8 @@ module txr_cabac_dec
     logic [11:0]  ctb_addr;
     logic [5:0]   ctb_x;
     logic [5:0]   ctb_y;
-    logic [3:0][5:0] program_ctb_x;
-    logic [3:0][5:0] program_ctb_y;
+    logic [11:0]  locate_remainder;
+    logic [1:0]   locate_step;
     logic         buffer;
     logic         next_buffer;
     logic         left_ctb;
@@ -1046,6 +1046,9 @@ module txr_cabac_dec
   logic [1:0]  seg_action;
   logic [5:0]  start_x;
   logic [5:0]  start_y;
+  logic [11:0] locate_remainder;
+  logic [2:0]  locate_shift;
+  logic [12:0] locate_divisor;
   logic [3:0]  position_current;
   logic [3:0]  position_next;
   op_t         sig_op_current;
@@ -1145,8 +1148,8 @@ module txr_cabac_dec
 
   // context action of a new segment
   always_comb begin
-    start_x = (slice_address == 12'd0) ? 6'd0 : cur.program_ctb_x[desc_program];
-    start_y = (slice_address == 12'd0) ? 6'd0 : cur.program_ctb_y[desc_program];
+    start_x = cur.ctb_x;
+    start_y = cur.ctb_y;
     if (!dependent) begin
       seg_action = CTX_ACT_INIT;
     end else if (wpp && (start_x == 6'd0)) begin
@@ -1336,6 +1339,9 @@ module txr_cabac_dec
     restore_valid = 1'b0;
     restore_word = 3'd0;
     desc_accept = 1'b0;
+    locate_remainder = cur.locate_remainder;
+    locate_shift = 3'd0;
+    locate_divisor = 13'd0;
 
     room = 3'd4 - accumulated_count;
     ones = 5'(result_taken) - ((result_value[0] == 1'b0) ? 5'd1 : 5'd0);
@@ -1358,7 +1364,8 @@ module txr_cabac_dec
               push_s_word = {TOK_EOS, 20'd0};
               nxt.eos_pending = 1'b0;
             end
-          end else if (cur.desc_taken && (cur.token_step != 3'd7) && queue_space) begin
+          end else if (cur.desc_taken && (cur.token_step != 3'd7) && queue_space &&
+                       ((cur.token_step != 3'd6) || (cur.locate_step == 2'd3))) begin
             push_s = 1'b1;
             nxt.token_step = cur.token_step + 3'd1;
             if (cur.token_step != 3'd6) begin
@@ -1397,8 +1404,26 @@ module txr_cabac_dec
               nxt.last_qp = cur.program_qp[desc_data[1:0]];
               nxt.first_qg = !desc_data[21];
               nxt.ctb_addr = desc_data[33:22];
-              nxt.ctb_x = (desc_data[33:22] == 12'd0) ? 6'd0 : cur.program_ctb_x[desc_data[1:0]];
-              nxt.ctb_y = (desc_data[33:22] == 12'd0) ? 6'd0 : cur.program_ctb_y[desc_data[1:0]];
+              nxt.ctb_x = 6'd0;
+              nxt.ctb_y = 6'd0;
+              nxt.locate_remainder = desc_data[33:22];
+              nxt.locate_step = 2'd0;
+            end
+          end else if (cur.locate_step != 2'd3) begin
+            // CTB row and column of the segment address, two quotient bits a cycle
+            locate_remainder = cur.locate_remainder;
+            for (int i = 0; i < 2; i++) begin
+              locate_shift = 3'd5 - {cur.locate_step, 1'b0} - 3'(i);
+              locate_divisor = {6'd0, width_ctbs} << locate_shift;
+              if ({1'b0, locate_remainder} >= locate_divisor) begin
+                locate_remainder = 12'({1'b0, locate_remainder} - locate_divisor);
+                nxt.ctb_y[locate_shift] = 1'b1;
+              end
+            end
+            nxt.locate_remainder = locate_remainder;
+            nxt.locate_step = cur.locate_step + 2'd1;
+            if (cur.locate_step == 2'd2) begin
+              nxt.ctb_x = locate_remainder[5:0];
             end
           end else begin
             // restore data lands a cycle after its read
@@ -2502,13 +2527,6 @@ module txr_cabac_dec
             nxt.program_slice_addr[desc_program] = cur.slice_addr;
             nxt.program_qp[desc_program] = cur.last_qp;
             nxt.program_in_snapshot[desc_program] = wpp && (cur.ctb_x == 6'd1);
-            if ({1'b0, cur.ctb_x} + 7'd1 == width_ctbs) begin
-              nxt.program_ctb_x[desc_program] = 6'd0;
-              nxt.program_ctb_y[desc_program] = cur.ctb_y + 6'd1;
-            end else begin
-              nxt.program_ctb_x[desc_program] = cur.ctb_x + 6'd1;
-              nxt.program_ctb_y[desc_program] = cur.ctb_y;
-            end
             nxt.save_needed = !(wpp && (cur.ctb_x == 6'd1));
             nxt.save_program = desc_program;
             nxt.save_step = 3'd0;
@@ -2685,7 +2703,8 @@ module txr_cabac_dec
                     {1'b0, ((visit_y8 != 3'd0) || cur.above_ctb) && (cur.above_depth[visit_x8] > visit_level)};
         issue_op = regular_op(8'(CTX_SPLIT_CU) + {6'd0, increment}, 1'b1);
         if (({1'b0, cur.ctb_x, 6'd0} + {7'd0, visit_x8, 3'd0} + {6'd0, visit_size} <= pic_width) &&
-            ({cur.ctb_y, 6'd0} + {6'd0, visit_y8, 3'd0} + {5'd0, visit_size} <= pic_height) && (visit_log2 > log2_min_cb)) begin
+            ({1'b0, cur.ctb_y, 6'd0} + {7'd0, visit_y8, 3'd0} + {6'd0, visit_size} <= {1'b0, pic_height}) &&
+            (visit_log2 > log2_min_cb)) begin
           issue = 1'b1;
           nxt.state = S_CQT_SPLIT_DONE;
         end else begin
@@ -3793,7 +3812,7 @@ module txr_cabac_dec
     following_visit = !z_carry[6] && ({1'b0, cur.ctb_x, 6'd0} + {7'd0, x_following, 3'd0} < pic_width) &&
                       ({cur.ctb_y, 6'd0} + {6'd0, y_following, 3'd0} < pic_height);
     following_coded = ({1'b0, cur.ctb_x, 6'd0} + {7'd0, x_following, 3'd0} + {6'd0, size_following} <= pic_width) &&
-                      ({cur.ctb_y, 6'd0} + {6'd0, y_following, 3'd0} + {5'd0, size_following} <= pic_height) &&
+                      ({1'b0, cur.ctb_y, 6'd0} + {7'd0, y_following, 3'd0} + {6'd0, size_following} <= {1'b0, pic_height}) &&
                       (3'd6 - {1'b0, level_following} > log2_min_cb);
     left_skip_following = span_mask8(cu_y8, cu_span8)[y_following] ? cur.cu_skip : cur.left_skip[y_following];
     above_skip_following = span_mask8(cu_x8, cu_span8)[x_following] ? cur.cu_skip : cur.above_skip[x_following];

@@ -305,13 +305,14 @@ module txr_cabac_enc
                      + (7'd1 << {cu_size_q, 1'b0});
   assign tree_allowed = tree_ready && rq_done[buf_q] >= cu_end_cell;
 
+  // the buffer goes back after TERM, so TERM waits until the requantizer has finished the CTB
   always_comb begin
     accept = 1'b0;
     cu_open = tree_done || finish_cu_q;
     if (!tree_busy) begin
       case (tok_kind)
         TOK_REG, TOK_BYP: accept = src_free;
-        TOK_TERM: accept = src_free && !report_wait_q && !bits_valid_q && !release_q;
+        TOK_TERM: accept = src_free && !report_wait_q && !bits_valid_q && !release_q && rq_done[buf_q] == 7'd64;
         TOK_WPP: accept = !src_valid_q && ctx_idle;
         TOK_SEG, TOK_EOS: accept = !src_valid_q && ctx_idle && !cu_open;
         TOK_TREE: accept = tree_allowed && !cu_open;

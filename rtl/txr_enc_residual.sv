@@ -332,7 +332,7 @@ module txr_enc_residual
   // levels and last position
   logic [15:0]       sig;
   logic [15:0]       sign;
-  logic [15:0][14:0] magnitude;
+  logic [15:0][15:0] magnitude;
   logic [15:0]       above1;
   logic [15:0]       above2;
   logic [3:0]        last_n;
@@ -348,7 +348,7 @@ module txr_enc_residual
       level = slot_data_q[16*n +: 16];
       sig[n] = level != '0;
       sign[n] = level[15];
-      magnitude[n] = level[15] ? 15'(-level) : level[14:0];
+      magnitude[n] = level[15] ? -level : level;
       above1[n] = level[15] ? level < 16'hffff : level > 16'd1;
       above2[n] = level[15] ? level < 16'hfffe : level > 16'd2;
     end
@@ -472,7 +472,7 @@ module txr_enc_residual
   logic [2:0]        g_y_q;
   logic              g_nz_q;
   logic [1:0]        g_prev_q;
-  logic [15:0][14:0] g_magnitude_q;
+  logic [15:0][15:0] g_magnitude_q;
   logic [15:0]       g_greater1_q;
   logic              g_greater2_bin_q;
   logic [3:0]        g_first_greater1_q;
@@ -499,7 +499,7 @@ module txr_enc_residual
   logic        third_q;
   logic        next_valid_q;
   logic [14:0] next_value_q;
-  logic [14:0] next_magnitude_q;
+  logic [15:0] next_magnitude_q;
   logic [2:0]  next_rice_q;
   logic [14:0] next_long_q;
   logic [2:0]  following_rice;
@@ -509,7 +509,7 @@ module txr_enc_residual
   logic [15:0] lookup_mask;
   logic [3:0]  lookup_n;
   logic [14:0] lookup_base;
-  logic [14:0] lookup_magnitude;
+  logic [15:0] lookup_magnitude;
   logic [3:0]  rem_msb;
   logic [4:0]  ones_next;
   logic [3:0]  suffix_bits_next;
@@ -654,11 +654,11 @@ module txr_enc_residual
 
     // rice parameter after the starting coefficient
     following_rice = next_rice_q;
-    if (next_magnitude_q > (15'd3 << next_rice_q) && next_rice_q != 3'd4) begin
+    if (next_magnitude_q > (16'd3 << next_rice_q) && next_rice_q != 3'd4) begin
       following_rice = next_rice_q + 3'd1;
     end
 
-    lookup_value = lookup_magnitude - lookup_base;
+    lookup_value = 15'(lookup_magnitude - 16'(lookup_base));
     long_offset = lookup_base + (15'd2 << (third_q ? 3'd0 : following_rice));
 
     rem_msb = '0;
@@ -900,7 +900,7 @@ module txr_enc_residual
       next_magnitude_q <= lookup_magnitude;
       remaining_left_q <= lookup_mask & ~(16'd1 << lookup_n);
       next_rice_q <= third_q ? 3'd0 : following_rice;
-      next_long_q <= lookup_magnitude - long_offset;
+      next_long_q <= 15'(lookup_magnitude - 16'(long_offset));
     end
 
     if (second_half_q) begin

@@ -848,24 +848,24 @@ module argentite_txr_tb;
   localparam real SCHEDULE_PERIOD_NS = 1.25;
   localparam int SCHEDULE_MARGIN = 4;
 
-  // core_clk cycles from the first input beat to the last output beat, measured on the RTL of d6ace0a
+  // core_clk cycles from the first input beat to the last output beat
   function automatic int recorded_cycles(string name);
     case (name)
-      "workload": return 24895;
-      "sdh": return 15672;
-      "infer": return 3916;
-      "parse": return 14688;
-      "switch": return 18509;
-      "passthru": return 8889;
-      "wpp_switch": return 18368;
-      "init_switch": return 5995;
-      "picparams": return 5732;
-      "small_cu": return 36918;
-      "run_ahead": return 16985;
-      "luma_inferred": return 10642;
-      "chroma_4x4": return 27415;
-      "merge_one": return 6901;
-      "last_origin": return 5232;
+      "workload": return 24941;
+      "sdh": return 15684;
+      "infer": return 3922;
+      "parse": return 14702;
+      "switch": return 18524;
+      "passthru": return 8904;
+      "wpp_switch": return 18387;
+      "init_switch": return 6002;
+      "picparams": return 5741;
+      "small_cu": return 36927;
+      "run_ahead": return 16989;
+      "luma_inferred": return 10651;
+      "chroma_4x4": return 27424;
+      "merge_one": return 6915;
+      "last_origin": return 5241;
       default: return 0;
     endcase
   endfunction
