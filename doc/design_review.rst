@@ -275,7 +275,8 @@ that was checked and found correct.
        that need a bin's or a bypass result's value deep in their logic or
        write more than one level a cycle, and 1,729 cycles of waits for the
        encoder and the next CU buffer. Without any parser cycle the workload
-       would take about 19,000 cycles (0.86).
+       would take about 19,000 cycles (0.86). The workload measures 0.657
+       on the RTL of 3a18746.
      - ``workload`` (``FIGURE steps`` and ``FIGURE cycles``)
    * - 28
      - Rate feedback is limited to one CTB, where the requirement limits it

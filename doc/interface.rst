@@ -84,6 +84,9 @@ programs, with the program of their input. The output of a passed-through
 unit equals its input when the input uses the canonical emulation
 prevention (an 0x03 byte after two zero bytes exactly where the following
 byte is 0x00 to 0x03, and after a final 00 00).
+cabac_zero_words after the slice data of a transrated segment are dropped
+and none are appended, so the output is not held to H.265's bound on bins
+per picture byte. A passed-through segment keeps them.
 
 Descriptor
 ----------
@@ -151,10 +154,12 @@ meaning otherwise.
 With core_clk and reg_clk at their specified frequencies, reg_ack rises
 after the sixth rising edge of reg_clk at which reg_req is 1, and falls
 after the first edge at which reg_req is 0. A request raised within two
-reg_clk cycles of the fall of reg_ack takes up to two cycles more, because
-the port first waits for the previous request's done level to fall. A
-request that follows a LOG_B read waits until the pop has reached the log,
-which takes at most two core_clk cycles. reg_rdata is loaded two reg_clk
+reg_clk cycles of the fall of reg_ack takes up to two cycles more, and so
+does a request raised within two reg_clk cycles after the register port's
+rst releases, because the port first waits for the previous request's done
+level to fall. A request that follows a LOG_B read waits until the pop has
+reached the log, which takes at most two core_clk cycles, and is still
+acknowledged after the sixth edge. reg_rdata is loaded two reg_clk
 cycles before reg_ack rises and holds its value until the next transfer
 loads it. It is 0 after a write and after a register port reset.
 
@@ -236,9 +241,9 @@ reg_rst_n low             reg_ack falls as soon as reg_rst_n falls,
                           already taken it. A LOG_B read that it carried
                           may have popped its entry.
 reg domain leaves reset   A request raised in the first reg_clk cycle
-                          after ``rst`` releases is served normally. A
-                          reg_req still high from before the reset counts
-                          as a new request.
+                          after ``rst`` releases is served, up to two
+                          cycles late (Registers). A reg_req still high
+                          from before the reset counts as a new request.
 stc_rst_n low             No port changes. Rate control credits no ticks
                           while the STC reset state is set.
 STC domain leaves reset   The first stable count that rate control sees

@@ -128,7 +128,39 @@ Coder rate
 ~~~~~~~~~~
 
 The coder rate is the workload's coder steps per core_clk cycle, and it must
-be at least 0.8. A regular bin whose context was selected a cycle ahead
+be at least 0.8. The rate depends on the stream, so it is stated for one
+workload, the bench case ``workload``, which the reference model generates
+with a fixed seed. It holds 34 CTBs and 16,384 coder steps, and its rate is
+measured at the ports as ``FIGURE steps`` over ``FIGURE cycles``
+(Verification, Bench runs).
+
+=================  =======================================================
+property           workload
+=================  =======================================================
+programs           four (0 to 3) in fixed mode, their segments interleaved
+                   in a seeded random order weighted by the segments that
+                   each program has left
+pictures           program 0 192x128, I then P; program 1 128x128 with WPP,
+                   I then B; program 2 136x72, I then P; program 3 64x64,
+                   I then B
+QP in and out      27 and 33, 30 and 36, 24 and 31, 32 and 38
+segments           program 0 two of 3 CTBs, then three of 2; program 1 one
+                   per CTB row (2 CTBs); program 2 one of 6, then 4 and 2;
+                   program 3 one CTB each
+coding units       minimum 8x8, a 64x64 node split with probability 0.7,
+                   32x32 with 0.35 and 16x16 with 0.25; in P and B
+                   pictures 45% skipped and a quarter of the rest intra;
+                   program 3's I CTB is 64 intra coding units of 8x8
+residual           rqt_root_cbf, luma cbf and chroma cbf set with
+                   probability 0.5, 0.35 and 0.15;
+                   about 4% of the coefficients of a coded block of 8x8 or
+                   less are nonzero, mostly 1 to 4 (10% in program 3's I
+                   CTB); sign data hiding and transform skip on, transquant
+                   bypass in 5% of coding units (10% in program 2)
+pacing             input at full rate, out_ready always 1
+=================  =======================================================
+
+A regular bin whose context was selected a cycle ahead
 decodes in one cycle. Between syntax elements the decoder's parser forms the
 step after a bin for both values of the bin, so that the next operation is
 issued in the bin's own cycle wherever that step does not need a bypass
@@ -137,8 +169,8 @@ steps). This was widened from the residual flags and a few transform tree
 and coding unit flags to most syntax elements after the workload measured
 0.571 steps a cycle, because a cycle account
 showed a third of its cycles spent by the parser between elements. The
-workload now measures 0.658 (run coder_rate), which stays below the
-specification's 0.8.
+workload measures 0.657 (24,941 cycles, bench run ``workload`` on the RTL
+of commit 3a18746), which stays below the specification's 0.8.
 
 Program switch
 ~~~~~~~~~~~~~~
@@ -147,8 +179,10 @@ Programs switch at slice segment boundaries, and the two coders switch
 independently. Each coder saves its working context set (154 contexts of
 7 bits in five 256-bit words) and then restores the next program's saved set
 or wavefront snapshot, or initializes all contexts from the tables at 16
-contexts per cycle behind the save. When a segment ends at the wavefront
-storage CTB, one write serves as both snapshot and saved set, so the worst
+contexts per cycle behind the save. A dependent segment that starts a CTB
+row under WPP restores the wavefront snapshot when the CTB above and to the
+right is in its slice, and otherwise initializes; it never takes the saved
+set. When a segment ends at the wavefront storage CTB, one write serves as both snapshot and saved set, so the worst
 switch takes 11 port cycles plus the read latency, within the limit of 16
 cycles per coder.
 
@@ -170,16 +204,15 @@ takes DC for a candidate above the current CTB.
 Sizing
 ~~~~~~
 
-REQ_LANES, the requantizer's coefficients per cycle, is 2, 4 or 8. The
-default is 4, which takes four cycles per 4x4 group. After the first
-synthesis it is set to the value that brings the cell count nearest 50,000,
-among the values whose lanes the CU buffer ports keep busy according to the
-workload ratio.
+REQ_LANES, the requantizer's coefficients per cycle, is 2, 4 or 8, and a
+4x4 group takes 16 / REQ_LANES cycles. It is set to the value that brings
+the cell count nearest 50,000, among the values whose lanes the CU buffer
+ports keep busy according to the workload ratio.
 
 The first synthesis (run r01) gave 194,109 cells at REQ_LANES 4. The
 requantizer alone takes 25,099, 31,253 and 41,874 cells at 2, 4 and 8
-lanes, and the CU buffer ports keep 2 and 4 lanes busy but not 8, so
-REQ_LANES is 2. The block then synthesizes to 185,911 cells (run r04),
+lanes, and the CU buffer ports keep 2 and 4 lanes busy but not 8, so the
+block's default is REQ_LANES 2, eight cycles per group. The block then synthesizes to 185,911 cells (run r04),
 about four times the estimate, so the planned size is corrected to about
 175,000 cells without buffers and ties (174,233 in run r10), and the size
 limit of the sign-off configuration follows it.
@@ -738,7 +771,7 @@ with the encoder tree and the requantizer lanes worst. A later RTL change
 needs a reason from a report, a review or a failing test.
 
 The RTL was changed and frozen again at commit d6ace0a, for these reasons:
-the coder rate (0.571 against 0.8, now 0.658, Coder rate), registers that
+the coder rate (0.571 against 0.8, now 0.657, Coder rate), registers that
 held a constant or copied another (the rtl check), the encoder tree and
 residual paths of r10, review case 19 (the STC reset) and a rate log entry
 lost beside a LOG_B read (bench run log_collision). Run r12 placed it at

@@ -154,8 +154,7 @@ This covers ``workload``, the cases of ``findings``, and the cases that
 follow the resets in ``reset_core`` and ``reset_all``. The records are in
 the bench, one per case. They were measured in the twelve runs of the
 sign-off bench list at a core_clk period of 1.25 ns, on the RTL of commit
-d6ace0a with the bench of 2f08c17, where the RTL is unchanged. The
-workload's record is its 24,895 cycles.
+3a18746. The workload's record is its 24,941 cycles.
 
 The records are the schedule of that RTL, not a requirement. The
 specification's coder rate of 0.8 would bring the workload under 20,480
@@ -621,6 +620,5 @@ its tail is paced, so a change to that case can lose the kill. The
 ``run_ahead`` case catches the CU buffer side-information mutants because
 its dense CTBs take longer to requantize than the sparse ones take to
 decode; at a quarter of the dense CTB density, one of them escapes.
-The bench prints the workload's step rate (0.658 since the parser change of
-run coder_rate) and holds its cycles to the record, but it does not fail on
+The bench prints the workload's step rate (0.657 on the RTL of 3a18746) and holds its cycles to the record, but it does not fail on
 the specification's 0.8, which stands open in the pending list.

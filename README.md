@@ -22,7 +22,7 @@ slew driver to LVT and stepped up six, sized 39 cells for setup, added
 changed in 20 minutes. Extracted, setup is +9.6 ps at SS and hold +2.6 ps
 at FF in both modes, no pin exceeds the slew or capacitance limit, and
 routing, drc, lvs, rtl, equiv, gatesim, crossings, power and ir pass.
-Still open: the coder rate goal (0.658 against 0.8), which only the whole
+Still open: the coder rate goal (0.657 against 0.8), which only the whole
 run judges, and the clock tree's own targets, which the project's trunk
 report measures (insertion 459.9 ps against 350, skew 87.2 ps against 80,
 two regional gates outside their arrival window). Run r22a, the same flow
@@ -58,7 +58,7 @@ electrical fail, with size, slack and goals open.
 | mutants | 26 of 30 and 14 of 20 | pass with margin: 29 of 30 and 20 of 20 (seed 0); the survivor is the register port's reset_seen_q, which acts only below the minimum core reset; the bench holds each gap-free case to its recorded cycle count (doc/verification.rst) | `signoff run --only mutants` on 2fd5c3f, and on 2c8df41 (RTL of d6ace0a) |
 | coverage | 90% of lines and branches | 96.2% lines, 95.4% branches | `signoff run --only coverage` on 2fd5c3f and d6ace0a |
 | netlist against RTL (`rtl`) | pass | passes on r22b's and r22a's final netlists (7 of 7 items) and on the synthesized netlist (runs/rtl_check.rst) | r22b, r22a; r15-rtl, 2fd5c3f |
-| coder steps per cycle (workload) | at least 0.8 | 0.658 (16,384 / 24,895); 0.571 before the parser change | bench workload on 2fd5c3f and d6ace0a (runs/coder_rate.rst); r08 |
+| coder steps per cycle (workload) | at least 0.8 | 0.657 (16,384 steps in 24,941 cycles) on the bench case `workload`: four programs of 64x64 to 192x128 in fixed mode, I, P and B pictures, 34 CTBs in segments of 1 to 6, mixed intra and inter coding units with light residual, input at full rate and out_ready 1 (composition in Specification, Coder rate); 0.658 before the repairs of 3a18746, 0.571 before the parser change | bench workload on 3a18746; on 2fd5c3f and d6ace0a (runs/coder_rate.rst); r08 |
 | cells at synthesis | about 175,000 (corrected plan), sign-off at most 525,000 without buffers and ties | 191,820 (172,591 without buffers and ties) on 2fd5c3f; 192,635 (173,311) on d6ace0a; 193,405 (174,233) on 633c64a | r15-rtl; r12; r10 |
 | macro area | at least 11,539 um2 | 11,539 um2 (LEF outlines) | r05 |
 | outline | 54% at synthesis, die aspect 1.597 to 1.603, die area 65,000 to 65,250 um2 | die 323.1 x 201.9 um (65,233.9 um2, aspect 1.600), core 318.978 x 197.640 um; r10 had 1.588 | r11, r12 (floorplan check) |
