@@ -32,9 +32,10 @@ as 1 from a write. Both fail ``regs``, ``reset_reg``, ``reset_core`` and
 Bench runs
 ----------
 
-A run is selected with ``+test=NAME`` and seeded with ``+seed=N``. A run that
-cannot load its case files, stops making progress, or ends with any error
-counts as failed.
+A run is selected with ``+test=NAME`` and seeded with ``+seed=N``.
+``+only=NAME`` limits ``findings`` to its case NAME, and a name that it does
+not hold fails the run. A run that cannot load its case files, stops making
+progress, or ends with any error counts as failed.
 
 .. list-table::
    :header-rows: 1
@@ -62,26 +63,35 @@ counts as failed.
    * - ``findings``
      - The cases ``sdh``, ``infer``, ``parse``, ``switch``, ``passthru``,
        ``wpp_switch``, ``init_switch``, ``picparams``, ``small_cu``,
-       ``run_ahead``, ``luma_inferred``, ``chroma_4x4``, ``merge_one`` and
-       ``last_origin``, each checked bit-exactly and against SCOPE_COUNT,
+       ``run_ahead``, ``luma_inferred``, ``chroma_4x4``, ``merge_one``,
+       ``last_origin``, ``bypass_level`` and ``tall_picture``, each checked
+       bit-exactly and against SCOPE_COUNT,
        with all three resets at their minimum lengths between cases. In
        ``run_ahead`` a sparse CTB follows a dense one in each CU buffer, so
        the decoder writes the whole sparse CTB before the requantizer starts
        it, and the side information of its 8x8 cells is read only after
        later cells of the same row and column have been written. Each of the
-       last four cases holds many instances of one place where the element
-       after a bin is not the one that the decoder's fire-path table names.
+       four cases after ``run_ahead`` holds many instances of one place where
+       the element after a bin is not the one that the decoder's fire-path
+       table names.
        ``model/gen_cases.py`` prints how often the place occurs in the
        model's decoding of the case and stops when it does not occur.
        Counted on ``workload``, the places of ``luma_inferred`` and
-       ``merge_one`` occur 0 times. ``passthru`` then runs twice more after
-       a core reset, with every program in budget mode at its fixed QP and
-       stc_clk stopped, first with every reserved input bit at 0 and then at
+       ``merge_one`` occur 0 times. In ``bypass_level`` an 8x8 intra CU
+       with cu_transquant_bypass_flag 1 holds -2, -2, -32768, -1, 7 and 2 at
+       scan positions 10, 9, 8, 5, 3 and 0 of its first group.
+       ``tall_picture`` holds an I picture and a P picture of 64x4040 in
+       segments of 16 CTBs, with every CU of the P picture skipped, so that
+       CTB row 63 holds eight sample rows. ``passthru`` then runs twice
+       more after a core reset, with every program in budget mode at its
+       fixed QP and stc_clk stopped, first with every reserved input bit at 0 and then at
        1 (sideband bits 15:9 of every beat, descriptor bits 59 and 127:115).
        Both runs must give the model's output, and they must leave the same
        value at every register address and the same rate log.
      - findings 2, 3, 5, 8, 9, 13 and 14, cases 16 to 18, 21, 22, 24 and 25,
-       reserved bits (Interface, Stream beats and Descriptor)
+       reserved bits (Interface, Stream beats and Descriptor), picture
+       height (Interface, Descriptor), unchanged levels (Microarchitecture,
+       Requantization of one level)
    * - ``reset_core``
      - core_rst_n alone for 30 ns in mid-traffic at two points of the
        stream, with every region idle, and at each step of a register read.

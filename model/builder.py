@@ -47,7 +47,7 @@ class Program:
         self.steps = 0
 
     def parameter_sets(self):
-        units = [headers.vps(), headers.sps(self)]
+        units = [headers.vps(headers.level_idc(self.width, self.height)), headers.sps(self)]
         for pps_id, sign_hiding in sorted(self.pps_list.items()):
             units.append(headers.pps(self, pps_id, sign_hiding))
         return units

@@ -646,6 +646,59 @@ def case_run_ahead(seed):
     return case
 
 
+def case_tall_picture(seed):
+    # 64x4040 has 64 CTB rows, and in row 63 the CTB node reaches y = 4096, so its split is inferred
+    case = Case('tall_picture', seed)
+    p0 = case.program(0, 64, 4040, qp=28, qp_out=34, knobs=dict(LIGHT, density=0.02))
+
+    def skipped(key, coder, info):
+        return 1 if key[0] == 'skip' else None
+
+    for job in (picture_jobs(case, p0, SLICE_I, [16] * 4, first=True)
+                + picture_jobs(case, p0, SLICE_P, [16] * 4, hooks=[skipped])):
+        job()
+    return case
+
+
+def case_bypass_level(seed):
+    # the 8x8 intra CU at the origin is transquant bypass, and its 8x8 luma block holds a level of
+    # -32768 in its first group with levels after it in scan order
+    case = Case('bypass_level', seed)
+    p0 = case.program(0, 64, 64, qp=27, qp_out=33, knobs=dict(LIGHT, bypass=0.0))
+    group = {10: -2, 9: -2, 8: -32768, 5: -1, 3: 7, 0: 2}
+
+    def hook(key, coder, info):
+        name = key[0]
+        if name == 'residual':
+            cu = info['cu']
+            if (cu.x, cu.y) != (0, 0) or key[1] != 0:
+                return None
+            block = [0] * 64
+            for n, level in group.items():
+                x, y = SCANS[4, info['scan']][n]
+                block[y * 8 + x] = level
+            return block
+        if len(key) < 3 or key[1:3] != (0, 0):
+            return None
+        if name == 'split_cu':
+            return int(key[3] > 3)
+        if name == 'tq_bypass':
+            return 1
+        if name == 'part_mode':
+            return PART_2Nx2N
+        if name == 'split_tf':
+            return 0
+        if name == 'cbf_luma':
+            return 1
+        if name in ('cbf_cb', 'cbf_cr'):
+            return 0
+        return None
+
+    for job in picture_jobs(case, p0, SLICE_I, [1], first=True, hooks=[hook]):
+        job()
+    return case
+
+
 # parser situations: each case counts the places where its situation occurs in the model's decoding
 # of the case, and generation fails when one of them is missing
 
@@ -868,6 +921,8 @@ CASES = {
     'chroma_4x4': case_chroma_4x4,
     'merge_one': case_merge_one,
     'last_origin': case_last_origin,
+    'tall_picture': case_tall_picture,
+    'bypass_level': case_bypass_level,
 }
 
 COUNTS = {
@@ -878,6 +933,7 @@ COUNTS = {
 }
 
 SEEDS = {name: 1000 + i for i, name in enumerate(CASES)}
+SEEDS.update(tall_picture=1016, bypass_level=1017)
 
 
 def build(name, seed=None):

@@ -16,7 +16,15 @@ def nal_header(kind):
     return bytes(((kind << 1) & 0x7E, 1))
 
 
-def profile_tier_level(w):
+def level_idc(width, height):
+    # smallest level for the picture
+    for idc, max_luma_ps in ((93, 983040), (120, 2228224), (150, 8912896), (180, 35651584)):
+        if width * height <= max_luma_ps and max(width, height) ** 2 <= 8 * max_luma_ps:
+            return idc
+    raise ValueError('picture larger than level 6')
+
+
+def profile_tier_level(w, level=93):
     w.put(0, 2)
     w.put(0, 1)
     w.put(1, 5)
@@ -26,10 +34,10 @@ def profile_tier_level(w):
     w.put(0, 1)
     w.put(1, 1)
     w.put(0, 44)
-    w.put(93, 8)
+    w.put(level, 8)
 
 
-def vps():
+def vps(level=93):
     w = BitWriter()
     w.put(0, 4)
     w.put(1, 1)
@@ -38,7 +46,7 @@ def vps():
     w.put(0, 3)
     w.put(1, 1)
     w.put(0xFFFF, 16)
-    profile_tier_level(w)
+    profile_tier_level(w, level)
     w.put(1, 1)
     w.ue(3)
     w.ue(0)
@@ -56,7 +64,7 @@ def sps(p):
     w.put(0, 4)
     w.put(0, 3)
     w.put(1, 1)
-    profile_tier_level(w)
+    profile_tier_level(w, level_idc(p.width, p.height))
     w.ue(0)
     w.ue(1)
     w.ue(p.width)

@@ -1396,15 +1396,26 @@ module argentite_txr_tb;
 
   // findings cases
   task automatic test_findings();
-    string names [14] = '{"sdh", "infer", "parse", "switch", "passthru", "wpp_switch", "init_switch", "picparams", "small_cu",
-                           "run_ahead", "luma_inferred", "chroma_4x4", "merge_one", "last_origin"};
+    string names [16] = '{"sdh", "infer", "parse", "switch", "passthru", "wpp_switch", "init_switch", "picparams", "small_cu",
+                           "run_ahead", "luma_inferred", "chroma_4x4", "merge_one", "last_origin", "bypass_level",
+                           "tall_picture"};
+    string only = "";
+    int runs = 0;
+    void'($value$plusargs("only=%s", only));
     power_on_reset();
     foreach (names[i]) begin
-      if (i > 0) begin
+      if (only != "" && names[i] != only) begin
+        continue;
+      end
+      if (runs > 0) begin
         reset_domains(1'b1, 1'b1, 1'b1);
       end
       run_case(names[i]);
       check_scope_count();
+      runs++;
+    end
+    if (runs == 0) begin
+      fatal({"no findings case named ", only});
     end
   endtask
 
