@@ -866,6 +866,8 @@ module argentite_txr_tb;
       "chroma_4x4": return 27424;
       "merge_one": return 6915;
       "last_origin": return 5241;
+      "bypass_level": return 1957;
+      "tall_picture": return 47629;
       default: return 0;
     endcase
   endfunction
