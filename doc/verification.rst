@@ -64,8 +64,9 @@ progress, or ends with any error counts as failed.
      - The cases ``sdh``, ``infer``, ``parse``, ``switch``, ``passthru``,
        ``wpp_switch``, ``init_switch``, ``picparams``, ``small_cu``,
        ``run_ahead``, ``luma_inferred``, ``chroma_4x4``, ``merge_one``,
-       ``last_origin``, ``bypass_level`` and ``tall_picture``, each checked
-       bit-exactly and against SCOPE_COUNT,
+       ``last_origin``, ``bypass_level``, ``tall_picture``,
+       ``release_wait`` and ``segment_address``, each checked bit-exactly
+       and against SCOPE_COUNT,
        with all three resets at their minimum lengths between cases. In
        ``run_ahead`` a sparse CTB follows a dense one in each CU buffer, so
        the decoder writes the whole sparse CTB before the requantizer starts
@@ -82,7 +83,15 @@ progress, or ends with any error counts as failed.
        scan positions 10, 9, 8, 5, 3 and 0 of its first group.
        ``tall_picture`` holds an I picture and a P picture of 64x4040 in
        segments of 16 CTBs, with every CU of the P picture skipped, so that
-       CTB row 63 holds eight sample rows. ``passthru`` then runs twice
+       CTB row 63 holds eight sample rows. ``release_wait`` holds two
+       streams of two programs at fixed QPs 42 and 5, one CTB per segment,
+       in which a CTB of skipped 8x8 CUs follows one whose encoding waits on
+       the requantizer and comes before a single skipped CU and a coded CTB
+       of the other program. ``segment_address`` holds decoded slices
+       behind a forwarded slice of their picture, one of them across the
+       end of a CTB row, and first decoded segments after the reset at CTB 2
+       of a 192x192 picture and at CTBs 1 and 3 of a 112x88 picture.
+       ``passthru`` then runs twice
        more after a core reset, with every program in budget mode at its
        fixed QP and stc_clk stopped, first with every reserved input bit at 0 and then at
        1 (sideband bits 15:9 of every beat, descriptor bits 59 and 127:115).

@@ -820,6 +820,96 @@ def case_last_origin(seed):
     return case
 
 
+def release_roles(rows):
+    # P pictures are led by program 0 and B pictures by program 1. A leading CTB at an even address is
+    # one inter CU with a DC level in each luma TU, so that the encoder waits on the requantizer while
+    # the decoder runs ahead, and at an odd address four coded 32x32 CUs. The other program's CTBs come
+    # between them, skipped 8x8 CUs in the top rows at even addresses and one skipped CU at odd ones.
+    # At MaxNumMergeCand 1 a skipped CU codes one bin, so the encoder can end such a CTB before the
+    # requantizer has walked it.
+    def hook(key, coder, info):
+        desc = coder.desc
+        if desc.slice_type == SLICE_I:
+            return None
+        ctb = coder.ctb
+        leads = desc.program == int(desc.slice_type == SLICE_B)
+        role = ('wait', 'coded', 'skipped', 'single')[2 * (not leads) + (ctb.addr & 1)]
+        name = key[0]
+        if name == 'split_cu':
+            if role == 'skipped':
+                return int(key[3] == 6 or key[2] - ctb.y < 16 * rows)
+            return int(role == 'coded' and key[3] == 6)
+        if name == 'skip':
+            return int(role in ('skipped', 'single'))
+        if name == 'part_mode':
+            return PART_2Nx2N
+        if name in ('pred_mode', 'tq_bypass'):
+            return 0
+        if name in ('rqt_root_cbf', 'cbf_luma'):
+            return 1
+        if role == 'wait':
+            if name in ('cbf_cb', 'cbf_cr'):
+                return 0
+            if name == 'residual':
+                block = [0] * (1 << (2 * key[2]))
+                block[0] = 3
+                return block
+        return None
+    return hook
+
+
+def case_release_wait(seed):
+    # each stream restarts both programs with I, P and B pictures
+    case = Case('release_wait', seed)
+    case.registers += [(REG_RC_MODE, 42 << 8), (REG_RC_MODE + 4, 5 << 8)]
+    knobs = dict(LIGHT, huge=0.0, density=0.1)
+    for stream, rows in enumerate((2, 3)):
+        programs = []
+        for index in (0, 1):
+            program = Program(index, 256, 64, qp=30 + 2 * index, sao=0, seed=seed + 7 * stream, knobs=knobs)
+            case.programs[index] = program
+            programs.append(program)
+        hooks = [release_roles(rows)]
+        for slice_type in (SLICE_I, SLICE_P, SLICE_B):
+            for program in programs:
+                if slice_type == SLICE_I:
+                    case.parameter_sets(program)
+                case.picture(program)
+            if slice_type == SLICE_I:
+                order = [(address, index) for address in range(4) for index in (0, 1)]
+            else:
+                lead = int(slice_type == SLICE_B)
+                other = 1 - lead
+                order = [(0, lead), (0, other), (1, other), (1, lead), (2, lead), (2, other), (3, other), (3, lead)]
+            for address, index in order:
+                case.segment(programs[index], address, 1, slice_type=slice_type, hooks=hooks,
+                             max_merge_cand=1)
+    return case
+
+
+def case_segment_address(seed):
+    # decoded segments that do not start where the program's last decoded segment ended: in program 0
+    # a slice behind a forwarded one that crosses the end of CTB row 1, and in programs 1 to 3 the
+    # first decoded segment after the reset, in mid-picture behind a forwarded slice
+    case = Case('segment_address', seed)
+    p0 = case.program(0, 192, 192, qp=28, qp_out=34, knobs=LIGHT)
+    p1 = case.program(1, 192, 192, qp=30, qp_out=36, knobs=LIGHT)
+    p2 = case.program(2, 112, 88, qp=27, qp_out=33, knobs=LIGHT)
+    p3 = case.program(3, 112, 88, qp=29, qp_out=35, knobs=LIGHT)
+    for program in (p0, p1, p2, p3):
+        case.parameter_sets(program)
+        case.picture(program)
+    for address, count in ((0, 2), (2, 2), (4, 3), (7, 2)):
+        case.segment(p0, address, count, slice_type=SLICE_I, pass_through=int(address == 2))
+    for program, first in ((p1, 2), (p2, 1), (p3, 3)):
+        case.segment(program, 0, first, slice_type=SLICE_I, pass_through=1)
+    case.segment(p1, 2, 3, slice_type=SLICE_I)
+    case.segment(p2, 1, 3, slice_type=SLICE_I)
+    case.segment(p3, 3, 1, slice_type=SLICE_I)
+    case.segment(p1, 5, 4, slice_type=SLICE_I)
+    return case
+
+
 def _decoded(case):
     for segment in case.transrater.segments:
         for ctb in segment.ctbs:
@@ -923,6 +1013,8 @@ CASES = {
     'last_origin': case_last_origin,
     'tall_picture': case_tall_picture,
     'bypass_level': case_bypass_level,
+    'release_wait': case_release_wait,
+    'segment_address': case_segment_address,
 }
 
 COUNTS = {
@@ -933,7 +1025,7 @@ COUNTS = {
 }
 
 SEEDS = {name: 1000 + i for i, name in enumerate(CASES)}
-SEEDS.update(tall_picture=1016, bypass_level=1017)
+SEEDS.update(tall_picture=1016, bypass_level=1017, release_wait=1016, segment_address=1017)
 
 
 def build(name, seed=None):

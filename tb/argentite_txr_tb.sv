@@ -868,6 +868,8 @@ module argentite_txr_tb;
       "last_origin": return 5241;
       "bypass_level": return 1957;
       "tall_picture": return 47629;
+      "release_wait": return 47847;
+      "segment_address": return 16292;
       default: return 0;
     endcase
   endfunction
@@ -1398,9 +1400,9 @@ module argentite_txr_tb;
 
   // findings cases
   task automatic test_findings();
-    string names [16] = '{"sdh", "infer", "parse", "switch", "passthru", "wpp_switch", "init_switch", "picparams", "small_cu",
-                           "run_ahead", "luma_inferred", "chroma_4x4", "merge_one", "last_origin", "bypass_level",
-                           "tall_picture"};
+    string names [] = '{"sdh", "infer", "parse", "switch", "passthru", "wpp_switch", "init_switch", "picparams", "small_cu",
+                        "run_ahead", "luma_inferred", "chroma_4x4", "merge_one", "last_origin", "bypass_level",
+                        "tall_picture", "release_wait", "segment_address"};
     string only = "";
     int runs = 0;
     void'($value$plusargs("only=%s", only));
