@@ -504,15 +504,12 @@ mutants                           29 of 30, control 20 of 20, one
                                   cycle records (2f08c17) and on 2f2a5a3;
                                   27 of 30 and 20 of 20 on dae7c2a and
                                   633c64a
-decoder token bench               passes all 12 cases on the RTL of
-                                  d6ace0a (commit 9e31171) and of
+decoder token bench               passes all 20 cases on the RTL of
+                                  3a18746; passed the first 12 on the RTL
+                                  of d6ace0a (commit 9e31171) and of
                                   633c64a, and fails on the survivor of
                                   ``txr_dec_tokens`` line 62 applied by
-                                  hand on both; its case list lacks the
-                                  cases ``luma_inferred``, ``chroma_4x4``,
-                                  ``merge_one`` and ``last_origin``, and a
-                                  copy of the bench with them added passes
-                                  on the RTL of 2f2a5a3
+                                  hand on both
 unit benches                      all 11 pass on every case (commit
                                   2a39627), and the six in CI fail on
                                   their bad cases; ``unit-decoder`` passes

@@ -11,7 +11,9 @@ module txr_dec_token_tb;
 
   string case_dir = "tests/cases";
   string case_names [] = '{"workload", "budget", "sdh", "infer", "parse", "switch", "passthru", "wpp_switch",
-                           "init_switch", "picparams", "small_cu", "run_ahead"};
+                           "init_switch", "picparams", "small_cu", "run_ahead", "luma_inferred", "chroma_4x4",
+                           "merge_one", "last_origin", "bypass_level", "tall_picture", "release_wait",
+                           "segment_address"};
 
   logic         clk = 1'b0;
   logic         rst = 1'b1;
