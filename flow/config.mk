@@ -51,6 +51,10 @@ export POST_PDN_TCL = $(PROJECT_DIR)/flow/regions.tcl
 
 # placement
 export PLACE_DENSITY = 0.50
+# Timing-driven global placement keeps none of its own buffers and resizes. The buffers it kept
+# at overflow 0.63 belong to no region, and the top-level cells then never spread (overflow 0.8,
+# HPWL ten times the placed design's), after which repair_design inserted 146,739 buffers.
+export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/region_members.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/region_settle.tcl
