@@ -51,11 +51,11 @@ export POST_PDN_TCL = $(PROJECT_DIR)/flow/regions.tcl
 
 # placement
 export PLACE_DENSITY = 0.50
-# Global placement is not timing-driven. Its timing mode first removes the synthesized buffers.
-# Where it keeps its own repairs, those buffers belong to no region and the top-level cells never
-# spread (overflow 0.8, HPWL 1.2e7 um), and where it keeps none, the unbuffered nets leave WNS at
-# -738 ps and 5,023 failing endpoints, against -454.5 ps and 1,436 without the mode.
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven global placement keeps none of its own repairs. The buffers and resizes that it
+# kept belong to no region, and the top-level cells then never spread (overflow 0.8, HPWL
+# 1.2e7 um). Without the timing mode the design spread to HPWL 1.9e6 um and global routing kept
+# 10,100 gcells over capacity in the CU buffer's channels.
+export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/region_members.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/region_settle.tcl
