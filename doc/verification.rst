@@ -546,7 +546,11 @@ the bench of commit 2f08c17, 26 of 30 and 20 of 20 in control logic
 (``signoff run signoff/argentite_txr.toml --only mutants``). Three of them
 change only when beats leave, and the cycle records catch them. With the
 bench of commit 9e31171 the same draw gives 29 of 30 and 20 of 20, and so
-does the bench of 2c8df41.
+does the bench of 2c8df41. On the RTL of 3a18746 with the bench of 2f7f623
+the draw also gives 29 of 30 and 20 of 20. Its survivor is again the
+register port's reset_seen_q (mutant 16 of that draw), and the draw's
+mutant 27, the rqb clock gate's enable held at 1, is caught in the run
+``workload``. The table below is the draw on d6ace0a.
 
 The cycles below are the changes against the record, measured by repeating
 the runs of that draw that print cycle counts with each mutant selected.

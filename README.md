@@ -54,15 +54,15 @@ electrical fail, with size, slack and goals open.
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | whole sign-off run | SIGNOFF PASS | not run on the current RTL. By class on r22b every check passes; antenna and frozen do not apply; goals are judged only by the whole run | r22b sign-off by class, 71d87d0 |
-| bench, all runs on RTL | pass | 17 of 17 items pass (12 runs, the findings run now with every reserved input bit set) | `signoff run --only bench,mutants,coverage` on 3bf9056 (RTL of 2fd5c3f), and on 2fd5c3f and d6ace0a |
-| mutants | 26 of 30 and 14 of 20 | pass with margin: 29 of 30 and 20 of 20 (seed 0); the survivor is the register port's reset_seen_q, which acts only below the minimum core reset; the bench holds each gap-free case to its recorded cycle count (doc/verification.rst) | `signoff run --only mutants` on 2fd5c3f, and on 2c8df41 (RTL of d6ace0a) |
-| coverage | 90% of lines and branches | 96.2% lines, 95.4% branches | `signoff run --only coverage` on 2fd5c3f and d6ace0a |
-| netlist against RTL (`rtl`) | pass | passes on r22b's and r22a's final netlists (7 of 7 items) and on the synthesized netlist (runs/rtl_check.rst) | r22b, r22a; r15-rtl, 2fd5c3f |
+| bench, all runs on RTL | pass | 17 of 17 items pass (12 runs; the findings run holds 18 cases, among them one for each repair of 3a18746, each of which fails on the RTL before it) | `signoff run --only lock,design,bench,mutants,coverage` on 2f7f623 (RTL of 3a18746); on 3bf9056 (RTL of 2fd5c3f) |
+| mutants | 26 of 30 and 14 of 20 | pass with margin: 29 of 30 and 20 of 20 (seed 0); the survivor is the register port's reset_seen_q, which acts only below the minimum core reset; the bench holds each gap-free case to its recorded cycle count (doc/verification.rst) | `signoff run --only mutants` on 2f7f623 (RTL of 3a18746); on 2fd5c3f and 2c8df41 |
+| coverage | 90% of lines and branches | 96.5% lines, 95.9% branches; 96.2% and 95.4% on 2fd5c3f | `signoff run --only coverage` on 2f7f623 (RTL of 3a18746); on 2fd5c3f |
+| netlist against RTL (`rtl`) | pass | passes on r23's synthesized netlist (7 of 7 items; 59 of 68,690 compare points rest on 20,000 random cycles); on 2fd5c3f it passed on r22b's and r22a's final netlists and on the synthesized netlist (runs/rtl_check.rst) | r23 synthesis, 3a18746; r22b, r22a, r15-rtl |
 | coder steps per cycle (workload) | at least 0.8 | 0.657 (16,384 steps in 24,941 cycles) on the bench case `workload`: four programs of 64x64 to 192x128 in fixed mode, I, P and B pictures, 34 CTBs in segments of 1 to 6, mixed intra and inter coding units with light residual, input at full rate and out_ready 1 (composition in Specification, Coder rate); 0.658 before the repairs of 3a18746, 0.571 before the parser change | bench workload on 3a18746; on 2fd5c3f and d6ace0a (runs/coder_rate.rst); r08 |
-| cells at synthesis | about 175,000 (corrected plan), sign-off at most 525,000 without buffers and ties | 191,820 (172,591 without buffers and ties) on 2fd5c3f; 192,635 (173,311) on d6ace0a; 193,405 (174,233) on 633c64a | r15-rtl; r12; r10 |
+| cells at synthesis | about 175,000 (corrected plan), sign-off at most 525,000 without buffers and ties | 193,170 (174,005 without buffers and ties) on 3a18746; 191,820 (172,591) on 2fd5c3f; 192,635 (173,311) on d6ace0a; 193,405 (174,233) on 633c64a | r23; r15-rtl; r12; r10 |
 | macro area | at least 11,539 um2 | 11,539 um2 (LEF outlines) | r05 |
 | outline | 54% at synthesis, die aspect 1.597 to 1.603, die area 65,000 to 65,250 um2 | die 323.1 x 201.9 um (65,233.9 um2, aspect 1.600), core 318.978 x 197.640 um; r10 had 1.588 | r11, r12 (floorplan check) |
-| placed WNS, SS, func, 5% derates | -62 ps or better (RTL freeze gate) | -16.4 ps (one failing endpoint) on 2fd5c3f with the token FIFO's read side in the encoder region; +4.0 ps (no failing endpoint) without it; +6.1 ps on d6ace0a with the requantizer region at 55%, +32.0 ps at 62%; -282.3 ps (TNS -20.5 ns) without it | r18 (b3c3c71), r16 (b9ea422), r15, r14, r12 |
+| placed WNS, SS, func, 5% derates | -62 ps or better (RTL freeze gate) | -738.0 ps (TNS -648.4 ns, 5,023 failing endpoints) on 3a18746, whose timing-driven global placement keeps none of its repairs, and -454.5 ps (TNS -81.0 ns) without the timing mode (runs/r23_rtl_repairs.rst); -16.4 ps (one failing endpoint) on 2fd5c3f with the token FIFO's read side in the encoder region; +4.0 ps (no failing endpoint) without it; +6.1 ps on d6ace0a with the requantizer region at 55%, +32.0 ps at 62%; -282.3 ps (TNS -20.5 ns) without it | r23 (1a6b515, 2f7f623); r18 (b3c3c71), r16 (b9ea422), r15, r14, r12 |
 | setup, extracted, SS / TT / FF | 0 | r22b: +9.6 / +259.3 / +394.6 ps in func, shift met; r22a: +10.2 ps at SS; r20c: -267.8 ps at SS; r08: -3.105 / -2.374 / -1.970 ns | r22b sign-off `slack`; r22a; r20c; r08 |
 | hold, extracted, SS / TT / FF | 0 | r22b: +5.8 / +7.1 / +2.6 ps in both modes; r20c: -7.3 ps at FF; r08: -0.265 / -0.271 / -0.281 ns | r22b sign-off `slack`; r20c; r08 |
 | slew, capacitance, port buffers | Liberty limits, a buffer at every port | r22b: no pin over the slew or capacitance limit at any corner (worst slew 318.5 ps against 320), every port buffered; r22a: 1 pin at 328.6 ps; r20c: 295 pins; r08: 18,401 pins | r22b sign-off `electrical`; r22a; r20c; r08 |
