@@ -29,6 +29,7 @@ r21a       4c36a52 [17]_   global route [17]_    +0.6    0       -1.4     0     
 r21b       3a1c6cd [17]_   global route [17]_    +20.1   0       -2.3     0         n/a     as r15-rtl
 r22a       05ec20f [19]_   GDS, sign-off [19]_   +10.2   0       +2.6     0         pass    as r15-rtl
 r22b       71d87d0 [19]_   GDS, sign-off [19]_   +9.6    0       +2.6     0         pass    as r15-rtl
+r23        1a6b515 [20]_   clock tree [20]_      -97.2   -17.32  -0.3     0 [20]_   n/a     33,736 (193,170 cells)
 =========  ==============  ====================  ======  ======  =======  ========  ======  ========================
 
 Timing is at SS in func mode with 5% derates and the clock uncertainty,
@@ -49,7 +50,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r15_grid_clock_branches.rst``, ``r17_leaf_split_sram_hookup.rst``,
 ``r18_token_fifo_region.rst``, ``r19_route_eco.rst``,
 ``r20_eco_routed.rst``, ``r21_clock_global_route.rst``,
-``r22_route_eco.rst``.
+``r22_route_eco.rst``, ``r23_rtl_repairs.rst``.
 Records that are not layout runs: ``coder_rate.rst`` (the workload's cycles
 by cause), ``rtl_check.rst`` (the sign-off rtl check on synthesized
 netlists) and ``clock_stage.rst`` (clock stage trials on the r10
@@ -149,3 +150,13 @@ in the whole sign-off run of r08 (commit fa03df8).
    is the ECO stage of 71d87d0 (slew drivers swapped to a faster
    threshold voltage) on the same routed database, and every check
    passes by class.
+
+.. [20] RTL of 3a18746 (the four repairs), from synthesis on a new build
+   folder, eight threads on cores 0 to 7 for synthesis, floorplan and
+   the clock stage. Placement p1 (timing-driven global placement that
+   keeps none of its repairs, four threads on cores 0 to 3), taken by
+   the flow from commit 1a6b515. Timing is the clock stage's (placement
+   estimate). Its global route converged with no gcell over capacity;
+   the stage's repairs had not finished when the row was written.
+   Placement p2 without the timing mode reached global routing and was
+   stopped there with about 10,100 gcells over capacity.

@@ -9,25 +9,42 @@ All other syntax passes through bit for bit. The block is one flat level on
 ASAP7 with core_clk at 800 MHz and eight SRAM macros (six fakeram_256x128
 for the two CU buffers, two fakeram7_64x256 for the context sets).
 
-![routed layout of run r22b](runs/r22_routing.png)
+![routed layout of run r22b, RTL of 2fd5c3f](runs/r22_routing.png)
 
-The block is **not signed off**: the whole `signoff run` has not been made
-on this design. Run r22b (runs/r22_route_eco.rst) passes every check that
-sign-off makes, run by class on its GDS. It is r16's floorplan and
-placement, the clock stage of 854bd2f, r21b's global routes with repair
-margins for the extraction, a detailed route that converged with no
-violation (1 h 53 min), and the ECO stage of 71d87d0, which swapped one
-slew driver to LVT and stepped up six, sized 39 cells for setup, added
-603 hold buffers, buffered 15 ports and rerouted the 1,542 nets it
-changed in 20 minutes. Extracted, setup is +9.6 ps at SS and hold +2.6 ps
-at FF in both modes, no pin exceeds the slew or capacitance limit, and
-routing, drc, lvs, rtl, equiv, gatesim, crossings, power and ir pass.
-Still open: the coder rate goal (0.657 against 0.8), which only the whole
+The block is **not signed off**, and the current RTL has no layout yet.
+The RTL was repaired at commit 3a18746 for four defects that legal input
+shows: the encoder released a CU buffer before the requantizer had
+finished its CTB, a segment whose address is not 0 took its CTB position
+from where its program's last decoded segment ended, CTB row 63 of a
+picture 4033 to 4088 samples high misjudged the picture edge, and a level
+of -32768 broke the Rice parameter of the levels after it. The top-level
+bench holds a case for each (`release_wait`, `segment_address`,
+`tall_picture`, `bypass_level`), each of which fails on the RTL before the
+repair and passes on the repaired RTL, and every bench run, the mutant
+draw and coverage pass on it. The repair makes the encoder wait for the
+requantizer at the end of a CTB, and the coder rate is now 0.657.
+
+Run r23 (runs/r23_rtl_repairs.rst) takes the repaired RTL from synthesis.
+Synthesis gives 193,170 cells, and sign-off's rtl check passes on its
+netlist. Global placement with its stock timing mode no longer converges
+on it, so the flow now keeps none of that mode's own repairs, and the
+clock stage left setup at -97.2 ps and hold at -0.3 ps on the placement
+estimate. Its global route converged with no gcell over capacity (2.15e6 um).
+The global-route stage's repairs, detailed routing, the ECO and final
+stages and sign-off have not finished on this RTL.
+
+The picture and the layout figures of the table marked r22b are of the
+RTL before the repairs (2fd5c3f). On it, run r22b passes every check that
+sign-off makes, run by class on its GDS: extracted, setup is +9.6 ps at SS
+and hold +2.6 ps at FF in both modes, no pin exceeds the slew or
+capacitance limit, and routing, drc, lvs, rtl, equiv, gatesim, crossings,
+power and ir pass. r22b is r16's floorplan and placement, the clock stage
+of 854bd2f, r21b's global routes, a detailed route that converged with no
+violation (1 h 53 min) and the ECO stage of 71d87d0. Still open beside
+the layout: the coder rate goal (0.657 against 0.8), which only the whole
 run judges, and the clock tree's own targets, which the project's trunk
-report measures (insertion 459.9 ps against 350, skew 87.2 ps against 80,
-two regional gates outside their arrival window). Run r22a, the same flow
-before the threshold-voltage swap, left one pin 8.6 ps over the slew
-limit.
+report measures (r22b: insertion 459.9 ps against 350, skew 87.2 ps
+against 80, two regional gates outside their arrival window).
 
 The routing, drc and lvs failures of the earlier ECO run r20c had one
 cause: OpenROAD's extraction drops the router's 353,200 min-area patches
@@ -41,8 +58,8 @@ commit d6ace0a: a faster decoder parser (coder rate 0.571 to 0.658), the
 rtl check's constant and copied registers, the encoder paths of run r10,
 the STC reset of review case 19 and a rate log entry lost beside a LOG_B
 read. For the rtl check, the decoder's copy of the descriptor then lost its
-eight unread reserved bits, and the RTL is frozen at 2fd5c3f, the commit
-that lands that change. The outline is the die at aspect 1.6, 323.1 um by
+eight unread reserved bits (2fd5c3f), and the four repairs above change
+it at 3a18746. The outline is the die at aspect 1.6, 323.1 um by
 201.9 um, from run r11.
 
 The whole `signoff run` of r08, in both modes at every corner, gave
@@ -51,9 +68,11 @@ electrical fail, with size, slack and goals open.
 
 ## Targets and results
 
+Layout figures of r22b and earlier runs are of the RTL of 2fd5c3f or older.
+
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| whole sign-off run | SIGNOFF PASS | not run on the current RTL. By class on r22b every check passes; antenna and frozen do not apply; goals are judged only by the whole run | r22b sign-off by class, 71d87d0 |
+| whole sign-off run | SIGNOFF PASS | not run on the current RTL, which has no layout yet. By class on r22b (RTL of 2fd5c3f) every check passes; antenna and frozen do not apply; goals are judged only by the whole run | r22b sign-off by class, 71d87d0 |
 | bench, all runs on RTL | pass | 17 of 17 items pass (12 runs; the findings run holds 18 cases, among them one for each repair of 3a18746, each of which fails on the RTL before it) | `signoff run --only lock,design,bench,mutants,coverage` on 2f7f623 (RTL of 3a18746); on 3bf9056 (RTL of 2fd5c3f) |
 | mutants | 26 of 30 and 14 of 20 | pass with margin: 29 of 30 and 20 of 20 (seed 0); the survivor is the register port's reset_seen_q, which acts only below the minimum core reset; the bench holds each gap-free case to its recorded cycle count (doc/verification.rst) | `signoff run --only mutants` on 2f7f623 (RTL of 3a18746); on 2fd5c3f and 2c8df41 |
 | coverage | 90% of lines and branches | 96.5% lines, 95.9% branches; 96.2% and 95.4% on 2fd5c3f | `signoff run --only coverage` on 2f7f623 (RTL of 3a18746); on 2fd5c3f |
