@@ -4,8 +4,8 @@ Run r23: the repaired RTL from synthesis
 The RTL of 3a18746 (CU buffer release after the requantizer, the segment
 position from its address, CTB row 63 and 16-bit level magnitudes) taken
 through the repository's flow from synthesis on a fresh build folder.
-Synthesis, floorplan and placement ran eight threads on cores 0 to 7,
-except the two placement trials below, which ran four threads each.
+Synthesis, floorplan, the clock stage and global routing ran eight
+threads on cores 0 to 7, and the placement trials below four or seven.
 
 Synthesis
 ---------
@@ -22,8 +22,10 @@ Placement
 The stock global placement with its timing mode (the setting of r16)
 did not converge on this netlist. Its timing mode removes the synthesized
 buffers and, at each timing pass, repairs the design and keeps the
-repairs. The kept buffers and resizes belong to no region, and after the
-regions had finished, the top-level cells never spread::
+repairs. After the regions had finished, the top-level cells never spread,
+which did not happen once those repairs were discarded (p1 below). That
+the kept buffers, which no region holds, crowd the top-level area is the
+likely cause and was not examined further::
 
    Iteration | Overflow |     HPWL (um) |  HPWL(%) |   Penalty | Group
         1230 |   0.3327 |  1.240863e+06 |   +1.03% |  2.69e-06 |
