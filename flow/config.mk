@@ -52,8 +52,8 @@ export POST_PDN_TCL = $(PROJECT_DIR)/flow/regions.tcl
 # placement
 export PLACE_DENSITY = 0.50
 # Timing-driven global placement keeps none of its own repairs. With them kept, the top-level
-# cells never spread (overflow 0.8, HPWL 1.2e7 um). Without the timing mode the design spread to HPWL 1.9e6 um and global routing kept
-# 10,100 gcells over capacity in the CU buffer's channels.
+# cells never spread (overflow 0.8, HPWL 1.2e7 um). Without the timing mode the design spread to
+# HPWL 1.9e6 um and global routing kept 10,100 gcells over capacity in the CU buffer's channels.
 export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/region_members.tcl
