@@ -161,12 +161,29 @@ repair_design and repair_timing with the extraction margins of 3a1c6cd
 were running when this record was written, and detailed routing, the ECO
 stage, the final stage and sign-off have not been run on this RTL.
 
+Checks on the placed and synthesized databases
+----------------------------------------------
+
+Run on cores 8 to 14 beside the global-route stage:
+
+* The flow's placement stage run again from the same floorplan in a
+  variant of its own (``make place FLOW_VARIANT=r23rep FLOW_CPUS=8-14``,
+  eight threads) wrote a ``place.odb`` byte for byte equal to the one
+  this run carries on with (``cmp``), so the placement rebuilds from the
+  committed files at the flow's thread count.
+* ``scripts/check_floorplan.py`` on the placed database: passes (die
+  323.1 x 201.9 um, aspect 1.600, 53.91% at synthesis, 57.96% as placed,
+  every macro fixed, on grid and with its keep-out, 16 chains on their
+  planned clocks).
+* ``signoff run --early`` on the placed database: lock, placement,
+  exceptions, constrained and sdc pass (92,220 timed endpoints, 26
+  exceptions).
+* Four-state reset (``scripts/reset_x.py``) on the synthesized netlist:
+  RESET X PASS.
+* The encoder tree pairing (``scripts/rtl_pair.py``) on the synthesized
+  netlist: passes.
+
 Not run or not checked
 ----------------------
 
-* The placement trials ran four or seven threads, and the flow runs
-  eight, so a rebuild from a clean checkout places p1's setting afresh
-  and is not held to these figures.
-* The floorplan check and ``signoff run --early`` were not run on p1's
-  placed database. CI runs both on its own variant.
 * The clock targets were not measured on this run.
