@@ -29,7 +29,7 @@ r21a       4c36a52 [17]_   global route [17]_    +0.6    0       -1.4     0     
 r21b       3a1c6cd [17]_   global route [17]_    +20.1   0       -2.3     0         n/a     as r15-rtl
 r22a       05ec20f [19]_   GDS, sign-off [19]_   +10.2   0       +2.6     0         pass    as r15-rtl
 r22b       71d87d0 [19]_   GDS, sign-off [19]_   +9.6    0       +2.6     0         pass    as r15-rtl
-r23        1a6b515 [20]_   clock tree [20]_      -97.2   -17.32  -0.3     0 [20]_   n/a     33,736 (193,170 cells)
+r23        f985ed3 [20]_   global route [20]_    -40.3   -0.228  -23.7    0         n/a     33,736 (193,170 cells)
 =========  ==============  ====================  ======  ======  =======  ========  ======  ========================
 
 Timing is at SS in func mode with 5% derates and the clock uncertainty,
@@ -152,11 +152,12 @@ in the whole sign-off run of r08 (commit fa03df8).
    passes by class.
 
 .. [20] RTL of 3a18746 (the four repairs), from synthesis on a new build
-   folder, eight threads on cores 0 to 7 for synthesis, floorplan and
-   the clock stage. Placement p1 (timing-driven global placement that
-   keeps none of its repairs, four threads on cores 0 to 3), taken by
-   the flow from commit 1a6b515. Timing is the clock stage's (placement
-   estimate). Its global route converged with no gcell over capacity;
-   the stage's repairs had not finished when the row was written.
-   Placement p2 without the timing mode reached global routing and was
-   stopped there with about 10,100 gcells over capacity.
+   folder, eight threads on cores 0 to 7 for synthesis, floorplan, the
+   clock stage and the global-route stage. Placement p1 (timing-driven
+   global placement that keeps none of its repairs), taken by the flow
+   from commit 1a6b515; the flow's own placement stage at eight threads
+   gives the same database byte for byte. Timing is the global-route
+   stage's after its repairs (the clock stage's, on the placement
+   estimate: -97.2 ps, TNS -17.32 ns, hold -0.3 ps). Placement p2
+   without the timing mode reached global routing and was stopped there
+   with about 10,100 gcells over capacity.

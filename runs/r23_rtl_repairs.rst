@@ -156,10 +156,47 @@ routing took 16 minutes::
    worst slack min -40.8
 
 On the global routes, before the stage's repairs, setup is -426.3 ps and
-hold -40.8 ps at the corners of the stage's report. The stage's
-repair_design and repair_timing with the extraction margins of 3a1c6cd
-were running when this record was written, and detailed routing, the ECO
-stage, the final stage and sign-off have not been run on this RTL.
+hold -40.8 ps at the corners of the stage's report. The stage ran 2 h 41
+min in all (flow of f985ed3, eight threads on cores 0 to 7), begun again
+from its start after the stop that had ended its first attempt:
+
+* repair_design with the extraction margins of 3a1c6cd found 2,736 slew
+  and 33 capacitance violations and inserted 4,534 buffers on 2,129 nets
+  (about 1 h 10 min, most of it on the last 30,000 nets);
+* repair_timing took setup from -229.2 ps to -0.4 ps against its 20 ps
+  margin over 3,017 endpoints, with 18 endpoints left under the margin
+  (485 buffers, 1,886 resizes, 1,494 of them to a faster threshold
+  voltage, 77 clones), in about 50 min;
+* hold repair in func took TNS from -1,313.8 to -237.2 ps and stopped at
+  its bound (1,015 buffers). Its worst endpoint, the scan input of
+  ``u_tok/store_q[7][16]``, stayed at -23.9 ps from the 61st buffer on,
+  and TNS did not move over the last 400 or so. In shift it added 11.
+
+After the hold buffers and their legalization::
+
+   worst slack max -40.3
+   worst slack min -23.7
+   tns max -227.50
+
+Detailed route
+--------------
+
+The route stage on the global-route database (``make route
+ROUTE_CPUS=0-14 ROUTE_THREADS=15``) began at 08:17. Violations after each
+optimization iteration::
+
+   0-9    77,868 15,463 12,635 2,440 1,614 1,444 1,199 1,087 1,007 713
+   10-19  667 493 358 352 254 173 62 62 29 18
+   20-51  12, then 11 to 4
+
+From iteration 9 on, every violation lay in one box of about 8.5 by 12
+um at (72 to 80.5, 146.6 to 158.7) um, between ``u_tok`` nets (the
+token FIFO). At iteration 52, after over six hours, four M2 end-of-line
+and one M4 spacing violation were left between two ``u_tok`` nets at
+(74.7, 150.5) um. Why the token FIFO's cells crowd that box was not
+examined. The stage had not ended, and had written no database, when
+this record was written; the stop of the session ends it. The ECO and
+final stages and sign-off have not been run on this RTL.
 
 Checks on the placed and synthesized databases
 ----------------------------------------------

@@ -29,9 +29,11 @@ Synthesis gives 193,170 cells, and sign-off's rtl check passes on its
 netlist. Global placement with its stock timing mode no longer converges
 on it, so the flow now keeps none of that mode's own repairs, and the
 clock stage left setup at -97.2 ps and hold at -0.3 ps on the placement
-estimate. Its global route converged with no gcell over capacity (2.15e6 um).
-The global-route stage's repairs, detailed routing, the ECO and final
-stages and sign-off have not finished on this RTL.
+estimate. Its global route converged with no gcell over capacity (2.15e6 um), and
+after the stage's repairs setup reads -40.3 ps and hold -23.7 ps on the
+global routes. Detailed routing was left with five violations in one
+box of the token FIFO after 52 iterations and had not ended. The ECO and
+final stages and sign-off have not been run on this RTL.
 
 The picture and the layout figures of the table marked r22b are of the
 RTL before the repairs (2fd5c3f). On it, run r22b passes every check that
