@@ -191,7 +191,7 @@ optimization iteration::
 
 From iteration 9 on, every violation lay in one box of about 8.5 by 12
 um at (72 to 80.5, 146.6 to 158.7) um, between ``u_tok`` nets (the
-token FIFO). At iteration 52, after over six hours, four M2 end-of-line
+token FIFO). At iteration 52, about 4 h 15 min in, four M2 end-of-line
 and one M4 spacing violation were left between two ``u_tok`` nets at
 (74.7, 150.5) um. Why the token FIFO's cells crowd that box was not
 examined. The stage had not ended, and had written no database, when
