@@ -89,9 +89,36 @@ proc fit_units_in_regions {depth} {
   return $total
 }
 
+# The nearest edge, on one side of a strip and at height y, of a region other than the strips,
+# or the core's edge.
+proc open_band_edge {block strip side y} {
+  set core [$block getCoreArea]
+  set edge [expr {$side eq "west" ? [$core xMin] : [$core xMax]}]
+  foreach region [$block getRegions] {
+    if {[lsearch -exact {cub_west cub_east} [$region getName]] >= 0} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      if {$y < [$box yMin] || $y > [$box yMax]} {
+        continue
+      }
+      if {$side eq "west" && [$box xMax] <= [$strip xMin]} {
+        set edge [expr {max($edge, [$box xMax])}]
+      } elseif {$side eq "east" && [$box xMin] >= [$strip xMax]} {
+        set edge [expr {min($edge, [$box xMin])}]
+      }
+    }
+  }
+  return $edge
+}
+
 # Global placement fills the channel strips with other cells before the strips exist, and
 # legalisation then pushed strip members out of the CI variant's west strip (9 cells), so cells
-# not marked for a strip are moved out of it on the side away from its macro.
+# not marked for a strip are moved out of it on the side away from its macro. Moved to the strip's
+# edge, the 600 to 700 cells of the west strip stacked there: the token FIFO stood at 84 to 105%
+# of 6 um bins beside the strip after legalisation, against 44 to 50% after global placement,
+# and detailed routing of run r23 did not converge there. So they are spread over the open band
+# between the strip and the next region on that side, in their order across the strip.
 proc clear_channel {name side margin} {
   set block [ord::get_db_block]
   set region [$block findRegion $name]
@@ -116,10 +143,15 @@ proc clear_channel {name side margin} {
         || $centre_y > [$box yMax]} {
       continue
     }
+    set share [expr {double($centre_x - [$box xMin]) / max(1, [$box xMax] - [$box xMin])}]
     if {$side eq "west"} {
-      $inst setLocation [expr {[$box xMin] - $margin - $width}] $y
+      set near [expr {[$box xMin] - $margin - $width}]
+      set far [expr {min($near, [open_band_edge $block $box west $centre_y] + $margin)}]
+      $inst setLocation [expr {round($far + $share * ($near - $far))}] $y
     } else {
-      $inst setLocation [expr {[$box xMax] + $margin}] $y
+      set near [expr {[$box xMax] + $margin}]
+      set far [expr {max($near, [open_band_edge $block $box east $centre_y] - $margin - $width)}]
+      $inst setLocation [expr {round($far + (1 - $share) * ($near - $far))}] $y
     }
     incr moved
   }

@@ -85,7 +85,12 @@ set core_top_edge [expr {$under_row - 6.0}]
 region dec_core [list [list [expr {$dec_east + $gutter}] $upper_bottom $core_east $core_top_edge]] \
   {u_dec/u_contexts/* u_dec/u_load/* u_dec/u_engine/* u_dec/u_tokens/*}
 
-region dec [list [list [expr {$core_left + $edge}] [expr {$dec_top + $keepout}] $dec_east \
+# The token FIFO (u_tok, 3,072 registers and their read multiplexer, in no region) was legalized
+# into the west channel beside this fence at 85 to 98% of the area of 12 um bins, and the last
+# detailed-routing violations of run r23 stood there. The decoder region, about 43% full, ends
+# 12 um short of the channel, and the token FIFO spreads into the strip between.
+set tok_strip 12.0
+region dec [list [list [expr {$core_left + $edge}] [expr {$dec_top + $keepout}] [expr {$dec_east - $tok_strip}] \
   [expr {$pocket_bottom - 2 * $gutter}]]] {u_dec/*}
 
 # The encoder filled 28% of its region while the open centre was placed at 67 to 74% (runs r08
