@@ -30,6 +30,7 @@ r21b       3a1c6cd [17]_   global route [17]_    +20.1   0       -2.3     0     
 r22a       05ec20f [19]_   GDS, sign-off [19]_   +10.2   0       +2.6     0         pass    as r15-rtl
 r22b       71d87d0 [19]_   GDS, sign-off [19]_   +9.6    0       +2.6     0         pass    as r15-rtl
 r23        f985ed3 [20]_   global route [20]_    -40.3   -0.228  -23.7    0         n/a     33,736 (193,170 cells)
+r24        f5827a1 [21]_   clock tree [21]_      -58.6   -1.17   -3.7     n/a       n/a     as r23
 =========  ==============  ====================  ======  ======  =======  ========  ======  ========================
 
 Timing is at SS in func mode with 5% derates and the clock uncertainty,
@@ -50,7 +51,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r15_grid_clock_branches.rst``, ``r17_leaf_split_sram_hookup.rst``,
 ``r18_token_fifo_region.rst``, ``r19_route_eco.rst``,
 ``r20_eco_routed.rst``, ``r21_clock_global_route.rst``,
-``r22_route_eco.rst``, ``r23_rtl_repairs.rst``.
+``r22_route_eco.rst``, ``r23_rtl_repairs.rst``,
+``r24_token_fifo_channel.rst``.
 Records that are not layout runs: ``coder_rate.rst`` (the workload's cycles
 by cause), ``rtl_check.rst`` (the sign-off rtl check on synthesized
 netlists) and ``clock_stage.rst`` (clock stage trials on the r10
@@ -161,3 +163,11 @@ in the whole sign-off run of r08 (commit fa03df8).
    estimate: -97.2 ps, TNS -17.32 ns, hold -0.3 ps). Placement p2
    without the timing mode reached global routing and was stopped there
    with about 10,100 gcells over capacity.
+
+.. [21] RTL of 3a18746, as r23, from synthesis on a new build folder
+   (synthesis and r23's placement and clock stage rebuilt to r23's
+   figures). Cells cleared from a CU channel strip are spread over the
+   open band beside it, and the decoder region ends 12 um short of the
+   west channel. Eight threads: placement on cores 8 to 14, the clock and
+   global-route stages on cores 0 to 7. Timing is the clock stage's
+   (placement estimate).

@@ -64,3 +64,70 @@ strip still at 84 to 105%). ``make check-floorplan
 FLOW_VARIANT=r24`` passes (regions, channels of 20 um, 16 chains on their
 planned clocks), and ``signoff run --early`` on the placed database
 passes lock, placement, exceptions, constrained and sdc.
+
+Clock stage
+-----------
+
+The clock stage of r23's placement, rebuilt here on cores 0 to 7, gave
+r23's figures to the last digit (setup -97.16 ps, hold -0.27 ps, 1,775
+hold buffers), so the flow rebuilds from the committed files up to the
+clock stage. On r24's placement (placement estimate, SS and FF)::
+
+                                   r23 placement   r24
+   setup WNS after repair (ps)     -97.2           -58.6
+   setup TNS (ns)                  -17.32          -1.17
+   hold WNS (ps)                   -0.3            -3.7
+   hold buffers                    1,775           3,278
+   SLVT share                      18.5%           18.6%
+   gated sinks (ps)                395.5 to 456.8  402.8 to 464.8
+
+   [INFO FLW-0952] region io: root output 180.1 ps, sinks 415.7 to 441.0 ps (3846)
+   [INFO FLW-0952] region dec: root output 174.9 ps, sinks 412.3 to 447.8 ps (6793)
+   [INFO FLW-0952] region rqb: root output 159.9 ps, sinks 402.8 to 464.8 ps (8116)
+   [INFO FLW-0952] region enc: root output 195.0 ps, sinks 442.0 to 464.8 ps (3050)
+
+Hold on the scan chains: a trial
+--------------------------------
+
+On the clock-stage database of the r23 placement, globally routed (eight
+threads on cores 0 to 7, a probe outside the flow), the worst hold misses
+at FF were scan hops between gated branches: the chain runs from
+``u_cub/access_data[277]`` (rqb branch, clock at 224.7 ps) to the scan
+input of ``u_tok/store_q[8][16]`` (dec branch, 301.4 ps) at -40.8 ps, and
+the next four are the same kind. The dec branch's leaf driver for those
+token FIFO registers hung on a 53.5 ps wire with 160 ps of slew. In r23
+the global-route stage's hold repair spent its bound of 1,015 buffers
+while its worst endpoint, such a scan input, stayed at -23.9 ps.
+
+Trial r24s (not in the flow): the same placement stage, with each scan
+band walked one clock gate after another instead of as one, so that a
+chain changes gated branch at most four times (``FLW-0951``: 3 or 4 gates
+or none on the core_clk chains). Its clock stage ran on cores 8 to 14::
+
+                                   r24             r24s
+   hold WNS before repair (ps)     -72.9           -104.9
+   hold buffers                    3,278           1,494
+   hold WNS after repair (ps)      -3.7            -6.6
+   setup WNS after repair (ps)     -58.6           -60.4
+   setup TNS (ns)                  -1.17           -1.36
+   cells                           192,490         190,809
+
+Globally routed as the probe above, r24s read -29.7 ps of hold at FF
+(TNS -349.3 ps), the worst at decoder scan inputs
+(``u_dec/u_load/op_row[27]``), where r24's global-route stage read
+-12.6 ps before its repairs. Half the hold buffers, but deeper misses at
+the hops between gates, which the bounded repair of the global-route
+stage has stalled on before: the trial is not taken into the flow on
+these figures alone.
+
+Global route
+------------
+
+The global-route stage (``make grt FLOW_VARIANT=r24``, eight threads on
+cores 0 to 7) began at 18:45. Global routing converged with no gcell
+over capacity and 2,188,383 um of wire (r23: 2,146,258 um). On the
+global routes, before the stage's repairs, setup read -335.4 ps and hold
+-12.6 ps (r23: -426.3 and -40.8 ps). repair_design found 2,835 slew and
+31 capacitance violations and inserted 4,661 buffers on 2,209 nets
+(r23: 2,736, 33 and 4,534), and setup repair began on 2,290 failing
+endpoints (r23: 3,017).

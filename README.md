@@ -35,6 +35,20 @@ global routes. Detailed routing was left with five violations in one
 box of the token FIFO after 52 iterations and had not ended. The ECO and
 final stages and sign-off have not been run on this RTL.
 
+Run r24 (runs/r24_token_fifo_channel.rst) rebuilds the same RTL with the
+token FIFO spread out beside the west CU channel, where r23's placement
+had stacked it to 93% of the area of the box in which detailed routing
+stuck: the cells cleared out of a CU channel strip are spread over the
+open band beside it, and the decoder region ends 12 um short of the
+channel. The box now holds 74%. The clock stage left setup at -58.6 ps
+(TNS -1.17 ns) and hold at -3.7 ps on the placement estimate, against
+-97.2 ps (TNS -17.32 ns) on r23's placement.
+Its global route converged with no gcell over capacity, and on the
+global routes, before the stage's repairs, setup read -335.4 ps and hold
+-12.6 ps (r23: -426.3 and -40.8 ps). The stage's repairs were still
+running when this was written; detailed routing, the ECO and final
+stages and sign-off have not been run on this RTL.
+
 The picture and the layout figures of the table marked r22b are of the
 RTL before the repairs (2fd5c3f). On it, run r22b passes every check that
 sign-off makes, run by class on its GDS: extracted, setup is +9.6 ps at SS
