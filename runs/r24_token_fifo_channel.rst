@@ -131,3 +131,37 @@ global routes, before the stage's repairs, setup read -335.4 ps and hold
 31 capacitance violations and inserted 4,661 buffers on 2,209 nets
 (r23: 2,736, 33 and 4,534), and setup repair began on 2,290 failing
 endpoints (r23: 3,017).
+The stage ended at 20:59, 2 h 14 min in all (r23: 2 h 41 min):
+
+* setup repair took the 2,290 endpoints to -11.9 ps against its 20 ps
+  margin, with 12 under the margin (499 buffers, 1,114 resizes, 817 of
+  them to a faster threshold voltage, 64 clones), the worst at the token
+  FIFO's read register (``u_tok/rd_data[4]``);
+* hold repair in func found 3,394 endpoints and stopped at its bound
+  (1,023 buffers). It reached -3.5 ps against its 10 ps margin at the
+  70th iteration and 112 buffers, on the scan input of
+  ``u_unpack/queue_q[7][20]``, and TNS stood at -5.96 ps from the 180th
+  iteration (247 buffers) to the end: the last 776 buffers changed
+  nothing, as in r17 and r23. In shift it added 9.
+
+After the hold buffers and their legalization::
+
+   worst slack max -17.3
+   worst slack min -3.3
+   tns max -129.66
+
+==============================  ==============  ==============
+global-route stage, end         r23             r24
+==============================  ==============  ==============
+setup WNS (ps)                  -40.3           -17.3
+setup TNS (ns)                  -0.228          -0.130
+hold WNS (ps)                   -23.7           -3.3
+gcells over capacity            0               0
+==============================  ==============  ==============
+
+Detailed route
+--------------
+
+The route stage (``make route FLOW_VARIANT=r24 ROUTE_CPUS=0-14
+ROUTE_THREADS=15``) began at 20:59 on the global-route database. It had
+not ended when this record was written.

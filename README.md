@@ -43,11 +43,11 @@ open band beside it, and the decoder region ends 12 um short of the
 channel. The box now holds 74%. The clock stage left setup at -58.6 ps
 (TNS -1.17 ns) and hold at -3.7 ps on the placement estimate, against
 -97.2 ps (TNS -17.32 ns) on r23's placement.
-Its global route converged with no gcell over capacity, and on the
-global routes, before the stage's repairs, setup read -335.4 ps and hold
--12.6 ps (r23: -426.3 and -40.8 ps). The stage's repairs were still
-running when this was written; detailed routing, the ECO and final
-stages and sign-off have not been run on this RTL.
+Its global route converged with no gcell over capacity, and after the
+stage's repairs setup reads -17.3 ps (TNS -0.13 ns) and hold -3.3 ps on
+the global routes (r23: -40.3 ps, -0.23 ns and -23.7 ps). Detailed
+routing of r24 had begun and not ended when this was written; the ECO and
+final stages and sign-off have not been run on this RTL.
 
 The picture and the layout figures of the table marked r22b are of the
 RTL before the repairs (2fd5c3f). On it, run r22b passes every check that
