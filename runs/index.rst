@@ -30,7 +30,7 @@ r21b       3a1c6cd [17]_   global route [17]_    +20.1   0       -2.3     0     
 r22a       05ec20f [19]_   GDS, sign-off [19]_   +10.2   0       +2.6     0         pass    as r15-rtl
 r22b       71d87d0 [19]_   GDS, sign-off [19]_   +9.6    0       +2.6     0         pass    as r15-rtl
 r23        f985ed3 [20]_   global route [20]_    -40.3   -0.228  -23.7    0         n/a     33,736 (193,170 cells)
-r24        f5827a1 [21]_   global route [21]_    -17.3   -0.130  -3.3     0         n/a     as r23
+r24        f5827a1 [21]_   detailed route [21]_  -17.3   -0.130  -3.3     0         0 [21]_ as r23
 =========  ==============  ====================  ======  ======  =======  ========  ======  ========================
 
 Timing is at SS in func mode with 5% derates and the clock uncertainty,
@@ -171,4 +171,6 @@ in the whole sign-off run of r08 (commit fa03df8).
    west channel. Eight threads: placement on cores 8 to 14, the clock and
    global-route stages on cores 0 to 7. Timing is the global-route
    stage's after its repairs (the clock stage's, on the placement
-   estimate: -58.6 ps, TNS -1.17 ns, hold -3.7 ps).
+   estimate: -58.6 ps, TNS -1.17 ns, hold -3.7 ps). DRC is the detailed
+   router's own count after its last iteration (fifteen threads on cores
+   0 to 14, 49 min), not sign-off's.

@@ -163,5 +163,14 @@ Detailed route
 --------------
 
 The route stage (``make route FLOW_VARIANT=r24 ROUTE_CPUS=0-14
-ROUTE_THREADS=15``) began at 20:59 on the global-route database. It had
-not ended when this record was written.
+ROUTE_THREADS=15``) began at 20:59 on the global-route database and
+ended at 21:48 (49 min; detailed routing 42 min, 33 GB peak). Violations
+after each optimization iteration::
+
+   0-5    73,663  12,154  8,297  230  15  0
+
+r23 on its placement stood at 713 after its ninth iteration and at five
+after its 52nd, all in the token FIFO box. The routes hold 1,811,668 um
+of wire and 2,388,843 vias, and the router's antenna check found no
+violation. The ECO stage (``make eco FLOW_VARIANT=r24 ROUTE_CPUS=0-14
+ROUTE_THREADS=15``) began on the routed database at 21:59.

@@ -46,8 +46,10 @@ channel. The box now holds 74%. The clock stage left setup at -58.6 ps
 Its global route converged with no gcell over capacity, and after the
 stage's repairs setup reads -17.3 ps (TNS -0.13 ns) and hold -3.3 ps on
 the global routes (r23: -40.3 ps, -0.23 ns and -23.7 ps). Detailed
-routing of r24 had begun and not ended when this was written; the ECO and
-final stages and sign-off have not been run on this RTL.
+routing of r24 converged with no violation after five iterations in 49
+minutes (r23's was stopped after 52 iterations, over 4 h, with five
+violations in the token FIFO box). The ECO and final stages and
+sign-off have not been run on this routed database.
 
 The picture and the layout figures of the table marked r22b are of the
 RTL before the repairs (2fd5c3f). On it, run r22b passes every check that
