@@ -30,7 +30,7 @@ r21b       3a1c6cd [17]_   global route [17]_    +20.1   0       -2.3     0     
 r22a       05ec20f [19]_   GDS, sign-off [19]_   +10.2   0       +2.6     0         pass    as r15-rtl
 r22b       71d87d0 [19]_   GDS, sign-off [19]_   +9.6    0       +2.6     0         pass    as r15-rtl
 r23        f985ed3 [20]_   global route [20]_    -40.3   -0.228  -23.7    0         n/a     33,736 (193,170 cells)
-r24        f5827a1 [21]_   detailed route [21]_  -17.3   -0.130  -3.3     0         0 [21]_ as r23
+r24        f5827a1 [21]_   detailed route [21]_  -17.3   -0.130  -3.3     0         0       as r23
 =========  ==============  ====================  ======  ======  =======  ========  ======  ========================
 
 Timing is at SS in func mode with 5% derates and the clock uncertainty,
