@@ -11,7 +11,7 @@ for the two CU buffers, two fakeram7_64x256 for the context sets).
 
 ![routed layout of run r22b, RTL of 2fd5c3f](runs/r22_routing.png)
 
-The block is **not signed off**, and the current RTL has no layout yet.
+The block is **not signed off**, and the current RTL has a detailed route (run r24) but no GDS yet.
 The RTL was repaired at commit 3a18746 for four defects that legal input
 shows: the encoder released a CU buffer before the requantizer had
 finished its CTB, a segment whose address is not 0 took its CTB position
@@ -90,7 +90,7 @@ Layout figures of r22b and earlier runs are of the RTL of 2fd5c3f or older.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| whole sign-off run | SIGNOFF PASS | not run on the current RTL, which has no layout yet. By class on r22b (RTL of 2fd5c3f) every check passes; antenna and frozen do not apply; goals are judged only by the whole run | r22b sign-off by class, 71d87d0 |
+| whole sign-off run | SIGNOFF PASS | not run on the current RTL, which has no GDS yet. By class on r22b (RTL of 2fd5c3f) every check passes; antenna and frozen do not apply; goals are judged only by the whole run | r22b sign-off by class, 71d87d0 |
 | bench, all runs on RTL | pass | 17 of 17 items pass (12 runs; the findings run holds 18 cases, among them one for each repair of 3a18746, each of which fails on the RTL before it) | `signoff run --only lock,design,bench,mutants,coverage` on 2f7f623 (RTL of 3a18746); on 3bf9056 (RTL of 2fd5c3f) |
 | mutants | 26 of 30 and 14 of 20 | pass with margin: 29 of 30 and 20 of 20 (seed 0); the survivor is the register port's reset_seen_q, which acts only below the minimum core reset; the bench holds each gap-free case to its recorded cycle count (doc/verification.rst) | `signoff run --only mutants` on 2f7f623 (RTL of 3a18746); on 2fd5c3f and 2c8df41 |
 | coverage | 90% of lines and branches | 96.5% lines, 95.9% branches; 96.2% and 95.4% on 2fd5c3f | `signoff run --only coverage` on 2f7f623 (RTL of 3a18746); on 2fd5c3f |
