@@ -102,9 +102,15 @@ rtl-pair-cases: $(RTL_PAIR_NETLIST)
 
 # The whole sign-off run on the routed GDS, then the project's own measurements. Every step runs
 # even when an earlier one fails, and the target fails if any did.
+# The run judges the GDS of FLOW_VARIANT. SIGNOFF_CPUS and SIGNOFF_JOBS give it more cores when no
+# flow stage runs beside it.
+SIGNOFF_CPUS ?= $(FLOW_CPUS)
+SIGNOFF_JOBS ?= $(FLOW_THREADS)
+
 signoff: $(FLOW_OUT)/final.gds
 	@status=0; \
-	taskset -c $(FLOW_CPUS) $(SIGNOFF) run $(CONFIG) -j $(FLOW_THREADS) --record --out build/signoff || status=1; \
+	taskset -c $(SIGNOFF_CPUS) $(SIGNOFF) run $(CONFIG) -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_JOBS) --record \
+		--out build/signoff || status=1; \
 	$(MAKE) measure || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status

@@ -1,3 +1,6 @@
+# The patch route runs in rounds, each in a session of its own on the placed database of the ECO
+# stage; flow.mk gives ECO_ROUTE_ROUND (see below).
+set round $::env(ECO_ROUTE_ROUND)
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_placed.odb 5_4_eco_placed.sdc
 source $::env(PROJECT_DIR)/flow/layer_rc.tcl
@@ -5,12 +8,6 @@ set_propagated_clock [all_clocks]
 source $::env(PROJECT_DIR)/flow/eco_figures.tcl
 
 set block [ord::get_db_block]
-set changed {}
-set names [open $::env(RESULTS_DIR)/5_4_eco_changed.txt]
-foreach name [split [string trim [read $names]] "\n"] {
-  lappend changed [$block findInst $name]
-}
-close $names
 
 # Only the nets on new, resized or moved cells lost their wires in the ECO stage. Runs r19b, r19c
 # and r20 took up every wire instead, since the standing wires had lost their min-area patches to
@@ -22,54 +19,56 @@ proc eco_route {} {
     -output_maze $::env(RESULTS_DIR)/eco_maze.log {*}$::env(DETAILED_ROUTE_ARGS)
 }
 
-# Detailed routing of a patch can stop on a pin without an access point (DRT-1231) on a net that
-# was not touched, next to a moved cell. Then the wires of every net on the cells within 1 um of
-# a new or resized cell are taken up as well, and routing runs once more on the same guides.
-if {[catch {eco_route} message]} {
-  if {![string match *DRT-1231* $message]} {
-    error $message
+# Detailed routing of a patch can stop on a pin without an access point (DRT-1231), on a net that
+# was not touched: a standing wire of the net meets the pin inside the box that the router works
+# on, while the pin's access points lie outside it. The round then leaves a mark
+# (5_4_eco_retry.round) and ends, and the next round takes up, before it routes, the wires of every
+# net on each instance that an earlier round's log names in such a stop. Round 4 takes up every
+# signal and clock wire and routes the whole design again on the guides that the database keeps,
+# as the route stage did. A second detailed_route in the same session is not used: in run r24 it
+# began with 2,580 violations that no iteration took away.
+set taken [dict create]
+if {$round >= 4} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      dict set taken $net 1
+    }
   }
-  utl::warn FLW 964 "detailed routing of the patch stopped: $message"
-  set dbu [$block getDbUnitsPerMicron]
-  set reach [expr {1 * $dbu}]
-  set bin [expr {10 * $dbu}]
-  # changed cells' outlines grown by the reach, filed in 10 um bins
-  set bins [dict create]
-  foreach inst $changed {
-    set box [$inst getBBox]
-    set grown [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-    for {set bx [expr {[lindex $grown 0] / $bin}]} {$bx <= [lindex $grown 2] / $bin} {incr bx} {
-      for {set by [expr {[lindex $grown 1] / $bin}]} {$by <= [lindex $grown 3] / $bin} {incr by} {
-        dict lappend bins "$bx,$by" $grown
+} else {
+  for {set earlier 1} {$earlier < $round} {incr earlier} {
+    set log [open $::env(LOG_DIR)/5_4_eco_route_$earlier.log]
+    set text [read $log]
+    close $log
+    set stops [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {$stops eq ""} {
+      error "round $earlier left no DRT-1231 stop in its log"
+    }
+    foreach {line pin} $stops {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "no instance for the pin $pin of a DRT-1231 stop"
       }
-    }
-  }
-  set near [dict create]
-  foreach other [$block getInsts] {
-    set obox [$other getBBox]
-    set key "[expr {[$obox xMin] / $bin}],[expr {[$obox yMin] / $bin}]"
-    if {![dict exists $bins $key]} {
-      continue
-    }
-    foreach grown [dict get $bins $key] {
-      lassign $grown x0 y0 x1 y1
-      if {[$obox xMax] >= $x0 && [$obox xMin] <= $x1 && [$obox yMax] >= $y0 && [$obox yMin] <= $y1} {
-        foreach pin [$other getITerms] {
-          set net [$pin getNet]
-          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-            dict set near $net 1
-          }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+          dict set taken $net 1
         }
-        break
       }
     }
   }
-  foreach net [dict keys $near] {
-    odb::dbWire_destroy [$net getWire]
+}
+foreach net [dict keys $taken] {
+  odb::dbWire_destroy [$net getWire]
+}
+utl::info FLW 965 "round $round: the wires of [dict size $taken] more nets taken up"
+if {[catch {eco_route} message]} {
+  if {[string match *DRT-1231* $message] && $round < 4} {
+    set mark [open $::env(RESULTS_DIR)/5_4_eco_retry.round w]
+    puts $mark $round
+    close $mark
   }
-  utl::info FLW 965 "[dict size $near] more nets rerouted"
-  eco_route
+  utl::warn FLW 964 "detailed routing of the patch stopped in round $round: $message"
+  error $message
 }
 set rounds 0
 while {[check_antennas] && $rounds < 3} {

@@ -103,7 +103,8 @@ $(FLOW_OUT)/route.odb: $(FLOW_OUT)/route.stamp
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
 # The ECO stage repairs on extracted parasitics of both corners and both modes, reroutes what
-# it changed, and hands its database to the final stage in place of the route's.
+# it changed, and hands its database to the final stage in place of the route's. The patch route
+# runs again in a fresh session, on more nets, when the router stops on a pin (eco_route.tcl).
 $(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/route.odb $(FLOW_ECO_SCRIPTS) flow-force
 	@echo "FLOW_ECO=$(FLOW_ECO)" > $(FLOW_OUT)/eco.setting
 	@$(call flow_stamp,$(FLOW_OUT)/route.odb $(FLOW_ECO_SCRIPTS) $(FLOW_SDC) $(FLOW_SETTINGS) $(FLOW_OUT)/eco.setting)
@@ -118,7 +119,12 @@ ifeq ($(FLOW_ECO),1)
 	rm -f $(FLOW_RESULTS)/5_4_eco_placed.odb $(FLOW_RESULTS)/5_4_eco_before.spef
 	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+	for round in 1 2 3 4; do \
+		rm -f $(FLOW_RESULTS)/5_4_eco_retry.round; \
+		ECO_ROUTE_ROUND=$$round $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+			RUN_LOG_NAME_STEM=5_4_eco_route_$$round && break; \
+		test -f $(FLOW_RESULTS)/5_4_eco_retry.round || exit 1; \
+	done
 else
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_eco.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_4_eco.sdc
