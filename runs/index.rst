@@ -30,7 +30,7 @@ r21b       3a1c6cd [17]_   global route [17]_    +20.1   0       -2.3     0     
 r22a       05ec20f [19]_   GDS, sign-off [19]_   +10.2   0       +2.6     0         pass    as r15-rtl
 r22b       71d87d0 [19]_   GDS, sign-off [19]_   +9.6    0       +2.6     0         pass    as r15-rtl
 r23        f985ed3 [20]_   global route [20]_    -40.3   -0.228  -23.7    0         n/a     33,736 (193,170 cells)
-r24        f5827a1 [21]_   detailed route [21]_  -17.3   -0.130  -3.3     0         0       as r23
+r24        ce1ac62 [21]_   GDS, sign-off [21]_   -45.7   -1.312  +2.8     0         pass    as r23
 =========  ==============  ====================  ======  ======  =======  ========  ======  ========================
 
 Timing is at SS in func mode with 5% derates and the clock uncertainty,
@@ -171,6 +171,10 @@ in the whole sign-off run of r08 (commit fa03df8).
    west channel. Eight threads: placement on cores 8 to 14, the clock and
    global-route stages on cores 0 to 7. Timing is the global-route
    stage's after its repairs (the clock stage's, on the placement
-   estimate: -58.6 ps, TNS -1.17 ns, hold -3.7 ps). DRC is the detailed
-   router's own count after its last iteration (fifteen threads on cores
-   0 to 14, 49 min), not sign-off's.
+   estimate: -58.6 ps, TNS -1.17 ns, hold -3.7 ps; the global-route
+   stage's after its repairs: -17.3 ps, TNS -0.130 ns, hold -3.3 ps).
+   Detailed route and ECO stage on fifteen threads, cores 0 to 14; the
+   ECO stage's patch route in rounds (ce1ac62). Timing is sign-off's,
+   extracted (setup at SS, hold at FF); DRC is sign-off's drc check on
+   the GDS. Signed off by class: slack (setup) and electrical (61 slew
+   pins) fail, every other check that was run passes.

@@ -172,5 +172,163 @@ after each optimization iteration::
 r23 on its placement stood at 713 after its ninth iteration and at five
 after its 52nd, all in the token FIFO box. The routes hold 1,811,668 um
 of wire and 2,388,843 vias, and the router's antenna check found no
-violation. The ECO stage (``make eco FLOW_VARIANT=r24 ROUTE_CPUS=0-14
-ROUTE_THREADS=15``) began on the routed database at 21:59.
+violation.
+
+ECO stage
+---------
+
+The ECO stage (``make eco FLOW_VARIANT=r24 ROUTE_CPUS=0-14
+ROUTE_THREADS=15``) began on the routed database at 21:59 and was ended
+by the stop of that session during its extraction; it began again on the
+same database at 22:27. The extraction of the routed database read::
+
+   func slow setup -48.8 ps, hold 4.9 ps
+   func fast setup 294.8 ps, hold -7.3 ps
+   shift slow setup 4717.1 ps, hold 32.6 ps
+   shift fast setup 4820.0 ps, hold 6.4 ps
+
+(the global-route stage's estimate: -17.3 ps and -3.3 ps). The stage's
+repairs, to 22:44:
+
+* 73 pins over the slew limit: seven buffer and inverter drivers stepped
+  up and four other drivers swapped to a faster threshold voltage in
+  three rounds, and two pins left over;
+* setup repair on 533 failing endpoints by sizing and threshold voltage
+  alone: 240 cells resized (72 up, 168 to a faster threshold voltage)
+  and 93 pin swaps, the worst endpoint from -48.5 ps to +10.3 ps on the
+  stage's own figures, whose changed nets are estimated from placement;
+* 249 hold buffers in func, none needed in shift, and 18 ports buffered;
+* 706 new or resized cells, and 1,642 nets whose wires were taken up.
+
+Patch route
+~~~~~~~~~~~
+
+The patch route stopped 2.5 min into the router's first iteration, on
+a pin of a flop that the stage had not touched::
+
+   [ERROR DRT-1231] Pin u_cub/side_ts_luma\[178\]$_DFFE_PP_/SE does not have access point
+
+No changed cell lies within 3 um of that flop, nor of
+``u_cub/side_scan_luma[249]`` below. The router stops so when a standing
+wire of a net meets a pin inside the box that it works on while all of
+the pin's access points lie outside it. The stage's fallback of the
+time took up the wires of the 25,420 nets on cells within 1 um of a
+changed cell and called the router again in the same session. That call
+began with 2,580 violations and stopped at 23:17, in its third
+iteration, on
+``u_cub/side_scan_luma[249]$_DFFE_PP_/D``.
+
+A trial at 23:25 took up every wire and routed the whole design again in
+the same session. It went from 76,985 violations to 2,580 after six
+iterations and held there for the remaining 59 iterations, each of them
+ending at once. These were shorts and end-of-line spacing at
+the edges of the router's boxes (60% of them within 0.8 um left of a
+multiple of 4 um in x), and the trial's extraction read -37.2 ps of
+setup and -3.8 ps of hold. It was discarded: a second detailed_route in
+one session does not start from a clean state.
+
+Rounds in fresh sessions, each on the stage's placed database:
+
+* the wires of nets on cells within 1 um (26,039 nets), then 3 um (50,313
+  more), of a changed cell: both stopped in the router's third iteration
+  on the same pin ``u_cub/side_scan_luma[249]$_DFFE_PP_/D``, whose net
+  neither round had taken up;
+* the flow's rounds (``flow/eco_route.tcl``): round 1 routes the patch
+  and stops on the ``SE`` pin as above; round 2 takes up the wires of
+  the five nets on the flop that round 1's log names, and routed the
+  patch to no violation in 14 min (7,167 violations after the first
+  iteration, then 428, 227, 7, 3, 3 and 0), with no antenna violation.
+
+The patch route's extraction read::
+
+   func slow setup -45.7 ps, hold 9.6 ps
+   func fast setup 295.1 ps, hold 2.8 ps
+   shift slow setup 4727.0 ps, hold 32.6 ps
+   shift fast setup 4827.7 ps, hold 6.3 ps
+
+with 61 pins over the 320 ps slew limit (worst ``u_enc/_20200_/A1`` at
+346.5 ps; sign-off finds them at FF). So hold is met, and the stage's setup
+repair of +59 ps on its own figures came out 3.1 ps better than the routed
+database. TNS at SS is -1.31 ns. The worst endpoints are the decoder's
+operand rows (``u_dec/u_load/op_row[24]`` at -45.7 ps, 17 of the 20 worst).
+Their path runs from ``u_dec/context_index[1]`` through a chain of 11
+BUFx16f slew and wire buffers of the global-route stage on the context select,
+whose nets carry 28 to 52 loads. Then come ``u_enc/u_tree/ts_cr_q`` at
+-37.3 ps, the token FIFO's read register ``u_tok/rd_data[16]`` at -28.5
+ps and the requantizer's ``rw_data`` at about -17 ps. The stage takes
+the changed nets' parasitics from placement estimates; that these were
+optimistic for the nets that the patch route then drew is the likely
+cause of the gap, and was not examined net by net.
+One more round of the stage on this routed database, with its own
+extraction, was not run.
+
+Final stage and sign-off by class
+---------------------------------
+
+The final stage (``make final FLOW_VARIANT=r24``, eight threads on cores
+0 to 7) ran from 02:29 to 02:40 on the patch route's database and wrote
+the GDS (315 MB). ``r24_routing.png`` is its routing image.
+
+``signoff run`` by class on the GDS (``-D variant=r24``), three groups
+side by side from 02:41, each with five jobs and its own ``--out``:
+timing (corners, parasitics, slack, clocks, electrical, sdc, constrained,
+exceptions) on cores 0 to 4, logic (size, equiv, rtl, structure,
+crossings, frozen, gatesim, power, ir) on cores 5 to 9 and layout
+(placement, macros, grid, routing, antenna, drc, lvs) on cores 10 to 14.
+The longest group, logic, took 43 min (rtl 2,589 s).
+
+=============  ========================================================
+check          result
+=============  ========================================================
+slack          fail: setup -45.7 ps at SS in func (77 of 45,917
+               endpoints miss, -1.312 ns in all; worst
+               ``u_dec/context_index[1]`` to ``u_dec/u_load/op_row[24]``),
+               +207.3 ps at TT, +294.8 ps at FF; hold +9.6, +7.8 and
+               +2.8 ps in both modes; shift met
+electrical     fail: 61 pins over the 320 ps slew limit at FF and 8 at
+               TT, in both modes (worst ``u_enc/_20200_/A1``, 346.5 ps
+               at FF); 9 of 13 items pass
+clocks         pass (22 items), clock slew 58.5 ps, clock skew 80.3 ps
+corners,       pass
+parasitics,
+sdc,
+constrained,
+exceptions
+routing, drc,  pass (no router violation; wire 1,811,937 um, 2,391,853
+lvs            vias)
+placement,     pass (199,379 placed cells, utilization 61.0%)
+macros, grid
+size,          pass (193,162 cells, 173,997 logic cells)
+structure,
+equiv,
+crossings,
+gatesim
+rtl            pass (7 of 7 items; 58 of 68,678 compare points rest on
+               20,000 random cycles)
+power, ir      pass: 76.3 mW, IR drop VDD 0.87%, VSS 0.95%
+antenna,       not applicable
+frozen
+=============  ========================================================
+
+The slew misses are the 61 pins that the ECO stage's own report lists
+after the patch route (worst 346.5 ps); its slew rounds had left two pins
+over the limit before the patch route. The whole sign-off
+run, which also judges the goals and the record, was not made on this
+GDS.
+
+The project's own measurements on the final database with the timing
+group's parasitics (``make scan-shift clock-report cell-shares
+FLOW_VARIANT=r24 MEASURE_PARASITICS=build/signoff-timing/parasitics``):
+
+* scan shift through all 16 chains passes (433 s);
+* gated flops 98.2% (21,797 of 22,202 core_clk flops), SLVT 18.6% by
+  count and 15.6% by area, utilization at synthesis 53.91%: pass;
+* trunk report at SS in func: insertion 415.5 (io) to 453.6 ps (rqb)
+  against 350, overall skew 84.2 ps against 80 (rqb's own 84.2 ps, the
+  other regions 19.1 to 56.4 ps), gate outputs io 133.7 to 158.2, dec
+  137.3 to 162.0, rqb 122.7 to 145.3 (early) and enc 146.8 to 172.8 ps
+  against 130 to 180, enable slack at least 401.4 ps; at TT, 170 pins of
+  the core_clk tree over the 60 ps clock slew (worst 229.0 ps at the
+  input of ``clkbuf_leaf_81_rqb_clk_regs``), none of stc_clk or reg_clk;
+  seven clock nets without parasitics in the SPEF, as in r22b.
+

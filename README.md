@@ -9,9 +9,11 @@ All other syntax passes through bit for bit. The block is one flat level on
 ASAP7 with core_clk at 800 MHz and eight SRAM macros (six fakeram_256x128
 for the two CU buffers, two fakeram7_64x256 for the context sets).
 
-![routed layout of run r22b, RTL of 2fd5c3f](runs/r22_routing.png)
+![routed layout of run r24, RTL of 3a18746](runs/r24_routing.png)
 
-The block is **not signed off**, and the current RTL has a detailed route (run r24) but no GDS yet.
+The block is **not signed off**. The current RTL has a GDS (run r24), on
+which sign-off by class fails setup by 45.7 ps at SS and the slew limit
+on 61 pins at FF; the other checks of that run are listed below.
 The RTL was repaired at commit 3a18746 for four defects that legal input
 shows: the encoder released a CU buffer before the requantizer had
 finished its CTB, a segment whose address is not 0 took its CTB position
@@ -48,11 +50,20 @@ stage's repairs setup reads -17.3 ps (TNS -0.13 ns) and hold -3.3 ps on
 the global routes (r23: -40.3 ps, -0.23 ns and -23.7 ps). Detailed
 routing of r24 converged with no violation after five iterations in 49
 minutes (r23's was stopped after 52 iterations, over 4 h, with five
-violations in the token FIFO box). The ECO and final stages and
-sign-off have not been run on this routed database.
+violations in the token FIFO box). Extracted, the routed database read
+-48.8 ps of setup at SS and -7.3 ps of hold at FF. The ECO stage sized
+240 cells and added 249 hold buffers. Its patch route stopped on a pin of an
+untouched flop (DRT-1231) and now runs again in a fresh session with the
+nets of that flop taken up as well; it then converged with no violation.
+After the patch route, hold is met (+2.8 ps at FF), but setup reads -45.7 ps
+(TNS -1.31 ns) on the decoder's operand rows behind the context select's
+slew buffers. The stage estimates the nets that it changes from
+placement; that those estimates were optimistic is the likely cause, not
+examined net by net. A second round of the ECO stage on the routed database has
+not been run.
 
-The picture and the layout figures of the table marked r22b are of the
-RTL before the repairs (2fd5c3f). On it, run r22b passes every check that
+The layout figures of the table marked r22b are of the RTL before the
+repairs (2fd5c3f). On it, run r22b passes every check that
 sign-off makes, run by class on its GDS: extracted, setup is +9.6 ps at SS
 and hold +2.6 ps at FF in both modes, no pin exceeds the slew or
 capacitance limit, and routing, drc, lvs, rtl, equiv, gatesim, crossings,
@@ -86,33 +97,33 @@ electrical fail, with size, slack and goals open.
 
 ## Targets and results
 
-Layout figures of r22b and earlier runs are of the RTL of 2fd5c3f or older.
+Layout figures of r24 are of the current RTL (3a18746); those of r22b and earlier runs are of the RTL of 2fd5c3f or older.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| whole sign-off run | SIGNOFF PASS | not run on the current RTL, which has no GDS yet. By class on r22b (RTL of 2fd5c3f) every check passes; antenna and frozen do not apply; goals are judged only by the whole run | r22b sign-off by class, 71d87d0 |
+| whole sign-off run | SIGNOFF PASS | not run on the current RTL. By class on r24's GDS, slack (setup) and electrical (slew) fail and every other check that was run passes (corners, parasitics, clocks, sdc, constrained, exceptions, size, equiv, rtl, structure, crossings, gatesim, power, ir, placement, macros, grid, routing, drc, lvs); antenna and frozen do not apply; goals are judged only by the whole run. By class on r22b (RTL of 2fd5c3f) every check passed | r24 sign-off by class, ce1ac62; r22b, 71d87d0 |
 | bench, all runs on RTL | pass | 17 of 17 items pass (12 runs; the findings run holds 18 cases, among them one for each repair of 3a18746, each of which fails on the RTL before it) | `signoff run --only lock,design,bench,mutants,coverage` on 2f7f623 (RTL of 3a18746); on 3bf9056 (RTL of 2fd5c3f) |
 | mutants | 26 of 30 and 14 of 20 | pass with margin: 29 of 30 and 20 of 20 (seed 0); the survivor is the register port's reset_seen_q, which acts only below the minimum core reset; the bench holds each gap-free case to its recorded cycle count (doc/verification.rst) | `signoff run --only mutants` on 2f7f623 (RTL of 3a18746); on 2fd5c3f and 2c8df41 |
 | coverage | 90% of lines and branches | 96.5% lines, 95.9% branches; 96.2% and 95.4% on 2fd5c3f | `signoff run --only coverage` on 2f7f623 (RTL of 3a18746); on 2fd5c3f |
-| netlist against RTL (`rtl`) | pass | passes on r23's synthesized netlist (7 of 7 items; 59 of 68,690 compare points rest on 20,000 random cycles); on 2fd5c3f it passed on r22b's and r22a's final netlists and on the synthesized netlist (runs/rtl_check.rst) | r23 synthesis, 3a18746; r22b, r22a, r15-rtl |
+| netlist against RTL (`rtl`) | pass | passes on r24's final netlist (7 of 7 items; 58 of 68,678 compare points rest on 20,000 random cycles) and on r23's synthesized netlist (7 of 7 items; 59 of 68,690 compare points rest on 20,000 random cycles); on 2fd5c3f it passed on r22b's and r22a's final netlists and on the synthesized netlist (runs/rtl_check.rst) | r24 sign-off `rtl`, r23 synthesis, 3a18746; r22b, r22a, r15-rtl |
 | coder steps per cycle (workload) | at least 0.8 | 0.657 (16,384 steps in 24,941 cycles) on the bench case `workload`: four programs of 64x64 to 192x128 in fixed mode, I, P and B pictures, 34 CTBs in segments of 1 to 6, mixed intra and inter coding units with light residual, input at full rate and out_ready 1 (composition in Specification, Coder rate); 0.658 before the repairs of 3a18746, 0.571 before the parser change | bench workload on 3a18746; on 2fd5c3f and d6ace0a (runs/coder_rate.rst); r08 |
 | cells at synthesis | about 175,000 (corrected plan), sign-off at most 525,000 without buffers and ties | 193,170 (174,005 without buffers and ties) on 3a18746; 191,820 (172,591) on 2fd5c3f; 192,635 (173,311) on d6ace0a; 193,405 (174,233) on 633c64a | r23; r15-rtl; r12; r10 |
 | macro area | at least 11,539 um2 | 11,539 um2 (LEF outlines) | r05 |
 | outline | 54% at synthesis, die aspect 1.597 to 1.603, die area 65,000 to 65,250 um2 | die 323.1 x 201.9 um (65,233.9 um2, aspect 1.600), core 318.978 x 197.640 um; r10 had 1.588 | r11, r12 (floorplan check) |
 | placed WNS, SS, func, 5% derates | -62 ps or better (RTL freeze gate) | -738.0 ps (TNS -648.4 ns, 5,023 failing endpoints) on 3a18746, whose timing-driven global placement keeps none of its repairs, and -454.5 ps (TNS -81.0 ns) without the timing mode (runs/r23_rtl_repairs.rst); -16.4 ps (one failing endpoint) on 2fd5c3f with the token FIFO's read side in the encoder region; +4.0 ps (no failing endpoint) without it; +6.1 ps on d6ace0a with the requantizer region at 55%, +32.0 ps at 62%; -282.3 ps (TNS -20.5 ns) without it | r23 (1a6b515, 2f7f623); r18 (b3c3c71), r16 (b9ea422), r15, r14, r12 |
-| setup, extracted, SS / TT / FF | 0 | r22b: +9.6 / +259.3 / +394.6 ps in func, shift met; r22a: +10.2 ps at SS; r20c: -267.8 ps at SS; r08: -3.105 / -2.374 / -1.970 ns | r22b sign-off `slack`; r22a; r20c; r08 |
-| hold, extracted, SS / TT / FF | 0 | r22b: +5.8 / +7.1 / +2.6 ps in both modes; r20c: -7.3 ps at FF; r08: -0.265 / -0.271 / -0.281 ns | r22b sign-off `slack`; r20c; r08 |
-| slew, capacitance, port buffers | Liberty limits, a buffer at every port | r22b: no pin over the slew or capacitance limit at any corner (worst slew 318.5 ps against 320), every port buffered; r22a: 1 pin at 328.6 ps; r20c: 295 pins; r08: 18,401 pins | r22b sign-off `electrical`; r22a; r20c; r08 |
-| routing, DRC, LVS | clean | r22b and r22a: the route converged with no violation (1 h 53 min) and each ECO stage's patch route in 9 iterations (20 and 27 min); sign-off's routing (no open, short or rule violation), drc (no marker in a judged rule on the 139 windows it draws) and lvs pass on both GDS; r20c failed all three on the patches that extraction had dropped | r22b, r22a sign-off `routing`, `drc`, `lvs` |
-| insertion delay, skew (SS, extracted) | 350 ps, 80 ps | r22b: 403.1 to 459.9 ps, skew 87.2 ps (regions 22.5 to 66.1 ps); r20c: 471.9 ps, 97.5 ps; r08: 633.9 ps, 381.4 ps | trunk report on r22b's sign-off parasitics; r20c; r08 |
-| trunk arrival at the gate outputs (SS) | 130 to 180 ps | r22b: io 138.2 to 163.1, dec 137.0 to 161.8, rqb 126.6 to 149.8, enc 168.5 to 197.5 ps (extracted); r08: 98.3 to 157.1 ps | trunk report on r22b; r08 |
-| clock slew at TT | 60 ps | r22b: sign-off's clocks check passes (52.2 ps); the trunk report, which takes every pin of the tree, finds 186 core_clk and 10 stc_clk pins over 60 ps at TT (worst 113.9 ps at the input of clkbuf_leaf_44_rqb_clk_regs, 91.7 ps at clkbuf_0_stc_clk); r19: 97.1 ps on 18 clock pins; r08: 102.4 ps | r22b sign-off `clocks`, trunk report; r19; r08 |
-| every register clocked (`constrained`) | pass | r22b: passes; r19: 148 registers without a clock | r22b sign-off `constrained`; r19 |
-| gate enable slack | positive at SS and FF | r22b: setup 288.1 to 657.2 ps at SS; r22a: 656.7 to 868.0 ps at FF, hold at least 263.0 ps | r22b, r22a trunk reports |
-| gated core_clk flops | at least 80% | 98.2% (21,814 of 22,219) | r22b share script |
-| SLVT share | at most 32% | 16.5% by count, 14.4% by area | r22b share script |
-| scan shift through 16 chains, four-state reset | pass | r22b and r22a: scan shift passes on all 16 chains; reset passes on the synthesized netlist of 2fd5c3f. r19: scan shift failed on its unclocked registers | r22b, r22a `make scan-shift`; `scripts/reset_x.py` |
-| static IR drop | at most 3% per rail | r22a: VDD 0.87%, VSS 0.95% on the workload, power 75.4 mW (SRAM power from the specification, an estimate); r08: VDD 1.89%, VSS 1.43% | r22a sign-off `ir` and `power` (r22b passes both); r08 |
+| setup, extracted, SS / TT / FF | 0 | r24: -45.7 / +207.3 / +294.8 ps in func (77 endpoints miss at SS, -1.312 ns in all; worst u_dec/u_load/op_row[24]), shift met; r22b: +9.6 / +259.3 / +394.6 ps in func, shift met; r22a: +10.2 ps at SS; r20c: -267.8 ps at SS; r08: -3.105 / -2.374 / -1.970 ns | r24 sign-off `slack`; r22b; r22a; r20c; r08 |
+| hold, extracted, SS / TT / FF | 0 | r24: +9.6 / +7.8 / +2.8 ps in both modes; r22b: +5.8 / +7.1 / +2.6 ps in both modes; r20c: -7.3 ps at FF; r08: -0.265 / -0.271 / -0.281 ns | r24, r22b sign-off `slack`; r20c; r08 |
+| slew, capacitance, port buffers | Liberty limits, a buffer at every port | r24: 61 pins over the 320 ps slew limit at FF and 8 at TT in both modes (worst u_enc/_20200_/A1, 346.5 ps at FF), 9 of 13 items pass; r22b: no pin over the slew or capacitance limit at any corner (worst slew 318.5 ps against 320), every port buffered; r22a: 1 pin at 328.6 ps; r20c: 295 pins; r08: 18,401 pins | r24, r22b sign-off `electrical`; r22a; r20c; r08 |
+| routing, DRC, LVS | clean | r24: the route converged with no violation (49 min) and the ECO stage's patch route in its second round (14 min); sign-off's routing, drc and lvs pass on its GDS; r22b and r22a: the route converged with no violation (1 h 53 min) and each ECO stage's patch route in 9 iterations (20 and 27 min); sign-off's routing (no open, short or rule violation), drc (no marker in a judged rule on the 139 windows it draws) and lvs pass on both GDS; r20c failed all three on the patches that extraction had dropped | r24, r22b, r22a sign-off `routing`, `drc`, `lvs` |
+| insertion delay, skew (SS, extracted) | 350 ps, 80 ps | r24: 415.5 (io) to 453.6 ps (rqb), skew 84.2 ps (regions 19.1 to 84.2 ps, rqb over); r22b: 403.1 to 459.9 ps, skew 87.2 ps (regions 22.5 to 66.1 ps); r20c: 471.9 ps, 97.5 ps; r08: 633.9 ps, 381.4 ps | trunk report on r24's and r22b's sign-off parasitics; r20c; r08 |
+| trunk arrival at the gate outputs (SS) | 130 to 180 ps | r24: io 133.7 to 158.2, dec 137.3 to 162.0, rqb 122.7 to 145.3 (early), enc 146.8 to 172.8 ps; r22b: io 138.2 to 163.1, dec 137.0 to 161.8, rqb 126.6 to 149.8, enc 168.5 to 197.5 ps (extracted); r08: 98.3 to 157.1 ps | trunk report on r24, r22b; r08 |
+| clock slew at TT | 60 ps | r24: sign-off's clocks check passes (58.5 ps); the trunk report finds 170 core_clk pins over 60 ps at TT (worst 229.0 ps at the input of clkbuf_leaf_81_rqb_clk_regs) and none of stc_clk or reg_clk; r22b: sign-off's clocks check passes (52.2 ps); the trunk report, which takes every pin of the tree, finds 186 core_clk and 10 stc_clk pins over 60 ps at TT (worst 113.9 ps at the input of clkbuf_leaf_44_rqb_clk_regs, 91.7 ps at clkbuf_0_stc_clk); r19: 97.1 ps on 18 clock pins; r08: 102.4 ps | r24, r22b sign-off `clocks`, trunk report; r19; r08 |
+| every register clocked (`constrained`) | pass | r24, r22b: pass; r19: 148 registers without a clock | r24, r22b sign-off `constrained`; r19 |
+| gate enable slack | positive at SS and FF | r24: setup 526.7 to 682.9 ps, hold 401.4 to 542.4 ps at SS; r22b: setup 288.1 to 657.2 ps at SS; r22a: 656.7 to 868.0 ps at FF, hold at least 263.0 ps | r24, r22b, r22a trunk reports |
+| gated core_clk flops | at least 80% | 98.2% (21,797 of 22,202); r22b 98.2% (21,814 of 22,219) | r24 trunk report; r22b share script |
+| SLVT share | at most 32% | 18.6% by count, 15.6% by area; r22b 16.5%, 14.4% | r24, r22b share script |
+| scan shift through 16 chains, four-state reset | pass | r24, r22b and r22a: scan shift passes on all 16 chains (r24: 433 s); reset passes on the synthesized netlist of 2fd5c3f. r19: scan shift failed on its unclocked registers | r24, r22b, r22a `make scan-shift`; `scripts/reset_x.py` |
+| static IR drop | at most 3% per rail | r24: VDD 0.87%, VSS 0.95% on the workload, power 76.3 mW; r22a: VDD 0.87%, VSS 0.95% on the workload, power 75.4 mW (SRAM power from the specification, an estimate); r08: VDD 1.89%, VSS 1.43% | r24 sign-off `ir` and `power`; r22a (r22b passes both); r08 |
 
 Each run has a record in [runs/](runs/index.rst). Open items stand in
 `signoff/pending` with their figures.
