@@ -332,3 +332,36 @@ FLOW_VARIANT=r24 MEASURE_PARASITICS=build/signoff-timing/parasitics``):
   input of ``clkbuf_leaf_81_rqb_clk_regs``), none of stc_clk or reg_clk;
   seven clock nets without parasitics in the SPEF, as in r22b.
 
+
+Second ECO round (r24e2, trial)
+-------------------------------
+
+The ECO stage's three sessions (``eco_extract.tcl``, ``eco.tcl``, then
+``eco_route.tcl`` in rounds) were run by hand at fifteen threads on
+cores 0 to 14, from 03:25, with flow variant r24e2, whose
+``5_route.odb`` is r24's ECO database. This is outside make, since the
+flow has no stage that repeats the ECO stage. Its extraction read the
+figures of r24's patch route (-45.7 ps setup at SS, +2.8 ps hold at FF).
+The stage's slew rounds stepped up no driver and swapped two to a faster
+threshold voltage, with 58 pins still over the limit after them. Setup
+repair resized 27 cells (6 up, 21 to a faster threshold voltage) and
+swapped pins on 61. It reached +8.6 ps on the stage's own figures, and
+10 hold buffers followed: 38 new or resized cells, 106 nets rerouted.
+The patch route stopped in round 1 with DRT-1231 on
+``u_cub/side_scan_chroma[202]$_DFFE_PP_/SE``, in the router's third
+iteration, after 1,450 and 27 violations. Round 2 took up the wires of
+that flop's five nets and routed to no violation in 14 min (1,472, 27,
+16, 1, 1 and 0), with no antenna violation. Its extraction read::
+
+   func slow setup -27.1 ps, hold 9.6 ps
+   func fast setup 295.1 ps, hold 2.8 ps
+   shift slow setup 4727.0 ps, hold 32.6 ps
+   shift fast setup 4827.7 ps, hold 6.3 ps
+
+TNS at SS is -0.554 ns (r24: -1.312 ns), and 37 pins remain over the
+slew limit, the worst still ``u_enc/_20200_/A1`` at 346.5 ps. The round
+gained 18.6 ps of setup against the 54.3 ps that its own figures
+claimed. The final stage and sign-off were not run on r24e2. The slew
+pins of ``u_enc`` sit on nets whose drivers have no faster threshold
+voltage or larger size left to the stage. They need repeaters or
+shorter wires, which the ECO stage does not add on a routed database.
